@@ -1,0 +1,316 @@
+LINZ-PPMRX interface
+====================
+
+This document is the specification of what is seen at the ports and registers of ``ppmrx``.
+The units behind them are described in the plan (``doc/plan.rst``).
+Every number that a testbench needs is given here or in the plan, once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Main clock, 150 MHz (6.666 ns). Every port except the register port is timed on its rising edge.
+   * - ``rst_n``
+     - in
+     - Receiver reset, active low. Asserted asynchronously, released through a two-flop synchronizer on ``clk``. Resets the ``clk`` domain except the frame bus.
+   * - ``fb_rst_n``
+     - in
+     - Frame-bus reset, active low. Asserted asynchronously, released through its own synchronizer on ``clk``. Resets the frame-bus valid bits only.
+   * - ``reg_clk``
+     - in
+     - Register-port clock, 20 MHz (50 ns), asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register-port reset, active low. Asserted asynchronously, released through a synchronizer on ``reg_clk``. Resets the request and acknowledge flops of the ``reg_clk`` domain.
+
+Minimum reset lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - What must be cleared in that time
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - the release synchronizer (2 cycles) and the 3-stage bin pipeline, which reset asynchronously
+   * - ``fb_rst_n``
+     - 4 ``clk`` cycles
+     - the release synchronizer and the 3 frame-bus valid stages
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (200 ns)
+     - the release synchronizer and the request flop; the ``clk`` side then drops its acknowledge within 3 ``clk`` cycles of seeing the request fall
+
+A reset longer than its minimum behaves the same. The three resets may be asserted in any order and overlap.
+
+What each reset does alone:
+
+- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port's hold registers: the configuration returns to its reset values, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. A register request that is pending while ``rst_n`` is asserted is not acknowledged until the reset ends; it is then performed once, on the reset register file.
+- ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running.
+- ``reg_rst_n`` clears the request and acknowledge flops on the ``reg_clk`` side and drops ``reg_ack``. A request whose level had already reached the ``clk`` side is completed there exactly as requested, because the address, write data and write enable are held in registers that have no reset and cannot be loaded again until the ``clk`` side has dropped its acknowledge. A request that had not reached it is not performed. The receiver keeps running with its configuration unchanged.
+
+No port accepts a transfer while the logic behind it is in reset: bins are ignored and ``dec_valid`` is low during ``rst_n``, ``fb_in_valid`` is ignored during ``fb_rst_n``, and ``reg_req`` is ignored during ``reg_rst_n``. The first cycle after a reset ends may carry a transfer.
+
+Ports
+-----
+
+All inputs are sampled and all outputs are driven by registers, except ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``fe_bins``
+     - in
+     - 48
+     - 16 photon-count bins of 417 ps, 3 bits each. Bin 0 (bits 2:0) is the earliest.
+   * - ``fe_valid``
+     - in
+     - 1
+     - The bins are valid. With ``fe_valid`` low the cycle still advances time and its bins count as zero.
+   * - ``dec_data``
+     - out
+     - 40
+     - Four slot metrics, 10 bits each, two's complement. Bits 9:0 hold the earliest slot.
+   * - ``dec_valid``
+     - out
+     - 1
+     - A beat is offered. It stays asserted, with data unchanged, until accepted.
+   * - ``dec_ready``
+     - in
+     - 1
+     - The decoder accepts the beat. A beat transfers on a rising edge with ``dec_valid`` and ``dec_ready`` both high.
+   * - ``dec_first``
+     - out
+     - 1
+     - The beat holds the first four data slots of a codeword.
+   * - ``dec_order``
+     - out
+     - 2
+     - The PPM order code of the beat's codeword (0: 16, 1: 32, 2: 64, 3: 128).
+   * - ``reg_req``
+     - in
+     - 1
+     - Register request level, four-phase handshake on ``reg_clk``.
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 for a write. Stable while ``reg_req`` is high.
+   * - ``reg_addr``
+     - in
+     - 12
+     - Word address. Stable while ``reg_req`` is high.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data. Stable while ``reg_req`` is high.
+   * - ``reg_ack``
+     - out
+     - 1
+     - Acknowledge level, driven by a ``reg_clk`` register.
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid and held while ``reg_ack`` is high. 0 after a write.
+   * - ``fb_in_data``
+     - in
+     - 128
+     - Host-to-modulator frame, passed through unchanged.
+   * - ``fb_in_valid``
+     - in
+     - 1
+     - The frame is valid.
+   * - ``fb_out_data``
+     - out
+     - 128
+     - The frame of ``fb_in_data`` from exactly 3 cycles before, when ``fb_out_valid`` is high. It holds the last valid frame while ``fb_out_valid`` is low.
+   * - ``fb_out_valid``
+     - out
+     - 1
+     - ``fb_in_valid`` from exactly 3 cycles before.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode: clock gates open, reset synchronizers bypassed. 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs. Chain 15 is on ``reg_clk``.
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs. Tied low in the RTL and connected when the chains are stitched.
+
+Register handshake
+------------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. A read returns the register's value in the ``clk`` cycle in which the request level arrives.
+
+Register map
+------------
+
+Addresses are word addresses. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored. Reset values are those after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5050_4D52
+     - Block identifier.
+   * - 0x001
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RX_EN`` tracking path runs; [1] ``LOOP_EN`` timing loop closed; [2] ``ACQ_EN`` lanes dwell continuously; [3] ``AUTO_MODE`` the mode controller applies search results; [4] ``MANUAL_HYP`` lanes take ``LANE_HYP``.
+   * - 0x002
+     - ``MODE``
+     - RW
+     - 0
+     - [1:0] order code, [3:2] width code, [16:4] symbol offset in bins (0 to N·W − 1). A write is a mode request.
+   * - 0x003
+     - ``DWELL``
+     - RW
+     - 8192
+     - [15:0] dwell length in cycles. Bits 5:0 read as 0; values below 512 act as 512.
+   * - 0x004
+     - ``LOOP``
+     - RW
+     - 0x0008_6208
+     - [7:0] slot count threshold, [11:8] ``KP_SHIFT``, [15:12] ``KI_SHIFT``, [19:16] ``T_SHIFT``.
+   * - 0x005
+     - ``CORR``
+     - RW
+     - 0x0000_031C
+     - [5:0] marker match threshold (of 32), [9:8] miss limit minus 1.
+   * - 0x006
+     - ``SEARCH``
+     - W
+     - 0
+     - Writing 1 to bit 0 starts a search. Reads 0.
+   * - 0x007
+     - ``LOCK_WAIT``
+     - RW
+     - 0x0004_0000
+     - [19:0] cycles the mode controller waits for lock on each search candidate.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] search busy, [1] search done, [2] locked, [3] switch pending, [4] elastic-buffer overflow (sticky), [5] template access refused (sticky), [6] search command dropped (sticky), [7] auto mode failed (sticky), [8] auto mode locked, [9] no signal in the last search, [11:10] current order, [13:12] current width.
+   * - 0x009
+     - ``STATUS_CLR``
+     - W
+     - 0
+     - Writing 1 clears the sticky bit at the same position of ``STATUS``.
+   * - 0x00A
+     - ``FE_GAPS``
+     - RO
+     - 0
+     - Cycles with ``fe_valid`` low since the frame counter started, saturating at 2^32 − 1.
+   * - 0x00B
+     - ``EBUF_DROPS``
+     - RO
+     - 0
+     - Beats dropped at a full elastic buffer, saturating.
+   * - 0x00C
+     - ``TRACK_OFFSET``
+     - RO
+     - 0
+     - [12:0] symbol offset of the slot former's current framing, in bins, in the form that ``MODE`` takes.
+   * - 0x010
+     - ``BEST``
+     - RO
+     - 0
+     - [3:0] best hypothesis, [6:4] candidate count, [11:8] candidate 0, [15:12] candidate 1, [19:16] candidate 2, [23:20] candidate 3.
+   * - 0x011
+     - ``BEST_OFFSET``
+     - RO
+     - 0
+     - [12:0] symbol offset of the best hypothesis in bins (phase times W).
+   * - 0x020 to 0x023
+     - ``CW_LEN[order]``
+     - RW
+     - 3812, 3056, 2552, 2192
+     - [11:0] codeword length in symbols, marker included. Values below 64 act as 64.
+   * - 0x040 to 0x04F
+     - ``COEF[hyp]``
+     - RW
+     - 0x0000_0010
+     - Metric coefficients of hypothesis ``hyp`` = order code · 4 + width code: [7:0] a (unsigned, 4 fraction bits), [19:8] b (unsigned, 4 fraction bits).
+   * - 0x050 to 0x05F
+     - ``LANE_HYP[lane]``
+     - RW
+     - 0
+     - [3:0] hypothesis of each lane when ``MANUAL_HYP`` is set.
+   * - 0x080 to 0x08F
+     - ``HDR[order·4 + k]``
+     - RW
+     - 0
+     - Header marker table: byte j (bits 8j+6 to 8j) holds marker symbol 4k + j of the order, k = 0 to 3.
+   * - 0x100 to 0x13F
+     - ``RES[h·4 + j]``
+     - RO
+     - 0
+     - Result h of the last search: j = 0 guard energy [12:0]; j = 1 data energy [15:0]; j = 2 phase [7:0] and periods folded [31:16]; j = 3 header score [4:0], hypothesis [11:8], valid [16].
+   * - 0x400 to 0x4FF
+     - ``TMPL0``
+     - RW
+     - none
+     - Template SRAM 0: orders 16 (0x400 + v) and 32 (0x480 + v).
+   * - 0x500 to 0x5FF
+     - ``TMPL1``
+     - RW
+     - none
+     - Template SRAM 1: orders 64 (0x500 + v) and 128 (0x580 + v).
+
+The hypothesis index is order code · 4 + width code. Order code c gives M = 16·2^c, and width code w gives W = 4·2^w bins.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Template access while ``RX_EN`` is set
+     - Refused: a write is dropped, a read returns 0, and ``STATUS[5]`` is set. The correlator is not disturbed.
+   * - Register access during ``rst_n``
+     - Not acknowledged until the reset ends, then performed once.
+   * - Register access during ``reg_rst_n``
+     - Ignored. A request cut by ``reg_rst_n`` is either completed as requested or not performed.
+   * - ``SEARCH`` written while a search is busy
+     - Ignored, and ``STATUS[6]`` is set. The running search is not disturbed.
+   * - ``MODE`` written while a switch is pending
+     - The new request replaces the pending one, which is never applied.
+   * - ``MODE`` written while unlocked
+     - Applied from the next cycle. The slot former, correlator and metric unit restart and the timing loop is cleared.
+   * - ``MODE`` written while locked
+     - Pending until the next codeword boundary; the offset field is then ignored, because the new mode starts at the boundary.
+   * - Search completes with ``AUTO_MODE`` set
+     - The mode controller tries the candidates in the order of ``BEST``, each as an unlocked mode request with ``BEST_OFFSET``, waiting ``LOCK_WAIT`` cycles for lock. It stops at the first that locks (``STATUS[8]``), or sets ``STATUS[7]`` when none does. A ``MODE`` write during the trial ends it.
+   * - ``dec_ready`` low
+     - Beats wait in the elastic buffer (256 beats). When it is full a new beat is dropped, ``STATUS[4]`` is set and ``EBUF_DROPS`` counts it. Beats already buffered are never lost or reordered.
+   * - ``COEF`` written while metrics flow
+     - Takes effect for slots that enter the metric unit after the write; a beat never mixes old and new coefficients.

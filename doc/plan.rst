@@ -1,0 +1,171 @@
+LINZ-PPMRX plan
+===============
+
+LINZ-PPMRX is the adaptive-order PPM downlink receiver of the lunar optical terminal's modem ASIC.
+Every 150 MHz cycle it takes 16 photon-count bins of 417 ps from the front end.
+It searches the PPM order and slot width, locks slot phase and codeword boundary, tracks timing drift and sends Poisson slot metrics to the decoder.
+The terminal's 128-bit frame bus passes through it.
+It is one flat level, ``ppmrx``, in IHP SG13G2, with 20 SRAMs.
+This plan is the specification; ports and registers are in ``doc/interface.rst``.
+
+Terms
+-----
+
+- Order code ``c`` (0 to 3) gives the PPM order M = 16·2^c. Width code ``w`` (0 to 3) gives the slot width W = 4·2^w bins. The hypothesis index is 4c + w.
+- A symbol has N = 5M/4 slots: M data slots (0 to M − 1) followed by a guard of M/4 slots.
+- The symbol period is N·W bins, 80 to 5,120 bins, always 5·2^k with k from 4 to 10, so every period divides 5,120 bins (320 cycles).
+- Input cycle ``i`` numbers the cycles at the ``fe_*`` ports. Bin b of input cycle i is absolute bin 16i + b. A cycle with ``fe_valid`` low carries 16 zero bins.
+- The frame counter ``fc`` is i modulo 320. i = 0 is the first cycle with ``fe_valid`` high after ``rst_n`` is released, so every result that depends on the frame is set by the ports alone. Before that cycle the lanes and the tracking path are idle.
+- Every unit states positions in this global frame, so a phase from one unit is valid in any other and across dwells.
+
+Bin input and broadcast
+-----------------------
+
+The bins and ``fe_valid`` are registered at the south pins (stage 1), with ``fc``.
+The tracking path takes stage 1 directly.
+Two more register stages carry the bins, ``fc`` and a frame-started flag north to the lanes, so a lane sees input cycle i three edges after the pins.
+``FE_GAPS`` counts input cycles with ``fe_valid`` low once the frame counter has started.
+
+Hypothesis lanes
+----------------
+
+There are ``N_LANES`` lanes (16; the design accepts 8 to 16 in steps of 4).
+With ``MANUAL_HYP`` clear, at 16 lanes lane l takes hypothesis l. At 8 lanes lane l keeps order l/2 and takes width code (l mod 2) in the first dwell of a search and (l mod 2) + 2 in the second, so P stays the same across the swap.
+With ``MANUAL_HYP`` set, lane l takes ``LANE_HYP[l]`` and a search takes one dwell.
+
+Fold
+~~~~
+
+A lane of hypothesis (M, W) gives input bin (i, b) the position p = floor(((16i + b) mod NW) / W), so position 0 starts wherever 16i + b is a multiple of NW.
+A slot sum is the sum of the W bins of one position in one symbol period, at most 224.
+The histogram has N positions of 8 bits, four to a 32-bit word: position p is byte (p mod 4) of word p/4, and P = N/4 words (5, 10, 20, 40).
+A word spans W/4 cycles, so the read-modify-write rate is one word every W/4 cycles.
+
+Each lane has its own two-port 256x32 SRAM. Words 0 to 127 hold dwell half 0 and 128 to 255 half 1; the filling half and the half under evaluation swap at each dwell start. Port A reads and port B writes.
+
+The fold of a dwell:
+
+- A dwell starts with input cycle i where i mod 64 = 0, so it starts on a word boundary for every W. Its length D is ``DWELL`` (a multiple of 64, at least 512).
+- It folds whole symbol periods only. With T = NW/16 cycles per period, it folds K = floor(D/T) periods from the dwell's first word, so every position gets exactly K visits.
+- The first visit to each word in a dwell (period 0) writes the slot sums without reading. Later visits read the word on port A and write back the saturating sums (at most 255) on port B, three cycles later (the read-to-write distance d = 3).
+- Saturation: if any position of the lane is written as 255 during period n, the lane writes nothing from period n + 1 on. The periods folded are then K = n + 1.
+- A revisit at order 16 and W = 4 comes five cycles after the read, so d = 3 leaves two cycles of margin.
+
+Evaluation
+~~~~~~~~~~
+
+At each dwell start the half just filled is evaluated. Let F be the first word that the old dwell folded. The evaluator reads word (F + j) mod P in cycle j of the new dwell, j = 0 to P − 1. Port A is free then, because period 0 of the new dwell writes without reading. Each read trails the last write of its word: the last old write lands in cycle d − 1 = 2 and is to word F − 1, which is read last.
+The lane asserts that ports A and B never address one word in the same cycle.
+
+From the positions h[0..N−1] of the evaluated half:
+
+- total energy S = sum of h
+- guard energy G(g) = sum of h[(g + t) mod N] for t = 0 to M/4 − 1, for every guard start g
+- the least G(g) wins; of equal values the smallest g wins
+- the lane reports guard energy G_min (13 bits), data energy E = S − G_min (16 bits), phase φ = (g + M/4) mod N, which is the first data position, periods folded K (16 bits) and the header score
+
+The evaluator holds single positions (the M/4 of the sliding window and M/4 − 1 kept for the wrap), so every phase is scored, not only those on word boundaries.
+
+Header match
+~~~~~~~~~~~~
+
+A lane that has evaluated its current hypothesis before keeps that phase φ. In the next dwell it frames symbols at φ: a symbol's data positions are φ to φ + M − 1 (mod N). For each symbol it takes the peak: the data position (0 to M − 1 relative to φ) with the largest slot sum, the lowest on a tie. It compares the last 16 peaks with symbols 0 to 15 of ``HDR`` for its order and counts the equal ones. The header score is the highest count in the dwell, 0 to 16. The peak history is cleared at each dwell start, and the score is 0 when the lane has no earlier phase or fewer than 16 peaks were taken. A new hypothesis clears the phase.
+
+Search controller
+~~~~~~~~~~~~~~~~~
+
+A ``SEARCH`` write starts a search: the next dwell start (i mod 64 = 0, at least one cycle after the request reaches ``clk``) begins its first dwell. Lanes that were dwelling continuously abandon their current dwell. After the last dwell of the search is evaluated, the results are gathered over a pipelined result bus into ``RES`` and ranked:
+
+- Result a beats result b if E_a·G_b > E_b·G_a; on equality the lower index wins. A result with E = 0 never wins; if every E is 0, ``STATUS[9]`` is set and ``BEST`` is 0.
+- The candidates are the hypotheses whose M·W equals the best's, because those share period and guard in bins and fold alike. They are ordered by header score, highest first, then by index. There are at most four.
+- ``BEST_OFFSET`` is φ·W of the best, the bin offset at which its symbols start in the global frame. It applies to every candidate.
+
+Then ``STATUS[1]`` is set. With ``ACQ_EN`` set the lanes go on dwelling; otherwise they stop, clock-gated, after the search.
+
+Tracking path
+-------------
+
+Slot former
+~~~~~~~~~~~
+
+The slot former holds ``sym_bin``, the symbol-relative index of bin 0 of the input cycle in stage 1. Bin b of that cycle has index (sym_bin + b) mod NW, and slot floor(index / W). A mode with offset x applied for input cycle i sets sym_bin = (16i − x) mod NW, so ``MODE`` offsets are in the global frame. Each cycle, sym_bin advances by 16, by 15 when the timing loop moves the boundary one bin later, or by 17 when it moves it one bin earlier.
+
+A slot completes in the cycle of its last index, or, when a move skipped that index, in the next cycle, before the slots of that cycle. One cycle can therefore complete up to five slots at W = 4. Each completed slot carries its count k, its early-late error (sum of bins with index mod W ≥ W/2 minus the sum of the others), its slot number in the symbol, and a tag of mode and codeword start. After a restart, the first slot counts only the bins from the restart on.
+
+Timing loop
+~~~~~~~~~~~
+
+The loop forms late-minus-early on every completed slot whose count is at least the ``LOOP`` threshold, with no symbol decision, so a slot's error is complete with its last bin. Each cycle, with E the sum of the errors of that cycle's slots:
+
+- dec = +1 if acc ≥ 2^T_SHIFT, −1 if acc ≤ −2^T_SHIFT, else 0 (from the registered acc)
+- acc ← sat24(acc − dec·2^T_SHIFT + E·2^KP_SHIFT + (integ >>> KI_SHIFT))
+- integ ← sat24(integ + E)
+- dec = +1 moves the boundary one bin later (sym_bin + 15), −1 one bin earlier (sym_bin + 17)
+
+Budget, counted in clock edges from the bins that complete an error: input register (edge 1), early-late sums (2), filter and phase accumulation (3), boundary decision (4), slot former on the new boundary (5). The bins of input cycle i therefore move the boundary for input cycle i + 4. ``LOOP_EN`` clear holds acc and integ at 0. A restart clears them; a switch at a codeword boundary keeps them, because they are kept in bins.
+
+Fine correlator
+~~~~~~~~~~~~~~~
+
+The correlator decides each symbol as the peak of its M data slots (lowest slot on a tie) once slot M − 1 completes. The sync marker is 32 symbols long. Template SRAM 0 holds orders 16 and 32, SRAM 1 orders 64 and 128; the word at symbol value v of the order is a 32-bit mask whose bit j is set when marker symbol j equals v. The correlator reads one word a symbol and keeps 32 match counters: after a symbol with mask m, c[j] ← c[j−1] + m[j] (c[−1] = 0). c[31] is the match count of a marker ending with that symbol.
+
+- Unlocked: c[31] ≥ the ``CORR`` threshold locks. The marker's first symbol is symbol 0 of a codeword, and the next codeword starts ``CW_LEN`` symbols after it.
+- Locked: at symbol 31 of every codeword c[31] is checked; a miss counts, a match clears the count, and the miss limit unlocks.
+- The correlator predicts the codeword boundary ahead of the pipeline and gives the slot former the symbol count, so the slot former tags the first slot of each codeword.
+
+Slot metric unit
+~~~~~~~~~~~~~~~~
+
+From the first codeword that starts after lock, every data slot of every symbol is sent while lock holds; guard slots are never sent. The slots pass a queue of eight that takes up to five a cycle and gives four, so a five-slot cycle loses nothing; it empties during guard slots. For each group of four data slots of one symbol the unit forms, with a and b from ``COEF`` of the slot's mode tag,
+
+  LLR(k) = k·a − b (4 fraction bits), metric = clamp(floor(LLR / 4), −512, 511)
+
+and packs four metrics into one 40-bit beat, earliest slot in bits 9:0, with ``dec_first`` on the codeword's first beat and ``dec_order`` from the tag. The metric is in units of 1/4 nat.
+
+Mode controller
+~~~~~~~~~~~~~~~
+
+While unlocked, a mode request takes effect on the next cycle: slot former, correlator and metric unit restart and the loop is cleared, and nothing is sent until lock. While locked, the request waits for the next codeword boundary; the new codeword starts in the new mode at that bin, the tag travels with its slots so each unit switches when the tag reaches it, and lock and loop state are kept. ``RX_EN`` rising applies ``MODE`` as an unlocked request. Auto mode tries the search candidates as stated in the interface.
+
+Elastic buffer and decoder link
+-------------------------------
+
+Two two-port SRAMs side by side give 256 entries of 64 bits: the beat's 40 data bits, ``dec_first`` and ``dec_order``. A three-entry register FIFO behind the registered SRAM read port keeps the link at one beat a cycle. A beat that finds the buffer full is dropped and counted.
+
+Register port
+-------------
+
+The ``reg_clk`` side registers the request and passes it to ``clk`` as a level through a two-flop synchronizer. Address, write enable and write data are held in registers without reset, loaded only when a new request starts while the returned acknowledge is low (qualified crossing). The register file is in the ``clk`` domain. The acknowledge returns the same way, and read data is held while ``reg_ack`` is high.
+
+Frame bus
+---------
+
+``fb_in_*`` is registered at the west edge, at the die centre and at the east edge, so the latency is exactly three cycles. Each data stage loads only when its valid input is high, behind its own clock gate. The valid bits are reset by ``fb_rst_n`` only.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 6.666 ns
+     - main clock, south edge
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 50 ns
+     - asynchronous to ``clk``, west edge
+   * - both, in shift
+     - same ports
+     - 40 ns
+     - scan shift, 25 MHz
+
+Sign-off modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1).
+Clock gates (``ppm_clock_gate``, around sg13g2_slgcp_1) stop idle lanes, the correlator, the metric unit and the frame-bus data registers; ``test_mode`` holds them open.
+Synchronizers (``ppm_sync``) and reset synchronizers (``ppm_reset_sync``) are wrappers; ``test_mode`` bypasses the reset synchronizers.
+Full scan has 16 chains: chain 15 holds the ``reg_clk`` flops and chains 0 to 14 the ``clk`` flops, stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
