@@ -1,0 +1,271 @@
+// Slot metric unit: queues sent slots and packs four Poisson metrics a beat.
+module ppm_metric (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            test_mode,
+    input  logic            rx_en,
+    input  logic            slot_restart,
+    input  logic [4:0]      slot_send,
+    input  logic [4:0][7:0] slot_count,
+    input  logic [4:0][7:0] slot_number,
+    input  logic [4:0][1:0] slot_order,
+    input  logic [4:0][1:0] slot_width,
+    input  logic [4:0]      slot_cw,
+    input  logic [319:0]    coef,
+    output logic            beat_valid,
+    output logic [39:0]     beat_data,
+    output logic            beat_first,
+    output logic [1:0]      beat_order
+);
+
+    // CLOCK GATE
+    logic run_d1;
+    logic run_d2;
+    logic gated_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_d1 <= 1'b0;
+            run_d2 <= 1'b0;
+        end else begin
+            run_d1 <= rx_en;
+            run_d2 <= run_d1;
+        end
+    end
+
+    ppm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (rx_en | run_d1 | run_d2),
+        .test_mode (test_mode),
+        .gated_clk (gated_clk)
+    );
+
+    // INCOMING SLOTS
+    // All sent slots of one cycle belong to one symbol, so one COEF entry serves them.
+    logic        clear;
+    logic [4:0]  head;
+    logic [4:0]  head_seen;
+    logic [3:0]  cycle_hyp;
+    logic [19:0] cycle_coef;
+    logic [19:0] group_coef;
+    logic [4:0][2:0]  rank;
+    logic [4:0][19:0] lane_coef;
+    logic [2:0]  arrivals;
+
+    assign clear = ~rx_en | slot_restart;
+
+    always_comb begin
+        cycle_hyp = {slot_order[4], slot_width[4]};
+        for (int l = 4; l >= 0; l--) begin
+            if (slot_send[l]) begin
+                cycle_hyp = {slot_order[l], slot_width[l]};
+            end
+        end
+        cycle_coef = coef[20 * cycle_hyp +: 20];
+        arrivals = '0;
+        for (int l = 0; l < 5; l++) begin
+            rank[l] = arrivals;
+            arrivals = arrivals + {2'b00, slot_send[l]};
+            head[l] = slot_send[l] & (slot_number[l][1:0] == 2'd0);
+            head_seen[l] = head[l];
+            if (l > 0) begin
+                head_seen[l] = head[l] | head_seen[l - 1];
+            end
+            lane_coef[l] = head_seen[l] ? cycle_coef : group_coef;
+        end
+    end
+
+    // QUEUE OF EIGHT
+    // Groups stay aligned to entries 0 and 4, so only those keep the group's tags.
+    // A group leaves as soon as four slots are there, new ones included, so
+    // the queue holds at most three slots beyond the backlog of five-slot cycles.
+    logic [7:0][7:0]  queue_count;
+    logic [1:0][19:0] queue_coef;
+    logic [1:0]       queue_first;
+    logic [1:0][1:0]  queue_order;
+    logic [3:0]       occupancy;
+    logic [3:0]       base;
+    logic [3:0]       total;
+    logic             pop;
+    logic [3:0]       shift;
+    logic [4:0][3:0]  position;
+    logic [3:0]       occupancy_next;
+
+    assign base = clear ? 4'd0 : occupancy;
+    assign total = base + {1'b0, arrivals};
+    assign pop = (total >= 4'd4) & rx_en;
+    assign shift = pop ? 4'd4 : 4'd0;
+    assign occupancy_next = total - shift;
+
+    always_comb begin
+        for (int l = 0; l < 5; l++) begin
+            position[l] = base + {1'b0, rank[l]};
+        end
+    end
+
+    // OUTGOING GROUP
+    logic [3:0][7:0] out_count;
+    logic [19:0]     out_coef;
+    logic            out_first;
+    logic [1:0]      out_order;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            out_count[i] = queue_count[i];
+            for (int l = 0; l < 5; l++) begin
+                if (slot_send[l] && position[l] == 4'(i) && base <= 4'(i)) begin
+                    out_count[i] = slot_count[l];
+                end
+            end
+        end
+        out_coef = queue_coef[0];
+        out_first = queue_first[0];
+        out_order = queue_order[0];
+        if (base == 4'd0) begin
+            out_coef = lane_coef[0];
+            out_first = slot_cw[0];
+            out_order = slot_order[0];
+            for (int l = 4; l >= 0; l--) begin
+                if (slot_send[l] && rank[l] == 3'd0) begin
+                    out_coef = lane_coef[l];
+                    out_first = slot_cw[l];
+                    out_order = slot_order[l];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= '0;
+            queue_coef <= '0;
+            queue_first <= '0;
+            queue_order <= '0;
+            occupancy <= '0;
+            group_coef <= '0;
+        end else begin
+            if (pop) begin
+                queue_count[3:0] <= queue_count[7:4];
+                queue_coef[0] <= queue_coef[1];
+                queue_first[0] <= queue_first[1];
+                queue_order[0] <= queue_order[1];
+            end
+            for (int i = 0; i < 8; i++) begin
+                for (int l = 0; l < 5; l++) begin
+                    if (slot_send[l] && position[l] == 4'(i) + shift) begin
+                        queue_count[i] <= slot_count[l];
+                        if (i % 4 == 0) begin
+                            queue_coef[i / 4] <= lane_coef[l];
+                            queue_first[i / 4] <= slot_cw[l];
+                            queue_order[i / 4] <= slot_order[l];
+                        end
+                    end
+                end
+            end
+            occupancy <= rx_en ? occupancy_next : 4'd0;
+            if (|head) begin
+                group_coef <= cycle_coef;
+            end
+        end
+    end
+
+    // GROUP OF FOUR
+    logic [3:0][7:0] group_count;
+    logic [7:0]      group_a;
+    logic [11:0]     group_b;
+    logic            group_valid;
+    logic            group_first;
+    logic [1:0]      group_order;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_count <= '0;
+            group_a <= '0;
+            group_b <= '0;
+            group_valid <= 1'b0;
+            group_first <= 1'b0;
+            group_order <= '0;
+        end else begin
+            group_valid <= pop;
+            if (pop) begin
+                group_count <= out_count;
+                group_a <= out_coef[7:0];
+                group_b <= out_coef[19:8];
+                group_first <= out_first;
+                group_order <= out_order;
+            end
+        end
+    end
+
+    // PRODUCTS
+    logic [3:0][15:0] product;
+    logic [11:0]      product_b;
+    logic             product_valid;
+    logic             product_first;
+    logic [1:0]       product_order;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= '0;
+            product_b <= '0;
+            product_valid <= 1'b0;
+            product_first <= 1'b0;
+            product_order <= '0;
+        end else begin
+            product_valid <= group_valid & ~clear;
+            product_b <= group_b;
+            product_first <= group_first;
+            product_order <= group_order;
+            for (int s = 0; s < 4; s++) begin
+                product[s] <= group_count[s] * group_a;
+            end
+        end
+    end
+
+    // METRICS
+    // LLR has four fraction bits, so floor(LLR / 4) counts quarter nats.
+    logic [3:0][9:0] metric;
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            logic signed [16:0] llr;
+            logic signed [14:0] quarter;
+            llr = signed'({1'b0, product[s]}) - signed'({5'b00000, product_b});
+            quarter = 15'(llr >>> 2);
+            if (quarter > 15'sd511) begin
+                metric[s] = 10'h1FF;
+            end else if (quarter < -15'sd512) begin
+                metric[s] = 10'h200;
+            end else begin
+                metric[s] = quarter[9:0];
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+            beat_data <= '0;
+            beat_first <= 1'b0;
+            beat_order <= '0;
+        end else begin
+            beat_valid <= product_valid & ~clear;
+            beat_data <= metric;
+            beat_first <= product_first;
+            beat_order <= product_order;
+        end
+    end
+
+    // INVARIANTS
+    always @(posedge gated_clk) begin
+        if (rx_en) begin
+            assert (occupancy_next <= 4'd8);
+            for (int l = 0; l < 5; l++) begin
+                if (slot_send[l]) begin
+                    assert ((position[l] % 4'd4 == 4'd0) == head[l]);
+                end
+            end
+        end
+    end
+
+endmodule
