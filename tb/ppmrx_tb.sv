@@ -1,0 +1,992 @@
+`timescale 1ns/1ps
+
+module ppmrx_tb;
+  import ppm_tb_pkg::*;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         fb_rst_n = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic [47:0]  fe_bins = '0;
+  logic         fe_valid = 1'b0;
+  logic [39:0]  dec_data;
+  logic         dec_valid;
+  logic         dec_ready;
+  logic         dec_first;
+  logic [1:0]   dec_order;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [127:0] fb_in_data;
+  logic         fb_in_valid;
+  logic [127:0] fb_out_data;
+  logic         fb_out_valid;
+  logic [15:0]  scan_out;
+
+  ppmrx dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fb_rst_n     (fb_rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .fe_bins      (fe_bins),
+    .fe_valid     (fe_valid),
+    .dec_data     (dec_data),
+    .dec_valid    (dec_valid),
+    .dec_ready    (dec_ready),
+    .dec_first    (dec_first),
+    .dec_order    (dec_order),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .fb_in_data   (fb_in_data),
+    .fb_in_valid  (fb_in_valid),
+    .fb_out_data  (fb_out_data),
+    .fb_out_valid (fb_out_valid),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (16'h0000),
+    .scan_out     (scan_out)
+  );
+
+  // BENCH STATE
+  bit    armed = 1'b0;            // nothing is judged before the first reset
+  int    errors = 0;
+  string test_name = "";
+  int unsigned seed = 1;
+  real   period_ns = 6.666;
+  longint clk_cycle = 0;
+  int    fbus_mode = FBUS_IDLE;
+
+  // CLOCKS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 6.666;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts at an unrelated phase.
+  initial begin
+    #17.3;
+    forever #25.0 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) clk_cycle++;
+
+  // DECODER SINK AND FRAME BUS
+  ppm_tb_sink u_sink (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .armed     (armed),
+    .dec_data  (dec_data),
+    .dec_valid (dec_valid),
+    .dec_first (dec_first),
+    .dec_order (dec_order),
+    .dec_ready (dec_ready)
+  );
+
+  ppm_tb_frame_bus u_fbus (
+    .clk          (clk),
+    .fb_rst_n     (fb_rst_n),
+    .armed        (armed),
+    .drive_mode   (fbus_mode),
+    .fb_in_data   (fb_in_data),
+    .fb_in_valid  (fb_in_valid),
+    .fb_out_data  (fb_out_data),
+    .fb_out_valid (fb_out_valid)
+  );
+
+  task automatic fail(input string message);
+    errors++;
+    $display("CHECK FAIL %s (at %0t, clk cycle %0d)", message, $time, clk_cycle);
+  endtask
+
+  // READ DATA HELD WHILE ACKNOWLEDGED
+  logic        ack_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+
+  always @(posedge reg_clk) begin
+    if (armed && reg_rst_n && ack_before && reg_ack && reg_rdata !== rdata_before)
+      fail($sformatf("reg_rdata changed while reg_ack high: %08h to %08h", rdata_before, reg_rdata));
+    ack_before = reg_ack && reg_rst_n;
+    rdata_before = reg_rdata;
+  end
+
+  // RESETS
+  // Pins are driven at the falling clock edge. The two-flop release synchronizer makes the
+  // cycle after the second rising edge the first one that may carry a transfer.
+  task automatic receiver_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic frame_bus_reset(input int cycles);
+    @(negedge clk);
+    fb_rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    fb_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic port_reset(input int cycles);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+  endtask
+
+  task automatic reset_all();
+    fork
+      receiver_reset(8);
+      frame_bus_reset(8);
+      port_reset(5);
+    join
+  endtask
+
+  // REGISTER PORT HOST
+  localparam int REG_TIMEOUT = 400;   // register clock cycles
+
+  longint      last_ack_cycle = 0;
+  realtime     last_raise_time = 0;
+  realtime     last_ack_time = 0;
+  realtime     last_drop_time = 0;
+  bit          host_busy = 1'b0;
+  longint      access_count = 0;
+  longint      access_cycles = 0;
+
+  // Four-phase access. The host drives at the falling edge of reg_clk and samples there, so
+  // a request made just after a rising edge is sampled at the next one. Verilator lets clocked
+  // logic see a value that a resumed process assigned at the same edge, so nothing is driven
+  // from the bench at a rising edge.
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    int wait_count;
+    longint start_cycle = clk_cycle;
+    done = 1'b0;
+    rdata = '0;
+    host_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    last_raise_time = $realtime;
+
+    wait_count = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        host_busy = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      if (++wait_count > REG_TIMEOUT) begin
+        fail($sformatf("no acknowledge for %s of 0x%03h", write ? "write" : "read", addr));
+        reg_req = 1'b0;
+        host_busy = 1'b0;
+        return;
+      end
+    end
+    last_ack_cycle = clk_cycle;
+    last_ack_time = $realtime;
+    rdata = reg_rdata;
+    if (write && reg_rdata !== 32'h0)
+      fail($sformatf("reg_rdata %08h after a write of 0x%03h, expected 0", reg_rdata, addr));
+    reg_req = 1'b0;
+    last_drop_time = $realtime;
+
+    wait_count = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        host_busy = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b0)
+        break;
+      if (++wait_count > REG_TIMEOUT) begin
+        fail($sformatf("reg_ack stays high after 0x%03h", addr));
+        host_busy = 1'b0;
+        return;
+      end
+    end
+    done = 1'b1;
+    host_busy = 1'b0;
+    access_count++;
+    access_cycles += clk_cycle - start_cycle;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit done;
+    reg_access(1'b1, addr, data, rdata, done);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, addr, '0, data, done);
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected,
+                           input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03h expected %08h, got %08h (mask %08h)",
+                     what, addr, expected & mask, data & mask, mask));
+  endtask
+
+  task automatic poll(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                      input longint limit_cycles, input string what, output bit found);
+    logic [31:0] data;
+    longint start = clk_cycle;
+    found = 1'b0;
+    while (clk_cycle - start < limit_cycles) begin
+      reg_read(addr, data);
+      if ((data & mask) === (value & mask)) begin
+        found = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("%s: register 0x%03h never reached %08h (mask %08h) in %0d cycles, last %08h",
+                   what, addr, value, mask, limit_cycles, data));
+  endtask
+
+  // CASE FILES
+  logic [48:0]  bins_mem [BIN_DEPTH];
+  logic [159:0] cmds [CMD_DEPTH];
+  logic [31:0]  info [16];
+  int bin_count = 0;
+  int cmd_count = 0;
+  string case_name = "";
+
+  task automatic load_case(input string name);
+    string folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (info[k])
+      info[k] = '0;
+    $readmemh({folder, "info.hex"}, info);
+    bin_count = info[0];
+    u_sink.expected_count = info[1];
+    cmd_count = info[2];
+    if (bin_count == 0 || cmd_count == 0 || bin_count > BIN_DEPTH || info[1] > BEAT_DEPTH
+        || cmd_count > CMD_DEPTH) begin
+      fail($sformatf("case %s: missing or bad info.hex (%0d bins, %0d beats, %0d commands)",
+                     name, bin_count, info[1], cmd_count));
+      cmd_count = 0;
+      return;
+    end
+    $readmemh({folder, "bins.hex"}, bins_mem, 0, bin_count - 1);
+    $readmemh({folder, "cmds.hex"}, cmds, 0, cmd_count - 1);
+    if (info[1] != 0)
+      $readmemh({folder, "beats.hex"}, u_sink.expected, 0, info[1] - 1);
+    $display("case %s: %0d input cycles, %0d beats, %0d commands", name, bin_count, info[1], cmd_count);
+  endtask
+
+  // BIN FEEDER
+  // Entry n of bins.hex is driven at the falling edge before the rising edge that samples
+  // input cycle n. Past the end the bins are invalid.
+  int feed_pos = 0;
+  int feed_generation = 0;
+
+  task automatic feeder(input int generation);
+    feed_pos = 0;
+    forever begin
+      @(negedge clk);
+      if (generation != feed_generation)
+        break;
+      if (feed_pos < bin_count) begin
+        fe_valid = bins_mem[feed_pos][48];
+        fe_bins = bins_mem[feed_pos][47:0];
+      end else begin
+        fe_valid = 1'b0;
+        fe_bins = '0;
+      end
+      feed_pos++;
+    end
+  endtask
+
+  // Called just after a rising edge, so entry 0 is sampled at the next one.
+  task automatic start_feeder();
+    feed_generation++;
+    fork
+      feeder(feed_generation);
+    join_none
+  endtask
+
+  task automatic stop_feeder();
+    feed_generation++;
+    @(negedge clk);
+    fe_valid = 1'b0;
+    fe_bins = '0;
+  endtask
+
+  // A negative cycle means at once.
+  task automatic wait_input_cycle(input int cycle, input string what);
+    if (cycle < 0)
+      return;
+    while (feed_pos <= cycle)
+      @(posedge clk);
+    if (feed_pos > cycle + 24)
+      fail($sformatf("case %s: %s scheduled for input cycle %0d started at %0d", case_name, what,
+                     cycle, feed_pos - 1));
+  endtask
+
+  // PROBES OF THE BOUNDARY MOVE
+  int probe_latency [64];
+  int probe_beat [64];
+  int probe_slot [64];
+  int probe_metric [64];
+  int probe_count = 0;
+
+  task automatic evaluate_probes(input int limit_edges);
+    int found = -1;
+    for (int n = 0; n < probe_count; n++) begin
+      logic [9:0] metric;
+      if (probe_beat[n] >= u_sink.received_count)
+        continue;
+      metric = u_sink.received[probe_beat[n]][probe_slot[n] * 10 +: 10];
+      if (metric == probe_metric[n][9:0] && (found < 0 || probe_latency[n] < found))
+        found = probe_latency[n];
+    end
+    if (found < 0) begin
+      fail("no boundary move seen at any probed latency");
+      return;
+    end
+    $display("FIGURE move_edges %0d", found + 1);
+    if (found + 1 > limit_edges)
+      fail($sformatf("boundary moved %0d edges after the error's last bin, limit %0d", found + 1, limit_edges));
+  endtask
+
+  // ELASTIC BUFFER OVERFLOW
+  task automatic check_gap(input int limit_cycles);
+    logic [31:0] drops;
+    logic [31:0] status;
+    int base;
+    int total;
+    int held;
+    bit matched;
+    longint start;
+
+    reg_read(ADDR_EBUF_DROPS, drops);
+    reg_read(ADDR_STATUS, status);
+    base = u_sink.gap_base;
+    total = u_sink.expected_count;
+    if (drops == 0)
+      fail("EBUF_DROPS is 0 after a stall long enough to overflow");
+    if (!status[ST_OVERFLOW])
+      fail("STATUS[4] not set after an overflow");
+    if (base < 0) begin
+      fail("the sink never stalled");
+      return;
+    end
+    if (drops >= total) begin
+      fail($sformatf("EBUF_DROPS %0d not below the %0d beats of the case", drops, total));
+      return;
+    end
+
+    start = clk_cycle;
+    while (u_sink.received_count < total - int'(drops) && clk_cycle - start < limit_cycles)
+      @(posedge clk);
+    if (u_sink.received_count != total - int'(drops))
+      fail($sformatf("received %0d beats after the overflow, expected %0d less %0d dropped",
+                     u_sink.received_count, total, drops));
+
+    // Beats held by the buffer are the expected ones up to a point, then one gap of the drops.
+    matched = 1'b0;
+    for (held = 256; held <= 264 && !matched; held++) begin
+      bit good = 1'b1;
+      for (int k = 0; k < total - int'(drops) && good; k++) begin
+        int source = (k < base + held) ? k : k + int'(drops);
+        if (k >= u_sink.received_count || u_sink.received[k] !== u_sink.expected[source])
+          good = 1'b0;
+      end
+      if (good) begin
+        matched = 1'b1;
+        $display("FIGURE ebuf_beats_held %0d", held);
+        $display("overflow: %0d beats before the stall, %0d held, %0d dropped", base, held, drops);
+      end
+    end
+    if (!matched)
+      fail($sformatf("beats after the stall are not the expected ones with one gap of %0d after 256 to 264 held",
+                     drops));
+  endtask
+
+  // HOOKS
+  bit case_abort = 1'b0;
+  bit replay_pending = 1'b0;
+  bit hooks_enabled = 1'b1;
+
+  // COMMAND INTERPRETER
+  task automatic run_case(input string name);
+    load_case(name);
+    u_sink.clear();
+    probe_count = 0;
+    start_feeder();
+    run_commands();
+  endtask
+
+  task automatic run_commands();
+    case_abort = 1'b0;
+    for (int n = 0; n < cmd_count && !case_abort; n++) begin
+      if (cmds[n][159:152] == OP_END)
+        break;
+      run_command(n);
+    end
+  endtask
+
+  task automatic run_command(input int n);
+    logic [7:0]  op;
+    logic [23:0] arg;
+    int          cycle;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit          found;
+    string       what;
+    {op, arg, cycle, addr, data, mask} = {cmds[n][159:152], cmds[n][151:128], cmds[n][127:96],
+                                          cmds[n][75:64], cmds[n][63:32], cmds[n][31:0]};
+    what = $sformatf("case %s command %0d", case_name, n);
+    if (op != OP_PROBE)
+      wait_input_cycle(cycle, what);
+
+    case (op)
+      OP_WRITE:
+        reg_write(addr, data);
+      OP_READ:
+        reg_check(addr, data, mask, what);
+      OP_POLL:
+        poll(addr, data, mask, longint'(arg) * 64, what, found);
+      OP_SEARCH: begin
+        longint acknowledged;
+        reg_write(ADDR_SEARCH, 32'h1);
+        acknowledged = last_ack_cycle;
+        if (!data[1]) begin
+          poll(ADDR_STATUS, 32'h2, 32'h2, longint'(arg) * 64, what, found);
+          if (found && data[0])
+            $display("FIGURE search_cycles %0d", last_ack_cycle - acknowledged);
+          else if (found)
+            $display("search done %0d cycles after its acknowledge", last_ack_cycle - acknowledged);
+        end
+      end
+      OP_FIGURE:
+        case (data)
+          0: $display("FIGURE power_start_ns %0d", $time);
+          1: $display("FIGURE power_end_ns %0d", $time);
+          default: fail($sformatf("%s: unknown figure %0d", what, data));
+        endcase
+      OP_BEATS: begin
+        longint start = clk_cycle;
+        int target = (data == 0) ? u_sink.expected_count : int'(data);
+        while (u_sink.received_count < target && clk_cycle - start < longint'(arg) * 64)
+          @(posedge clk);
+        if (u_sink.received_count < target)
+          fail($sformatf("%s: %0d of %0d beats received", what, u_sink.received_count, target));
+      end
+      OP_READY: begin
+        u_sink.ready_mode = int'(data);
+        if (arg[0]) begin
+          u_sink.strict = 1'b0;
+          u_sink.gap_base = -1;
+        end
+      end
+      OP_FBUS:
+        fbus_mode = int'(data);
+      OP_PROBE:
+        if (probe_count < 64) begin
+          probe_latency[probe_count] = int'(arg);
+          probe_beat[probe_count] = int'(addr);
+          probe_slot[probe_count] = int'(data);
+          probe_metric[probe_count] = int'(mask);
+          probe_count++;
+        end
+      OP_WAIT: ;
+      OP_GAP_CHECK:
+        check_gap(int'(arg) * 64);
+      OP_HOOK:
+        if (hooks_enabled)
+          hook(int'(arg));
+      OP_PROBE_EVAL:
+        evaluate_probes(int'(arg));
+      default:
+        fail($sformatf("%s: unknown command %0d", what, op));
+    endcase
+  endtask
+
+  // TEST HOOKS
+  task automatic hook(input int id);
+    case (id)
+      1: reset_alone_in_traffic();
+      2: receiver_reset_in_traffic();
+      default: fail($sformatf("unknown hook %0d", id));
+    endcase
+  endtask
+
+  // fb_rst_n and reg_rst_n alone while beats flow: the receiver keeps running.
+  task automatic reset_alone_in_traffic();
+    logic [31:0] mode;
+    logic [31:0] ctrl;
+    logic [31:0] data;
+    bit done;
+
+    reg_read(ADDR_MODE, mode);
+    reg_read(ADDR_CTRL, ctrl);
+
+    frame_bus_reset(4);
+    if (fb_out_valid !== 1'b0)
+      fail("fb_out_valid high right after fb_rst_n");
+
+    port_reset(4);
+    reg_access(1'b0, ADDR_MODE, '0, data, done);
+    if (!done)
+      fail("read in the first cycle after reg_rst_n not completed");
+    else if (data !== mode)
+      fail($sformatf("MODE changed by reg_rst_n: %08h to %08h", mode, data));
+    reg_check(ADDR_CTRL, ctrl, '1, "CTRL after reg_rst_n");
+  endtask
+
+  // rst_n at minimum length while beats flow and frames pass at full rate.
+  task automatic receiver_reset_in_traffic();
+    logic [31:0] data;
+    bit done;
+    int frames = u_fbus.delivered;
+
+    fbus_mode = FBUS_FULL;
+    stop_feeder();
+    receiver_reset(4);
+    start_feeder();
+
+    // The replay starts its bins in the first cycle after the reset. A register read is
+    // raised in the same cycle.
+    u_sink.clear();
+    reg_access(1'b0, ADDR_DWELL, '0, data, done);
+    if (data !== reset_value(ADDR_DWELL))
+      fail($sformatf("DWELL after rst_n: expected %08h, got %08h", reset_value(ADDR_DWELL), data));
+    reg_check(ADDR_CTRL, 32'h0, '1, "CTRL after rst_n");
+    reg_check(ADDR_MODE, 32'h0, '1, "MODE after rst_n");
+    if (u_fbus.delivered <= frames)
+      fail("no frames delivered across rst_n");
+    case_abort = 1'b1;
+    hooks_enabled = 1'b0;
+    replay_pending = 1'b1;
+  endtask
+
+  // TESTS
+  task automatic test_resets();
+    // the three resets together at minimum length, then transfers in the first cycle after each
+    min_resets_together();
+
+    // each reset alone in mid-traffic, then a replay after rst_n
+    hooks_enabled = 1'b1;
+    replay_pending = 1'b0;
+    run_case("resets");
+    if (!replay_pending)
+      fail("case resets ended before its receiver reset");
+    else begin
+      // The feeder restarted in the first cycle after the reset, so the commands run again
+      // from input cycle 0 and every beat is checked once more.
+      hooks_enabled = 1'b0;
+      run_commands();
+    end
+
+    sweep_receiver_reset();
+    sweep_port_reset();
+    read_pending_in_reset();
+  endtask
+
+  task automatic min_resets_together();
+    logic [31:0] data;
+    bit done;
+    int frames;
+    logic [127:0] frame;
+
+    fbus_mode = FBUS_RANDOM;
+    repeat (20) @(posedge clk);
+
+    // overlapping assertion, released in the order fb_rst_n, rst_n, reg_rst_n
+    fork
+      begin
+        @(negedge clk);
+        fb_rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        fb_rst_n = 1'b1;
+      end
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        repeat (4) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    // first register transfer right after reg_rst_n ends
+    repeat (2) @(posedge reg_clk);
+    reg_access(1'b0, ADDR_ID, '0, data, done);
+    if (!done || data !== reset_value(ADDR_ID))
+      fail($sformatf("ID read in the first cycle after the resets: got %08h", data));
+    check_reset_values("after the resets together");
+
+    // each reset alone at its minimum length, with a transfer in its first free cycle
+    // The driver takes its mode at the rising edge, so one frame is driven after the second
+    // edge past the release and sampled at the third, the first cycle after the reset.
+    fbus_mode = FBUS_IDLE;
+    repeat (8) @(posedge clk);
+    frames = u_fbus.delivered;
+    @(negedge clk);
+    fb_rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    fb_rst_n = 1'b1;
+    @(negedge clk);
+    fbus_mode = FBUS_FULL;
+    @(negedge clk);
+    fbus_mode = FBUS_IDLE;
+    repeat (8) @(posedge clk);
+    if (u_fbus.delivered != frames + 1)
+      fail($sformatf("frame offered in the first cycle after fb_rst_n: %0d delivered, expected 1",
+                     u_fbus.delivered - frames));
+
+    reg_write(ADDR_DWELL, 32'h0000_1000);
+    port_reset(4);
+    reg_access(1'b1, ADDR_LOCK_WAIT, 32'h0001_2345, data, done);
+    if (!done)
+      fail("write in the first cycle after reg_rst_n not completed");
+    reg_check(ADDR_LOCK_WAIT, 32'h0001_2345, '1, "LOCK_WAIT written after reg_rst_n");
+    reg_check(ADDR_DWELL, 32'h0000_1000, '1, "DWELL kept over reg_rst_n");
+
+    reg_write(ADDR_DWELL, 32'h0000_1000);
+    receiver_reset(4);
+    check_reset_values("after rst_n at minimum length");
+  endtask
+
+  task automatic check_reset_values(input string what);
+    logic [11:0] list [] = '{ADDR_ID, ADDR_CTRL, ADDR_MODE, ADDR_DWELL, ADDR_LOOP, ADDR_CORR,
+                            ADDR_LOCK_WAIT, ADDR_STATUS, ADDR_BEST, ADDR_BEST_OFFSET,
+                            12'h020, 12'h023, 12'h040, 12'h04F, 12'h050, 12'h080};
+    foreach (list[k])
+      reg_check(list[k], reset_value(list[k]), '1, what);
+  endtask
+
+  // rst_n of minimum length swept across a write of DWELL, one main-clock period at a time.
+  task automatic sweep_receiver_reset();
+    logic [31:0] data;
+    bit done;
+    int points = 0;
+    int both = 0;
+    fbus_mode = FBUS_FULL;
+    for (int step = 0; step < 56; step++) begin
+      logic [31:0] value = 32'h0000_2000 + 32'(step) * 64;
+      realtime assert_time;
+      realtime release_time;
+      realtime drop_time;
+      fork
+        reg_access(1'b1, ADDR_DWELL, value, data, done);
+        begin
+          wait (reg_req === 1'b1);
+          #(step * period_ns);
+          @(negedge clk);
+          assert_time = $realtime;
+          rst_n = 1'b0;
+          repeat (4) @(negedge clk);
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      drop_time = last_drop_time;
+      if (!done)
+        fail($sformatf("reset sweep step %0d: write not completed", step));
+      reg_read(ADDR_DWELL, data);
+      points++;
+      if (drop_time < assert_time) begin
+        if (data !== reset_value(ADDR_DWELL))
+          fail($sformatf("reset sweep step %0d: write acknowledged before rst_n survived it (%08h)", step, data));
+      end else if (drop_time > release_time + 4 * period_ns) begin
+        if (data !== value)
+          fail($sformatf("reset sweep step %0d: request pending over rst_n not performed (DWELL %08h, expected %08h)",
+                         step, data, value));
+      end else begin
+        both++;
+        if (data !== value && data !== reset_value(ADDR_DWELL))
+          fail($sformatf("reset sweep step %0d: DWELL %08h is neither the written nor the reset value", step, data));
+      end
+      reg_check(ADDR_MODE, 32'h0, '1, $sformatf("reset sweep step %0d", step));
+      reg_check(ADDR_LOCK_WAIT, reset_value(ADDR_LOCK_WAIT), '1, $sformatf("reset sweep step %0d", step));
+    end
+    $display("receiver reset swept over %0d points of a write, %0d of them on the acknowledge edge", points, both);
+  endtask
+
+  // reg_rst_n of minimum length swept across a write, then a write in the first cycle after.
+  task automatic sweep_port_reset();
+    logic [31:0] data;
+    bit done;
+    int completed = 0;
+    int dropped = 0;
+    logic [11:0] neighbours [] = '{ADDR_CTRL, ADDR_MODE, ADDR_LOOP, ADDR_CORR, ADDR_LOCK_WAIT,
+                                  12'h023, 12'h043, 12'h053, 12'h083, 12'h013};
+    logic [31:0] kept [10];
+
+    reg_write(ADDR_DWELL, 32'h0000_1000);
+    foreach (neighbours[k])
+      reg_read(neighbours[k], kept[k]);
+
+    for (int step = 0; step < 56; step++) begin
+      logic [31:0] value = 32'h0000_4000 + 32'(step) * 64;
+      logic [31:0] old_value;
+      reg_read(ADDR_DWELL, old_value);
+      fork
+        reg_access(1'b1, ADDR_DWELL, value, data, done);
+        begin
+          wait (reg_req === 1'b1);
+          #(step * period_ns);
+          @(negedge clk);
+          reg_rst_n = 1'b0;
+          reg_req = 1'b0;
+          repeat (4) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          repeat (2) @(posedge reg_clk);
+        end
+      join
+
+      // the next write, of another register, in the first cycle after the reset ends
+      reg_access(1'b1, ADDR_CW_LEN + 12'h1, 32'(100 + step), data, done);
+      if (!done)
+        fail($sformatf("port reset sweep step %0d: write after reg_rst_n not completed", step));
+      reg_read(ADDR_DWELL, data);
+      if (data === value)
+        completed++;
+      else if (data === old_value)
+        dropped++;
+      else
+        fail($sformatf("port reset sweep step %0d: DWELL %08h is neither %08h nor the old %08h",
+                       step, data, value, old_value));
+      reg_check(ADDR_CW_LEN + 12'h1, 32'(100 + step), '1, $sformatf("port reset sweep step %0d", step));
+      foreach (neighbours[k])
+        reg_check(neighbours[k], kept[k], '1, $sformatf("port reset sweep step %0d", step));
+    end
+    $display("register port reset swept over 56 points: write completed %0d times, not performed %0d times",
+             completed, dropped);
+    if (completed == 0 || dropped == 0)
+      fail("port reset sweep never saw both outcomes of a cut write");
+  endtask
+
+  // A read raised during a long rst_n waits for its end and returns the reset value.
+  task automatic read_pending_in_reset();
+    logic [31:0] data;
+    bit done;
+    realtime release_time;
+    reg_write(ADDR_LOOP, 32'h0001_2345);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        #(400.0);
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        #(20.0);
+        reg_access(1'b0, ADDR_LOOP, '0, data, done);
+      end
+    join
+    if (!done)
+      fail("read raised during rst_n not completed");
+    if (last_ack_time < release_time)
+      fail($sformatf("read acknowledged at %0t, during rst_n (released at %0t)", last_ack_time, release_time));
+    if (data !== reset_value(ADDR_LOOP))
+      fail($sformatf("read pending over rst_n returned %08h, expected the reset value %08h", data,
+                     reset_value(ADDR_LOOP)));
+  endtask
+
+  // REGISTER TEST
+  task automatic test_registers();
+    logic [11:0] rw_list [$];
+    logic [11:0] ro_list [] = '{ADDR_ID, ADDR_STATUS, ADDR_FE_GAPS, ADDR_EBUF_DROPS, ADDR_TRACK_OFFSET,
+                               ADDR_BEST, ADDR_BEST_OFFSET, 12'h100, 12'h13F};
+    logic [11:0] unlisted [] = '{12'h00D, 12'h00E, 12'h00F, 12'h012, 12'h01F, 12'h024, 12'h03F,
+                                12'h060, 12'h07F, 12'h090, 12'h0FF, 12'h140, 12'h3FF, 12'h600, 12'hFFF};
+    logic [31:0] data;
+    bit found;
+    longint acknowledged;
+
+    // reset values
+    for (int a = 0; a < 12'h140; a++) begin
+      if (a inside {[12'h000:12'h00C], 12'h010, 12'h011, [12'h020:12'h023], [12'h040:12'h05F],
+                    [12'h080:12'h08F], [12'h100:12'h13F]})
+        reg_check(12'(a), reset_value(12'(a)), '1, "reset value");
+    end
+    foreach (unlisted[k])
+      reg_check(unlisted[k], 32'h0, '1, "unlisted address");
+
+    // read-write registers: all ones, then a value of their own each
+    rw_list = '{ADDR_CTRL, ADDR_MODE, ADDR_DWELL, ADDR_LOOP, ADDR_CORR, ADDR_LOCK_WAIT};
+    for (int a = 12'h020; a <= 12'h023; a++) rw_list.push_back(12'(a));
+    for (int a = 12'h040; a <= 12'h05F; a++) rw_list.push_back(12'(a));
+    for (int a = 12'h080; a <= 12'h08F; a++) rw_list.push_back(12'(a));
+    foreach (rw_list[k]) begin
+      reg_write(rw_list[k], 32'hFFFF_FFFF);
+      reg_check(rw_list[k], rw_mask(rw_list[k]), '1, "all ones written");
+    end
+    foreach (rw_list[k])
+      reg_write(rw_list[k], own_value(rw_list[k]));
+    foreach (rw_list[k])
+      reg_check(rw_list[k], own_value(rw_list[k]) & rw_mask(rw_list[k]), '1, "own value written");
+    reg_write(ADDR_CTRL, 32'h0);
+
+    // read-only registers ignore writes
+    foreach (ro_list[k]) begin
+      logic [31:0] old_value;
+      reg_read(ro_list[k], old_value);
+      reg_write(ro_list[k], ~old_value);
+      reg_check(ro_list[k], old_value, '1, "read-only register written");
+    end
+    reg_write(ADDR_SEARCH, 32'h0);
+    reg_check(ADDR_SEARCH, 32'h0, '1, "SEARCH reads 0");
+    reg_check(ADDR_STATUS_CLR, 32'h0, '1, "STATUS_CLR reads 0");
+    foreach (unlisted[k])
+      reg_write(unlisted[k], 32'hFFFF_FFFF);
+    foreach (unlisted[k])
+      reg_check(unlisted[k], 32'h0, '1, "unlisted address written");
+
+    // template access with RX_EN clear
+    begin
+      logic [11:0] tmpl [] = '{12'h400, 12'h47F, 12'h480, 12'h4FF, 12'h500, 12'h57F, 12'h580, 12'h5FF};
+      foreach (tmpl[k])
+        reg_write(tmpl[k], 32'hA500_0000 ^ {20'h0, tmpl[k]} ^ (32'h0101_0101 << k));
+      foreach (tmpl[k])
+        reg_check(tmpl[k], 32'hA500_0000 ^ {20'h0, tmpl[k]} ^ (32'h0101_0101 << k), '1, "template word");
+
+      // refused with RX_EN set
+      reg_write(ADDR_CTRL, 32'h1);
+      reg_check(ADDR_STATUS, 32'h0, 32'h20, "STATUS[5] old_value a refused access");
+      reg_check(12'h480, 32'h0, '1, "template read while RX_EN set");
+      reg_check(ADDR_STATUS, 32'h20, 32'h20, "STATUS[5] after a refused read");
+      reg_write(ADDR_STATUS_CLR, 32'h20);
+      reg_check(ADDR_STATUS, 32'h0, 32'h20, "STATUS[5] after STATUS_CLR");
+      reg_write(12'h580, 32'h1234_5678);
+      reg_check(ADDR_STATUS, 32'h20, 32'h20, "STATUS[5] after a refused write");
+      reg_write(ADDR_CTRL, 32'h0);
+      reg_check(12'h580, 32'hA500_0000 ^ 32'h580 ^ (32'h0101_0101 << 6), '1, "template word after a refused write");
+      reg_write(ADDR_STATUS_CLR, 32'h20);
+      reg_check(ADDR_STATUS, 32'h0, 32'h20, "STATUS[5] cleared");
+    end
+
+    // Zero bins give every lane E = 0. Ten invalid cycles come old_value the frame starts and
+    // 37 inside it.
+    for (int n = 0; n < BIN_DEPTH; n++)
+      bins_mem[n] = {1'b1, 48'h0};
+    for (int n = 0; n < 10; n++)
+      bins_mem[n] = '0;
+    for (int n = 300; n < 337; n++)
+      bins_mem[n] = '0;
+    bin_count = 6000;
+    case_name = "registers";
+    start_feeder();
+    wait_input_cycle(400, "FE_GAPS read");
+    reg_check(ADDR_FE_GAPS, 32'd37, '1, "FE_GAPS");
+
+    // search, with a second SEARCH while it runs
+    reg_write(ADDR_DWELL, 32'd512);
+    reg_write(ADDR_SEARCH, 32'h1);
+    acknowledged = last_ack_cycle;
+    reg_check(ADDR_STATUS, 32'h1, 32'h3, "search busy");
+    reg_write(ADDR_SEARCH, 32'h1);
+    reg_check(ADDR_STATUS, 32'h41, 32'h43, "second SEARCH during a search");
+    poll(ADDR_STATUS, 32'h2, 32'h3, 4000, "search done", found);
+    if (found && last_ack_cycle - acknowledged > 512 + 64 + 400)
+      fail($sformatf("search took %0d cycles with DWELL 512, so the second SEARCH restarted it",
+                     last_ack_cycle - acknowledged));
+    reg_check(ADDR_STATUS, 32'h242, 32'h243, "no signal after a search of zero bins");
+    reg_check(ADDR_BEST, 32'h0, '1, "BEST with no signal");
+    reg_write(ADDR_STATUS_CLR, 32'h40);
+    reg_check(ADDR_STATUS, 32'h0, 32'h40, "STATUS[6] cleared");
+    reg_write(ADDR_STATUS_CLR, 32'h2);
+    reg_check(ADDR_STATUS, 32'h2, 32'h2, "STATUS_CLR leaves the search done bit");
+    stop_feeder();
+  endtask
+
+  function automatic logic [31:0] own_value(input logic [11:0] addr);
+    logic [31:0] value = {addr, 8'h5A, addr} ^ 32'h3C3C_0F0F;
+    if (addr == ADDR_CTRL)
+      return 32'h0;
+    if (addr == ADDR_DWELL)
+      return 32'h0000_3A40;
+    if (addr inside {[12'h020:12'h023]})
+      return 32'h0000_0100 + {20'h0, addr};
+    return value;
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    realtime limit_ns = 4.0e6;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("CHECK FAIL watchdog after %0.0f ns in test %s", limit_ns, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    u_sink.ready_mode = READY_ALWAYS;
+    reset_all();
+    armed = 1'b1;
+
+    case (test_name)
+      "workload", "saturation", "period_group", "switch_locked", "switch_unlocked", "backpressure":
+        run_case(test_name);
+      "drift": begin
+        run_case("drift");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("drift_step");
+      end
+      "resets":
+        test_resets();
+      "registers":
+        test_registers();
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    errors += u_sink.errors + u_fbus.errors;
+    $display("%0d beats received (%0d of them past the end of the case), %0d frames passed, %0d register accesses of %0d cycles on average, %0d errors",
+             u_sink.received_count, u_sink.extra_count, u_fbus.delivered, access_count,
+             access_count == 0 ? 0 : access_cycles / access_count, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
