@@ -211,7 +211,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
    * - 0x007
      - ``LOCK_WAIT``
      - RW
-     - 0x0004_0000
+     - 0x000C_0000
      - [19:0] cycles the mode controller waits for lock on each search candidate.
    * - 0x008
      - ``STATUS``

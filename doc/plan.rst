@@ -29,8 +29,8 @@ Two more register stages carry the bins, ``fc`` and a frame-started flag north t
 Hypothesis lanes
 ----------------
 
-There are ``N_LANES`` lanes (16; the design accepts 8 to 16 in steps of 4).
-With ``MANUAL_HYP`` clear, at 16 lanes lane l takes hypothesis l. At 8 lanes lane l keeps order l/2 and takes width code (l mod 2) in the first dwell of a search and (l mod 2) + 2 in the second, so P stays the same across the swap.
+There are ``N_LANES`` lanes, 12 in this design (the RTL accepts 8, 12 or 16; see Sizes).
+With ``MANUAL_HYP`` clear, each lane keeps one order over a search and steps its width, so P stays the same across its dwells. With L = ``N_LANES``/4 lanes an order, lane l takes order l/L and width code (l mod L) + L·d in dwell d of the search. A lane whose width code would be 4 or more sits that dwell out, clock-gated with its state kept. At 16 lanes a search is one dwell, and at 8 or 12 lanes it is two.
 With ``MANUAL_HYP`` set, lane l takes ``LANE_HYP[l]`` and a search takes one dwell.
 
 Fold
@@ -169,3 +169,45 @@ Sign-off modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (
 Clock gates (``ppm_clock_gate``, around sg13g2_slgcp_1) stop idle lanes, the correlator, the metric unit and the frame-bus data registers; ``test_mode`` holds them open.
 Synchronizers (``ppm_sync``) and reset synchronizers (``ppm_reset_sync``) are wrappers; ``test_mode`` bypasses the reset synchronizers.
 Full scan has 16 chains: chain 15 holds the ``reg_clk`` flops and chains 0 to 14 the ``clk`` flops, stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
+
+Sizes
+-----
+
+The first synthesis of the full design at 16 lanes gave 138,148 cells and 4.43 mm2 with macros, and its placement 160,418 cells in a core of 7.9 mm2 at 66% utilization. That breaks both halves of the sizing rule: placed cells must stay within 15% of 115,000 (132,000) and the outline under 7 mm2. A lane places at about 7,100 cells and 0.161 mm2 of cells, against the 4,500 that the first estimate gave, because its evaluator and header match hold about 1,600 flops and the kit has no flop with an enable.
+We therefore set ``N_LANES`` to 12, the largest count that fits. Synthesis then gives 109,226 cells and 3.50 mm2 with macros, 16 SRAMs in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Placed, 16-lane trial
+   * - Hypothesis lanes
+     - 72,000 (16)
+     - 6,900 a lane
+   * - Fine correlator
+     - 14,000
+     - 2,650
+   * - Slot metric unit
+     - 6,000
+     - 3,480
+   * - Slot former and timing loop
+     - 4,000
+     - 5,970
+   * - Search and mode controllers
+     - 3,000
+     - 5,500
+   * - Elastic buffer and decoder link
+     - 2,500
+     - 1,500
+   * - Register port and register file
+     - 5,000
+     - 5,980
+   * - Frame bus and bin broadcast
+     - 2,500
+     - 750
+
+The per-unit figures are the placed counts of the 16-lane trial, which include scan flops and repair buffers inside each unit. With 12 lanes the macros are 14 two-port SRAMs of 0.0963 mm2 and 2 single-port SRAMs of 0.0495 mm2, 1.45 mm2 in all.
+A full search now takes two dwells of 8,192 cycles, as the requirements accept below 16 lanes, so ``FIGURE search_cycles`` reads about 16,800 cycles.
+
+Floorplan sizing, 12 lanes: cells of about 2.7 mm2 after scan insertion and 1.45 mm2 of macros at 62% give a core of about 6.7 mm2, which at 1.6:1 is about 3.27 x 2.04 mm. That is wider than the lane array's minimum of 3,110 um (four 702.83 um SRAMs, two 10 um gaps, a 200 um central channel and two 40 um edge channels), and the lanes form a 4 x 3 array.

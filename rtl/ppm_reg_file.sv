@@ -95,7 +95,7 @@ module ppm_reg_file (
     localparam logic [19:0]       LOOP_RESET       = 20'h8_6208;
     localparam logic [5:0]        CORR_THR_RESET   = 6'h1C;
     localparam logic [1:0]        CORR_MISS_RESET  = 2'd3;
-    localparam logic [19:0]       LOCK_WAIT_RESET  = 20'h4_0000;
+    localparam logic [19:0]       LOCK_WAIT_RESET  = 20'hC_0000;
     localparam logic [3:0][11:0]  CW_LEN_RESET     = {12'd2192, 12'd2552, 12'd3056, 12'd3812};
     localparam logic [19:0]       COEF_RESET       = 20'h0_0010;
 

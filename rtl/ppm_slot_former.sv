@@ -440,14 +440,18 @@ module ppm_slot_former (
     end
 
     // TRACK OFFSET
+    logic [12:0] frame_offset;
+
     ppm_frame_offset u_offset (
         .clk         (clk),
         .rst_n       (rst_n),
         .frame_count (trk_fc),
         .position    (sym),
         .span        ({1'b0, order0} + {1'b0, width0}),
-        .offset      (track_offset)
+        .offset      (frame_offset)
     );
+
+    assign track_offset = rx_en ? frame_offset : 13'd0;
 
     // INVARIANTS
     always @(posedge clk) begin

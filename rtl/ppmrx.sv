@@ -1,6 +1,6 @@
 // Adaptive-order PPM downlink receiver, top level.
 module ppmrx #(
-    parameter int N_LANES = 16
+    parameter int N_LANES = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,

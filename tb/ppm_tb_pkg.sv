@@ -85,7 +85,7 @@ package ppm_tb_pkg;
       ADDR_DWELL:           return 32'd8192;
       ADDR_LOOP:            return 32'h0008_6208;
       ADDR_CORR:            return 32'h0000_031C;
-      ADDR_LOCK_WAIT:       return 32'h0004_0000;
+      ADDR_LOCK_WAIT:       return 32'h000C_0000;
       12'h020:              return 32'd3812;
       12'h021:              return 32'd3056;
       12'h022:              return 32'd2552;

@@ -53,7 +53,7 @@ def _rw_table():
         DWELL: (8192, 0xFFC0),
         LOOP: (0x0008_6208, 0xFFFFF),
         CORR: (0x0000_031C, 0x33F),
-        LOCK_WAIT: (0x0004_0000, 0xFFFFF),
+        LOCK_WAIT: (0x000C_0000, 0xFFFFF),
     }
     for order, length in enumerate((3812, 3056, 2552, 2192)):
         table[CW_LEN + order] = (length, 0xFFF)

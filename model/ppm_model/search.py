@@ -45,17 +45,21 @@ class SearchOutcome:
 
 
 def assign_hypotheses(n_lanes, manual, lane_hyp, dwell_number):
+    """Hypothesis of each lane in one dwell of a search; None where a lane sits the dwell out."""
     if manual:
         return [lane_hyp[lane] & 0xF for lane in range(n_lanes)]
-    if n_lanes == 16:
-        return list(range(16))
-    if n_lanes == 8:
-        return [4 * (lane // 2) + (lane % 2) + 2 * dwell_number for lane in range(8)]
-    raise NotImplementedError("automatic hypotheses are specified for 8 and 16 lanes only")
+    if n_lanes not in (8, 12, 16):
+        raise NotImplementedError("automatic hypotheses are specified for 8, 12 and 16 lanes")
+    per_order = n_lanes // 4
+    hyps = []
+    for lane in range(n_lanes):
+        width = lane % per_order + per_order * dwell_number
+        hyps.append(4 * (lane // per_order) + width if width < 4 else None)
+    return hyps
 
 
 def search_dwells(n_lanes, manual):
-    return 2 if (n_lanes == 8 and not manual) else 1
+    return 1 if (manual or n_lanes == 16) else 2
 
 
 def beats(result_a, result_b):
@@ -138,6 +142,10 @@ class Acquisition:
         hdr_words = [self.history.at(reg.HDR + k, start) for k in range(16)]
         dwell = Dwell(start, length, hyps, kind, search, number)
         for lane, hyp in zip(self.lanes, hyps):
+            if hyp is None:
+                dwell.header_phases.append(None)
+                dwell.header_symbols.append(None)
+                continue
             hypothesis = HYPOTHESES[hyp]
             dwell.header_phases.append(lane.start_dwell(hypothesis))
             dwell.header_symbols.append(reg.hdr_symbols(hdr_words, hypothesis.order_code))
@@ -148,6 +156,9 @@ class Acquisition:
         results = []
         for lane, hyp, phase, symbols in zip(self.lanes, dwell.hyps, dwell.header_phases,
                                              dwell.header_symbols):
+            if hyp is None:
+                results.append(None)
+                continue
             results.append(lane.run_dwell(self.bins, dwell.start, dwell.length,
                                           HYPOTHESES[hyp], phase, symbols))
         return results
@@ -218,9 +229,10 @@ class Acquisition:
 
             results = self.close_dwell(ended)
             for lane, result in zip(self.lanes, results):
-                lane.finish_dwell(result)
+                if result is not None:
+                    lane.finish_dwell(result)
             if ended.kind == "search":
-                ended.search.lane_results += results
+                ended.search.lane_results += [result for result in results if result is not None]
                 if ended.number + 1 == ended.search.dwells:
                     ended.search.end_cycle = ended.end
                     busy_until = ended.end + self.result_latency

@@ -321,7 +321,7 @@ module tb_reg_port;
         writable[12'h003] = 1'b1; write_mask[12'h003] = 32'h0000_FFC0; shadow[12'h003] = 32'd8192;
         writable[12'h004] = 1'b1; write_mask[12'h004] = 32'h000F_FFFF; shadow[12'h004] = 32'h0008_6208;
         writable[12'h005] = 1'b1; write_mask[12'h005] = 32'h0000_033F; shadow[12'h005] = 32'h0000_031C;
-        writable[12'h007] = 1'b1; write_mask[12'h007] = 32'h000F_FFFF; shadow[12'h007] = 32'h0004_0000;
+        writable[12'h007] = 1'b1; write_mask[12'h007] = 32'h000F_FFFF; shadow[12'h007] = 32'h000C_0000;
         shadow[12'h020] = 32'd3812;
         shadow[12'h021] = 32'd3056;
         shadow[12'h022] = 32'd2552;

@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by readers who had no part in it and worked concrete cases through it.
+A second reading raised the cases D1 to D6.
+Each row gives the failing case as found, its severity, the change to the plan or the reason for none, and the test or run that covers it.
+Runs named ``+test=...`` are runs of the top-level testbench (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Order 32 at 4-bin slots and order 16 at 8-bin slots both fold on 160 bins with a 32-bin guard, so their lanes report the same energies and the search can pick the wrong order.
+     - high
+     - The fold finds period and guard phase only. The candidates with equal M·W are tried by the mode controller and resolved by the correlator's marker match, ordered by header score.
+     - ``+test=period_group``; model self-test of the tie in each period group
+   * - R2
+     - At the dwell boundary the last read-modify-writes of the old dwell land in the first cycles of the new one, while an in-order evaluator already reads those words.
+     - high
+     - The evaluator starts at the first word that the old dwell folded, F, and reads F + j in cycle j, so each read trails the last write of its word. The lane asserts that its two ports never address one word in one cycle.
+     - lane unit test at every order and width (read-to-write distance 3, the design's only one); the assertion is on in every bench run
+   * - R3
+     - Four-position block sums cannot score single-position phases, so at order 16 only 5 of 20 phases were computable.
+     - medium
+     - The evaluator holds single positions, M/4 for the window and M/4 − 1 for the wrap.
+     - lane unit test against the model with the guard at every offset 0 to 3 inside a word, at each order
+   * - R4
+     - In daylight at order 16 and 4-bin slots every 8-bit position clips at 255 and the lane is blind.
+     - medium
+     - A lane stops folding after the period in which a position first reaches 255. Scores are compared as ratios, and the periods folded are reported.
+     - ``+test=saturation``; lane unit test of the stop
+   * - R5
+     - A one-cycle mode switch misframes the metric stream, and the decoder cannot see where the order changes.
+     - high
+     - Mode and codeword-start tag travel with the slots and each unit switches when the tag reaches it. ``dec_order`` leaves with ``dec_first``.
+     - ``+test=switch_locked``, every beat checked against the model
+   * - R6
+     - A new mode never takes effect while unlocked, because the switch waits for a boundary that an unlocked correlator never flags.
+     - high
+     - While unlocked a request applies on the next cycle and restarts the tracking path.
+     - ``+test=switch_unlocked``
+   * - R7
+     - ``rst_n`` drops the terminal's frame bus, which has no ready.
+     - high
+     - Frame-bus valid bits have their own ``fb_rst_n``, data has no reset, and the bus has its own clock gates.
+     - ``+test=resets`` (``rst_n`` at minimum length with the bus at full rate, ``fb_rst_n`` alone)
+   * - R8
+     - The 4 x 4 lane array is as wide as the core, with no margin.
+     - high
+     - Columns 0 and 1, and 2 and 3, stand 10 um apart. The floorplan check holds the core width at or above the array's.
+     - floorplan check in CI, seen to fail on a narrowed core
+   * - R9
+     - The slot-timing loop took 7 cycles.
+     - high
+     - The tracking path takes the input register directly, forms late-minus-early on every slot over a threshold, and filters and accumulates in one cycle, so bins of input cycle i move the boundary for input cycle i + 4.
+     - ``+test=drift`` (step case measures the count)
+   * - R10
+     - The sizing rule picked 13 lanes against a 16-lane plan.
+     - medium
+     - The rule is judged on cells and SRAMs together: 16 lanes stay while placed cells are within 15% of 115,000 and the outline under 7 mm2.
+     - cell count by unit at the first synthesis, in ``runs/``
+   * - R11
+     - The SRAM read-path margin is 0.57 ns, not 0.8, and reads 0.6 ns worse at global route.
+     - medium
+     - The SRAM clock pins are clocked about 0.5 ns early by a scripted clock-tree step, and their slack is reported from global route on.
+     - placed timing report of the SRAM read paths in ``runs/``; the clock-tree part is open
+   * - D1
+     - A one-bin correction at order 16 and W = 4 completes five slots in one cycle, but the metric path took four, so one slot was lost.
+     - high
+     - The slot former emits up to five slots a cycle, and a queue of eight ahead of the four-slot metric unit empties during guard slots.
+     - ``+test=drift`` with a transmitter clock faster than ours
+   * - D2
+     - A dwell that ends in mid-symbol gives unequal visit counts, so at high background a data window can look like the guard.
+     - high
+     - Every dwell folds whole symbol periods only, K = floor(D/T), and reports K.
+     - model self-test of the order 128, W = 32 case; lane unit test
+   * - D3
+     - One pair of metric coefficients is wrong for slots after a switch of width.
+     - medium
+     - ``COEF`` holds a pair for each of the 16 hypotheses, selected by the mode tag of each slot.
+     - ``+test=switch_locked``
+   * - D4
+     - Resetting the register port in mid-write could write a wrong address or data.
+     - high
+     - Only the request and acknowledge flops are reset. Address, data and write enable sit in hold registers without reset, loaded only while the returned acknowledge is low.
+     - ``+test=resets`` (``reg_rst_n`` swept across a write)
+   * - D5
+     - The workload could not reach the required peak, because lanes of wider slots fold less often and lanes freeze on saturation.
+     - high
+     - ``MANUAL_HYP`` lets every lane take order 16 at W = 4. The power window of the workload runs in that setting with a dwell short enough that no lane saturates.
+     - ``+test=workload`` (power window)
+   * - D6
+     - For W above 4 an evaluator that reads (D + j) mod P can read a word before its last write.
+     - high
+     - As R2: the evaluator starts at F, the first word the old dwell folded.
+     - lane unit test at every order and width
