@@ -34,6 +34,10 @@ ASAP = -1
 
 CW_LEN = 64
 
+# Twelve lanes cover the 16 hypotheses in two dwells of an automatic search.
+N_LANES = 12
+SEARCH_DWELLS = 2
+
 
 def coef_word(hyp):
     return ((8 * hyp + 12) << 8) | (16 + hyp)
@@ -94,7 +98,8 @@ class Case:
         for cycle, addr, data in self.writes:
             writes.append((0 if cycle is None else cycle + LANDING + shift, addr, data))
         reads = [(cycle + LANDING + shift, addr) for _, cycle, addr in self.reads]
-        return run_scenario(self.bins.reshape(-1), self.valid, writes, reads, ready=self.ready, **options)
+        return run_scenario(self.bins.reshape(-1), self.valid, writes, reads, n_lanes=N_LANES,
+                            ready=self.ready, **options)
 
     def evaluate(self, result_latencies=(), **options):
         nominal = self.run(0, **options)
@@ -175,6 +180,11 @@ def grid_cycle(cycle):
     return ((cycle - 16 + 63) // 64) * 64 + 16
 
 
+def search_end(start, dwell):
+    # last cycle of an automatic search requested at start, before evaluation and gather
+    return start + 64 + SEARCH_DWELLS * dwell
+
+
 def check(condition, message):
     if not condition:
         raise SystemExit(message)
@@ -241,15 +251,15 @@ def all_locked(result):
 # CASES
 def workload():
     offset = 44
-    length = 21700
+    length = 29900
     case, stream, lead, cycles = tracking_case("workload", [Segment(0, 0)], offset, length, 11, [0], [0],
                                        reg.mode_word(0, 0, offset), ctrl=reg.RX_EN | reg.LOOP_EN,
                                        signal=2.0, background=0.2)
 
-    # search at 16 lanes in daylight, timed from its acknowledge
+    # search at 12 lanes in daylight, timed from its acknowledge
     first = grid_cycle(lead + 320 + 64)
     case.search(first, figure=True)
-    results_at = first + 64 + 8192 + 1200
+    results_at = search_end(first, 8192) + 1200
     read_search_results(case, results_at)
 
     # power window: every lane folds order 16 at W = 4 in every cycle
@@ -288,11 +298,16 @@ def saturation():
     cycles = 3000
     stream = generate(cycles, [Segment(0, 0)], first_bin=offset, signal=3.0, background=1.5, seed=22,
                       cw_len=(CW_LEN,) * 4, markers=markers)
-    case = Case("saturation", stream.bins, stream.valid)
+
+    # The second dwell of the search folds invalid cycles after the signal ends. The bins
+    # are padded rather than generated longer, because a longer stream draws other noise.
+    pad = 2100
+    bins = np.vstack([stream.bins.reshape(-1, 16), np.zeros((pad, 16), np.int64)])
+    case = Case("saturation", bins, np.concatenate([stream.valid, np.zeros(pad, bool)]))
     case.setup(reg.DWELL, 2048)
     start = grid_cycle(200)
     case.search(start, limit=100)
-    read_search_results(case, start + 64 + 2048 + 400)
+    read_search_results(case, search_end(start, 2048) + 400)
     result = case.evaluate()
     search = result.searches[0]
     check(search.best == 0 and search.best_offset == offset,
@@ -305,21 +320,24 @@ def saturation():
 
 def period_group():
     offset = 120
-    length = 5500
-    extra = [(reg.DWELL, 1024), (reg.LOCK_WAIT, 3000)]
+    length = 10800
+    lock_wait = 3000
+    extra = [(reg.DWELL, 1024), (reg.LOCK_WAIT, lock_wait)]
     case, stream, lead, cycles = tracking_case("period_group", [Segment(1, 0)], offset, length, 31, [0, 1], [1, 4],
                                        reg.mode_word(0, 0, 0), extra)
 
-    # The first search gives every lane a phase, so the second one scores headers.
+    # The first search gives a phase to the lanes of width codes 1 and 2, which sit the second
+    # dwell out and keep it, so the second search scores headers on those.
     first = grid_cycle(lead + 320 + 64)
     case.search(first, limit=100)
-    after_first = first + 64 + 1024 + 400
+    after_first = search_end(first, 1024) + 400
     case.write(after_first, reg.CTRL, reg.RX_EN | reg.AUTO_MODE)
     second = grid_cycle(after_first + ACCESS_CYCLES)
     case.search(second, limit=100)
-    results_at = second + 64 + 1024 + 400
+    results_at = search_end(second, 1024) + 400
     case.command(OP_POLL, arg=150, addr=reg.STATUS, data=reg.ST_AUTO_LOCKED, mask=reg.ST_AUTO_LOCKED)
-    case.read(results_at + 1500, reg.STATUS, mask=0x3F8C)
+    # A candidate that scores its header first but does not lock costs one LOCK_WAIT.
+    case.read(results_at + lock_wait + 1500, reg.STATUS, mask=0x3F8C)
     case.command(OP_BEATS, arg=150)
 
     # The results stay until the next search, so they are read after the beats.
@@ -370,14 +388,14 @@ def switch_locked():
 
 def switch_unlocked():
     offset = 56
-    length = 5500
+    length = 6600
     case, stream, lead, cycles = tracking_case("switch_unlocked", [Segment(0, 1)], offset, length, 51, [0], [0, 1],
                                        reg.mode_word(0, 0, 0), [(reg.DWELL, 1024)], ctrl=reg.RX_EN)
 
     # RX_EN in a wrong mode keeps the receiver unlocked through the search
     first = grid_cycle(lead + 320 + 64)
     case.search(first, limit=100)
-    results_at = first + 64 + 1024 + 400
+    results_at = search_end(first, 1024) + 400
     case.read(ASAP, reg.BEST, model_cycle=results_at)
     case.read(ASAP, reg.BEST_OFFSET, model_cycle=results_at)
     case.read(ASAP, reg.STATUS, mask=0x3F0C, model_cycle=results_at)

@@ -914,8 +914,8 @@ module ppmrx_tb;
     reg_write(ADDR_SEARCH, 32'h1);
     reg_check(ADDR_STATUS, 32'h41, 32'h43, "second SEARCH during a search");
     poll(ADDR_STATUS, 32'h2, 32'h3, 4000, "search done", found);
-    if (found && last_ack_cycle - acknowledged > 512 + 64 + 400)
-      fail($sformatf("search took %0d cycles with DWELL 512, so the second SEARCH restarted it",
+    if (found && last_ack_cycle - acknowledged > 2 * 512 + 64 + 400)
+      fail($sformatf("search took %0d cycles in two dwells of 512, so the second SEARCH restarted it",
                      last_ack_cycle - acknowledged));
     reg_check(ADDR_STATUS, 32'h242, 32'h243, "no signal after a search of zero bins");
     reg_check(ADDR_BEST, 32'h0, '1, "BEST with no signal");
