@@ -1,0 +1,110 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set build_dir $::env(BUILD_DIR)
+
+source $flow_dir/libraries.tcl
+read_db $build_dir/2_scan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set tap_pair [expr {2 * $tap_strap_width + $tap_strap_spacing}]
+set edge_zone [expr {$tap_pair + $top2_strap_pitch / 4}]
+# Regular TopMetal2 sets stop short of the north tap pair, whose lower strap is centred at core_height - tap_pair.
+set top2_limit [expr {$core_height - $tap_pair - $tap_strap_width / 2 - $top2_strap_width / 2 - $tap_strap_spacing}]
+set top2_count [expr {int(floor(($top2_limit - $edge_zone - $top2_strap_pitch / 2) / $top2_strap_pitch)) + 1}]
+
+define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top1_strap_width -pitch $top1_strap_pitch \
+    -offset [expr {$top1_strap_pitch / 4}]
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top2_strap_width -pitch $top2_strap_pitch \
+    -offset $edge_zone -number_of_straps $top2_count
+
+# Wide TopMetal2 pairs along the north and south edges carry the taps' current into the TopMetal1 straps.
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tap_strap_width -spacing $tap_strap_spacing \
+    -pitch [expr {2 * $tap_pair}] -offset 0 -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tap_strap_width -spacing $tap_strap_spacing \
+    -pitch [expr {2 * $tap_pair}] -offset [expr {$core_height - $tap_pair}] -number_of_straps 1 -starts_with GROUND
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# MACRO GRID
+# Metal5 straps cross the SRAMs' Metal4 supply pins and leave the tracks between them to east-west signals.
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# SUPPLY TAPS
+# Supply enters only at the taps: three pairs on the north edge and two on the south, VDD and VSS
+# side by side, each on its own net's wide edge strap.
+set tech [[ord::get_db] getTech]
+set top2 [$tech findLayer TopMetal2]
+proc edge_strap {net_name side} {
+    global block top2 dbu tap_strap_width
+    set best {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne $top2 || [$box isVia] || abs([$box getDY] - $tap_strap_width * $dbu) > 1} continue
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$best eq "" || ($side eq "north" ? $y > [lindex $best 0] : $y < [lindex $best 0])} {
+                set best [list $y [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "pdn: no $side edge strap on $net_name"
+    }
+    return [lrange $best 1 2]
+}
+
+proc add_tap {net_name x side} {
+    global block dbu top2 tap_length
+    lassign [edge_strap $net_name $side] y_low y_high
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+        $bterm setSpecial
+    }
+    set pin [odb::dbBPin_create $bterm]
+    set half [expr {round($tap_length / 2 * $dbu)}]
+    set centre [expr {round($x * $dbu)}]
+    odb::dbBox_create $pin $top2 [expr {$centre - $half}] $y_low [expr {$centre + $half}] $y_high
+    $pin setPlacementStatus FIRM
+}
+
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+foreach point $tap_points_north {
+    foreach net_name {VDD VSS} {
+        add_tap $net_name [expr {$core_x0 + $point * $core_width}] north
+    }
+}
+foreach point $tap_points_south {
+    foreach net_name {VDD VSS} {
+        add_tap $net_name [expr {$core_x0 + $point * $core_width}] south
+    }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/3_pdn.odb
+write_def $build_dir/3_pdn.def

@@ -1,0 +1,72 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [list $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# FLOORPLAN
+set core_utilization 0.62       ;# cells after scan plus macros, over the core
+set core_aspect 1.6             ;# width over height
+set core_margin 10.0            ;# die edge to core edge
+set edge_channel 40.0           ;# core edge to the macros
+set column_gap 10.0             ;# between lane columns 0 and 1, and 2 and 3
+set centre_channel 200.0        ;# between lane columns 1 and 2
+set lane_columns 4
+set lane_rows 4
+set north_units {u_search u_mode u_regs u_regport u_ebuf}
+set south_units {u_bin u_slot u_loop u_corr u_metric}
+set edge_band_density 0.55      ;# cell density that sizes the north and south bands
+set edge_band_logic 60.0        ;# least logic height beside the edge macros
+set macro_halo 5.0
+set lane_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set lane_macro_width 702.83
+
+# PINS
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set south_pin_span 400.0        ;# centred on the die, for fe_*, clk and rst_n
+set north_pin_span 180.0        ;# centred on the die, for dec_*
+set west_register_span {0.70 0.95}   ;# share of the die height, reg_*
+set side_bus_span {0.30 0.62}        ;# share of the die height, fb_in_* west and fb_out_* east
+set scan_pin_span {0.12 0.30}        ;# share of the die width, south
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustment 0.3     ;# share of each layer's tracks held back in global routing
+
+# POWER GRID
+set rail_width 0.44
+set macro_strap_width 4.0
+set macro_strap_pitch 45.0
+set macro_strap_offset 10.0
+set top1_strap_width 10.0
+set top1_strap_pitch 100.0
+set top2_strap_width 10.0
+set top2_strap_pitch 100.0
+set tap_strap_width 20.0        ;# the TopMetal2 pairs along the north and south edges that hold the taps
+set tap_strap_spacing 4.0
+set tap_length 20.0             ;# each tap's pin, along its strap
+set tap_points_north {0.25 0.50 0.75}
+set tap_points_south {0.3333 0.6667}
+
+# PLACEMENT
+set place_density 0.68
+set tree_min_loads 200          ;# signal nets above this get a balanced buffer tree
+set tree_fanout 8
+set tree_leaf_buffer sg13g2_buf_4
+set tree_buffer sg13g2_buf_8
+set scan_chains 16
+set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set report_paths 20
