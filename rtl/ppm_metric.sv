@@ -258,7 +258,7 @@ module ppm_metric (
 
     // INVARIANTS
     always @(posedge gated_clk) begin
-        if (rx_en) begin
+        if (rst_n && rx_en) begin
             assert (occupancy_next <= 4'd8);
             for (int l = 0; l < 5; l++) begin
                 if (slot_send[l]) begin

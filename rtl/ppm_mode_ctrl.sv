@@ -260,7 +260,7 @@ module ppm_mode_ctrl (
 
     // INVARIANTS
     always @(posedge clk) begin
-        if (flight_valid[1]) begin
+        if (rst_n && flight_valid[1]) begin
             assert (converted < flight_span);
         end
     end

@@ -477,9 +477,12 @@ module ppm_search_ctrl #(
         best_next = '0;
         best_next[3:0] = best_hyp;
         best_next[6:4] = cand_count;
-        for (int c = 0; c < 4; c++) begin
-            if (cand_ok_q[c]) begin
-                best_next[8 + 4 * cand_rank[c] +: 4] = cand_hyp_q[c];
+        // Constant slices only: a variable part-select here was read differently by synthesis.
+        for (int slot = 0; slot < 4; slot++) begin
+            for (int c = 0; c < 4; c++) begin
+                if (cand_ok_q[c] & (cand_rank[c] == 2'(slot))) begin
+                    best_next[8 + 4 * slot +: 4] = cand_hyp_q[c];
+                end
             end
         end
     end

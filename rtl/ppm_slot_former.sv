@@ -455,7 +455,7 @@ module ppm_slot_former (
 
     // INVARIANTS
     always @(posedge clk) begin
-        if (active && !drop) begin
+        if (rst_n && active && !drop) begin
             for (int g = 0; g < 4; g++) begin
                 assert ($countones(bin_end[4 * g +: 4]) <= 1);
             end
