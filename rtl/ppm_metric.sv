@@ -198,7 +198,8 @@ module ppm_metric (
     end
 
     // PRODUCTS
-    logic [3:0][15:0] product;
+    logic [3:0][11:0] product_low;     // count times a[3:0]
+    logic [3:0][11:0] product_high;    // count times a[7:4]
     logic [11:0]      product_b;
     logic             product_valid;
     logic             product_first;
@@ -206,7 +207,8 @@ module ppm_metric (
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product <= '0;
+            product_low <= '0;
+            product_high <= '0;
             product_b <= '0;
             product_valid <= 1'b0;
             product_first <= 1'b0;
@@ -217,7 +219,8 @@ module ppm_metric (
             product_first <= group_first;
             product_order <= group_order;
             for (int s = 0; s < 4; s++) begin
-                product[s] <= group_count[s] * group_a;
+                product_low[s] <= group_count[s] * group_a[3:0];
+                product_high[s] <= group_count[s] * group_a[7:4];
             end
         end
     end
@@ -230,7 +233,7 @@ module ppm_metric (
         for (int s = 0; s < 4; s++) begin
             logic signed [16:0] llr;
             logic signed [14:0] quarter;
-            llr = signed'({1'b0, product[s]}) - signed'({5'b00000, product_b});
+            llr = signed'({5'b00000, product_low[s]}) + signed'({1'b0, product_high[s], 4'b0000}) - signed'({5'b00000, product_b});
             quarter = 15'(llr >>> 2);
             if (quarter > 15'sd511) begin
                 metric[s] = 10'h1FF;

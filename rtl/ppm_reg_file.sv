@@ -120,6 +120,13 @@ module ppm_reg_file (
     logic                   tmpl_zero_rdata;
     logic [31:0]            status_word;
     logic [31:0]            register_rdata;
+    logic [31:0]            table_rdata;
+    logic [31:0]            result_rdata;
+    logic                   read_busy;
+    logic [31:0]            read_register_q;
+    logic [31:0]            read_table_q;
+    logic [31:0]            read_result_q;
+    logic [31:0]            read_data;
     logic [7:4]             sticky_set;
     logic [7:4]             sticky_clear;
 
@@ -243,6 +250,8 @@ module ppm_reg_file (
     assign tmpl_zero_rdata = tmpl_refused || tmpl_we;
 
     // READ
+    // The mux is split in three parts, registered apart and ORed in the
+    // answering cycle.
     always_comb begin
         register_rdata = '0;
         if (access_addr == ADDR_ID) begin
@@ -285,29 +294,52 @@ module ppm_reg_file (
         if (access_addr == ADDR_BEST_OFFSET) begin
             register_rdata[12:0] = best_offset;
         end
+    end
+
+    always_comb begin
+        table_rdata = '0;
         if (access_addr[11:2] == PAGE_CW_LEN) begin
-            register_rdata[11:0] = cw_len_q[access_addr[1:0]];
+            table_rdata[11:0] = cw_len_q[access_addr[1:0]];
         end
         if (access_addr[11:4] == PAGE_COEF) begin
-            register_rdata[19:0] = coef_q[access_addr[3:0]];
+            table_rdata[19:0] = coef_q[access_addr[3:0]];
         end
         if (access_addr[11:4] == PAGE_LANE_HYP) begin
-            register_rdata[3:0] = lane_hyp_q[access_addr[3:0]];
+            table_rdata[3:0] = lane_hyp_q[access_addr[3:0]];
         end
         if (access_addr[11:4] == PAGE_HDR) begin
             for (int j = 0; j < 4; j++) begin
-                register_rdata[8*j +: 7] = hdr_q[access_addr[3:0]][j];
+                table_rdata[8*j +: 7] = hdr_q[access_addr[3:0]][j];
             end
-        end
-        if (access_addr[11:6] == PAGE_RES) begin
-            register_rdata = res_rdata;
         end
     end
 
-    // A template access ends with the correlator's answer, or at once when
-    // refused here. Writes and refused reads return 0.
-    assign access_done  = (access_valid && !(tmpl_hit && !rx_en)) || (tmpl_busy && tmpl_done);
-    assign access_rdata = tmpl_busy ? (tmpl_zero_rdata ? 32'd0 : tmpl_rdata) : ((access_we || tmpl_hit) ? 32'd0 : register_rdata);
+    assign result_rdata = (access_addr[11:6] == PAGE_RES) ? res_rdata : 32'd0;
+
+    // Read register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_busy        <= 1'b0;
+            read_register_q  <= '0;
+            read_table_q     <= '0;
+            read_result_q    <= '0;
+        end else begin
+            read_busy <= access_valid && !access_we && !tmpl_hit;
+            if (access_valid) begin
+                read_register_q <= register_rdata;
+                read_table_q    <= table_rdata;
+                read_result_q   <= result_rdata;
+            end
+        end
+    end
+
+    assign read_data = read_register_q | read_table_q | read_result_q;
+
+    // A register read ends one cycle after its access, a template access with
+    // the correlator's answer, anything else at once. Writes and refused reads
+    // return 0.
+    assign access_done  = (access_valid && (access_we || tmpl_hit) && !(tmpl_hit && !rx_en)) || read_busy || (tmpl_busy && tmpl_done);
+    assign access_rdata = read_busy ? read_data : ((tmpl_busy && !tmpl_zero_rdata) ? tmpl_rdata : 32'd0);
 
     // OUTPUTS
     assign rx_en           = ctrl_q[0];

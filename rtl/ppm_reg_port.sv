@@ -19,6 +19,9 @@ module ppm_reg_port (
 );
 
     logic        request;
+    logic        hold_we;
+    logic [11:0] hold_addr;
+    logic [31:0] hold_wdata;
     logic        core_ack;
     logic [31:0] core_rdata;
 
@@ -32,9 +35,9 @@ module ppm_reg_port (
         .reg_ack    (reg_ack),
         .reg_rdata  (reg_rdata),
         .request    (request),
-        .hold_we    (access_we),
-        .hold_addr  (access_addr),
-        .hold_wdata (access_wdata),
+        .hold_we    (hold_we),
+        .hold_addr  (hold_addr),
+        .hold_wdata (hold_wdata),
         .core_ack   (core_ack),
         .core_rdata (core_rdata)
     );
@@ -43,9 +46,15 @@ module ppm_reg_port (
         .clk          (clk),
         .rst_n        (rst_n),
         .request      (request),
+        .hold_we      (hold_we),
+        .hold_addr    (hold_addr),
+        .hold_wdata   (hold_wdata),
         .core_ack     (core_ack),
         .core_rdata   (core_rdata),
         .access_valid (access_valid),
+        .access_we    (access_we),
+        .access_addr  (access_addr),
+        .access_wdata (access_wdata),
         .access_done  (access_done),
         .access_rdata (access_rdata)
     );

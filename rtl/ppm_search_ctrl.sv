@@ -38,7 +38,6 @@ module ppm_search_ctrl #(
 
     localparam int PER_ORDER = N_LANES / 4;
     localparam int DWELLS    = (4 + PER_ORDER - 1) / PER_ORDER;
-    localparam int LANE_BITS = $clog2(N_LANES);
 
     // LANE ASSIGNMENT
     // Lane l keeps order l / PER_ORDER and steps its width by PER_ORDER each
@@ -98,18 +97,24 @@ module ppm_search_ctrl #(
     logic               await_rank;
     logic               rank_start;
     logic               take;
-    logic [LANE_BITS-1:0] pointer;          // lowest lane with a result to gather
+    logic [N_LANES-1:0] ready_next;
+    logic [N_LANES-1:0] pick;               // lowest ready lane, one-hot
+    logic [N_LANES-1:0] pick_next;
 
     logic               wake;
 
     assign take = |ready;
 
-    always_comb begin
-        pointer = '0;
-        for (int l = N_LANES - 1; l >= 0; l--) begin
-            if (ready[l]) begin
-                pointer = LANE_BITS'(l);
-            end
+    // The lane to gather next is picked a cycle ahead, from the next ready
+    // mask, so the result bus mux has a registered one-hot select.
+    assign ready_next = (lane_result_valid & collect) | (ready & ~pick);
+    assign pick_next  = ready_next & (~ready_next + N_LANES'(1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick <= '0;
+        end else begin
+            pick <= pick_next;
         end
     end
     assign wake = lane_started & dwelling & (ticks == 10'd0) & (lane_fc[5:0] == 6'd63);
@@ -188,13 +193,7 @@ module ppm_search_ctrl #(
             if (rank_start) begin
                 await_rank <= 1'b0;
             end
-            for (int l = 0; l < N_LANES; l++) begin
-                if (lane_result_valid[l] & collect[l]) begin
-                    ready[l] <= 1'b1;
-                end else if (take & (32'(pointer) == l)) begin
-                    ready[l] <= 1'b0;
-                end
-            end
+            ready <= ready_next;
         end
     end
 
@@ -229,6 +228,7 @@ module ppm_search_ctrl #(
 
     // RESULT GATHER
     logic [63:0] bus;
+    logic [63:0] bus_next;
     logic        bus_valid;
     logic [15:0] res_valid;
     logic [12:0] res_guard   [16];
@@ -240,13 +240,22 @@ module ppm_search_ctrl #(
 
     assign bus_hyp = bus[61:58];
 
+    always_comb begin
+        bus_next = '0;
+        for (int l = 0; l < N_LANES; l++) begin
+            if (pick[l]) begin
+                bus_next = bus_next | lane_result[64*l +: 64];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bus       <= '0;
             bus_valid <= 1'b0;
         end else begin
             bus_valid <= take;
-            bus       <= lane_result[64*pointer +: 64];
+            bus       <= bus_next;
         end
     end
 

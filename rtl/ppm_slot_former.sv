@@ -62,6 +62,7 @@ module ppm_slot_former (
 
     // CODEWORD PREDICTION
     logic [12:0] seq;
+    logic [12:0] seq_next;         // always seq + 1
     logic        next_is_cw;
     logic        cw_armed;
 
@@ -373,10 +374,16 @@ module ppm_slot_former (
         end
     end
 
-    logic [12:0] seq_start;
+    logic [12:0] seq_hold;
+    logic [12:0] seq_step;
+    logic [12:0] seq_step_next;
     logic        slot_zero;
 
-    assign seq_start = first ? 13'd0 : seq;
+    // Both outcomes of the symbol count are formed from registers, and the
+    // slot-zero decode only picks one, so no adder follows it.
+    assign seq_hold      = first ? 13'd0 : seq;
+    assign seq_step      = first ? 13'd1 : seq_next;
+    assign seq_step_next = first ? 13'd2 : seq_next + 13'd1;
 
     always_comb begin
         slot_zero = 1'b0;
@@ -404,6 +411,7 @@ module ppm_slot_former (
             carry_cw <= 1'b0;
             carry_send <= 1'b0;
             seq <= '0;
+            seq_next <= 13'd1;
             next_is_cw <= 1'b0;
             cw_armed <= 1'b0;
         end else begin
@@ -427,8 +435,9 @@ module ppm_slot_former (
             carry_width <= tag_width[4];
             carry_cw <= tag_cw[4];
             carry_send <= tag_send[4];
-            seq <= seq_start + {12'd0, slot_zero};
-            next_is_cw <= cw_armed & cw_valid & (seq + 13'd1 == cw_next);
+            seq <= slot_zero ? seq_step : seq_hold;
+            seq_next <= slot_zero ? seq_step_next : seq_step;
+            next_is_cw <= cw_armed & cw_valid & (seq_next == cw_next);
             // A prediction is trusted only once the correlator has dropped the old one.
             if (restart) begin
                 next_is_cw <= 1'b0;

@@ -65,7 +65,6 @@ module ppm_timing_loop (
     logic signed [29:0] step_size;
     logic [23:0]        high_mask;     // bits at and above T_SHIFT
     logic [23:0]        acc_bits;
-    logic signed [29:0] acc_sum;
     logic signed [29:0] integ_sum;
     logic signed [23:0] acc_next;
     logic signed [23:0] integ_next;
@@ -88,6 +87,9 @@ module ppm_timing_loop (
     assign move_step[1] = '0;
     assign move_step[2] = step_size;
 
+    // Each candidate is saturated on its own, and the move only picks one.
+    logic [2:0][23:0] candidate_sat;
+
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             logic [29:0] sum_bits;
@@ -95,31 +97,49 @@ module ppm_timing_loop (
             sum_bits = partial_sum ^ partial_carry ^ move_step[k];
             carry_bits = ((partial_sum & partial_carry) | (partial_sum & move_step[k]) | (partial_carry & move_step[k])) << 1;
             candidate[k] = sum_bits + carry_bits;
+            if (signed'(candidate[k]) > 30'sd8388607) begin
+                candidate_sat[k] = 24'(ACC_MAX);
+            end else if (signed'(candidate[k]) < -30'sd8388608) begin
+                candidate_sat[k] = 24'(ACC_MIN);
+            end else begin
+                candidate_sat[k] = candidate[k][23:0];
+            end
         end
     end
 
+    // The integrator is shifted before its saturation, which then picks
+    // between the shifted sum and the shifted limits.
+    logic signed [23:0] integ_sum_shifted;
+    logic               integ_high;
+    logic               integ_low;
+    logic signed [23:0] integ_max_shifted;
+    logic signed [23:0] integ_min_shifted;
+    logic signed [23:0] integ_shifted_next;
+
+    assign integ_max_shifted = 24'sd8388607 >>> ki_shift;
+    assign integ_min_shifted = -24'sd8388608 >>> ki_shift;
+
     always_comb begin
-        acc_sum = candidate[1];
+        acc_next = candidate_sat[1];
         if (move_later) begin
-            acc_sum = candidate[0];
+            acc_next = candidate_sat[0];
         end
         if (move_earlier) begin
-            acc_sum = candidate[2];
+            acc_next = candidate_sat[2];
         end
         integ_sum = 30'(integ) + 30'(error_sum);
-        if (acc_sum > 30'sd8388607) begin
-            acc_next = 24'(ACC_MAX);
-        end else if (acc_sum < -30'sd8388608) begin
-            acc_next = 24'(ACC_MIN);
-        end else begin
-            acc_next = 24'(acc_sum);
-        end
-        if (integ_sum > 30'sd8388607) begin
+        integ_high = integ_sum > 30'sd8388607;
+        integ_low = integ_sum < -30'sd8388608;
+        integ_sum_shifted = 24'(integ_sum >>> ki_shift);
+        if (integ_high) begin
             integ_next = 24'(ACC_MAX);
-        end else if (integ_sum < -30'sd8388608) begin
+            integ_shifted_next = integ_max_shifted;
+        end else if (integ_low) begin
             integ_next = 24'(ACC_MIN);
+            integ_shifted_next = integ_min_shifted;
         end else begin
             integ_next = 24'(integ_sum);
+            integ_shifted_next = integ_sum_shifted;
         end
     end
 
@@ -144,7 +164,7 @@ module ppm_timing_loop (
             end else begin
                 acc <= acc_next;
                 integ <= integ_next;
-                integ_shifted <= integ_next >>> ki_shift;
+                integ_shifted <= integ_shifted_next;
             end
         end
     end

@@ -21,9 +21,10 @@ TB_FLAGS := --binary --timing -j 4 --assert -DFUNCTIONAL -Wno-lint -Wno-style -W
 
 all: lint $(TESTS)
 
+# The invariant assertions read the reset level, which is otherwise an asynchronous reset.
 lint:
 	for m in $(UNITS); do \
-		verilator --lint-only -Wall -Wno-DECLFILENAME $(SOURCES) lint_stubs.sv --top-module $$m || exit 1; \
+		verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET $(SOURCES) lint_stubs.sv --top-module $$m || exit 1; \
 	done
 
 $(BUILD)/%/Vtb_%: tb_%.sv $(SOURCES)
