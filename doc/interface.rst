@@ -158,7 +158,7 @@ All inputs are sampled and all outputs are driven by registers, except ``scan_ou
 Register handshake
 ------------------
 
-The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. A read returns the register's value in the ``clk`` cycle in which the request level arrives.
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. The ``clk`` side copies address, write enable and write data into its own registers in the cycle the request level arrives, and performs the access in the next cycle; a read returns the value the register holds then.
 
 Register map
 ------------

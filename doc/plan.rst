@@ -130,7 +130,7 @@ While unlocked, a mode request takes effect on the next cycle: slot former, corr
 Elastic buffer and decoder link
 -------------------------------
 
-Two two-port SRAMs side by side give 256 entries of 64 bits: the beat's 40 data bits, ``dec_first`` and ``dec_order``. A three-entry register FIFO behind the registered SRAM read port keeps the link at one beat a cycle. A beat that finds the buffer full is dropped and counted.
+Two two-port SRAMs side by side give 256 entries of 64 bits: the beat's 40 data bits, ``dec_first`` and ``dec_order``. An output register with a two-entry skid buffer behind the registered SRAM read port keeps the link at one beat a cycle, and ``dec_ready`` only selects the output register's load. A beat that finds the buffer full is dropped and counted.
 
 Register port
 -------------
