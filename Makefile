@@ -83,3 +83,67 @@ clean-place:
 .PHONY: test-flow
 test-flow: $(BUILD)/4_place.def
 	FLOW_BUILD=$(BUILD) python3 -m pytest -q tests/flow
+
+# CHECKS ON THE PLACED LAYOUT
+# These read the placed layout as it stands and never rebuild it, so that the RTL they judge is the
+# one that 'make place' was given. A missing layout fails.
+placed_layout = @test -f $(1) || { echo "$(1) is missing: run make place first"; exit 1; }
+
+# The placed database under the flow's constraints and under each sign-off mode's.
+.PHONY: check-constraints
+CHECK_MODES := flow:constraints/ppmrx_func.sdc func:constraints/ppmrx_func.sdc shift:constraints/ppmrx_shift.sdc
+check-constraints:
+	$(call placed_layout,$(BUILD)/4_place.odb)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@set -e; for entry in $(CHECK_MODES); do \
+	    mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	    echo "check-constraints: $$mode mode, $$sdc"; \
+	    report=$(BUILD_DIR)/reports/check_constraints_$$mode.txt; \
+	    PPMRX_SDC_MODE=$$mode SDC_FILE=$$PWD/$$sdc CHECK_REPORT=$$report \
+	        $(call pnr_run,flow/check_constraints.tcl,$(BUILD)/logs/check_constraints_$$mode.log) \
+	        || { cat $$report; exit 1; }; \
+	    cat $$report; \
+	done
+
+# SIGN-OFF
+# The sign-off reads the constraints in their own modes, so it must not inherit the flow's mode.
+SIGNOFF := env -u PPMRX_SDC_MODE signoff
+SIGNOFF_CONFIG := signoff/ppmrx.toml
+
+# An early run must end in SIGNOFF PARTIAL, since it leaves the later checks out.
+.PHONY: signoff-early
+signoff-early:
+	$(call placed_layout,$(BUILD)/4_place.def)
+	@mkdir -p $(BUILD)/logs
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out build/signoff_early > $(BUILD)/logs/signoff_early.log 2>&1 \
+	    || { cat $(BUILD)/logs/signoff_early.log; exit 1; }
+	@cat $(BUILD)/logs/signoff_early.log
+	@grep -q '^SIGNOFF PARTIAL' $(BUILD)/logs/signoff_early.log
+
+# LAYOUT PICTURE
+OPENROAD := openroad
+PICTURE_WIDTH := 800
+.PHONY: picture
+picture:
+	$(call placed_layout,$(BUILD)/4_place.def)
+	@mkdir -p $(BUILD)/logs
+	PICTURE_DEF=$(abspath $(BUILD)/4_place.def) PICTURE_FILE=$(abspath doc/layout.png) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# CONTINUOUS INTEGRATION
+# Steps run in this order and stop at the first failure.
+.PHONY: ci
+ci:
+	@echo "ci: sign-off of lock, design, bench and mutants at $$(date +%T)"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	@echo "ci: placement at $$(date +%T)"
+	$(MAKE) place
+	@echo "ci: flow tests at $$(date +%T)"
+	$(MAKE) test-flow
+	@echo "ci: constraint checks at $$(date +%T)"
+	$(MAKE) check-constraints
+	@echo "ci: early sign-off at $$(date +%T)"
+	$(MAKE) signoff-early
+	@echo "ci: model tests at $$(date +%T)"
+	python3 -m pytest -q model/tests
+	@echo "ci: done at $$(date +%T)"

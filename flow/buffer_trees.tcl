@@ -73,6 +73,20 @@ proc build_tree {net} {
     puts "Trees: [$net getName] gets $count buffers in $level levels"
 }
 
+# A constant net keeps its tie cells, which the repair multiplies as needed.
+proc tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal]} {
+                return 0
+            }
+        }
+        return 1
+    }
+    return 0
+}
+
 set wide_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
@@ -86,7 +100,7 @@ foreach net [$block getNets] {
             break
         }
     }
-    if {!$clock && $loads > $tree_min_loads} {
+    if {!$clock && $loads > $tree_min_loads && ![tie_net $net]} {
         lappend wide_nets $net
     }
 }

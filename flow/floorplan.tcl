@@ -14,6 +14,9 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Synthesis buffers were chosen before the cells had places; the repair after placement buffers anew.
+remove_buffers
+
 # CORE SIZE
 # Flops count at the area of their scan twins, since the swap follows the floorplan.
 set db [ord::get_db]
@@ -38,6 +41,18 @@ foreach inst [$block getInsts] {
         dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
     }
 }
+set lane_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_lane\\?\[[0-9]+\\?\]\.u_hist\.u_macro$} [$inst getName]]} {
+        incr lane_count
+    }
+}
+if {$lane_count ni {8 12 16}} {
+    error "Floorplan: $lane_count lane SRAMs, where the array takes 8, 12 or 16"
+}
+set lane_rows [expr {$lane_count / $lane_columns}]
+puts "Floorplan: $lane_count lanes in $lane_rows rows of $lane_columns"
+
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area * $core_aspect)}]
 set lane_array_width [expr {$lane_columns * $lane_macro_width + 2 * $column_gap + $centre_channel + 2 * $edge_channel}]
@@ -102,7 +117,7 @@ set tile_height [expr {($core_height - $south_band - $north_band) / $lane_rows}]
 set lane_band [expr {$tile_height - $lane_macro_height}]
 puts [format "Floorplan: lane tile %.2f um high, logic band %.2f um" $tile_height $lane_band]
 
-for {set lane 0} {$lane < $lane_rows * $lane_columns} {incr lane} {
+for {set lane 0} {$lane < $lane_count} {incr lane} {
     set x [snap [lindex $column_x [expr {$lane % $lane_columns}]] $site_width]
     set y [expr {$core_y0 + [snap [expr {$south_band + ($lane / $lane_columns) * $tile_height + $lane_band}] $row_height]}]
     place_macro -macro_name "u_lane\[$lane\].u_hist.u_macro" -location [list $x $y] -orientation R0 -exact

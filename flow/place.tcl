@@ -14,41 +14,98 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 
 # MODULE GUIDES
 # Each lane's cells stay in the logic band under its own SRAM, which reaches halfway to the next
-# column or to the core edge; other cells may share the band.
+# column, but no further than the reach into a channel, so that the channels keep room for the
+# top level's routes and the frame bus.
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set lane_count [expr {$lane_rows * $lane_columns}]
-set first_row [[$block findInst "u_lane\[0\].u_hist.u_macro"] getBBox]
-set second_row [[$block findInst "u_lane\[$lane_columns\].u_hist.u_macro"] getBBox]
-set band_height [expr {[$second_row yMin] - [$first_row yMax]}]
 set core [$block getCoreArea]
+set die [$block getDieArea]
+
+proc microns {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+set lane_macros {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_lane\\?\[([0-9]+)\\?\]\.u_hist\.u_macro$} [$inst getName] -> lane]} {
+        dict set lane_macros $lane [$inst getBBox]
+    }
+}
+set lane_count [dict size $lane_macros]
+set first_row [dict get $lane_macros 0]
+set second_row [dict get $lane_macros $lane_columns]
+set band_height [expr {[$second_row yMin] - [$first_row yMax]}]
+
+set guides {}
+proc add_guide {name x0 y0 x1 y1} {
+    global block guides
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    dict set guides $name [odb::dbGroup_create $region $name]
+}
+
+set reach [microns $lane_guide_reach]
+set side [microns $side_stage_width]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set macro [[$block findInst "u_lane\[$lane\].u_hist.u_macro"] getBBox]
-    set left [$core xMin]
-    set right [$core xMax]
-    for {set other 0} {$other < $lane_count} {incr other} {
+    set macro [dict get $lane_macros $lane]
+    set left [expr {max([$core xMin] + $side, [$macro xMin] - $reach)}]
+    set right [expr {min([$core xMax] - $side, [$macro xMax] + $reach)}]
+    dict for {other neighbour} $lane_macros {
         if {$other / $lane_columns != $lane / $lane_columns || $other == $lane} continue
-        set neighbour [[$block findInst "u_lane\[$other\].u_hist.u_macro"] getBBox]
         if {[$neighbour xMax] <= [$macro xMin]} {
             set left [expr {max($left, ([$neighbour xMax] + [$macro xMin]) / 2)}]
         } elseif {[$neighbour xMin] >= [$macro xMax]} {
             set right [expr {min($right, ([$neighbour xMin] + [$macro xMax]) / 2)}]
         }
     }
-    set region [odb::dbRegion_create $block "lane_$lane"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $left [expr {[$macro yMin] - $band_height}] $right [$macro yMin]
-    set group [odb::dbGroup_create $region "lane_$lane"]
-    set area 0
-    set prefix "u_lane\\\[$lane\\\]."
-    foreach inst [$block getInsts] {
-        if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isBlock]} continue
-        $group addInst $inst
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    add_guide lane_$lane $left [expr {[$macro yMin] - $band_height}] $right [$macro yMin]
+}
+
+# The frame bus stages sit beside their pins at the west and east edges and in the centre channel,
+# over the height of the side pins. The two reset synchronizers of clk go to the centre too, so that
+# their trees start in the middle of their loads.
+set bus_low [expr {round([lindex $side_bus_span 0] * [$die dy])}]
+set bus_high [expr {round([lindex $side_bus_span 1] * [$die dy])}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+add_guide bus_west [$core xMin] $bus_low [expr {[$core xMin] + $side}] $bus_high
+add_guide centre [expr {$centre_x - $side / 2}] $bus_low [expr {$centre_x + $side / 2}] $bus_high
+add_guide bus_east [expr {[$core xMax] - $side}] $bus_low [$core xMax] $bus_high
+
+# The bin input's first stage sits between the templates, over the south pins.
+set bin_half [microns [expr {$south_pin_span / 2 - 10}]]
+add_guide bin_stage [expr {$centre_x - $bin_half}] [$core yMin] [expr {$centre_x + $bin_half}] \
+    [expr {[$core yMin] + [microns $bin_stage_height]}]
+
+set guide_patterns {
+    {^u_lane\[([0-9]+)\]\.} lane_
+    {^u_fbus\.(west_|u_west_gate)} bus_west
+    {^u_fbus\.(centre_|u_centre_gate)} centre
+    {^u_(rst_sync|fb_rst_sync)\.} centre
+    {^u_fbus\.(fb_out_|u_east_gate)} bus_east
+    {^u_bin\.(trk_bins|trk_started|valid_q)} bin_stage
+}
+set guide_area {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {pattern guide} $guide_patterns {
+        if {![regexp $pattern $name -> index]} continue
+        if {$guide eq "lane_"} {
+            append guide $index
+        }
+        [dict get $guides $guide] addInst $inst
+        dict incr guide_area $guide [expr {[$master getWidth] * [$master getHeight]}]
+        break
     }
-    puts [format "Guides: lane %d, %.0f um2 of cells in %.0f um2 of band" $lane [expr {$area / $dbu / $dbu}] \
-        [expr {double($right - $left) * $band_height / $dbu / $dbu}]]
+}
+dict for {guide group} $guides {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set area [expr {[dict exists $guide_area $guide] ? [dict get $guide_area $guide] : 0}]
+    puts [format "Guides: %s, %.0f um2 of cells in %.0f um2" $guide [expr {double($area) / $dbu / $dbu}] \
+        [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]]
 }
 
 # FIRST GLOBAL PLACEMENT
@@ -60,6 +117,14 @@ source $flow_dir/scan_stitch.tcl
 # SECOND GLOBAL PLACEMENT
 global_placement -incremental -density $place_density
 
+# The guides end here. The repair's buffers join no guide, and the legalizer would push every one
+# of them out of the lane bands.
+dict for {guide group} $guides {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
@@ -67,23 +132,33 @@ source $flow_dir/buffer_trees.tcl
 detailed_placement
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Setup is repaired at the slow corner on placement parasitics. Hold waits for the clock tree.
+group_path -name sram_read -from [get_cells *u_macro]
+group_path -name inputs -from [all_inputs -no_clocks]
+group_path -name outputs -to [all_outputs]
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count $report_paths -format end > $report_dir/place_ends_unrepaired.txt
+repair_timing -setup -max_passes $setup_repair_passes
 
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
 
 # REPORTS
-# Slack by path group at the slow corner; the register groups are the clocks'.
-proc report_groups {groups scene file} {
+# Slack by path group, setup at the slow corner and hold at the fast one; the register groups are the clocks'.
+proc report_groups {groups scene delay file} {
     set channel [open $file w]
     puts $channel [format "%-14s %10s %12s %8s" group wns_ns tns_ns failing]
     foreach group $groups {
-        set worst [find_timing_paths -path_group $group -scenes $scene -path_delay max -group_path_count 1]
+        set worst [find_timing_paths -path_group $group -scenes $scene -path_delay $delay -group_path_count 1]
         if {![llength $worst]} {
             puts $channel [format "%-14s %10s %12s %8s" [string map {" " _} $group] - - -]
             continue
         }
-        set failing [find_timing_paths -path_group $group -scenes $scene -path_delay max \
+        set failing [find_timing_paths -path_group $group -scenes $scene -path_delay $delay \
             -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
         set tns 0.0
         foreach end $failing {
@@ -95,10 +170,13 @@ proc report_groups {groups scene file} {
 }
 
 estimate_parasitics -placement
-group_path -name sram_read -from [get_cells *u_macro]
-group_path -name inputs -from [all_inputs -no_clocks]
-group_path -name outputs -to [all_outputs]
-report_groups {clk reg_clk sram_read inputs outputs asynchronous} slow $report_dir/place_groups.txt
+set path_groups {clk reg_clk sram_read inputs outputs asynchronous}
+report_groups $path_groups slow max $report_dir/place_groups.txt
+report_groups $path_groups fast min $report_dir/place_hold_groups.txt
+report_checks -path_delay max -scenes slow -from [get_clocks reg_clk] -to [get_clocks clk] -group_path_count 3 \
+    > $report_dir/place_crossings.txt
+report_checks -path_delay max -scenes slow -from [get_clocks clk] -to [get_clocks reg_clk] -group_path_count 3 \
+    >> $report_dir/place_crossings.txt
 report_design_area > $report_dir/place_area.txt
 
 # Cells and area by unit; repair and tree buffers carry no unit name and count as top level.

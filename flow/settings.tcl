@@ -22,8 +22,7 @@ set core_margin 10.0            ;# die edge to core edge
 set edge_channel 40.0           ;# core edge to the macros
 set column_gap 10.0             ;# between lane columns 0 and 1, and 2 and 3
 set centre_channel 200.0        ;# between lane columns 1 and 2
-set lane_columns 4
-set lane_rows 4
+set lane_columns 4               ;# rows follow from the lane SRAMs found in the netlist
 set north_units {u_search u_mode u_regs u_regport u_ebuf}
 set south_units {u_bin u_slot u_loop u_corr u_metric}
 set edge_band_density 0.55      ;# cell density that sizes the north and south bands
@@ -63,6 +62,9 @@ set tap_points_south {0.3333 0.6667}
 
 # PLACEMENT
 set place_density 0.68
+set lane_guide_reach 40.0       ;# a lane's guide beyond its SRAM's side edges, at most
+set side_stage_width 30.0       ;# guide of each frame-bus stage, west edge, centre and east edge
+set bin_stage_height 30.0       ;# guide of the bin input's first stage, between the south pins
 set tree_min_loads 200          ;# signal nets above this get a balanced buffer tree
 set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4
@@ -70,3 +72,6 @@ set tree_buffer sg13g2_buf_8
 set scan_chains 16
 set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set report_paths 20
+
+# TIMING REPAIR
+set setup_repair_passes 10

@@ -255,7 +255,9 @@ def check_macros(report, placed, masters, settings, core):
     units = placed["units"]
     halo = number(settings, "macro_halo")
     macros = {name: item for name, item in placed["components"].items() if masters[item["master"]]["block"]}
-    report.check("macro_count", len(macros) == 20, f"{len(macros)} macros")
+    lanes = sum(1 for name in macros if re.fullmatch(MACRO_ORIENT[0][0], name))
+    report.check("macro_count", lanes in (8, 12, 16) and len(macros) == lanes + 4,
+                 f"{len(macros)} macros, {lanes} of them lanes")
 
     wrong_orient, unknown, outside, wrong_halo = [], [], [], []
     boxes = {}

@@ -1,0 +1,44 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set report [open $::env(CHECK_REPORT) w]
+
+source $flow_dir/libraries.tcl
+read_db $build_dir/4_place.odb
+
+# EMPTY QUERIES
+# Every object query of the constraints must find something, or a constraint applies to nothing.
+set empty_queries {}
+foreach command {get_ports get_pins get_cells get_clocks get_nets} {
+    rename $command ${command}_unchecked
+    proc $command {args} [format {
+        set found [%1$s_unchecked {*}$args]
+        if {![llength $found] && "-quiet" ni $args} {
+            lappend ::empty_queries [list %1$s {*}$args]
+        }
+        return $found
+    } $command]
+}
+read_sdc $::env(SDC_FILE)
+foreach query $empty_queries {
+    puts $report "FAIL matches nothing: $query"
+}
+
+# ENDPOINTS AND CLOCKS
+# check_setup returns 1 when it finds nothing. Input delays are left out, since the reset ports
+# are bounded by set_max_delay instead.
+set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+    > $::env(CHECK_REPORT).setup]
+set channel [open $::env(CHECK_REPORT).setup]
+set setup_text [string trim [read $channel]]
+close $channel
+if {!$clean || $setup_text ne ""} {
+    puts $report "FAIL check_setup:\n$setup_text"
+}
+
+set failed [expr {[llength $empty_queries] || !$clean || $setup_text ne ""}]
+puts $report [expr {$failed ? "FAILED" : "PASSED: every query matches, no unconstrained endpoint, clock or loop"}]
+close $report
+if {$failed} {
+    error "constraints check failed, see $::env(CHECK_REPORT)"
+}
