@@ -36,8 +36,30 @@ if {!$clean || $setup_text ne ""} {
     puts $report "FAIL check_setup:\n$setup_text"
 }
 
-set failed [expr {[llength $empty_queries] || !$clean || $setup_text ne ""}]
-puts $report [expr {$failed ? "FAILED" : "PASSED: every query matches, no unconstrained endpoint, clock or loop"}]
+# SUPPLY PINS
+# Every supply pin of every placed instance, repair buffers included, must sit on a supply net.
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            lappend unconnected "[$inst getName]/[$mterm getName]"
+        }
+    }
+}
+foreach pin [lrange $unconnected 0 19] {
+    puts $report "FAIL supply pin on no supply net: $pin"
+}
+if {[llength $unconnected] > 20} {
+    puts $report "FAIL and [expr {[llength $unconnected] - 20}] more supply pins on no supply net"
+}
+
+set failed [expr {[llength $empty_queries] || !$clean || $setup_text ne "" || [llength $unconnected]}]
+puts $report [expr {$failed ? "FAILED" : "PASSED: every query matches, no unconstrained endpoint, clock or loop, every supply pin on a supply net"}]
 close $report
 if {$failed} {
     error "constraints check failed, see $::env(CHECK_REPORT)"

@@ -147,6 +147,10 @@ repair_timing -setup -max_passes $setup_repair_passes
 detailed_placement
 check_placement -verbose
 
+# SUPPLY CONNECTIONS
+# Tree and repair buffers come without supply connections until the global rules are applied again.
+global_connect
+
 # REPORTS
 # Slack by path group, setup at the slow corner and hold at the fast one; the register groups are the clocks'.
 proc report_groups {groups scene delay file} {
