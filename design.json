@@ -78,7 +78,9 @@
    "+test=drift",
    "+test=resets",
    "+test=backpressure +seed=7",
-   "+test=registers"
+   "+test=registers",
+   "+test=manual",
+   "+test=modes"
   ]
  },
  "spec": "doc/plan.rst",

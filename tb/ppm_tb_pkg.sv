@@ -57,6 +57,7 @@ package ppm_tb_pkg;
   localparam int OP_FBUS       = 8;
   localparam int OP_PROBE      = 9;
   localparam int OP_WAIT       = 10;
+  localparam int OP_FEED       = 11;
   localparam int OP_GAP_CHECK  = 13;
   localparam int OP_HOOK       = 14;
   localparam int OP_PROBE_EVAL = 15;

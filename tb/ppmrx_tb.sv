@@ -272,6 +272,7 @@ module ppmrx_tb;
   logic [31:0]  info [16];
   int bin_count = 0;
   int cmd_count = 0;
+  bit feed_held = 1'b0;           // bins wait for OP_FEED
   string case_name = "";
 
   task automatic load_case(input string name);
@@ -283,6 +284,7 @@ module ppmrx_tb;
     bin_count = info[0];
     u_sink.expected_count = info[1];
     cmd_count = info[2];
+    feed_held = info[3][0];
     if (bin_count == 0 || cmd_count == 0 || bin_count > BIN_DEPTH || info[1] > BEAT_DEPTH
         || cmd_count > CMD_DEPTH) begin
       fail($sformatf("case %s: missing or bad info.hex (%0d bins, %0d beats, %0d commands)",
@@ -436,7 +438,8 @@ module ppmrx_tb;
     load_case(name);
     u_sink.clear();
     probe_count = 0;
-    start_feeder();
+    if (!feed_held)
+      start_feeder();
     run_commands();
   endtask
 
@@ -461,7 +464,7 @@ module ppmrx_tb;
     {op, arg, cycle, addr, data, mask} = {cmds[n][159:152], cmds[n][151:128], cmds[n][127:96],
                                           cmds[n][75:64], cmds[n][63:32], cmds[n][31:0]};
     what = $sformatf("case %s command %0d", case_name, n);
-    if (op != OP_PROBE)
+    if (op != OP_PROBE && op != OP_FEED)
       wait_input_cycle(cycle, what);
 
     case (op)
@@ -515,6 +518,10 @@ module ppmrx_tb;
           probe_count++;
         end
       OP_WAIT: ;
+      OP_FEED: begin
+        @(posedge clk);
+        start_feeder();
+      end
       OP_GAP_CHECK:
         check_gap(int'(arg) * 64);
       OP_HOOK:
@@ -566,6 +573,14 @@ module ppmrx_tb;
     int frames = u_fbus.delivered;
 
     fbus_mode = FBUS_FULL;
+
+    // A backlog in the elastic buffer, so that the reset falls while a read is in flight
+    u_sink.ready_mode = READY_STALL;
+    repeat (300) @(posedge clk);
+    u_sink.ready_mode = READY_ALWAYS;
+    repeat (6) @(posedge clk);
+    if (!(dec_valid && dec_ready))
+      fail("no beat transferred while the backlog drains");
     stop_feeder();
     receiver_reset(4);
     start_feeder();
@@ -923,7 +938,42 @@ module ppmrx_tb;
     reg_check(ADDR_STATUS, 32'h0, 32'h40, "STATUS[6] cleared");
     reg_write(ADDR_STATUS_CLR, 32'h2);
     reg_check(ADDR_STATUS, 32'h2, 32'h2, "STATUS_CLR leaves the search done bit");
+
+    // A SEARCH whose request stays high long after its acknowledge is performed once
+    reg_write(ADDR_STATUS_CLR, 32'h40);
+    held_search();
+    poll(ADDR_STATUS, 32'h2, 32'h3, 4000, "search done after a held SEARCH request", found);
+    reg_check(ADDR_STATUS, 32'h2, 32'h43, "STATUS after a held SEARCH request");
     stop_feeder();
+  endtask
+
+  // Four-phase write of SEARCH with reg_req held for 200 register clock cycles past reg_ack.
+  task automatic held_search();
+    int wait_count = 0;
+    @(negedge reg_clk);
+    reg_we = 1'b1;
+    reg_addr = ADDR_SEARCH;
+    reg_wdata = 32'h1;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && wait_count < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      wait_count++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("no acknowledge for a held SEARCH write");
+    repeat (200) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell while the SEARCH request was held");
+    end
+    reg_req = 1'b0;
+    wait_count = 0;
+    while (reg_ack !== 1'b0 && wait_count < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      wait_count++;
+    end
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stays high after a held SEARCH write");
   endtask
 
   function automatic logic [31:0] own_value(input logic [11:0] addr);
@@ -968,6 +1018,14 @@ module ppmrx_tb;
         stop_feeder();
         receiver_reset(4);
         run_case("drift_step");
+      end
+      "manual":
+        run_case("manual");
+      "modes": begin
+        run_case("queued_mode");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("auto_fail");
       end
       "resets":
         test_resets();
