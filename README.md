@@ -35,8 +35,8 @@ Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncerta
 
 The project's sign-off is the machine's `signoff` command, configured in `signoff/ppmrx.toml` with the locked limits in `signoff/ppmrx.limits.toml`.
 Only SIGNOFF PASS is signed off, and this design is not signed off.
-What passes now: lock, design and bench (nine runs, 2.2 s together).
-Mutants: see "Open" below. Items not met stand in `signoff/pending`.
+What passes now: lock, design, bench (eleven runs, 2.4 s together) and mutants (26 of 30 caught over all modules, 18 of 20 in control logic, at commit 99dfcb8).
+The other checks need the routed layout and have not run. Items not met stand in `signoff/pending`.
 
 ## Building
 
@@ -56,15 +56,14 @@ CI runs `bash .ci/run`, which installs what it uses and calls `make ci`.
 
 ## Closed and open
 
-Closed at commit 097b89f:
+Closed at commit 99dfcb8 (layout figures from 097b89f, whose RTL is the same):
 
 - specification, interface and review table, reference model (118 self-tests), full RTL of every unit
-- top-level testbench, nine runs, passing in sign-off's bench check
+- top-level testbench, eleven runs, passing in sign-off's bench and mutant checks (`tb/README.rst` gives the six surviving mutants and why each survives)
 - flow through placement at full size: every timing group meets setup at placement, floorplan and constraint checks pass
 
 Open:
 
-- mutants: the first sign-off run caught 19 of 30 (needs 26) and 12 of 20 in control logic (needs 14); the testbench is being extended for the survivors
 - routing overflow at placement (62,012 tracks), caused by the central channel and by logic that synthesis shares between lanes across the SRAM rows (`runs/p8_shortened_paths.rst`)
 - hold at the SRAM write-data pins, the clock tree with the early SRAM clock (review finding R11), routing, GDS, IR drop, current density, DRC and LVS, equivalence of the repaired netlist
 - search time above the locked one-dwell goal, because 12 lanes take two dwells
