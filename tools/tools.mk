@@ -12,3 +12,10 @@ pnr_run = $(PNR) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
 EQUIV := eqcheck
+
+# EQUIVALENCE
+EQUIV_SCRIPT := tools/equiv.py
+EQUIV_WALL := 1200
+# $(call equiv_run,RTL_LIST,NETLIST,WORK_DIR,LOG)
+equiv_run = python3 $(EQUIV_SCRIPT) --synth $(SYNTH) --checker $(EQUIV) --threads $(THREADS) --wall $(EQUIV_WALL) \
+    --rtl-list $(1) --netlist $(2) --work $(3) > $(4) 2>&1
