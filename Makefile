@@ -105,6 +105,18 @@ check-constraints:
 	    cat $$report; \
 	done
 
+# EQUIVALENCE OF THE PLACED NETLIST
+# The netlist is written from the placed database and compared with the RTL, scan held off.
+# The checker refuses a path through a symbolic link, so it is given the real build folder.
+.PHONY: equiv
+equiv: $(BUILD)/rtl.f
+	$(call placed_layout,$(BUILD)/4_place.odb)
+	@mkdir -p $(BUILD)/logs
+	$(call pnr_run,flow/write_netlist.tcl,$(BUILD)/logs/write_netlist.log)
+	$(call equiv_run,$(BUILD)/rtl.f,$(BUILD)/4_place.v,$(BUILD_DIR)/equiv,$(BUILD)/logs/equiv.log) \
+	    || { tail -n 3 $(BUILD)/logs/equiv.log; exit 1; }
+	@tail -n 2 $(BUILD)/logs/equiv.log
+
 # SIGN-OFF
 # The sign-off reads the constraints in their own modes, so it must not inherit the flow's mode.
 SIGNOFF := env -u PPMRX_SDC_MODE signoff
@@ -138,6 +150,8 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
 	@echo "ci: placement at $$(date +%T)"
 	$(MAKE) place
+	@echo "ci: equivalence of the placed netlist at $$(date +%T)"
+	$(MAKE) equiv
 	@echo "ci: flow tests at $$(date +%T)"
 	$(MAKE) test-flow
 	@echo "ci: constraint checks at $$(date +%T)"
