@@ -47,10 +47,11 @@ The tools are listed, with versions and the step each runs, in `tools/README.rst
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement with repair, floorplan check |
 | `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in every mode |
+| `make equiv` | proves the placed netlist equal to the RTL with scan held off |
 | `make signoff-early` | `signoff run --early` on the placed DEF |
 | `make picture` | `doc/layout.png` from the placed DEF |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, placement, flow tests, constraint checks, early sign-off, model tests |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, placement, equivalence, flow tests, constraint checks, early sign-off, model tests |
 
 CI runs `bash .ci/run`, which installs what it uses and calls `make ci`.
 
@@ -61,11 +62,12 @@ Closed at commit 99dfcb8 (layout figures from 097b89f, whose RTL is the same):
 - specification, interface and review table, reference model (118 self-tests), full RTL of every unit
 - top-level testbench, eleven runs, passing in sign-off's bench and mutant checks (`tb/README.rst` gives the six surviving mutants and why each survives)
 - flow through placement at full size: every timing group meets setup at placement, floorplan and constraint checks pass
+- the placed netlist is proved equal to the RTL with scan held off; the proof treats three x sources of the RTL as don't-care and does not look at clock glitches or the clock-domain crossing (`tools/README.rst`)
 
 Open:
 
 - routing overflow at placement (62,012 tracks), caused by the central channel and by logic that synthesis shares between lanes across the SRAM rows (`runs/p8_shortened_paths.rst`)
-- hold at the SRAM write-data pins, the clock tree with the early SRAM clock (review finding R11), routing, GDS, IR drop, current density, DRC and LVS, equivalence of the repaired netlist
+- hold at the SRAM write-data pins, the clock tree with the early SRAM clock (review finding R11), routing, GDS, IR drop, current density, DRC and LVS, coverage, and the sign-off checks that need the routed layout
 - search time above the locked one-dwell goal, because 12 lanes take two dwells
 - a boundary move in every cycle at order 128 and W = 4 overflows the metric queue (`tests/unit/tracking`, run `metric_every_cycle`); a move every second cycle is handled
 - at high background the true hypothesis is found in only some noise draws (`tb/README.rst`, Weaknesses)
