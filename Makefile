@@ -242,16 +242,21 @@ signoff-early:
 
 # CURRENT DENSITY
 # Supply currents of the sign-off's IR-drop run, at 1.25 times, against 70% of the technology LEF's DC limits.
-# Widths and cuts come from the layout that the run solved, its layout/final.def beside IR_DIR.
+# Widths and cuts come from the layout that the run solved, its layout/final.def beside IR_DIR. Rows from
+# inside a cell's pin tab into its rail are judged on the rail, and every such joint is listed in
+# DENSITY_JOINTS (doc/power.rst, Metal1 rows beside the south taps).
 IR_DIR ?= build/signoff/$(DESIGN)/ir
 DENSITY_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 DENSITY_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 DENSITY_CELL_LEFS := $(DENSITY_LEF_DIR)/sg13g2_stdcell.lef $(DENSITY_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
     $(DENSITY_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+DENSITY_JOINTS ?= $(BUILD)/reports/tab_joints.csv
 .PHONY: current-density
 current-density:
+	@mkdir -p $(dir $(DENSITY_JOINTS))
 	python3 scripts/current_density.py $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv \
-	    --lef $(DENSITY_LEF_DIR)/sg13g2_tech.lef $(addprefix --cell-lef ,$(DENSITY_CELL_LEFS))
+	    --lef $(DENSITY_LEF_DIR)/sg13g2_tech.lef $(addprefix --cell-lef ,$(DENSITY_CELL_LEFS)) \
+	    --top 10 --joints $(DENSITY_JOINTS)
 
 # RESET BYPASS SLACK
 # Each reset port's worst ends in shift mode, where test_mode takes the resets past their

@@ -13,6 +13,7 @@ POWER_SCALE = 1.25              # peak power margin of the IR-drop rule
 LIMIT_SHARE = 0.70              # share of the LEF's limit that may be used
 BUCKET = 5.0                    # um, spatial index
 VIA_REACH = 5.0                 # um, largest distance from a via row's node to its cut array
+JOINT_LAYER = "Metal1"          # rails and the tabs of cells' supply pins
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -172,8 +173,11 @@ def def_section(text, name):
     return re.sub(r"#[^\n]*", "", text[start.end():end]).split()
 
 
-def read_def(path, nets, cells, fixed_vias, cut_layers):
-    """Supply shapes of each net by layer, and its via cut arrays, from the layout DEF and the cells' pins."""
+def read_def(path, nets, cells, fixed_vias, cut_layers, joints=None):
+    """Supply shapes of each net by layer, and its via cut arrays, from the layout DEF and the cells' pins.
+
+    With joints given, it also gets each net's rails and the tabs of its cells' pins (see find_tabs).
+    """
     try:
         text = Path(path).read_text()
     except OSError as error:
@@ -202,7 +206,8 @@ def read_def(path, nets, cells, fixed_vias, cut_layers):
         found.add(parts[1])
         for match in re.finditer(r"\( \* (\S+) \)", statement):
             pin_nets[match.group(1)] = parts[1]
-        read_special_net(parts, dbu, via_defs, cut_layers, shapes[parts[1]], cuts[parts[1]], path)
+        rails = None if joints is None else joints.setdefault(parts[1], {"rails": [], "pins": []})["rails"]
+        read_special_net(parts, dbu, via_defs, cut_layers, shapes[parts[1]], cuts[parts[1]], path, rails)
     if found != set(nets):
         raise CheckError(f"{path} has no special wiring of {', '.join(sorted(set(nets) - found))}")
 
@@ -234,6 +239,11 @@ def read_def(path, nets, cells, fixed_vias, cut_layers):
                 for rect in rects:
                     x0, y0, x1, y1 = orient_rect(rect, place.group(3), width, height)
                     shapes[net][layer].append((x + x0, y + y0, x + x1, y + y1))
+                    if joints is not None and layer == JOINT_LAYER:
+                        joints[net]["pins"].append(((x + x0, y + y0, x + x1, y + y1), parts[1], parts[2]))
+    if joints is not None:
+        for net in nets:
+            find_tabs(joints[net])
     return shapes, cuts
 
 
@@ -284,10 +294,11 @@ def read_def_vias(words, dbu, path):
     return vias
 
 
-def read_special_net(parts, dbu, via_defs, cut_layers, shapes, cuts, path):
+def read_special_net(parts, dbu, via_defs, cut_layers, shapes, cuts, path, rails=None):
     layer = None
     width = 0.0
     last = None
+    followpin = False
     i = 2
     while i < len(parts) and not (parts[i] == "+" and parts[i + 1] in ("ROUTED", "FIXED", "COVER", "RECT", "POLYGON")):
         i += 1
@@ -295,13 +306,14 @@ def read_special_net(parts, dbu, via_defs, cut_layers, shapes, cuts, path):
         word = parts[i]
         if word == "+" and parts[i + 1] in ("ROUTED", "FIXED", "COVER") or word == "NEW":
             at = i + 2 if word == "+" else i + 1
-            layer, width, last = parts[at], int(parts[at + 1]) / dbu, None
+            layer, width, last, followpin = parts[at], int(parts[at + 1]) / dbu, None, False
             i = at + 2
         elif word == "+" and parts[i + 1] == "RECT":
             x0, y0, x1, y1 = (int(parts[i + k]) / dbu for k in (4, 5, 8, 9))
             shapes[parts[i + 2]].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
             i += 11
         elif word == "+" and parts[i + 1] in ("SHAPE", "STYLE", "MASK"):
+            followpin = followpin or parts[i + 1:i + 3] == ["SHAPE", "FOLLOWPIN"]
             i += 3
         elif word == "+" and parts[i + 1] in ("USE", "VOLTAGE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP"):
             i += 3
@@ -316,6 +328,8 @@ def read_special_net(parts, dbu, via_defs, cut_layers, shapes, cuts, path):
                 half = width / 2
                 shapes[layer].append((min(last[0], x) - half, min(last[1], y) - half,
                                       max(last[0], x) + half, max(last[1], y) + half))
+                if followpin and rails is not None and layer == JOINT_LAYER:
+                    rails.append(shapes[layer][-1])
             last = (x, y)
             i = close + 1
             if i < len(parts) and parts[i] == "MASK":
@@ -416,6 +430,73 @@ def box_distance(box, x, y):
     return math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1))
 
 
+# TAB JOINTS
+# The sign-off's IR solver joins every rectangle of a cell's supply pin to one node of the cell, so its
+# current files can pass rail current through a pin tab, which in the metal carries its own cell's
+# current only. A Metal1 row from inside a tab into the rail it joins is therefore judged on the rail's
+# cross-section there, and listed apart with its cells.
+def find_tabs(net_joints):
+    """Pin rectangles that reach out of a rail they touch, with their cells."""
+    rails = Index(net_joints["rails"])
+    tabs = []
+    for rect, instance, master in net_joints["pins"]:
+        touching = [rails.items[n] for n in rails.near(*rect) if overlaps(rails.items[n], rect)]
+        if touching and not any(contains(rail, rect) for rail in touching):
+            tabs.append((rect, instance, master))
+    net_joints["rail_index"] = rails
+    net_joints["tab_index"] = Index([tab[0] for tab in tabs])
+    net_joints["tabs"] = tabs
+    del net_joints["pins"]
+
+
+def overlaps(a, b):
+    eps = 1e-4
+    return a[0] <= b[2] + eps and b[0] <= a[2] + eps and a[1] <= b[3] + eps and b[1] <= a[3] + eps
+
+
+def contains(outer, inner):
+    eps = 1e-4
+    return (outer[0] - eps <= inner[0] and outer[1] - eps <= inner[1]
+            and inner[2] <= outer[2] + eps and inner[3] <= outer[3] + eps)
+
+
+def inside(rect, x, y):
+    eps = 1e-4
+    return rect[0] - eps <= x <= rect[2] + eps and rect[1] - eps <= y <= rect[3] + eps
+
+
+def tab_joint(net_joints, x0, y0, x1, y1):
+    """The rail point where a row from inside a tab meets the rail, the rail's band and the tab's cells; else None."""
+    rails = net_joints["rail_index"]
+    tabs = net_joints["tab_index"]
+
+    def rail_at(x, y):
+        return next((rails.items[n] for n in rails.near(x, y, x, y) if inside(rails.items[n], x, y)), None)
+
+    def tab_cells(x, y):
+        return [net_joints["tabs"][n][1:] for n in tabs.near(x, y, x, y) if inside(tabs.items[n], x, y)]
+
+    ends = [((x0, y0), rail_at(x0, y0), tab_cells(x0, y0)), ((x1, y1), rail_at(x1, y1), tab_cells(x1, y1))]
+    outside = [end for end in ends if end[1] is None and end[2]]
+    if not outside:
+        return None
+    cells = sorted({cell for end in outside for cell in end[2]})
+    on_rail = [end for end in ends if end[1] is not None]
+    if on_rail:
+        (x, y), rail, _ = on_rail[0]
+        return x, rail, cells
+    # A row between tabs on either side of a rail crosses it.
+    (ax, ay), (bx, by) = ends[0][0], ends[1][0]
+    for n in rails.near(min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)):
+        rail = rails.items[n]
+        middle = (rail[1] + rail[3]) / 2
+        if min(ay, by) < middle < max(ay, by):
+            x = ax + (bx - ax) * (middle - ay) / (by - ay)
+            if rail[0] <= x <= rail[2]:
+                return x, rail, cells
+    return None
+
+
 # CURRENTS
 def read_currents(path):
     try:
@@ -443,8 +524,12 @@ def read_currents(path):
     return rows
 
 
-def check_net(path, shapes, cuts, layers, kinds, limits):
-    """Worst use of its limit on each layer, (ratio, current mA, allowed mA, x, y, what), and every item judged."""
+def check_net(path, shapes, cuts, layers, kinds, limits, net_joints=None, joint_rows=None):
+    """Worst use of its limit on each layer, (ratio, current mA, allowed mA, x, y, what), and every item judged.
+
+    With net_joints (from read_def), tab joints are judged on the rail and appended to joint_rows as
+    (ratio, ratio on the tab, current mA, allowed mA, x, y, rail width, tab width, cells).
+    """
     rows = read_currents(path)
     wire_index = {layer: Index(rects) for layer, rects in shapes.items()}
     cut_index = {layer: Index(items) for layer, items in cuts.items()}
@@ -480,6 +565,20 @@ def check_net(path, shapes, cuts, layers, kinds, limits):
                 problems.append(f"{layer0} segment at ({mx:.3f}, {my:.3f}) lies on no supply shape of the layout")
                 continue
             allowed = LIMIT_SHARE * limits[layer0] * width
+            joint = None
+            if net_joints is not None and layer0 == JOINT_LAYER:
+                joint = tab_joint(net_joints, x0, y0, x1, y1)
+            if joint is not None:
+                x, rail, cells = joint
+                rail_width = cross_section(net_joints["rail_index"], x, (rail[1] + rail[3]) / 2, False)
+                rail_allowed = LIMIT_SHARE * limits[layer0] * rail_width
+                names = " ".join(f"{name} ({master})" for name, master in cells)
+                judge(layer0, current / rail_allowed, current, rail_allowed, mx, my,
+                      f"tab joint on a {rail_width:.2f} um rail, {names}")
+                if joint_rows is not None:
+                    joint_rows.append((current / rail_allowed, current / allowed, current, rail_allowed, mx, my,
+                                       rail_width, width, names))
+                continue
             judge(layer0, current / allowed, current, allowed, mx, my, f"wire {width:.2f} um")
         else:
             low, high = sorted((layer0, layer1), key=layers.index)
@@ -511,6 +610,28 @@ def check_net(path, shapes, cuts, layers, kinds, limits):
     return worst, judged, problems, len(rows)
 
 
+def print_joints(joint_rows, path):
+    """Tab joints apart, judged on the rail, with what the solver's rows read on the tab."""
+    print(f"tab joints judged on the rail's cross-section ({JOINT_LAYER} rows from inside a cell's pin tab into its rail)")
+    print(f"{'net':<5} {'joints':>8} {'over on the tab':>16} {'over on the rail':>17}")
+    for net, rows in joint_rows.items():
+        print(f"{net:<5} {len(rows):8d} {sum(row[1] > 1 for row in rows):16d} {sum(row[0] > 1 for row in rows):17d}")
+    print(f"{'net':<5} {'ratio':>7} {'on tab':>7} {'mA':>8}  {'x um':>9} {'y um':>9}  cells")
+    for net, rows in joint_rows.items():
+        for row in sorted(rows, key=lambda row: -row[0])[:10]:
+            print(f"{net:<5} {row[0]:7.4f} {row[1]:7.4f} {row[2]:8.4f}  {row[4]:9.3f} {row[5]:9.3f}  {row[8]}")
+    if path:
+        with open(path, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["net", "ratio on rail", "ratio on tab", "current mA", "allowed on rail mA", "x um", "y um",
+                             "rail width um", "tab width um", "cells"])
+            for net, rows in joint_rows.items():
+                for row in sorted(rows, key=lambda row: -row[0]):
+                    writer.writerow([net, f"{row[0]:.4f}", f"{row[1]:.4f}", f"{row[2]:.5f}", f"{row[3]:.5f}",
+                                     f"{row[4]:.3f}", f"{row[5]:.3f}", f"{row[6]:.3f}", f"{row[7]:.3f}", row[8]])
+        print(f"every tab joint written to {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("currents", nargs="+", help="ir/NET.current.csv of the sign-off, one a net")
@@ -519,6 +640,9 @@ def main():
     parser.add_argument("--def", dest="def_file", help="the layout that the sign-off solved; default: its layout/final.def")
     parser.add_argument("--cell-lef", action="append", default=[], help="standard cell and macro LEF files")
     parser.add_argument("--top", type=int, default=0, help="also list the N worst items of each layer")
+    parser.add_argument("--joints", help="CSV file for every tab joint of every net, judged on its rail")
+    parser.add_argument("--no-joints", action="store_true",
+                        help="judge tab joints on the tab's width, as the solver's rows read")
     args = parser.parse_args()
 
     try:
@@ -534,15 +658,19 @@ def main():
                 raise CheckError(f"{path} is empty")
             nets[name[:-len(".current.csv")]] = path
         def_file = args.def_file or str(Path(args.currents[0]).resolve().parent.parent / "layout/final.def")
+        joints = None if args.no_joints else {}
         shapes, cuts = read_def(def_file, set(nets), read_cells(args.cell_lef), fixed_vias,
-                               {layer for layer in layers if kinds[layer] == "CUT"})
+                               {layer for layer in layers if kinds[layer] == "CUT"}, joints)
+        joint_rows = {}
 
         failed = False
         print(f"current density at {POWER_SCALE} times the solved current, against {LIMIT_SHARE:.0%} of the LEF's limits")
         print(f"limits from {args.lef}, shapes from {def_file}")
         print(f"{'net':<5} {'layer':<10} {'ratio':>7} {'mA':>9} {'allowed':>9}  {'x um':>9} {'y um':>9}  what")
         for net, path in nets.items():
-            worst, judged, problems, count = check_net(path, shapes[net], cuts[net], layers, kinds, limits)
+            joint_rows[net] = []
+            worst, judged, problems, count = check_net(path, shapes[net], cuts[net], layers, kinds, limits,
+                                                       None if joints is None else joints[net], joint_rows[net])
             for problem in problems[:10]:
                 print(f"FAIL {net}: {problem}")
             if problems:
@@ -558,6 +686,10 @@ def main():
                     ranked = sorted(judged[layer], key=lambda item: -item[0])[:args.top]
                     for rank, (ratio, current, allowed, x, y, what) in enumerate(ranked, start=1):
                         print(f"  top {rank:<3} {net:<5} {layer:<10} {ratio:7.4f} {current:9.4f} {allowed:9.4f}  {x:9.3f} {y:9.3f}  {what}")
+        if joints is None:
+            print("tab joints judged on the tab's width (--no-joints)")
+        else:
+            print_joints(joint_rows, args.joints)
     except CheckError as error:
         print(f"FAIL current density: {error}")
         return 1

@@ -47,6 +47,19 @@ MACRO filler
     END
   END VDD
 END filler
+MACRO tabbed
+  CLASS CORE ;
+  SIZE 0.96 BY 3.78 ;
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER Metal1 ;
+        RECT 0 3.56 0.96 4.0 ;
+        RECT 0.35 2.5 0.61 4.0 ;
+    END
+  END VDD
+END tabbed
 END LIBRARY
 """
 
@@ -60,8 +73,9 @@ VIAS 1 ;
     - via1_2x2 + VIARULE via1Array + CUTSIZE 190 190 + LAYERS Metal1 Via1 Metal2 + CUTSPACING 220 220
       + ENCLOSURE 50 50 50 50 + ROWCOL 2 2 ;
 END VIAS
-COMPONENTS 1 ;
+COMPONENTS 2 ;
     - cell0 filler + PLACED ( 5000 -2780 ) N ;
+    - cell1 tabbed + PLACED ( 30000 -2780 ) N ;
 END COMPONENTS
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
@@ -83,7 +97,7 @@ def currents(rail_amperes):
             + "Metal1,19.8000,1.0000,Metal2,20.0000,1.2000,5.000e-04\n")
 
 
-def run(tmp_path, current_text, metal2_limit="  DCCURRENTDENSITY AVERAGE 2 ;"):
+def run(tmp_path, current_text, metal2_limit="  DCCURRENTDENSITY AVERAGE 2 ;", extra=()):
     (tmp_path / "tech.lef").write_text(TECH_LEF.format(metal2=metal2_limit))
     (tmp_path / "cells.lef").write_text(CELL_LEF)
     (tmp_path / "layout.def").write_text(LAYOUT_DEF)
@@ -91,7 +105,7 @@ def run(tmp_path, current_text, metal2_limit="  DCCURRENTDENSITY AVERAGE 2 ;"):
     currents_file.write_text(current_text)
     result = subprocess.run(
         [sys.executable, str(SCRIPT), str(currents_file), "--lef", str(tmp_path / "tech.lef"),
-         "--def", str(tmp_path / "layout.def"), "--cell-lef", str(tmp_path / "cells.lef")],
+         "--def", str(tmp_path / "layout.def"), "--cell-lef", str(tmp_path / "cells.lef"), *extra],
         capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -139,3 +153,30 @@ def test_empty_or_missing_file_fails(tmp_path):
 def test_segment_off_the_grid_fails(tmp_path):
     code, output = run(tmp_path, currents(2.0e-4) + "Metal1,5.0000,8.0000,Metal1,9.0000,8.0000,1.000e-06\n")
     assert code == 1 and "lies on no supply shape" in output, output
+
+
+# The tab of cell1 spans x 30.35 to 30.61 and y -0.28 to 1.22, and joins the rail (y 0.78 to 1.22) at its top.
+def tab_row(amperes):
+    return f"Metal1,30.4800,0.4700,Metal1,30.6100,1.0000,{amperes:.3e}\n"
+
+
+def test_tab_joint_judged_on_the_rail(tmp_path):
+    # 0.2 mA is 0.25 mA at 1.25 times: 1.37 of 70% of the 0.26 um tab, 0.81 of 70% of the 0.44 um rail.
+    code, output = run(tmp_path, currents(2.0e-4) + tab_row(2.0e-4))
+    assert code == 0, output
+    joint = next(line for line in output.splitlines() if line.startswith("VDD    0.8117"))
+    assert "1.3736" in joint and "cell1 (tabbed)" in joint, output
+
+
+def test_tab_joint_excess_fails(tmp_path):
+    # 0.25 mA at 1.25 times exceeds the rail's 0.308 mA as well.
+    code, output = run(tmp_path, currents(2.0e-4) + tab_row(2.5e-4))
+    assert code == 1, output
+    assert any(line.startswith("VDD   Metal1") and "tab joint" in line and line.endswith("FAIL")
+               for line in output.splitlines()), output
+
+
+def test_tab_joint_on_its_own_width_fails(tmp_path):
+    code, output = run(tmp_path, currents(2.0e-4) + tab_row(2.0e-4), extra=["--no-joints"])
+    assert code == 1, output
+    assert "wire 0.26 um  FAIL" in output, output
