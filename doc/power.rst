@@ -426,8 +426,7 @@ stays under 38% of its share, the TopMetal2 tap straps under 25%, TopMetal1 unde
 On R5's files it is a piece of the same length at (2021.1, 41.0), at 120%.
 On R15's files (the grid with the second VSS strap, window 174,666 to 188,318 ns) VSS Metal1 passes at
 95.6%, and a 0.26 um piece of a VDD Metal1 rail at (2369.0, 37.6), 218 um east of the east south
-tap, reads 118.5%. It has the width and place of the joints traced below and was not traced itself.
-It stands in ``signoff/pending``.
+tap, reads 118.5%. It is a joint of the same kind as R5's, traced below (VDD Metal1 row of R15).
 
 Metal1 rows beside the south taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,6 +516,125 @@ top of the second strap (G2) and is not used. It moved the current into the next
 VSS row rose to 95.0% at (960.9, 1969.6), under the north tap pair, and the worst VDD row was 89.6%
 at (919.0, 1980.4).
 
+VDD Metal1 row of R15
+~~~~~~~~~~~~~~~~~~~~~
+
+We traced R15's failing row through the current and voltage files of run R16 (same layout, final
+DEF sha256 d96bbacc08cd) and its layout, with ``scripts/trace_row.py``. The row joins the solver's
+nodes (2368.990, 37.312) and (2369.065, 37.800) and carries 172.5 uA:
+
+- The first node is the centre of a tab of the VDD pin of ``u_mode.u_convert._282_`` (sg13g2_a21o_1,
+  N at 2366.40, 34.02), x 2368.805 to 2369.065 and y 36.605 to 38.020. It lies 0.27 um below the
+  rail, so the check took the tab's 0.26 um as the width.
+- The second node lies on the VDD rail at y = 37.80 (0.44 um, y 37.58 to 38.02), inside the rail
+  rectangles of ``_282_`` and of ``u_mode.flight_width[1]`` (sg13g2_sdfrbpq_1, FS at 2352.96, 37.80),
+  whose pin spans the rail from x 2352.96 to 2369.76.
+
+The current runs in series through these rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (um)
+     - Current (uA)
+   * - (2368.730, 37.800) to (2368.805, 38.540), rail into the flop's tab
+     - 0.1
+   * - (2368.805, 38.540) to (2368.990, 37.312), the flop's tab centre to ``_282_``'s
+     - 172.5
+   * - (2368.990, 37.312) to (2369.065, 37.800), the failing row
+     - 172.5
+   * - (2369.065, 37.800) to (2371.580, 37.800), rail
+     - 172.5
+   * - (2371.580, 37.800) to (2374.095, 37.800), rail
+     - 172.5
+   * - (2374.095, 37.800) to (2374.355, 37.800), rail
+     - 0.4
+
+The 172.5 uA enters the rows at the centre of the flop's tab (x 2368.73 to 2368.99, y 37.58 to
+39.50), and no row into that node carries more than 0.1 uA, so it comes from the flop's own node,
+through the solver's joins of the flop's pin rectangles. The rail rows under the flop carry 13 uA at
+most, and the cells' nodes from x = 2349.1 to 2368.1 all read 1.196059 V, so along those 19 um the
+solver passes the current through the cells' joins and not through the rail's metal. East of the
+row the cells read 1.195752 V at x = 2370.72, 1.195619 V at 2371.68 and 1.195486 V from 2372.16 to
+2375.76, and the current leaves the rows again at x = 2374.095 into a cell's node. In the metal the
+tab is a stub of ``_282_``'s pin and carries that cell's current alone, and the flop's tab likewise.
+
+The rail's own metal passes far less at the solver's voltages. From x = 2349.1 (1.196059 V) to
+2390.9 (1.195486 V) the rail falls 0.573 mV, which drives 45 uA through 41.8 um of the 0.44 um rail
+(12.8 ohm at 0.135 ohm a square). From the TopMetal1 strap at x = 2141.08 beside the east south tap
+to x = 2458.1 the rail falls 2.53 mV over 324 um (99.5 ohm), 25 uA on average, where the solver's
+rail rows carry up to 251 uA. So this row is a joint of the same kind as R5's. Its current is the
+rail current that the solver routes through cells' pin joins, and the tab does not carry it.
+
+Two rail rows of the same chain also read above their share in R15, 250.7 uA on 0.44 um of the rail
+at (2259.1, 37.8) and (2263.3, 37.8), each 101.75%. They are rail metal in the solver's network, so
+the check judges them as wires. They carry the current that the solver draws sideways along the
+south rows from the strap beside the tap, as the VSS rows of R5 did before the second VSS strap.
+
+The tab joints and the check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off's IR solver joins every rectangle of a cell's supply pin to one node, so its current
+files give rail current to a tab that carries one cell's current in the metal. That is a fault of
+the command's output for this check, not of the grid, and the ``current-density`` row in
+``signoff/pending`` says so under ``tool:``. ``make current-density`` stands in for it. It judges
+each Metal1 row that runs from inside a cell's pin tab into the rail that the tab joins (or across
+it, from a tab on one side to a tab on the other) on the rail's cross-section at the joint, and
+lists those rows apart with their cells, for every joint of both nets, in
+``build/ppmrx/reports/tab_joints.csv``. A tab is a pin rectangle that touches a Metal1 rail of its
+net and reaches out of it. Every other row is judged as before.
+
+The fix for the rail rows is in the grid. A second VDD strap on TopMetal2, 28 um wide between the
+first regular VDD strap and the first regular VSS strap (y 91.34 to 119.34 um), carries part of the
+current along the south edge, as the second VSS strap does for VSS. Built with the rest of the grid
+(trial G3), it moved five cells in the clock tree's repair and cost 6 ps of setup (+0.082 ns). It
+lies above every signal layer, so the flow now adds it after the ECO, in the final stage, and the
+routed layout stays that of R15 (trial G4: the same components and nets, setup +0.088 ns and hold
++0.047 ns). The record is ``runs/g3_g4_south_vdd_strap.rst``.
+
+``make current-density`` read the files of R16 and of G4, with the tab joints judged on the tab
+as before and on the rail as now (scripts of this release, whose lists of the ten worst items of each layer are in ``runs/g3_g4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst item, share of the budget at 1.25 times
+     - R16, on the tab
+     - R16, on the rail
+     - G4, on the tab
+     - G4, on the rail
+   * - VDD Metal1 tab joint
+     - 118.5% (2369.0, 37.6)
+     - 70.0%
+     - 97.5%
+     - 57.6%
+   * - VDD Metal1 rail row
+     - 101.75% (2259.1, 37.8)
+     - 101.75%
+     - 86.1%
+     - 86.1%
+   * - VSS Metal1 tab joint
+     - 95.6% (2202.7, 41.3)
+     - 51.1%
+     - 95.6%
+     - 51.1%
+   * - VSS Metal1 rail row
+     - 65.7%
+     - 65.7%
+     - 65.7%
+     - 65.7%
+   * - verdict
+     - FAIL
+     - FAIL
+     - PASS
+     - PASS
+
+Of the 112,963 VDD and 116,973 VSS joints of G4, none exceeds its budget on either width. The
+second strap takes the worst VDD rail row from 101.75% to 86.1% and the worst VDD joint on the rail
+from 70.0% to 57.6%, and the static drop of VDD from 0.904% to 0.881%. With every current of G4
+doubled, the check fails at 172.2% on the VDD rail row at (2259.1, 37.8) and at 131.4% on VSS, and
+3 joints exceed their budget on the rail (115.2% at the row traced above).
+
 Supply results at 1.25 times peak
 ---------------------------------
 
@@ -554,5 +672,8 @@ Not yet checked
 - The chip grid's own drop adds to the block's and is the chip's to budget.
 - Current density of signal wires is not checked.
 - The short Metal1 rows of high current in the solver's output are joints between a cell's pin
-  tab and the rail, where R5's were traced. R15's VDD row at 118.5% was not traced, and stands as
-  a miss in ``signoff/pending``. No own check that judges those joints on the rail's width stands in.
+  tab and the rail (R5's and R15's traced above). The sign-off's current files stay listed under
+  ``tool:`` in ``signoff/pending``, and ``make current-density`` judges the joints on the rail.
+- The rail rows themselves carry, in the solver, the current that its pin joins draw sideways, which
+  is several times what the rail's metal passes at the solver's voltages. They are judged as wires,
+  as the solver gives them, and were not re-judged.
