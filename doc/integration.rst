@@ -89,7 +89,8 @@ Supply
 
 The block takes one supply, VDD and VSS at 1.2 V, at ten tap pins of 20 x 20 um on TopMetal2. Each
 tap lies on a tap strap of the block's own grid along the north or south edge. The VSS straps lie
-24 um further in than the VDD straps, and a second VSS strap of 18 um runs above the south pair.
+24 um further in than the VDD straps. A second VSS strap of 18 um runs above the south pair, and
+a second VDD strap of 28 um above the first regular VDD strap, from release 1.1 on.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +119,10 @@ tap lies on a tap strap of the block's own grid along the north or south edge. T
      - 60.34
      - 86.08 to 3196.08
      - 18
+   * - VDD, south, second strap
+     - 105.34
+     - 36.08 to 3146.08
+     - 28
 
 The LEF view blocks every layer that the block uses over the whole die, TopMetal2 included, so the
 chip's wiring may touch the block only at its pins. The chip's TopMetal2 must therefore reach each
