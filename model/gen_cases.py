@@ -250,6 +250,34 @@ def all_locked(result):
     return bool(result.tracking.lock_events) and all(locked for _, locked in result.tracking.lock_events)
 
 
+def wrong_marker(case, stream, codeword, drift):
+    # Every marker symbol of the codeword takes the bins of the slot two away from its pulse
+    # and gives them its own, so the pulse keeps its timing and the loop keeps tracking.
+    bins = case.bins.reshape(-1)
+    first_bin = stream.symbols[0].start
+    for symbol in stream.symbols:
+        if symbol.codeword != codeword or symbol.index >= 32:
+            continue
+        hyp = HYPOTHESES[4 * symbol.order + symbol.width]
+        pulse = symbol.start + symbol.value * hyp.W
+        low = int(np.floor(pulse + drift * (pulse - first_bin) / 16))
+        other = low + 2 * hyp.W if symbol.value + 2 < hyp.M else low - 2 * hyp.W
+        window = bins[low:low + hyp.W + 1].copy()
+        bins[low:low + hyp.W + 1] = bins[other:other + hyp.W + 1]
+        bins[other:other + hyp.W + 1] = window
+
+
+def read_between_moves(case, moves, earliest, latest, addr, mask):
+    # The request lands 10 to 19 cycles after its command, and TRACK_OFFSET changes with
+    # every move, so the read goes where no move falls near the landing.
+    moved = {cycle for cycle, _ in moves}
+    for cycle in range(earliest, latest):
+        if not moved & set(range(cycle + LANDING - SPREAD - 1, cycle + LANDING + SPREAD + 2)):
+            case.read(cycle, addr, mask=mask)
+            return cycle
+    raise SystemExit(f"case {case.name}: no read of {addr:#x} clear of the moves from {earliest} to {latest}")
+
+
 # CASES
 def workload():
     offset = 44
@@ -824,6 +852,81 @@ def aligned_unlock():
     return case
 
 
+def drift_unlock():
+    # Lost lock with the loop closed at W = 8. The transmitter runs fast by one bin in 150
+    # cycles, and every marker symbol of codeword 3 sits two slots off, so lock is lost at
+    # its symbol 31 while the pulses keep coming, and is found again on codeword 4.
+    offset = 40
+    length = 5200
+    drift = -1.0 / 150.0
+    loop = (8 << 16) | (10 << 12) | (4 << 8) | 8
+    extra = [(reg.CORR, 0x01C), (reg.LOOP, loop)]
+    case, stream, lead, cycles = tracking_case("drift_unlock", [Segment(0, 1)], offset, length, 191, [0], [1],
+                                               reg.mode_word(0, 1, offset), extra,
+                                               ctrl=reg.RX_EN | reg.LOOP_EN, signal=4.0, drift=drift)
+    wrong_marker(case, stream, 3, drift)
+    starts = [symbol.start // 16 for symbol in stream.codeword_starts()]
+    case.read(starts[4] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 400, reg.STATUS, mask=0x3F0C)
+    read_between_moves(case, case.run().tracking.moves, cycles - 400 + ACCESS_CYCLES, cycles - 150,
+                       reg.TRACK_OFFSET, 0x1FFF)
+    case.command(OP_BEATS, arg=100)
+
+    result = case.evaluate()
+    events = result.tracking.lock_events
+    check([locked for _, locked in events] == [True, False, True] and starts[3] < events[1][0] < starts[4]
+          and starts[4] < events[2][0] < starts[5], f"drift_unlock: lock events {events}")
+    unlock, relock = events[1][0], events[2][0]
+    moves = result.tracking.moves
+    before = [cycle for cycle, _ in moves if starts[3] <= cycle <= unlock]
+    lost = [cycle for cycle, _ in moves if unlock < cycle <= relock]
+    check(before and lost, f"drift_unlock: {len(before)} moves in codeword 3 and {len(lost)} while unlocked")
+    print(f"drift_unlock: unlock in {unlock}, lock in {relock}, {len(before)} moves in codeword 3 "
+          f"before it and {len(lost)} while unlocked, {len(result.beats)} beats")
+    return case
+
+
+def move_unlock():
+    # Lost lock at order 16 and W = 4 where a move one bin earlier skips the last guard index of
+    # symbol 31. Slot 15 is then the first slot of its cycle, and the group of slots 0 to 3 of
+    # symbol 32 completes in the next cycle, behind the deferred guard slot. The drift and the
+    # offset were found by a search over both and are held by the checks below.
+    offset = 57
+    length = 4400
+    drift = -1.0 / 135.0
+    loop = (8 << 16) | (10 << 12) | (4 << 8) | 8
+    extra = [(reg.CORR, 0x01C), (reg.LOOP, loop)]
+    case, stream, lead, cycles = tracking_case("move_unlock", [Segment(0, 0)], offset, length, 131, [0], [0],
+                                               reg.mode_word(0, 0, offset), extra,
+                                               ctrl=reg.RX_EN | reg.LOOP_EN, signal=4.0, drift=drift)
+    wrong_marker(case, stream, 3, drift)
+    starts = [symbol.start // 16 for symbol in stream.codeword_starts()]
+    case.read(starts[4] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 400, reg.STATUS, mask=0x3F0C)
+    read_between_moves(case, case.run().tracking.moves, cycles - 400 + ACCESS_CYCLES, cycles - 150,
+                       reg.TRACK_OFFSET, 0x1FFF)
+    case.command(OP_BEATS, arg=100)
+
+    result = case.evaluate(trace=True)
+    events = result.tracking.lock_events
+    check([locked for _, locked in events] == [True, False, True] and starts[3] < events[1][0] < starts[4]
+          and starts[4] < events[2][0] < starts[5], f"move_unlock: lock events {events}")
+    unlock, relock = events[1][0], events[2][0]
+    completed = {}
+    for slot in result.tracking.slots:
+        completed.setdefault(slot.cycle, []).append(slot.number)
+    check(completed[unlock] == [15, 16, 17, 18] and completed[unlock + 1] == [19, 0, 1, 2, 3]
+          and (unlock + 1, -1) in result.tracking.moves,
+          f"move_unlock: slots {completed[unlock]} at the unlock and {completed[unlock + 1]} after it")
+    moves = result.tracking.moves
+    before = [cycle for cycle, _ in moves if starts[3] <= cycle <= unlock]
+    lost = [cycle for cycle, _ in moves if unlock < cycle <= relock]
+    check(before and lost, f"move_unlock: {len(before)} moves in codeword 3 and {len(lost)} while unlocked")
+    print(f"move_unlock: unlock in {unlock} with the move for {unlock + 1}, lock in {relock}, "
+          f"{len(before)} moves in codeword 3 before it and {len(lost)} while unlocked, {len(result.beats)} beats")
+    return case
+
+
 def auto_abort():
     # A MODE write during the first auto-mode trial ends the trial, so auto mode never fails
     # and the written mode stays.
@@ -951,7 +1054,8 @@ def acq_point_1064():
 
 CASES = [workload, saturation, period_group, switch_locked, switch_unlocked, drift, drift_step, resets,
          backpressure, manual, manual_headers, queued_mode, auto_fail, pending_unlock, aligned_unlock,
-         auto_abort, loop_limits, metric_limits, acq_point_1000, acq_point_1001, acq_point_1064]
+         drift_unlock, move_unlock, auto_abort, loop_limits, metric_limits, acq_point_1000, acq_point_1001,
+         acq_point_1064]
 
 
 def main():

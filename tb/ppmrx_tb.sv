@@ -1165,6 +1165,12 @@ module ppmrx_tb;
         stop_feeder();
         receiver_reset(4);
         run_case("aligned_unlock");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("drift_unlock");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("move_unlock");
       end
       "manual": begin
         run_case("manual");
