@@ -34,3 +34,23 @@ EQUIV_WALL := 1200
 # $(call equiv_run,RTL_LIST,NETLIST,WORK_DIR,LOG)
 equiv_run = python3 $(EQUIV_SCRIPT) --synth $(SYNTH) --checker $(EQUIV) --threads $(THREADS) --wall $(EQUIV_WALL) \
     --rtl-list $(1) --netlist $(2) --work $(3) > $(4) 2>&1
+
+# MUTANT EQUIVALENCE
+# Each patch of MUTANT_DIR is applied to a copy of the RTL and its unit is proved against the
+# released RTL from reset. The target fails unless every mutant that the table lists as proved
+# proves again. MUTANTS names others to run (their result is printed and does not fail the target).
+MUTANT_SCRIPT := tools/mutant_equiv.py
+MUTANT_THREADS := 4
+MUTANT_WALL := 300
+MUTANT_WORK ?= build/mutant_equiv
+MUTANT_DIR ?= tests/mutants
+MUTANTS ?=
+.PHONY: mutant-equiv
+mutant-equiv:
+	@mkdir -p $(MUTANT_WORK)
+	python3 $(MUTANT_SCRIPT) --synth $(SYNTH) --checker $(EQUIV) --threads $(MUTANT_THREADS) \
+	    --wall $(MUTANT_WALL) --work $(MUTANT_WORK) --mutants $(MUTANT_DIR) \
+	    $(if $(MUTANTS),--only $(MUTANTS),--proved) \
+	    > $(MUTANT_WORK)/mutant_equiv.log 2>&1; status=$$?; cat $(MUTANT_WORK)/mutant_equiv.log; exit $$status
+# The rule above must not become the Makefile's default goal.
+.DEFAULT_GOAL :=
