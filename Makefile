@@ -313,8 +313,9 @@ ci:
 	@echo "ci: clock and route checks at $$(date +%T)"
 	$(MAKE) check-clocks
 	$(MAKE) check-route
-	@echo "ci: equivalence of the routed netlist at $$(date +%T)"
+	@echo "ci: equivalence of the routed netlist and of the proved mutants at $$(date +%T)"
 	$(MAKE) equiv
+	$(MAKE) mutant-equiv
 	@echo "ci: scan shift and four-state simulations at $$(date +%T)"
 	$(MAKE) scan-sim
 	$(MAKE) xprop-sim

@@ -61,6 +61,7 @@ Our own checks, each seen to fail on a bad input:
 | `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R15) |
 | `make equiv` | the final netlist equals the RTL with scan held off | passes (R15) |
 | `make views-check` | the hand-off views read back against the final layout and flat timing | passes (R15's layout) |
+| `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | mutant 31 proved, five without a proof (RTL of c911bef) |
 
 ## Building
 
@@ -80,7 +81,7 @@ The sign-off command is needed too.
 | `make signoff-early` | `signoff run --early` on the placed DEF |
 | `make picture` | `doc/layout.png` from the final DEF |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through the ECO, clock and route checks, equivalence, both simulations, flow tests, constraint checks, early sign-off, model and script tests |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through the ECO, clock and route checks, equivalence, proved mutants, both simulations, flow tests, constraint checks, early sign-off, model and script tests |
 
 CI runs `bash .ci/run`, which installs what it uses and calls `make ci` (`runs/README.rst`).
 
