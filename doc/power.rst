@@ -403,21 +403,25 @@ workload's window (174,566 to 188,218 ns), at the typical corner, with extracted
      - R3 (420b673)
      - R5 (dc82e58)
      - R15 (1858c33)
+     - R17 (5eb02d2)
    * - power (mW)
      - 388.3
      - 388.7
      - 391.2
+     - 375.6
      - 375.6
    * - SRAMs, clock (mW)
      - 120.9, 56.9
      - 120.9, 56.9
      - 121.0, 59.1
      - 120.9, 54.2
+     - 120.9, 54.2
    * - static IR drop, worst rail
      - 0.972% (11.67 mV)
      - 0.973% (11.68 mV)
      - 0.955% (11.46 mV)
      - 0.904% (10.85 mV)
+     - 0.881% (10.57 mV)
 
 The drop is 61% of the 1.6% allowed at the measured peak. ``make current-density`` on R2's current
 files (5 min 43 s) gives the same picture as the trials: every via and every layer from Metal2 up
@@ -427,6 +431,9 @@ On R5's files it is a piece of the same length at (2021.1, 41.0), at 120%.
 On R15's files (the grid with the second VSS strap, window 174,666 to 188,318 ns) VSS Metal1 passes at
 95.6%, and a 0.26 um piece of a VDD Metal1 rail at (2369.0, 37.6), 218 um east of the east south
 tap, reads 118.5%. It is a joint of the same kind as R5's, traced below (VDD Metal1 row of R15).
+R17 (release 1.1) has R15's cells and signal wires and a second south VDD strap. Its check passes,
+with the worst VDD Metal1 rail row at 86.1%, VSS Metal1 at 65.7% and the worst tab joint at 57.6% on
+the rail.
 
 Metal1 rows beside the south taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,42 +5,45 @@ Every 150 MHz cycle it takes 16 photon-count bins from the front end, searches t
 The terminal's 128-bit frame bus passes through it in exactly three cycles.
 It is one flat level, `ppmrx`, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs.
 
-![Routed layout of release 1.0, run R15](doc/layout.png)
+![Routed layout of release 1.1, run R17](doc/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply in `doc/power.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b3e3cb0. Run R16 built it from a clean checkout with `make signoff`, and both that sign-off and `signoff run signoff/ppmrx.toml --release` ended in SIGNOFF PASS, 30 checks passed (`runs/r15_release.rst`).
-One of our own checks misses: `make current-density` reads one 0.26 um VDD Metal1 piece at 1.185 of its budget, so `make signoff` exits 1 and the design is not signed off (below, and `signoff/pending`).
-The layout of R16 is that of R15 (commit 1858c33, the same design files), whose figures the table gives.
+Release 1.1 is commit 5eb02d2. Run R17 built it from a clean checkout with `make signoff`, which ended in SIGNOFF PASS (30 checks passed) and exited 0 with every check of our own passing, and `signoff run signoff/ppmrx.toml --release` ended in SIGNOFF PASS too (`runs/r17_release.rst`).
+The design is signed off.
+One item stays in `signoff/pending` under `tool:`: the sign-off's IR solver gives rail current to cells' pin tabs in its current files, so `make current-density` judges those joints on the rail's cross-section in its place (`doc/power.rst`, VDD Metal1 row of R15).
+
+Release 1.0 (commit b3e3cb0, runs R15 and R16) had the same RTL (commit c911bef) and the same routed layout. Release 1.1 adds a second VDD strap on TopMetal2 over the south edge after the ECO, the stand-in for the tab joints, two lost-lock cases with the timing loop closed, and the proof of one surviving mutant.
 
 ## Targets and results
 
-Figures come from run R15, the routed layout of commit 1858c33 and its full sign-off, unless a row says otherwise.
+Figures come from run R17, the routed layout of commit 5eb02d2 and its full sign-off, unless a row says otherwise.
+Its cells and signal wires are those of R15 (release 1.0); only the TopMetal2 grid differs.
 Slack is the sign-off's, on extracted parasitics with 5% OCV, 0.2 ns setup and 0.05 ns hold uncertainty, at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners; TNS is 0 at every corner and mode.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | R16 | met |
-| Main clock, func | 6.666 ns | setup +0.088 ns slow, +1.435 typical, +1.804 fast | R15 | met |
-| Shift mode | 40 ns, resets within one main period | setup +2.044 slow, +3.844 typical, +4.774 fast | R15 | met |
-| Hold, both modes | 0 ns | +0.192 slow, +0.107 typical, +0.047 fast | R15 | met |
-| Reset bypass in shift mode | one main period | `rst_n`, `fb_rst_n`, `reg_rst_n` pass at every corner | R15, `make bypass-report` | met |
-| Outline | under 7 mm2, about 1.6:1, goal 6,560,000 um2 | die 3231.84 x 1988.28 um, 6.426 mm2, core 1.63:1 | R15 | met |
-| Utilization | 62% at the floorplan | 62% at the floorplan, 68.6% routed | floorplan check, R15 | met |
-| Size | about 115,000 placed cells, plan bound 132,250 | 110,695 synthesized, 129,348 placed, 140,755 routed without fill | R14, R15 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | R17 | met |
+| Main clock, func | 6.666 ns | setup +0.088 ns slow, +1.435 typical, +1.804 fast | R17 | met |
+| Shift mode | 40 ns, resets within one main period | setup +2.044 slow, +3.844 typical, +4.774 fast | R17 | met |
+| Hold, both modes | 0 ns | +0.192 slow, +0.107 typical, +0.047 fast | R17 | met |
+| Reset bypass in shift mode | one main period | `rst_n`, `fb_rst_n`, `reg_rst_n` pass at every corner | R17, `make bypass-report` | met |
+| Outline | under 7 mm2, about 1.6:1, goal 6,560,000 um2 | die 3231.84 x 1988.28 um, 6.426 mm2, core 1.63:1 | R17 | met |
+| Utilization | 62% at the floorplan | 62% at the floorplan, 68.6% routed | floorplan check, R17 | met |
+| Size | about 115,000 placed cells, plan bound 132,250 | 110,695 synthesized, 129,348 placed, 140,755 routed without fill | R14, R17 | met |
 | Lane count | 8 to 16 | 12 (`doc/plan.rst`, Sizes) | | met |
-| Search time | two dwells at 12 lanes, at most 16,896 cycles | 16,742 cycles | R15, bench `+test=workload` | met |
-| Slot-timing loop | at most 5 cycles | 5 edges | R15, bench `+test=drift` | met |
+| Search time | two dwells at 12 lanes, at most 16,896 cycles | 16,742 cycles | R17, bench `+test=workload` | met |
+| Slot-timing loop | at most 5 cycles | 5 edges | R17, bench `+test=drift` | met |
 | Frame-bus latency | at most 3 cycles | exactly 3 | bench, every run | met |
-| Power | | 375.6 mW at the workload's peak window, typical corner (120.9 in the SRAMs, 54.2 in the clock), an estimate on the SRAMs' Liberty power | R15 | |
-| Static IR drop | 2% per rail at 1.25 x peak | 0.904% at the peak, 1.13% at 1.25 x (`doc/supply_results.rst`) | R15 | met |
-| Current density | under 70% of the LEF limit at 1.25 x peak | VDD Metal1 1.185 of the budget on one 0.26 um piece; VSS Metal1 0.956; every other layer under 0.44 | R15, `make current-density` | missed, in `signoff/pending` |
-| Clock tree | skew 0.2 ns, SRAMs 0.3 to 0.7 ns early | `make check-clocks` passes | R15 | met |
-| Routing, DRC, LVS | clean | 0 router violations, DRC clean (main rules), LVS clean | R15 | met |
-| Coverage | 90% of lines and branches | 99.50% lines, 98.87% branches | R15 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | R15 | met |
+| Power | | 375.6 mW at the workload's peak window, typical corner (120.9 in the SRAMs, 54.2 in the clock), an estimate on the SRAMs' Liberty power | R17 | |
+| Static IR drop | 2% per rail at 1.25 x peak | VDD 0.881% at the peak, 1.101% at 1.25 x; VSS 0.811%, 1.014% (`doc/supply_results.rst`) | R17 | met |
+| Current density | under 70% of the LEF limit at 1.25 x peak | worst VDD Metal1 rail row 0.861 of the budget, VSS Metal1 0.657; tab joints judged on the rail, worst 0.576; every other layer under 0.44 | R17, `make current-density` | met by our own check, sign-off's current files under `tool:` |
+| Clock tree | skew 0.2 ns, SRAMs 0.3 to 0.7 ns early | `make check-clocks` passes | R17 | met |
+| Routing, DRC, LVS | clean | 0 router violations, DRC clean (main rules), LVS clean | R17 | met |
+| Coverage | 90% of lines and branches | 99.50% lines, 98.87% branches | R17 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20; of the six survivors, mutant 31 proved equivalent | R17, `make mutant-equiv` | met |
 
 ## Sign-off
 
@@ -52,15 +55,15 @@ Our own checks, each seen to fail on a bad input:
 
 | Command | Checks | Last result |
 |---|---|---|
-| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R15) |
-| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them | passes (R15) |
-| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit | fails on one VDD Metal1 piece (R15) |
-| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R15 |
-| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive (R15) |
-| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R15) |
-| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R15) |
-| `make equiv` | the final netlist equals the RTL with scan held off | passes (R15) |
-| `make views-check` | the hand-off views read back against the final layout and flat timing | passes (R15's layout) |
+| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R17) |
+| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them | passes (R17) |
+| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes (R17) |
+| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | passes, written from R17 |
+| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive (R17) |
+| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R17) |
+| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R17) |
+| `make equiv` | the final netlist equals the RTL with scan held off | passes (R17) |
+| `make views-check` | the hand-off views read back against the final layout and flat timing | passes (R17a, the layout of R17) |
 | `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | mutant 31 proved, five without a proof (RTL of c911bef) |
 
 ## Building
@@ -87,7 +90,14 @@ CI runs `bash .ci/run`, which installs what it uses and calls `make ci` (`runs/R
 
 ## Closed and open
 
-Closed (figures from R15 unless named):
+Closed in release 1.1 (figures from R17):
+
+- current density at 1.25 x peak: the failing VDD Metal1 row of 1.0 was traced as a joint of a pin tab and the rail in the IR solver's network, with 172.5 uA in the row and about 45 uA in the rail's metal at the solver's voltages (`doc/power.rst`, VDD Metal1 row of R15). `make current-density` judges every such joint of both nets on the rail and lists them (`build/ppmrx/reports/tab_joints.csv`); the rail rows of the same chain at 1.0175 fell to 0.861 with the second south VDD strap, added after the ECO so that the routed layout and its margins stay those of 1.0 (`runs/g3_g4_south_vdd_strap.rst`)
+- lost lock with the timing loop closed and drift (`drift_unlock`), and with a boundary move at the end of symbol 31 (`move_unlock`), every beat judged (`tb/README.rst`, Runs)
+- mutant 31 proved equal to the released RTL from reset by the equivalence checker (`make mutant-equiv`, in `make ci`)
+- `doc/supply_results.rst` names its sign-off folder from the repository and its run by name
+
+Closed in release 1.0:
 
 - the shift-mode reset bypass, timed and repaired from placement on, with the frame bus's and register port's synchronizers by their pins
 - routed cells from 153,086 (R5) to 140,755: no diodes placed ahead of routing, since the SRAMs' LEFs carry antenna values, and hold cells taken off late paths in the ECO
@@ -100,8 +110,9 @@ Closed (figures from R15 unless named):
 
 Open:
 
-- current density: one 0.26 um VDD Metal1 piece beside the east south tap reads 1.185 of its budget. The rows of this kind that were traced in R5 are joints between a cell's pin tab and the rail in the IR solver's network, with far less current in the metal around them (`doc/power.rst`), but this one was not traced; it stays a miss after three attempts
+- `tool:` the sign-off's current files give rail current to pin tabs; they stay listed in `signoff/pending`, and our own check stands in. The rail rows themselves carry, in the solver, several times what the rail's metal passes at its voltages, and are judged as the solver gives them
+- five mutants (10, 20, 28, 93, 97) survive: the equivalence checker gave no answer within 300 to 900 s on every unit tried, and the differences it found on smaller units cannot be produced by the receiver (`tb/README.rst`, Mutants)
+- lost lock is run at order 16 only, with a miss limit of 1; `move_unlock` rests on one noise draw (`tb/README.rst`, Weaknesses)
 - setup at the slow corner is +0.088 ns and fast hold +0.047 ns, below R5's +0.175 and +0.050 ns, on an RTL with the lost-lock drop and a smaller die (`runs/r8_r14_new_rtl_closure.rst`)
-- six mutants survive with arguments that are not proofs (`tb/README.rst`, Mutants)
-- both lost-lock cases run with the timing loop open; a boundary move at the end of symbol 31 is not run
-- not made: the kit's extra DRC rules and density rules; signal-wire current density; dynamic IR drop
+- the sign-off's rtl check rests 8 of its 86,606 compare points (`u_slot.carry_count[4]` and seven more) on 20,000 random cycles rather than a proof; `make equiv` proves the whole final netlist equal to the RTL with scan held off
+- not made: the kit's extra DRC rules and density rules; signal-wire current density; dynamic IR drop; a routed top for the views
