@@ -464,3 +464,6 @@ supply-report:
 	$(PYTHON_EXE) scripts/supply_report.py --ir-dir $(IR_DIR) --lef $(DENSITY_LEF_DIR)/sg13g2_tech.lef \
 	    $(addprefix --cell-lef ,$(DENSITY_CELL_LEFS)) $(if $(SUPPLY_RUN),--run $(SUPPLY_RUN)) \
 	    --out doc/supply_results.rst --picture doc/ir_map.png
+
+# RELEASE 1.2
+include eco/eco.mk
