@@ -16,6 +16,9 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl flow/parasi
 .PHONY: all synth floorplan place clean-place FORCE
 .DELETE_ON_ERROR:
 all: place
+
+# RELEASE 1.2
+include eco/eco.mk
 synth: $(BUILD)/synth/ppmrx.v
 floorplan: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/check_floorplan.ok
@@ -198,6 +201,7 @@ equiv: $(BUILD)/rtl.f
 # (open, short, move or cross) to show the check failing.
 SCAN_NETLIST ?= $(BUILD)/final/ppmrx.v
 SCAN_MUTANT ?=
+SCAN_LENGTHS ?=
 SCAN_DIR := $(BUILD)/scan_sim
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -207,7 +211,8 @@ CELL_MODELS := $(addprefix $(KIT_MODELS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg
 scan-sim:
 	@mkdir -p $(SCAN_DIR)
 	@python3 scripts/scan_sim.py prepare --netlist $(SCAN_NETLIST) --work $(SCAN_DIR) --bench tests/scan/ppmrx_scan_tb.sv \
-	    --models $(SRAM_MODELS) --libraries $(CELL_MODELS) $(if $(SCAN_MUTANT),--mutate $(SCAN_MUTANT))
+	    --models $(SRAM_MODELS) --libraries $(CELL_MODELS) $(if $(SCAN_MUTANT),--mutate $(SCAN_MUTANT)) \
+	    $(if $(SCAN_LENGTHS),--lengths $(SCAN_LENGTHS))
 	@$(call sim_gate_run,$(SCAN_DIR)/files.f,$(CELL_MODELS),ppmrx_scan_tb,FUNCTIONAL,$(SCAN_DIR)/sim.log); \
 	    python3 scripts/scan_sim.py verdict --work $(SCAN_DIR) --log $(SCAN_DIR)/sim.log --status $$?
 
@@ -229,6 +234,7 @@ xprop-sim:
 # The sign-off reads the constraints in their own modes, so it must not inherit the flow's mode.
 SIGNOFF := env -u PPMRX_SDC_MODE signoff
 SIGNOFF_CONFIG := signoff/ppmrx.toml
+ECO_SIGNOFF_CONFIG := signoff/ppmrx_eco1.toml
 
 # An early run must end in SIGNOFF PARTIAL, since it leaves the later checks out.
 .PHONY: signoff-early
@@ -277,18 +283,23 @@ bypass-report:
 	@cat $(BYPASS_REPORT_DIR)/bypass_slow.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_typ.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_fast.txt
 
 # FULL SIGN-OFF
-# Rebuilds everything to the GDS, runs the whole sign-off and then our own checks. It runs outside
-# CI, and every check runs even after one fails, so that one run shows them all.
+# Rebuilds 1.1 to the GDS and the ECO of 1.2 on it, runs the whole sign-off of each and then our own
+# checks on both layouts. It runs outside CI, and every check runs even after one fails, so that one
+# run shows them all. The supply results in doc/ are written last, from 1.2's run.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
-	@mkdir -p $(BUILD)/logs
+	$(MAKE) eco1-gds
+	@mkdir -p $(BUILD)/logs $(ECO_DIR)/logs
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/logs/signoff.log; \
-	for check in check-clocks check-route current-density supply-report bypass-report equiv scan-sim xprop-sim; do \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) > $(ECO_DIR)/logs/signoff.log 2>&1 || status=1; \
+	tail -n 1 $(ECO_DIR)/logs/signoff.log; \
+	for check in check-clocks check-route current-density bypass-report equiv scan-sim xprop-sim; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
@@ -325,16 +336,25 @@ ci:
 	$(MAKE) check-constraints
 	@echo "ci: early sign-off at $$(date +%T)"
 	$(MAKE) signoff-early
+	@echo "ci: release 1.2, sign-off of lock, design, bench, coverage and mutants on the patched copy at $$(date +%T)"
+	$(MAKE) eco1-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
+	@echo "ci: release 1.2, the ECO on the routed layout, its route check and equivalence at $$(date +%T)"
+	$(MAKE) eco1
+	$(MAKE) eco1-check-route
+	$(MAKE) eco1-equiv
 	@echo "ci: model and script tests at $$(date +%T)"
 	python3 -m pytest -q model/tests tests/power
 	@echo "ci: done at $$(date +%T)"
 
 # HAND-OFF VIEWS
-# The views are written from the final layout, one corner and one mode a session. They name the
+# The views are written from the final layout of 1.2, one corner and one mode a session. They name the
 # layout by its absolute path, which has no rule while BUILD is relative, so a newer layout
 # rebuilds them but a view never starts the flow, and a missing layout stops make.
-VIEWS := $(BUILD)/views
-VIEW_LAYOUT := $(BUILD_DIR)/8_eco.odb
+# Release 1.2 hands off the ECO's layout, so the views come from its database and folder.
+VIEW_BUILD := $(abspath $(ECO_DIR))
+VIEWS := $(ECO_DIR)/views
+VIEW_LAYOUT := $(VIEW_BUILD)/eco1.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/views_corners.tcl flow/parasitics.tcl flow/settings.tcl
@@ -343,22 +363,23 @@ VIEW_FILES := $(VIEWS)/ppmrx.gds $(VIEWS)/ppmrx.v $(VIEWS)/ppmrx.lef \
     $(foreach mode,$(VIEW_MODES),$(VIEWS)/ppmrx_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppmrx_$(mode)_$(corner).lib))
 # The sign-off's reading of the constraints, so not the flow's mode.
 # $(call view_session,KIND,CORNER,MODE,SDC,LOG)
-view_session = VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC=$(4) env -u PPMRX_SDC_MODE \
+view_session = BUILD_DIR=$(VIEW_BUILD) VIEW_DB=$(VIEW_LAYOUT) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC=$(4) \
+    env -u PPMRX_SDC_MODE \
     $(call pnr_run,flow/views.tcl,$(5))
 
 .PHONY: views views-check
 views: $(VIEW_FILES)
 
 # The copies must be newer than the layout, or they would hand off an older one than the rest.
-view_current = @test $(1) -nt $(VIEW_LAYOUT) || { echo "$(1) is older than $(VIEW_LAYOUT): run make final gds first"; exit 1; }
+view_current = @test $(1) -nt $(VIEW_LAYOUT) || { echo "$(1) is older than $(VIEW_LAYOUT): run make eco1-gds first"; exit 1; }
 
-$(VIEWS)/ppmrx.gds: $(BUILD_DIR)/final/ppmrx.gds $(VIEW_LAYOUT)
+$(VIEWS)/ppmrx.gds: $(VIEW_BUILD)/final/ppmrx.gds $(VIEW_LAYOUT)
 	$(call view_current,$<)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The flow's final netlist as it stands, antenna diodes and tie cells in, fill cells out.
-$(VIEWS)/ppmrx.v: $(BUILD_DIR)/final/ppmrx.v $(VIEW_LAYOUT)
+$(VIEWS)/ppmrx.v: $(VIEW_BUILD)/final/ppmrx.v $(VIEW_LAYOUT)
 	$(call view_current,$<)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -378,10 +399,10 @@ $(VIEWS)/work/ppmrx_%_model.sdc: constraints/ppmrx_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/ppmrx_func_%.lib: $(VIEWS)/ppmrx_%.spef $(VIEWS)/work/ppmrx_func_model.sdc $(VIEW_LAYOUT) $(VIEW_SCRIPTS)
-	$(call view_session,liberty,$*,func,$(BUILD_DIR)/views/work/ppmrx_func_model.sdc,$(BUILD)/logs/views_func_$*.log)
+	$(call view_session,liberty,$*,func,$(VIEW_BUILD)/views/work/ppmrx_func_model.sdc,$(BUILD)/logs/views_func_$*.log)
 
 $(VIEWS)/ppmrx_shift_%.lib: $(VIEWS)/ppmrx_%.spef $(VIEWS)/work/ppmrx_shift_model.sdc $(VIEW_LAYOUT) $(VIEW_SCRIPTS)
-	$(call view_session,liberty,$*,shift,$(BUILD_DIR)/views/work/ppmrx_shift_model.sdc,$(BUILD)/logs/views_shift_$*.log)
+	$(call view_session,liberty,$*,shift,$(VIEW_BUILD)/views/work/ppmrx_shift_model.sdc,$(BUILD)/logs/views_shift_$*.log)
 
 $(VIEWS)/ppmrx_%.sdc: constraints/ppmrx_%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppmrx_$(corner).spef) \
     $(VIEW_LAYOUT) $(VIEW_SCRIPTS)
@@ -397,15 +418,16 @@ VIEWS_CHECK := $(VIEWS)/check
 VIEWS_TOLERANCE := 0.020
 VIEWS_MUTANT ?=
 # $(call check_session,KIND,LOG) with the session's other variables set before it
-check_session = CHECK_KIND=$(1) env -u PPMRX_SDC_MODE $(call pnr_run,flow/views_check.tcl,$(2))
+check_session = BUILD_DIR=$(VIEW_BUILD) VIEW_DB=$(VIEW_LAYOUT) CHECK_KIND=$(1) env -u PPMRX_SDC_MODE \
+    $(call pnr_run,flow/views_check.tcl,$(2))
 
 views-check: views
 	@mkdir -p $(VIEWS_CHECK) $(BUILD)/logs
 	@rm -f $(VIEWS_CHECK)/*.txt
 	python3 scripts/check_views.py wrapper --netlist $(VIEWS)/ppmrx.v --out $(VIEWS_CHECK)/ppmrx_top.v
 	python3 scripts/check_views.py mutant --views $(VIEWS) --check $(VIEWS_CHECK) --kind "$(VIEWS_MUTANT)"
-	@set -e; check=$(BUILD_DIR)/views/check; \
-	lef=$$check/mutant_ppmrx.lef; test -f $$lef || lef=$(BUILD_DIR)/views/ppmrx.lef; \
+	@set -e; check=$(VIEW_BUILD)/views/check; \
+	lef=$$check/mutant_ppmrx.lef; test -f $$lef || lef=$(VIEW_BUILD)/views/ppmrx.lef; \
 	for kind in lef place; do \
 	    echo "views-check: $$kind with $$lef"; \
 	    CHECK_RESULT=$$check/$$kind.txt CHECK_LEF=$$lef CHECK_WRAPPER=$$check/ppmrx_top.v \
@@ -413,18 +435,18 @@ views-check: views
 	done; \
 	for mode in $(VIEW_MODES); do \
 	    for corner in $(VIEW_CORNERS); do \
-	        lib=$$check/mutant_$${mode}_$$corner.lib; test -f $$lib || lib=$(BUILD_DIR)/views/ppmrx_$${mode}_$$corner.lib; \
-	        spef=$$check/mutant_$$corner.spef; test -f $$spef || spef=$(BUILD_DIR)/views/ppmrx_$$corner.spef; \
+	        lib=$$check/mutant_$${mode}_$$corner.lib; test -f $$lib || lib=$(VIEW_BUILD)/views/ppmrx_$${mode}_$$corner.lib; \
+	        spef=$$check/mutant_$$corner.spef; test -f $$spef || spef=$(VIEW_BUILD)/views/ppmrx_$$corner.spef; \
 	        for kind in model flat; do \
 	            echo "views-check: $$kind timing, $$mode mode, $$corner"; \
 	            CHECK_RESULT=$$check/$${kind}_$${mode}_$$corner.txt CHECK_MODE=$$mode VIEW_CORNER=$$corner \
 	            CHECK_LIBERTY=$$lib CHECK_SPEF=$$spef CHECK_WRAPPER=$$check/ppmrx_top.v \
-	            CHECK_SDC=$(BUILD_DIR)/views/work/ppmrx_$${mode}_model.sdc \
+	            CHECK_SDC=$(VIEW_BUILD)/views/work/ppmrx_$${mode}_model.sdc \
 	                $(call check_session,$$kind,$(BUILD)/logs/views_check_$${kind}_$${mode}_$$corner.log); \
 	        done; \
 	    done; \
 	    for source in committed written; do \
-	        sdc=$$check/mutant_ppmrx_$$mode.sdc; test -f $$sdc || sdc=$(BUILD_DIR)/views/ppmrx_$$mode.sdc; \
+	        sdc=$$check/mutant_ppmrx_$$mode.sdc; test -f $$sdc || sdc=$(VIEW_BUILD)/views/ppmrx_$$mode.sdc; \
 	        test $$source = written || sdc=$$PWD/constraints/ppmrx_$$mode.sdc; \
 	        echo "views-check: $$source SDC, $$mode mode"; \
 	        CHECK_RESULT=$$check/sdc_$${source}_$$mode.txt CHECK_SDC=$$sdc \
@@ -464,6 +486,3 @@ supply-report:
 	$(PYTHON_EXE) scripts/supply_report.py --ir-dir $(IR_DIR) --lef $(DENSITY_LEF_DIR)/sg13g2_tech.lef \
 	    $(addprefix --cell-lef ,$(DENSITY_CELL_LEFS)) $(if $(SUPPLY_RUN),--run $(SUPPLY_RUN)) \
 	    --out doc/supply_results.rst --picture doc/ir_map.png
-
-# RELEASE 1.2
-include eco/eco.mk

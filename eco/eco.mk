@@ -48,7 +48,8 @@ ECO_SCAN_INSERTS := 'u_regs.read_register_q[0]$$_DFFE_PN0P_=u_regs\.(lock_losses
     'u_corr.run_d1$$_DFF_PN0_=u_corr\.lock_lost.*'
 $(ECO_DIR)/synth/ppmrx_scan.v: $(ECO_DIR)/synth/ppmrx.v $(BUILD)/final/ppmrx.v scripts/eco_scan_netlist.py
 	python3 scripts/eco_scan_netlist.py --routed $(BUILD)/final/ppmrx.v --synth $< \
-	    $(addprefix --insert ,$(ECO_SCAN_INSERTS)) --out $@ --report $(ECO_DIR)/reports/eco1_scan.txt
+	    $(addprefix --insert ,$(ECO_SCAN_INSERTS)) --out $@ --report $(ECO_DIR)/reports/eco1_scan.txt \
+	    --lengths $(ECO_DIR)/reports/eco1_chains.txt
 
 # THE ECO ON THE ROUTED LAYOUT
 eco1: $(ECO_DIR)/final/ppmrx.def
@@ -84,3 +85,49 @@ ECO_RUN ?=
 eco1-frozen: $(ECO_DIR)/final/ppmrx.def
 	python3 scripts/eco_frozen.py --cells $(ECO_DIR)/reports/eco1_cells.txt --start $(ECO_START) \
 	    $(if $(ECO_RUN),--run "$(ECO_RUN)") --out signoff/ppmrx_eco1.frozen.toml
+
+# OWN CHECKS ON THE ECO'S LAYOUT
+# The same checks as for 1.1, on the ECO's reports, netlist and sign-off folder.
+ECO_SIGNOFF_DIR := build/signoff/ppmrx_eco1
+.PHONY: eco1-check-route eco1-check-clocks eco1-equiv eco1-scan-sim eco1-xprop-sim eco1-current-density \
+    eco1-bypass-report eco1-supply-report eco1-checks
+eco1-check-route:
+	$(call placed_layout,$(ECO_DIR)/eco1.odb)
+	python3 scripts/check_route.py --reports $(ECO_DIR)/reports --stage eco1 --pending signoff/pending
+
+# The tables are those of the tree stage, taken on placement estimates from the ECO's layout.
+eco1-check-clocks:
+	$(call placed_layout,$(ECO_DIR)/eco1.odb)
+	python3 scripts/check_clocks.py --reports $(ECO_DIR)/reports/clocks
+
+eco1-equiv: $(ECO_DIR)/rtl.f
+	$(call placed_layout,$(ECO_DIR)/final/ppmrx.v)
+	$(call equiv_run,$(ECO_DIR)/rtl.f,$(ECO_DIR)/final/ppmrx.v,$(abspath $(ECO_DIR))/equiv,$(ECO_DIR)/logs/equiv.log) \
+	    || { tail -n 3 $(ECO_DIR)/logs/equiv.log; exit 1; }
+	@tail -n 2 $(ECO_DIR)/logs/equiv.log
+
+eco1-scan-sim:
+	$(call placed_layout,$(ECO_DIR)/final/ppmrx.v)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/final/ppmrx.v SCAN_DIR=$(ECO_DIR)/scan_sim \
+	    SCAN_LENGTHS=$(ECO_DIR)/reports/eco1_chains.txt
+
+eco1-xprop-sim: $(ECO_SRC)/.done
+	$(MAKE) --no-print-directory xprop-sim RTL_FILES="$(ECO_RTL_FILES)" XPROP_DIR=$(ECO_DIR)/xprop_sim
+
+eco1-current-density:
+	$(MAKE) --no-print-directory current-density IR_DIR=$(ECO_SIGNOFF_DIR)/ir DENSITY_JOINTS=$(ECO_DIR)/reports/tab_joints.csv
+
+eco1-bypass-report:
+	$(MAKE) --no-print-directory bypass-report SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) BYPASS_REPORT_DIR=$(ECO_DIR)/reports
+
+# The supply results in doc/ are those of the layout that is handed off, 1.2's.
+eco1-supply-report:
+	$(MAKE) --no-print-directory supply-report IR_DIR=$(ECO_SIGNOFF_DIR)/ir
+
+eco1-checks:
+	@status=0; \
+	for check in eco1-check-clocks eco1-check-route eco1-current-density eco1-supply-report eco1-bypass-report \
+	    eco1-equiv eco1-scan-sim eco1-xprop-sim; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

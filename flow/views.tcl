@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/views_corners.tcl
 set build_dir $::env(BUILD_DIR)
+set layout_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/8_eco.odb"}]
 set view_dir $build_dir/views
 file mkdir $view_dir
 set kind $::env(VIEW_KIND)
@@ -13,7 +14,7 @@ if {$kind ni {lef spef liberty sdc}} {
 # Every layer that the block uses is blocked over the whole die, the SRAM strips and the grid with it,
 # so the top routes around the block and reaches it only at its pins.
 if {$kind eq "lef"} {
-    read_db $build_dir/8_eco.odb
+    read_db $layout_db
     write_abstract_lef -bloat_occupied_layers $view_dir/ppmrx.lef
 }
 
@@ -23,7 +24,7 @@ if {$kind eq "lef"} {
 if {$kind eq "spef"} {
     source $flow_dir/parasitics.tcl
     set corner [view_corner]
-    read_db $build_dir/8_eco.odb
+    read_db $layout_db
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $view_dir/ppmrx_$corner.nominal.spef
     scale_spef $view_dir/ppmrx_$corner.nominal.spef $view_dir/ppmrx_$corner.spef [view_cap_scale $corner]
@@ -40,7 +41,7 @@ if {$kind eq "liberty"} {
     foreach lib [dict get $corner_libs $corner] {
         read_liberty $lib
     }
-    read_db $build_dir/8_eco.odb
+    read_db $layout_db
     read_spef $view_dir/ppmrx_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
@@ -59,7 +60,7 @@ if {$kind eq "sdc"} {
             read_liberty -corner $corner $lib
         }
     }
-    read_db $build_dir/8_eco.odb
+    read_db $layout_db
     foreach corner [dict keys $corner_libs] {
         read_spef -corner $corner $view_dir/ppmrx_$corner.spef
     }

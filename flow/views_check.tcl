@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/views_corners.tcl
 set build_dir $::env(BUILD_DIR)
+set layout_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/8_eco.odb"}]
 set view_dir $build_dir/views
 set check_dir $view_dir/check
 set kind $::env(CHECK_KIND)
@@ -34,7 +35,7 @@ proc rect_of {box} {
 # LEF AGAINST THE LAYOUT
 # The abstract is read beside the final database and held to its die, pins, macros and grid.
 if {$kind eq "lef"} {
-    read_db $build_dir/8_eco.odb
+    read_db $layout_db
     read_lef $::env(CHECK_LEF)
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster ppmrx]

@@ -94,6 +94,7 @@ def main():
                         help="new registers matching PATTERN (a regular expression) go after flop AFTER")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--lengths", required=True, help="chain lengths after the insertion")
     args = parser.parse_args()
 
     routed = Netlist(args.routed)
@@ -161,6 +162,27 @@ def main():
     pieces.append(synth.text[at:])
     with open(args.out, "w") as handle:
         handle.write("".join(pieces))
+
+    # Chain lengths after the insertion, from each scan_in port along the chain.
+    following = {}
+    for name, (kind, origin) in before.items():
+        following.setdefault(origin, []).append(name)
+    lengths = {}
+    for port in sorted(origin for kind, origin in before.values() if kind == "port"):
+        bit = int(re.fullmatch(r"scan_in\[(\d+)\]", port).group(1))
+        members = []
+        at = port
+        while at in following:
+            if len(following[at]) != 1:
+                sys.exit(f"eco_scan_netlist: the chain of {port} forks at {at}")
+            at = following[at][0]
+            members.append(at)
+        lengths[bit] = (len(members), sum(1 for name in members if name in new_flops))
+    if sum(length for length, added in lengths.values()) != len(before):
+        sys.exit("eco_scan_netlist: the chains do not hold every scan flop once")
+    with open(args.lengths, "w") as handle:
+        for bit in sorted(lengths):
+            handle.write(f"chain {bit} length {lengths[bit][0]} added {lengths[bit][1]}\n")
 
     with open(args.report, "w") as handle:
         handle.write(f"scan flops of the layout: {len(before) - len(new_flops)}\n")

@@ -141,7 +141,7 @@ class Netlist:
 
 
 # CHAINS
-def trace(netlist):
+def trace(netlist, lengths=None):
     flops = sorted(name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell))
     problems = []
     domains = {"clk": [], "reg_clk": []}
@@ -193,10 +193,15 @@ def trace(netlist):
     if unchained:
         problems.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
 
-    # Chains 0 to 14 share the clk flops evenly, as the stitching cuts them.
+    # Chains 0 to 14 share the clk flops evenly, as the stitching cuts them, unless an ECO's list of
+    # lengths is given.
     count = len(domains["clk"])
-    expected = [(chain + 1) * count // REG_CLK_CHAIN - chain * count // REG_CLK_CHAIN for chain in range(REG_CLK_CHAIN)]
-    expected.append(len(domains["reg_clk"]))
+    if lengths:
+        expected = lengths
+    else:
+        expected = [(chain + 1) * count // REG_CLK_CHAIN - chain * count // REG_CLK_CHAIN
+                    for chain in range(REG_CLK_CHAIN)]
+        expected.append(len(domains["reg_clk"]))
     for chain in range(CHAINS):
         if chains[chain]["flops"] != expected[chain]:
             problems.append(f"chain {chain} traces {chains[chain]['flops']} flops, expected {expected[chain]}")
@@ -274,7 +279,18 @@ def prepare(arguments):
         print(f"scan-sim: mutant {arguments.mutate}, {note}, written to {netlist_path}")
         netlist = Netlist(netlist_path)
 
-    result = trace(netlist)
+    lengths = None
+    if arguments.lengths:
+        lengths = {}
+        for line in Path(arguments.lengths).read_text().splitlines():
+            match = re.fullmatch(r"chain\s+(\d+)\s+length\s+(\d+)(\s+added\s+\d+)?", line.strip())
+            if not match:
+                raise ValueError(f"{arguments.lengths}: unparsed line: {line}")
+            lengths[int(match.group(1))] = int(match.group(2))
+        if sorted(lengths) != list(range(CHAINS)):
+            raise ValueError(f"{arguments.lengths}: {len(lengths)} chains listed, not {CHAINS}")
+        lengths = [lengths[chain] for chain in range(CHAINS)]
+    result = trace(netlist, lengths)
     for chain in result["chains"]:
         del chain["members"]
     digest = hashlib.sha256(netlist_path.read_bytes()).hexdigest()
@@ -355,6 +371,7 @@ def main():
     setup.add_argument("--models", nargs="*", default=[], help="model files that precede the netlist")
     setup.add_argument("--libraries", nargs="*", default=[], help="cell libraries, checked only")
     setup.add_argument("--mutate", choices=["open", "short", "move", "cross"])
+    setup.add_argument("--lengths", help="expected chain lengths, 'chain N length L' a line (after an ECO)")
     judge = commands.add_parser("verdict")
     judge.add_argument("--work", required=True)
     judge.add_argument("--log", required=True)
