@@ -1,7 +1,8 @@
 LINZ-PPMRX interface
 ====================
 
-This document is the specification of what is seen at the ports and registers of ``ppmrx``.
+This document is the specification of what is seen at the ports and registers of ``ppmrx``, release 1.2.
+Release 1.2 adds the ``LOCK_LOSSES`` register to release 1.1 and changes no port (Releases).
 The units behind them are described in the plan (``doc/plan.rst``).
 Every number that a testbench needs is given here or in the plan, once.
 
@@ -52,9 +53,9 @@ A reset longer than its minimum behaves the same. The three resets may be assert
 
 What each reset does alone:
 
-- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port's hold registers: the configuration returns to its reset values, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. A register request that is pending while ``rst_n`` is asserted is not acknowledged until the reset ends; it is then performed once, on the reset register file.
-- ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running.
-- ``reg_rst_n`` clears the request and acknowledge flops on the ``reg_clk`` side and drops ``reg_ack``. A request whose level had already reached the ``clk`` side is completed there exactly as requested, because the address, write data and write enable are held in registers that have no reset and cannot be loaded again until the ``clk`` side has dropped its acknowledge. A request that had not reached it is not performed. The receiver keeps running with its configuration unchanged.
+- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port's hold registers: the configuration returns to its reset values, ``LOCK_LOSSES`` is cleared, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. A register request that is pending while ``rst_n`` is asserted is not acknowledged until the reset ends; it is then performed once, on the reset register file.
+- ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running, and ``LOCK_LOSSES`` keeps its count.
+- ``reg_rst_n`` clears the request and acknowledge flops on the ``reg_clk`` side and drops ``reg_ack``. A request whose level had already reached the ``clk`` side is completed there exactly as requested, because the address, write data and write enable are held in registers that have no reset and cannot be loaded again until the ``clk`` side has dropped its acknowledge. A request that had not reached it is not performed. The receiver keeps running with its configuration and the ``LOCK_LOSSES`` count unchanged, so the first read after the reset returns the count.
 
 No port accepts a transfer while the logic behind it is in reset: bins are ignored and ``dec_valid`` is low during ``rst_n``, ``fb_in_valid`` is ignored during ``fb_rst_n``, and ``reg_req`` is ignored during ``reg_rst_n``. The first cycle after a reset ends may carry a transfer.
 
@@ -160,6 +161,8 @@ Register handshake
 
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. The ``clk`` side copies address, write enable and write data into its own registers in the cycle the request level arrives, and performs the access in the next cycle; a read returns the value the register holds then.
 
+The rising edge of ``clk`` that ends the access cycle is the access edge. A read returns the value that the register held just before its access edge, and a write changes the register at its access edge. The rules below that relate the reads of two registers, or a read and an event, are given in access edges.
+
 Register map
 ------------
 
@@ -238,6 +241,11 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - RO
      - 0
      - [12:0] symbol offset of the slot former's current framing, in bins, in the form that ``MODE`` takes.
+   * - 0x00D
+     - ``LOCK_LOSSES``
+     - RW
+     - 0
+     - [15:0] lock losses since ``rst_n`` or the last write, saturating at 0xFFFF (Lock losses). A write of any data clears it. From release 1.2. In release 1.1 the address is unmapped and reads 0.
    * - 0x010
      - ``BEST``
      - RO
@@ -286,6 +294,18 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
 
 The hypothesis index is order code · 4 + width code. Order code c gives M = 16·2^c, and width code w gives W = 4·2^w bins.
 
+Lock losses
+-----------
+
+``LOCK_LOSSES`` counts the times that the correlator leaves lock because a marker check reached the miss limit of ``CORR``, the case under Requests that meet in which ``STATUS[2]`` clears at symbol 31.
+Lock that ends because ``RX_EN`` is cleared, because of a slot restart (a mode applied as an unlocked request) or because of a reset is not counted. A mode switch at a codeword boundary keeps lock and counts nothing.
+
+A loss shows in ``LOCK_LOSSES`` one ``clk`` cycle after it shows in ``STATUS``. Let d + 1 be the first access edge at which a ``STATUS`` read returns ``STATUS[2]`` = 0 after a loss. A ``LOCK_LOSSES`` read at access edge d + 1 or earlier returns the count without that loss, and a read at d + 2 or later returns it with the loss.
+
+A write clears every loss that a ``LOCK_LOSSES`` read at the same access edge would have returned. A loss that such a read would not yet show is counted after the clear, so a loss is never lost to a write. The outcomes near a loss are listed under Requests that meet.
+
+At 0xFFFF the count stops until it is written or ``rst_n`` is asserted.
+
 Requests that meet
 ------------------
 
@@ -309,10 +329,35 @@ Requests that meet
    * - ``MODE`` written while locked
      - Pending until the next codeword boundary; the offset field is then ignored, because the new mode starts at the boundary.
    * - Marker check at symbol 31 that reaches the miss limit of ``CORR``
-     - Lock is lost and ``STATUS[2]`` clears. In every mode the codeword ends with symbol 31. The 8·M beats of its symbols 0 to 31 are delivered, and no beat of symbol 32 or later. The next beat is the first beat, with ``dec_first``, of the first codeword that starts after lock is found again.
+     - Lock is lost, ``STATUS[2]`` clears and ``LOCK_LOSSES`` counts the loss (Lock losses). In every mode the codeword ends with symbol 31. The 8·M beats of its symbols 0 to 31 are delivered, and no beat of symbol 32 or later. The next beat is the first beat, with ``dec_first``, of the first codeword that starts after lock is found again.
    * - Search completes with ``AUTO_MODE`` set
      - The mode controller tries the candidates in the order of ``BEST``, each as an unlocked mode request with ``BEST_OFFSET``, waiting ``LOCK_WAIT`` cycles for lock. It stops at the first that locks (``STATUS[8]``), or sets ``STATUS[7]`` when none does. A ``MODE`` write during the trial ends it.
    * - ``dec_ready`` low
      - Beats wait in the elastic buffer (256 beats). When it is full a new beat is dropped, ``STATUS[4]`` is set and ``EBUF_DROPS`` counts it. Beats already buffered are never lost or reordered.
    * - ``COEF`` written while metrics flow
      - Takes effect for slots that enter the metric unit after the write; a beat never mixes old and new coefficients.
+   * - ``LOCK_LOSSES`` written at access edge d, the cycle before a loss is counted (d as under Lock losses)
+     - The write clears the older losses, and the loss is counted after it. The register reads 1 afterwards.
+   * - ``LOCK_LOSSES`` written at access edge d + 1, the cycle in which the loss is counted
+     - The loss is counted after the clear. The register reads 1 afterwards.
+   * - ``LOCK_LOSSES`` written at access edge d + 2, the cycle after
+     - The write clears the loss with the rest of the count, as a read at d + 2 returns it. The register reads 0 afterwards.
+
+In these three rows "afterwards" means at every later access edge until the next loss is counted.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change at the ports and registers
+   * - 1.0
+     - First release, with the ports and registers above except ``LOCK_LOSSES``.
+   * - 1.1
+     - None. The RTL is that of 1.0, and only the layout's supply grid changed.
+   * - 1.2
+     - ``LOCK_LOSSES`` at 0x00D. The ports and every other register are those of 1.1.
+
+``ID`` reads 0x5050_4D52 in every release, so firmware cannot tell 1.1 from 1.2 by it. A ``LOCK_LOSSES`` read does not tell them apart either, because both releases read 0 there until a loss is counted. This is a known weakness of release 1.2.

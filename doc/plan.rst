@@ -7,6 +7,7 @@ It searches the PPM order and slot width, locks slot phase and codeword boundary
 The terminal's 128-bit frame bus passes through it.
 It is one flat level, ``ppmrx``, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs (the requirements plan 16 lanes and 20 SRAMs; Sizes gives the count).
 This plan is the specification; ports and registers are in ``doc/interface.rst``.
+It describes release 1.2, which adds a lock-loss counter (``LOCK_LOSSES``) to release 1.1 as a functional ECO on the routed layout of 1.1 (Functional ECO, release 1.2).
 
 Terms
 -----
@@ -192,6 +193,8 @@ The correlator decides each symbol as the peak of its M data slots (lowest slot 
 - Locked: at symbol 31 of every codeword c[31] is checked; a miss counts, a match clears the count, and the miss limit unlocks. The correlator registers lock low five edges after the last data slot of symbol 31 left the slot former, and in the cycle before it tells the metric unit that lock is being lost.
 - The correlator predicts the codeword boundary ahead of the pipeline and gives the slot former the symbol count, so the slot former tags the first slot of each codeword.
 
+From release 1.2 the correlator also marks each lock loss for the register file. A pulse flop on the free-running ``clk``, outside the correlator's clock gate, is loaded from the signal that warns the metric unit, so it is high for the first cycle with lock low. That signal is held off while the correlator clears, so lock that ends with ``RX_EN`` cleared, a restart or a reset gives no pulse, and a switch at a codeword boundary gives none because lock holds.
+
 Slot metric unit
 ~~~~~~~~~~~~~~~~
 
@@ -221,6 +224,8 @@ Register port
 -------------
 
 The ``reg_clk`` side registers the request and passes it to ``clk`` as a level through a two-flop synchronizer. Address, write enable and write data are held in registers without reset, loaded only when a new request starts while the returned acknowledge is low (qualified crossing). The register file is in the ``clk`` domain. The acknowledge returns the same way, and read data is held while ``reg_ack`` is high.
+
+From release 1.2 the register file holds ``LOCK_LOSSES``, a 16-bit counter on ``clk`` that saturates at 0xFFFF and is reset by the synchronized ``rst_n`` only. It counts the correlator's pulse at the edge after the pulse rises, so a loss reaches a read one cycle after ``STATUS[2]`` falls. A write loads the counter with the pulse rather than with 0, so a loss in the cycle of the write is counted after the clear. The count is read through a fourth registered part of the read multiplexer (16 flops), ORed with the other three in the answering cycle, so that the register part's paths stay as they were. The LINZ-PPMRX interface gives the outcome at the ports under Lock losses and Requests that meet.
 
 Frame bus
 ---------
@@ -256,6 +261,7 @@ Synchronizers (``ppm_sync``) and reset synchronizers (``ppm_reset_sync``) are wr
 In shift mode the bypass multiplexer puts each reset pin straight onto its reset pins, under the same one-period bound as the synchronized path, so both are timed from placement on.
 The synchronizer of ``rst_n`` sits in the centre, at the root of its tree of about 27,000 loads. Those of ``fb_rst_n`` and ``reg_rst_n`` sit by their pins on the west edge, so that the frame bus's bypass runs once across the die, 3.2 mm to the east stage, and never back.
 Full scan has 16 chains: chain 15 holds the ``reg_clk`` flops and chains 0 to 14 the ``clk`` flops, stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
+Release 1.2 adds 33 scan flops to two ``clk`` chains: the pulse flop goes into chain 0 after the correlator's delayed ``RX_EN``, and the 16 counter bits and the 16 read flops into chain 1 after bit 0 of the register file's read register, which then holds 1,842 flops (the integration notes, Scan, list every chain).
 
 Sizes
 -----
@@ -334,3 +340,32 @@ RTL freeze
 The RTL is frozen at commit f41e2f2. The first full sign-off of the routed layout asked for no RTL change, and the bench additions after it changed no RTL file. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Two failing runs changed the correlator, the metric unit and the top after the freeze. In the bench's ``+test=unlock`` run the RTL sent six beats of symbols 32 and 33 after lock was lost at symbol 31, where the model sends none. In the tracking unit run ``metric_every_cycle`` a boundary move in every cycle overflowed the metric unit's queue of eight at order 128 and W = 4. Both now pass, with the changes described under Fine correlator and Slot metric unit. A review finding of the per-row header tables (A2 in the design review) changed the header table rows and the register file, with no change at the ports (Sizes).
+
+Release 1.2 leaves the RTL of 1.1 as it is. Its one change of function, the lock-loss counter, is held as a patch and built by the functional ECO below.
+
+Functional ECO, release 1.2
+---------------------------
+
+Release 1.2 is made as a functional ECO on the final routed database of release 1.1. The RTL and scripts of 1.1 stay unchanged, so ``make signoff`` still rebuilds 1.1 exactly (final DEF sha256 starting 92d2be5acc7e) and signs it off with its own configuration. This ECO is not the flow's own ECO stage, which repairs the routed layout on the way to the final database of 1.1.
+
+Every change to the RTL, the reference model, the test cases and the testbench is a patch in ``eco/``. Make applies the patches to a copy of those trees in the build folder, so that one ``make`` builds and tests both releases from the same checkout. The copy is made again whenever a patch or a patched tree changes and is never edited.
+
+The ECO is a scripted stage with these steps:
+
+- Synthesize the patched RTL as for 1.1.
+- Take the fan-in cones of the changed registers from the new netlist into the final routed database of 1.1. These are the 33 new flops and bits 15:0 of the register port's held read data, whose OR gains the fourth read part. The router's netlist update pairs registers by name and keeps every gate whose net still carries the new netlist's signal, with the layout's scan chains first written into the new netlist so that they are kept.
+- Remove the gates that no longer drive anything.
+- Place the new cells in free sites, taking out fill where they land, with every 1.1 cell locked.
+- Make the new flops scan flops and stitch them into a nearby ``clk`` chain (Clocks, resets and scan). The chain lengths that the documents give and that ``make scan-sim`` checks follow.
+- Clock the new flops on the free-running ``clk``, as the patched RTL has them, from new leaf buffers of at most eight flops each. Each hangs on a net of the tree's last level above the leaves that is driven by a strong buffer and has room for one more load, chosen by the arrival that its leaves have. The tree is not rebuilt.
+- Run incremental global route, detailed route, antenna repair, fill and the supply connections. The second south VDD strap of 1.1 stays.
+
+The ECO has its own sign-off configuration, ``signoff/ppmrx_eco1.toml``. It includes the same locked limits as 1.1 and takes the patched RTL and bench and the resynthesized netlist. Its ``[frozen]`` table starts from the final database of 1.1 and keeps ports, pins, pin order, outline, placement and clock tree. Its ``except`` entries name only the cells that the patch replaces or adds and the fill that new cells take the place of, each with its reason.
+
+Its goals are set in that configuration:
+
+- ``cells_moved`` is 0, so no 1.1 cell moves.
+- ``cells_added``, ``cells_removed`` and ``nets_rerouted`` have bounds that the ECO's run record derives from the synthesized cone of the patch.
+- Setup, hold, IR drop and current density are held to the same limits as 1.1, and the run record compares each with R17.
+
+The cell counts, chain lengths and slack elsewhere in this plan are those of 1.1 until the ECO run gives its own.
