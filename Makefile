@@ -343,6 +343,9 @@ ci:
 	$(MAKE) eco1
 	$(MAKE) eco1-check-route
 	$(MAKE) eco1-equiv
+	@echo "ci: release 1.2, model tests and the register-file unit bench at $$(date +%T)"
+	python3 -m pytest -q $(ECO_SRC)/model/tests
+	BUILD_DIR=$(abspath $(ECO_DIR))/unit bash $(ECO_SRC)/tests/unit/periphery/run.sh tb_reg_port
 	@echo "ci: model and script tests at $$(date +%T)"
 	python3 -m pytest -q model/tests tests/power
 	@echo "ci: done at $$(date +%T)"

@@ -89,6 +89,60 @@ read_corner_parasitics $build_dir/start.spef
 report_groups $path_groups slow max $report_dir/start_groups.txt
 report_groups $path_groups fast min $report_dir/start_hold_groups.txt
 write_clock_reports $report_dir/clocks_start_extracted
+
+# CLOCK NET CANDIDATES
+set eco_parent_hold 0.13        ;# ns, least hold slack of paths that a parent's registers capture
+set eco_leaf_gap 0.15           ;# ns, farthest estimate from the median leaf arrival
+# The parent is the net whose registers launch paths with the most setup slack, among those within
+# twice the reach that have room for one more load and whose leaves' arrival, plus the wire to the
+# new leaf, is near the median leaf arrival. Only nets driven by strong buffers take a new leaf,
+# one each, since a weak driver slows the leaves it has.
+# Arrivals and slacks are those of 1.1, on the start layout's extraction.
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [net_loads $net]
+    if {![llength $loads]} continue
+    set feeds_leaves 1
+    foreach load $loads {
+        if {![string match clkbuf_leaf_*_clk [[$load getInst] getName]]
+                || [string match *_reg_clk [[$load getInst] getName]]} {
+            set feeds_leaves 0
+            break
+        }
+    }
+    set driver [net_driver $net]
+    if {!$feeds_leaves || $driver eq "NULL"} continue
+    if {![regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    set arrival [clock_arrival [sta_pin [[[lindex $loads 0] getInst] findITerm X]] slow]
+    if {$arrival eq ""} continue
+    # One more load makes these registers' clock a little later: paths that they launch lose setup
+    # slack, and paths that they capture lose hold slack, so nets whose registers have little of
+    # either are left out.
+    set registers {}
+    foreach leaf $loads {
+        foreach sink [net_loads [[[$leaf getInst] findITerm X] getNet]] {
+            lappend registers [string map {\\ {} [ \\[ ] \\]} [[$sink getInst] getName]]
+        }
+    }
+    set cells [get_cells $registers]
+    if {[llength $cells] != [llength $registers]} {
+        error "ECO: [llength $registers] registers below [$net getName], [llength $cells] found by the timer"
+    }
+    set launch [find_timing_paths -from $cells -path_delay max -scenes slow -group_path_count 1]
+    set capture [find_timing_paths -to $cells -path_delay min -scenes fast -group_path_count 1]
+    set setup_slack 1e9
+    foreach path $launch {
+        set setup_slack [expr {min($setup_slack, [get_property $path slack])}]
+    }
+    set hold_slack 1e9
+    foreach path $capture {
+        set hold_slack [expr {min($hold_slack, [get_property $path slack])}]
+    }
+    if {$hold_slack < $eco_parent_hold} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    lappend candidates [list $net $dx $dy $arrival $setup_slack]
+}
 estimate_parasitics -placement
 write_clock_reports $report_dir/clocks_start
 
@@ -170,6 +224,7 @@ foreach inst $new_flops {
 
 # Groups of eight at most, each around the lowest flop left, within the reach of a leaf.
 set eco_leaf_reach 150.0        ;# um
+set eco_leaf_stub 20.0          ;# um, from the parent's driver to a new leaf buffer
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set left [lsort -command {apply {{a b} {
     lassign [$a getLocation] ax ay
@@ -200,32 +255,6 @@ while {[llength $left]} {
     set left $rest
 }
 
-# The parent is the net whose leaves' arrival, plus the wire to the new leaf, is nearest the median
-# leaf arrival, among those within twice the reach that have room for one more load. Only nets
-# driven by strong buffers take a new leaf, one each, since a weak driver slows the leaves it has.
-# Arrivals are taken on placement estimates at the slow corner.
-estimate_parasitics -placement
-set candidates {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads [net_loads $net]
-    if {![llength $loads]} continue
-    set feeds_leaves 1
-    foreach load $loads {
-        if {![string match clkbuf_leaf_*_clk [[$load getInst] getName]]
-                || [string match *_reg_clk [[$load getInst] getName]]} {
-            set feeds_leaves 0
-            break
-        }
-    }
-    set driver [net_driver $net]
-    if {!$feeds_leaves || $driver eq "NULL"} continue
-    if {![regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} continue
-    set arrival [clock_arrival [sta_pin [[[lindex $loads 0] getInst] findITerm X]] slow]
-    if {$arrival eq ""} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    lappend candidates [list $net $dx $dy $arrival]
-}
 set arrivals [lsort -real [lmap candidate $candidates {lindex $candidate 3}]]
 set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
@@ -237,33 +266,37 @@ foreach chunk $chunks {
     lassign [centre $chunk] x y
     set best ""
     foreach candidate $candidates {
-        lassign $candidate net dx dy arrival
+        lassign $candidate net dx dy arrival setup_slack
         if {[llength [net_loads $net]] + 1 > $clock_max_fanout || [dict exists $taken [$net getName]]} continue
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
         if {$distance > 2 * $eco_leaf_reach} continue
         set estimate [expr {$arrival + $sram_wire_delay * $distance}]
-        set gap [expr {abs($estimate - $target)}]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $net $distance $estimate]
+        if {abs($estimate - $target) > $eco_leaf_gap} continue
+        if {$best eq "" || $setup_slack > [lindex $best 0]} {
+            set best [list $setup_slack $net $distance $estimate]
         }
     }
     if {$best eq ""} {
         error "ECO: no clock net with room for a leaf buffer within [expr {2 * $eco_leaf_reach}] um"
     }
-    lassign $best gap parent distance estimate
+    lassign $best setup_slack parent distance estimate
     dict set taken [$parent getName] 1
     set buffer [odb::dbInst_create $block $leaf_master "eco1_clkbuf_leaf_$leaf_index"]
     set leaf_net [odb::dbNet_create $block "eco1_clknet_leaf_$leaf_index"]
     $leaf_net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $leaf_net
-    $buffer setLocation $x $y
+    # The buffer stands near the parent's driver, so that the parent's other leaves see one short
+    # load more, and the long wire is its own, to the new flops.
+    lassign [[[net_driver $parent] getInst] getLocation] dx dy
+    set share [expr {$distance > 0 ? min(1.0, $eco_leaf_stub / $distance) : 0.0}]
+    $buffer setLocation [expr {round($dx + $share * ($x - $dx))}] [expr {round($dy + $share * ($y - $dy))}]
     $buffer setPlacementStatus PLACED
     foreach inst $chunk {
         [$inst findITerm CLK] connect $leaf_net
     }
-    puts $clock_log [format "%-22s on %-24s %6.1f um from its driver, estimate %.3f ns, %d flops, first %s" \
-        [$buffer getName] [$parent getName] $distance $estimate [llength $chunk] \
+    puts $clock_log [format "%-22s on %-24s %6.1f um from its driver, estimate %.3f ns, launch slack %.3f ns, %d flops, first %s" \
+        [$buffer getName] [$parent getName] $distance $estimate $setup_slack [llength $chunk] \
         [string map {\\ {}} [[lindex $chunk 0] getName]]]
     incr leaf_index
 }
