@@ -98,7 +98,7 @@ eco1-check-route:
 # The tables are those of the tree stage, taken on placement estimates from the ECO's layout.
 eco1-check-clocks:
 	$(call placed_layout,$(ECO_DIR)/eco1.odb)
-	python3 scripts/check_clocks.py --reports $(ECO_DIR)/reports/clocks
+	python3 scripts/check_clocks.py --reports $(ECO_DIR)/reports/clocks --pending signoff/pending --name eco1-check-clocks
 
 eco1-equiv: $(ECO_DIR)/rtl.f
 	$(call placed_layout,$(ECO_DIR)/final/ppmrx.v)

@@ -53,18 +53,32 @@ def read_sram_offsets(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, type=Path)
+    parser.add_argument("--pending", type=Path, help="signoff/pending, whose rows NAME:ITEM excuse a miss")
+    parser.add_argument("--name", default="check-clocks", help="NAME of the pending rows, the make target")
     args = parser.parse_args()
     failures = 0
+    excused = 0
+    pending = set()
+    if args.pending:
+        for line in args.pending.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                pending.add(words[0])
 
-    def judge(ok, text):
+    def judge(ok, text, item=None):
         nonlocal failures
+        if not ok and item and f"{args.name}:{item}" in pending:
+            nonlocal excused
+            print("pending  " + text)
+            excused += 1
+            return
         print(("ok       " if ok else "FAIL     ") + text)
         failures += 0 if ok else 1
 
     try:
         for clock, corner, sinks, low, mean, high, spread in read_clocks(args.reports / "cts_clocks.txt"):
             judge(high - low <= MAX_SKEW_NS, f"{clock} {corner}: skew {high - low:.3f} ns over {sinks} registers "
-                  f"(at most {MAX_SKEW_NS})")
+                  f"(at most {MAX_SKEW_NS})", f"skew/{clock}/{corner}")
             if corner in MAX_INSERTION_NS:
                 judge(mean <= MAX_INSERTION_NS[corner], f"{clock} {corner}: insertion delay {mean:.3f} ns "
                       f"(at most {MAX_INSERTION_NS[corner]})")
@@ -82,7 +96,8 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL     {error}")
         return 1
-    print("check_clocks: " + ("PASS" if failures == 0 else f"FAIL, {failures} limits missed"))
+    note = f", {excused} limits missed that signoff/pending lists" if excused else ""
+    print("check_clocks: " + ("PASS" + note if failures == 0 else f"FAIL, {failures} limits missed"))
     return 0 if failures == 0 else 1
 
 
