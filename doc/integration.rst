@@ -364,40 +364,53 @@ Scan
 ----
 
 The block has full scan in 16 chains from ``scan_in[n]`` to ``scan_out[n]``. Chain 15 holds the
-``reg_clk`` flops and chains 0 to 14 the ``clk`` flops. The chains are stitched by location after
-the first global placement, so their lengths are those of R15's netlist. For shift, ``scan_en`` and
-``test_mode`` are both 1 and both clocks run at 40 ns. ``test_mode`` holds every clock gate open and
-takes each reset past its synchronizer. Both must be 0 in functional use. The SRAMs' BIST pins are
-tied off in their wrappers, so the memories are tested through the functional paths.
+``reg_clk`` flops and chains 0 to 14 the ``clk`` flops. The chains were stitched by location after
+the first global placement of 1.1, and the ECO of release 1.2 inserts its 33 new flops into two of
+them: the correlator's pulse flop into chain 0 and the register file's 32 into chain 1. For shift,
+``scan_en`` and ``test_mode`` are both 1 and both clocks run at 40 ns. ``test_mode`` holds every clock
+gate open and takes each reset past its synchronizer. Both must be 0 in functional use. The SRAMs'
+BIST pins are tied off in their wrappers, so the memories are tested through the functional paths.
 
-``make scan-sim`` on R15's final netlist shifted a walking one and a random pattern through every
-chain, and each came out after exactly its length:
+``make eco1-scan-sim`` on the final netlist of 1.2 (run R18) shifted a walking one and a random
+pattern through every chain, and each came out after exactly its length:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops in each
-   * - 0, 5 and 10
+     - Flops in each, 1.2
+     - Flops in each, 1.1
+   * - 0
+     - ``clk``
+     - 1,810
+     - 1,809
+   * - 1
+     - ``clk``
+     - 1,842
+     - 1,810
+   * - 5 and 10
      - ``clk``
      - 1,809
-   * - 1 to 4, 6 to 9 and 11 to 14
+     - 1,809
+   * - 2 to 4, 6 to 9 and 11 to 14
      - ``clk``
+     - 1,810
      - 1,810
    * - 15
      - ``reg_clk``
      - 85
+     - 85
 
-A full load of the longest chain takes 1,810 cycles, 72.4 us at 40 ns.
+A full load of the longest chain takes 1,842 cycles, 73.7 us at 40 ns (1,810 cycles in 1.1).
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/ppmrx/views`` (``BUILD`` selects another
-build folder) from the final layout, one corner and one mode a session. A view never starts the
-flow. A missing layout stops make, and the GDS and netlist copies must be newer than the final
-database, so ``make final gds`` comes first.
+``make views`` writes the hand-off views of release 1.2 into ``build/eco1/views`` from the ECO's
+final layout, one corner and one mode a session. A view never starts the flow. A missing layout
+stops make, and the GDS and netlist copies must be newer than the ECO's database, so
+``make eco1-gds`` comes first.
 
 .. list-table::
    :header-rows: 1

@@ -17,3 +17,21 @@ ppmrx,setup_slack_ns,0.087524
 ppmrx,synth_cells,110695
 ppmrx,timed_endpoints,164651
 ppmrx,wire_length_um,1.02172e+07
+ppmrx_eco1,bench_ebuf_beats_held,256
+ppmrx_eco1,bench_move_edges,5
+ppmrx_eco1,bench_power_end_ns,188318
+ppmrx_eco1,bench_power_start_ns,174666
+ppmrx_eco1,bench_search_cycles,16742
+ppmrx_eco1,cell_area_um2,2.88827e+06
+ppmrx_eco1,core_area_um2,6.31288e+06
+ppmrx_eco1,die_area_um2,6.4258e+06
+ppmrx_eco1,excepted_endpoints,54006
+ppmrx_eco1,exceptions,16
+ppmrx_eco1,hold_slack_ns,0.047036
+ppmrx_eco1,max_delays_ns,6.666
+ppmrx_eco1,period_ns,6.666
+ppmrx_eco1,power_mw,375.966
+ppmrx_eco1,setup_slack_ns,0.087908
+ppmrx_eco1,synth_cells,110881
+ppmrx_eco1,timed_endpoints,164849
+ppmrx_eco1,wire_length_um,1.02363e+07
