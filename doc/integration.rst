@@ -6,10 +6,11 @@ grid, clock trees and scan chains. These notes give what the chip team needs to 
 time it and test it. Ports and registers are specified in the LINZ-PPMRX interface, and the units
 behind them in the LINZ-PPMRX plan.
 
-Every figure here comes from the release run R15, the layout of commit 1858c33 and its full
-sign-off, unless a row names another run. R15's layout is identical to trial R14 (the final DEF has
-the same sha256, d96bbacc08cd). R15 ended in SIGNOFF FAIL, with 28 checks passing and the goals and
-record checks failing, so the block is not signed off (see Known misses).
+These notes describe release 1.2, the layout that is handed off. It is the final layout of release
+1.1 with the functional ECO of 1.2 (the ``LOCK_LOSSES`` register): 184 cells added and 16 removed,
+none moved, and the same pins, outline, grid and clock tree but five new clock leaves. Every figure
+here comes from the release run R18, the clean-checkout build of commit 02dcae4 and its full
+sign-off, which ended in SIGNOFF PASS for both releases, unless a row names another run.
 
 Outline
 -------
@@ -128,9 +129,9 @@ The LEF view blocks every layer that the block uses over the whole die, TopMetal
 chip's wiring may touch the block only at its pins. The chip's TopMetal2 must therefore reach each
 tap on the pin itself and must stay off the rest of the block.
 
-The tap currents below are copied from R15's supply results (Power grid and supply, Current of
+The tap currents below are copied from R18's supply results (Power grid and supply, Current of
 each supply tap), where the generator takes them from the sign-off's solved grid at the measured
-peak of 375.6 mW. The taps of each rail add up to the 313.0 mA that this power draws at 1.2 V.
+peak of 376.0 mW. The taps of each rail add up to the 313.3 mA that this power draws at 1.2 V.
 
 .. list-table::
    :header-rows: 1
@@ -145,71 +146,72 @@ peak of 375.6 mW. The taps of each rail add up to the 313.0 mA that this power d
      - north
      - 813.000
      - 1956.940
-     - 59.96
-     - 74.95
+     - 58.97
+     - 73.71
    * - VDD
      - north
      - 1615.920
      - 1956.940
-     - 47.74
-     - 59.68
+     - 47.02
+     - 58.77
    * - VDD
      - north
      - 2418.840
      - 1956.940
-     - 59.48
-     - 74.35
+     - 58.55
+     - 73.19
    * - VDD
      - south
      - 1080.530
      - 11.340
-     - 71.24
-     - 89.05
+     - 72.47
+     - 90.59
    * - VDD
      - south
      - 2151.310
      - 11.340
-     - 74.61
-     - 93.26
+     - 76.29
+     - 95.36
    * - VSS
      - north
      - 813.000
      - 1932.940
-     - 70.34
-     - 87.92
+     - 70.35
+     - 87.94
    * - VSS
      - north
      - 1615.920
      - 1932.940
-     - 55.84
-     - 69.80
+     - 55.86
+     - 69.82
    * - VSS
      - north
      - 2418.840
      - 1932.940
-     - 68.97
-     - 86.21
+     - 69.00
+     - 86.25
    * - VSS
      - south
      - 1080.530
      - 35.340
-     - 59.51
-     - 74.38
+     - 59.56
+     - 74.45
    * - VSS
      - south
      - 2151.310
      - 35.340
-     - 58.36
-     - 72.95
+     - 58.53
+     - 73.16
 
 The block's share of the IR budget is a static drop of 2% per rail at 1.25 times the peak power,
 and a DC current density of 70% of the technology LEF's limit on every supply wire and via. The
 drop of the chip's grid up to the taps adds to the block's and is the chip's to budget.
 
-On R15 the static drop at 1.25 times the peak is 1.130% on VDD and 1.014% on VSS, 56.5% and
-50.7% of the block's share. The current density exceeds its share at three places of the VDD
-Metal1 rails along the south edge, between x = 2259 and 2369 um, at 118.5% at worst (see Known
-misses).
+On R18 the static drop at 1.25 times the peak is 1.102% on VDD and 1.014% on VSS, 55.1% and
+50.7% of the block's share. The current density is within its share
+everywhere by ``make eco1-current-density``: the worst VDD Metal1 rail row takes 86.2% of it, the
+worst VSS Metal1 row 65.8%, the worst joint of a cell's pin tab and its rail 57.7%, and every other
+layer under 44% (Known misses gives why the check is our own).
 
 Clocks
 ------
@@ -226,18 +228,19 @@ Clocks
      - ``clk``, south
      - 6.666 ns (150 MHz)
      - 40 ns
-     - 2.193 / 1.424 / 0.985
+     - 2.194 / 1.425 / 0.986
    * - ``reg_clk``
      - ``reg_clk``, west
      - 50 ns (20 MHz)
      - 40 ns
-     - 1.120 / 0.771 / 0.561
+     - 1.121 / 0.771 / 0.561
 
-The insertion delay is the mean clock arrival from the clock port at the clock's registers, as R15's
+The insertion delay is the mean clock arrival from the clock port at the clock's registers, as R18's
 sign-off reports it on extracted parasitics (its figures ``clock_arrival_*``, equal in both modes).
 The plan limits the insertion delay of ``clk`` to 2.5 ns slow and 1.3 ns fast, and
-``make check-clocks``, which holds that limit by the plan's own definition, read 2.211 and 1.022 ns
-on R15. The two clocks are asynchronous to
+``make eco1-check-clocks``, which holds that limit by the plan's own definition on the final
+layout, read 1.912 and 0.859 ns on R18. The same check reads a skew of 0.291 ns at the slow corner,
+over the plan's 0.2 ns (Known misses). The two clocks are asynchronous to
 each other, and every crossing between them is inside the block. The constraints hold 0.2 ns of
 setup and 0.05 ns of hold uncertainty and 5% derates on cells and wires.
 
@@ -472,29 +475,31 @@ It does not compare these:
 - the SDC views with anything but the flat netlist, because their port budgets name inner
   registers with ``-reference_pin``
 
-``make views`` and ``make views-check`` were run on R15's layout after its sign-off (``make signoff``
-does not build them). The read-back passed: every model value lay within the 20 ps tolerance of flat
-timing at all three corners, and every other comparison above held.
+``make views`` and ``make views-check`` were run on the layout of 1.2 from trial E5, whose final DEF is
+R18's (sha256 43474bbec0f5), after its sign-off (``make signoff`` does not build them). The read-back passed: every model value lay
+within the 20 ps tolerance of flat timing at all three corners in both modes, and every other
+comparison above held.
 
 Known misses
 ------------
 
-- R15's own sign-off failed its goals and record checks, both bookkeeping: a pending row with
-  nothing left under it, and figures recorded for R5. The release commit b3e3cb0 removes the row and
-  records R15's figures, and its run R16, with the same layout, ends in SIGNOFF PASS, also with the
-  release bars. The block is still not signed off, because of the current-density miss below.
-- Current density exceeds its share on VDD Metal1 at three places along the south edge, east of the
-  east south tap, 118.5% at worst on a 0.26 um piece at (2369.0, 37.6) (``make current-density``
-  fails). Rows of this kind on R5 were traced to the solver's network joining a cell's pin tab to
-  the rail (Power grid and supply, Metal1 rows beside the south taps). This one was not traced, and
-  it stands in ``signoff/pending``.
+- Current density is judged by our own check. The sign-off's IR solver joins every rectangle of a
+  cell's supply pin to one node, so its current files give rail current to pin tabs; the joints are
+  judged on the rail's cross-section by ``make eco1-current-density``, and the item stays in
+  ``signoff/pending`` under ``tool:`` (Power grid and supply, VDD Metal1 row of R15).
+- The clock skew of ``clk`` on the final layout is 0.291 ns at the slow corner on placement
+  estimates (0.329 ns extracted), over the plan's 0.2 ns, as on release 1.1's final layout; it stands
+  in ``signoff/pending``. The sign-off's clocks check passes, with a skew of 0.369 ns and a slew of
+  134 ps, which the five new leaves of 1.2 raised from 66 ps.
 - Margins are thin at the boundary. Setup at the slow corner is +0.088 ns, and hold at the fast
   corner is +0.047 ns, at ``fb_in_data[71]`` into the frame bus's west data register with the
   input's minimum delay of 0.
+- Firmware cannot tell release 1.1 from 1.2 by a register: ``ID`` is the same, and ``LOCK_LOSSES``
+  reads 0 in both until a loss is counted.
 - The kit's extra DRC rules and the density rules were not run. IR drop is solved at the typical
   corner only, dynamic drop is not analysed, and the current density of signal wires is not
   checked.
 - No top was built, so how the chip's TopMetal2 reaches the taps and how a top routes to the
   pins have not been tried.
-- Six mutants survive with arguments that are not proofs (Top-level testbench, Mutants), and both
-  lost-lock cases run with the timing loop open, without a boundary move at the end of symbol 31.
+- Six mutants survive with arguments that are not proofs but for one (Top-level testbench,
+  Mutants).

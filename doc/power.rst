@@ -642,6 +642,13 @@ from 70.0% to 57.6%, and the static drop of VDD from 0.904% to 0.881%. With ever
 doubled, the check fails at 172.2% on the VDD rail row at (2259.1, 37.8) and at 131.4% on VSS, and
 3 joints exceed their budget on the rail (115.2% at the row traced above).
 
+Release 1.2 keeps the grid, and its ECO adds 184 cells in free sites. On its sign-off (trial E5,
+whose layout is R18's) the worst VDD rail row is 86.2%, the worst VSS row 65.8% and the worst joint
+57.7%, at the same places, with 113,179 VDD and 117,202 VSS joints and none over. Tried again with
+sign-off 1.6d on E5's files, ``scripts/trace_row.py`` finds the same joint of ``u_mode.u_convert._282_``
+carrying 142.1 uA from the flop's tab centre into the rail (172.5 uA on R16, before the second
+strap), so the current files are unchanged in this respect and the ``tool:`` row stays.
+
 Supply results at 1.25 times peak
 ---------------------------------
 

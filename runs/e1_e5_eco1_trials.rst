@@ -10,20 +10,17 @@ runs, and the bench of 1.2 was not yet in E1 to E4.
 Netlist update
 --------------
 
-The router's update took gatesyn's netlist of the patched RTL into the layout. Given that netlist as
-it came from synthesis, with plain flops and ``scan_out`` tied low, it kept the logic but took the
-layout's scan flops for flops that no longer serve::
-
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 17 come, 24 go, 27208 change their kind
-   [INFO ECO-0023] Of 313354 cells 33622 go and 27360 come
+The router's netlist update took the synthesized netlist of the patched RTL into the layout. Given
+that netlist as it came from synthesis, with plain flops and ``scan_out`` tied low, it kept the logic
+but took the layout's scan flops for flops that no longer serve: 27,208 flops would have changed to
+plain cells, 24 flops and their chains would have gone, and 33,622 cells in all would have been
+removed.
 
 ``scripts/eco_scan_netlist.py`` now writes the layout's scan cells and chain order into the new
-netlist first, and inserts the new flops into two chains. With it, nothing of 1.1's scan survives
-only by accident::
-
-   [INFO ECO-0020] Of 141455 inputs of registers, blocks and output ports 167 get another signal. 85 gates of the new netlist come
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 33 come, 0 go, 0 change their kind
-   [INFO ECO-0023] Of 140771 cells 16 go and 137 come; 2 pins of cells that stay change nets; 206 nets have other pins.
+netlist first, and inserts the new flops into two chains. With it, the update keeps every flop and
+chain of 1.1: 33 registers come and none goes or changes its cell, 137 cells come and 16 go, and
+206 nets change their pins. The update's own report lines are in ``tools/README.rst`` (Functional
+ECO).
 
 The first RTL patch put the count into the register part of the read multiplexer. Its cone changed
 13 gates and 4 others in place, and the read register's bit 11 then missed setup by 0.262 ns on the
