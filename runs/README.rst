@@ -433,7 +433,8 @@ CI
 02dcae4 (release 1.2) with an empty HOME, ``bash .ci/run`` exited 0 after 22 min 33 s, beside the
 release run R18; the steps of 1.2 (the patched copy's sign-off of lock, design, bench, coverage and
 mutants, the ECO with its route check and equivalence, the patched model's tests and the
-register-file unit bench) took 7 min 58 s of it. On a fresh clone of commit
+register-file unit bench) took 7 min 58 s of it. On 324ff9c, which adds only records and docs, it
+exited 0 after 16 min 31 s. On a fresh clone of commit
 5eb02d2 (release 1.1) with an empty HOME, ``bash .ci/run`` exited 0 after 15 min 44 s, beside the
 release run R17 and a views run. On a fresh clone of commit
 9f45f50 (release 1.0 with its records and notes) ``bash .ci/run`` exited 0 with an empty HOME in 10 min 4 s. On a fresh clone of commit
