@@ -23,6 +23,7 @@ module ppm_correlator (
     output logic            tmpl_refused,
     output logic            locked,
     output logic            lock_drop,
+    output logic            lock_lost,
     output logic            cw_valid,
     output logic [12:0]     cw_next
 );
@@ -371,6 +372,16 @@ module ppm_correlator (
 
     // High in the cycle before lock falls, so that the metric unit can drop what follows symbol 31.
     assign lock_drop = ~clear & mask_use & locked & check_due & ~marker_hit & (misses == corr_miss_limit);
+
+    // A lock loss as the register file counts it, one cycle after lock fell, on the free clock as the
+    // register file is.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_lost <= 1'b0;
+        end else begin
+            lock_lost <= lock_drop;
+        end
+    end
 
     function automatic logic [11:0] codeword_length(input logic [47:0] table_in, input logic [1:0] order);
         logic [11:0] length;

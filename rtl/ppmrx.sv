@@ -145,6 +145,7 @@ module ppmrx #(
     logic [1:0]   cur_order;
     logic [1:0]   cur_width;
     logic [12:0]  track_offset;
+    logic         lock_lost;
 
     logic         ebuf_overflow;
     logic [31:0]  ebuf_drops;
@@ -225,7 +226,8 @@ module ppmrx #(
         .cur_width       (cur_width),
         .fe_gaps         (fe_gaps),
         .ebuf_drops      (ebuf_drops),
-        .track_offset    (track_offset)
+        .track_offset    (track_offset),
+        .lock_lost       (lock_lost)
     );
 
     // HYPOTHESIS LANES
@@ -507,6 +509,7 @@ module ppmrx #(
         .tmpl_refused    (tmpl_refused),
         .locked          (locked),
         .lock_drop       (lock_drop),
+        .lock_lost       (lock_lost),
         .cw_valid        (cw_valid),
         .cw_next         (cw_next)
     );

@@ -16,6 +16,7 @@ package ppm_tb_pkg;
   localparam logic [11:0] ADDR_FE_GAPS     = 12'h00A;
   localparam logic [11:0] ADDR_EBUF_DROPS  = 12'h00B;
   localparam logic [11:0] ADDR_TRACK_OFFSET = 12'h00C;
+  localparam logic [11:0] ADDR_LOCK_LOSSES = 12'h00D;
   localparam logic [11:0] ADDR_BEST        = 12'h010;
   localparam logic [11:0] ADDR_BEST_OFFSET = 12'h011;
   localparam logic [11:0] ADDR_CW_LEN      = 12'h020;
@@ -61,6 +62,9 @@ package ppm_tb_pkg;
   localparam int OP_GAP_CHECK  = 13;
   localparam int OP_HOOK       = 14;
   localparam int OP_PROBE_EVAL = 15;
+  localparam int OP_LOSS_PROBE = 16;
+  localparam int OP_WRITE_AT   = 17;
+  localparam int OP_READ_AT    = 18;
 
   // SINK READY PATTERNS
   localparam int READY_ALWAYS   = 0;
@@ -83,6 +87,11 @@ package ppm_tb_pkg;
   // a beat holding its slot, with the elastic buffer empty
   localparam int BEAT_LATENCY = 11;
   localparam longint LATEST = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Launch edges, counted from the edge that samples the bins of a lock loss, over which the
+  // bench searches for the first STATUS read that shows the loss
+  localparam int LOSS_SEARCH_LOW  = -8;
+  localparam int LOSS_SEARCH_HIGH = 56;
 
   // Register reset values after rst_n
   function automatic logic [31:0] reset_value(input logic [11:0] addr);

@@ -83,13 +83,28 @@ module ppmrx_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The register clock starts at an unrelated phase.
+  // The register clock starts at an unrelated phase. A rising edge can be held back to
+  // reg_rise_at, which stretches one low phase, to place an access at a chosen clk edge.
+  realtime reg_rise_at = 0;
+
   initial begin
     #17.3;
-    forever #25.0 reg_clk = ~reg_clk;
+    forever begin
+      #25.0;
+      if (!reg_clk && reg_rise_at > $realtime)
+        #(reg_rise_at - $realtime);
+      reg_clk = ~reg_clk;
+    end
   end
 
-  always @(posedge clk) clk_cycle++;
+  realtime clk_rise_time = 0;
+  realtime clk_rise_period = 0;
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
 
   // DECODER SINK AND FRAME BUS
   ppm_tb_sink u_sink (
@@ -181,19 +196,36 @@ module ppmrx_tb;
   // a request made just after a rising edge is sampled at the next one. Verilator lets clocked
   // logic see a value that a resumed process assigned at the same edge, so nothing is driven
   // from the bench at a rising edge.
+  // With launch set, the rising edge that takes the request is held back to a quarter period
+  // before clk edge number launch, so that the access edge is a fixed number of edges after it.
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit done);
+                            output logic [31:0] rdata, output bit done, input longint launch = -1);
     int wait_count;
     longint start_cycle = clk_cycle;
     done = 1'b0;
     rdata = '0;
     host_busy = 1'b1;
     @(negedge reg_clk);
+    if (launch >= 0) begin
+      realtime rise = launch_rise(launch);
+      while (rise - $realtime >= 75.0) begin
+        @(negedge reg_clk);
+        rise = launch_rise(launch);
+      end
+      if (rise - $realtime < 25.0)
+        fail($sformatf("access of 0x%03h for clk edge %0d raised too late", addr, launch));
+      reg_rise_at = rise;
+    end
     reg_we = write;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
     last_raise_time = $realtime;
+    if (launch >= 0) begin
+      @(posedge reg_clk);
+      if (clk_cycle != launch - 1)
+        fail($sformatf("request of 0x%03h taken after clk edge %0d, expected %0d", addr, clk_cycle, launch - 1));
+    end
 
     wait_count = 0;
     forever begin
@@ -240,6 +272,10 @@ module ppmrx_tb;
     access_cycles += clk_cycle - start_cycle;
   endtask
 
+  function automatic realtime launch_rise(input longint launch);
+    return clk_rise_time + real'(launch - clk_cycle) * clk_rise_period - clk_rise_period / 4.0;
+  endfunction
+
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] rdata;
     bit done;
@@ -285,7 +321,16 @@ module ppmrx_tb;
   bit feed_held = 1'b0;           // bins wait for OP_FEED
   string case_name = "";
 
-  string case_folder = "tests/cases";
+  // The cases are found beside the bench's own folder, so that a patched copy of the
+  // sources reads its own cases.
+  function automatic string cases_beside(input string source);
+    for (int k = source.len() - 1; k >= 0; k--)
+      if (source[k] == "/")
+        return {source.substr(0, k), "../tests/cases"};
+    return "tests/cases";
+  endfunction
+
+  string case_folder = cases_beside(`__FILE__);
 
   task automatic load_case(input string name);
     string folder = {case_folder, "/", name, "/"};
@@ -316,12 +361,15 @@ module ppmrx_tb;
   // input cycle n. Past the end the bins are invalid.
   int feed_pos = 0;
   int feed_generation = 0;
+  longint feed_base = 0;          // clk edge that samples entry 0
 
   task automatic feeder(input int generation);
     forever begin
       @(negedge clk);
       if (generation != feed_generation)
         break;
+      if (feed_pos == 0)
+        feed_base = clk_cycle + 1;
       if (feed_pos < bin_count) begin
         fe_valid = bins_mem[feed_pos][48];
         fe_bins = bins_mem[feed_pos][47:0];
@@ -448,6 +496,58 @@ module ppmrx_tb;
                      drops));
   endtask
 
+  // ACCESSES AROUND A LOCK LOSS
+  // A STATUS read launched loss_high edges after the edge that samples the bins of the loss's
+  // input cycle is the first that shows it, so it is performed at d + 1. The bench finds
+  // loss_high by bisection over the first losses of a case, whose bins all fall alike.
+  int loss_low = LOSS_SEARCH_LOW;
+  int loss_high = LOSS_SEARCH_HIGH;
+
+  task automatic probe_loss(input int number, input int unlock);
+    logic [31:0] data;
+    bit done;
+    int middle;
+    if (number == 0) begin
+      loss_low = LOSS_SEARCH_LOW;
+      loss_high = LOSS_SEARCH_HIGH;
+    end
+    if (loss_high - loss_low < 2) begin
+      fail($sformatf("case %s: loss probe %0d after the search has ended", case_name, number));
+      return;
+    end
+    middle = (loss_low + loss_high) / 2;
+    reg_access(1'b0, ADDR_STATUS, '0, data, done, feed_base + unlock + middle);
+    if (!done)
+      fail($sformatf("case %s: loss probe %0d not completed", case_name, number));
+    else if (data[ST_LOCKED])
+      loss_low = middle;
+    else
+      loss_high = middle;
+    if (loss_high - loss_low == 1)
+      $display("case %s: the first STATUS read to show a loss is launched %0d edges after its bins", case_name,
+               loss_high);
+  endtask
+
+  task automatic access_at_loss(input bit write, input int unlock, input int edge_offset, input logic [11:0] addr,
+                                input logic [31:0] data, input logic [31:0] mask, input string what);
+    logic [31:0] rdata;
+    bit done;
+    string place = $sformatf("d %s %0d", edge_offset < 0 ? "-" : "+", edge_offset < 0 ? -edge_offset : edge_offset);
+    string kind = write ? "write" : "read";
+    if (loss_high - loss_low != 1 || loss_low == LOSS_SEARCH_LOW || loss_high == LOSS_SEARCH_HIGH) begin
+      fail($sformatf("%s: the loss edge was not found (launch %0d to %0d)", what, loss_low, loss_high));
+      return;
+    end
+    reg_access(write, addr, data, rdata, done, feed_base + unlock + loss_high - 1 + edge_offset);
+    $display("%s: %s of 0x%03h at %s, launched %0d edges after the bins of the loss", what, kind, addr, place,
+             loss_high - 1 + edge_offset);
+    if (!done)
+      fail($sformatf("%s: access not completed", what));
+    else if (!write && (rdata & mask) !== (data & mask))
+      fail($sformatf("%s: register 0x%03h at %s expected %08h, got %08h (mask %08h)", what, addr, place,
+                     data & mask, rdata & mask, mask));
+  endtask
+
   // HOOKS
   bit case_abort = 1'b0;
   bit replay_pending = 1'b0;
@@ -559,25 +659,30 @@ module ppmrx_tb;
         check_gap(int'(arg) * 64);
       OP_HOOK:
         if (hooks_enabled)
-          hook(int'(arg));
+          hook(int'(arg), data);
       OP_PROBE_EVAL:
         evaluate_probes(int'(arg));
+      OP_LOSS_PROBE:
+        probe_loss(int'(arg[23:16]), int'(arg[15:0]));
+      OP_WRITE_AT, OP_READ_AT:
+        access_at_loss(op == OP_WRITE_AT, int'(arg[15:0]), int'(signed'(arg[23:16])), addr, data, mask, what);
       default:
         fail($sformatf("%s: unknown command %0d", what, op));
     endcase
   endtask
 
   // TEST HOOKS
-  task automatic hook(input int id);
+  task automatic hook(input int id, input logic [31:0] losses);
     case (id)
-      1: reset_alone_in_traffic();
-      2: receiver_reset_in_traffic();
+      1: reset_alone_in_traffic(losses);
+      2: receiver_reset_in_traffic(losses);
       default: fail($sformatf("unknown hook %0d", id));
     endcase
   endtask
 
-  // fb_rst_n and reg_rst_n alone while beats flow: the receiver keeps running.
-  task automatic reset_alone_in_traffic();
+  // fb_rst_n and reg_rst_n alone while beats flow: the receiver keeps running, and
+  // LOCK_LOSSES keeps the count of the case.
+  task automatic reset_alone_in_traffic(input logic [31:0] losses);
     logic [31:0] mode;
     logic [31:0] ctrl;
     logic [31:0] data;
@@ -585,25 +690,38 @@ module ppmrx_tb;
 
     reg_read(ADDR_MODE, mode);
     reg_read(ADDR_CTRL, ctrl);
+    reg_check(ADDR_LOCK_LOSSES, losses, '1, "LOCK_LOSSES before fb_rst_n");
 
     frame_bus_reset(4);
     if (fb_out_valid !== 1'b0)
       fail("fb_out_valid high right after fb_rst_n");
+    reg_access(1'b0, ADDR_LOCK_LOSSES, '0, data, done);
+    if (!done)
+      fail("read in the first cycle after fb_rst_n not completed");
+    else if (data !== losses)
+      fail($sformatf("LOCK_LOSSES after fb_rst_n: expected %08h, got %08h", losses, data));
 
     port_reset(4);
-    reg_access(1'b0, ADDR_MODE, '0, data, done);
+    reg_access(1'b0, ADDR_LOCK_LOSSES, '0, data, done);
     if (!done)
       fail("read in the first cycle after reg_rst_n not completed");
+    else if (data !== losses)
+      fail($sformatf("LOCK_LOSSES after reg_rst_n: expected %08h, got %08h", losses, data));
+    reg_access(1'b0, ADDR_MODE, '0, data, done);
+    if (!done)
+      fail("MODE read after reg_rst_n not completed");
     else if (data !== mode)
       fail($sformatf("MODE changed by reg_rst_n: %08h to %08h", mode, data));
     reg_check(ADDR_CTRL, ctrl, '1, "CTRL after reg_rst_n");
   endtask
 
   // rst_n at minimum length while beats flow and frames pass at full rate.
-  task automatic receiver_reset_in_traffic();
+  task automatic receiver_reset_in_traffic(input logic [31:0] losses);
     logic [31:0] data;
     bit done;
     int frames = u_fbus.delivered;
+
+    reg_check(ADDR_LOCK_LOSSES, losses, '1, "LOCK_LOSSES before rst_n");
 
     fbus_mode = FBUS_FULL;
 
@@ -621,6 +739,10 @@ module ppmrx_tb;
     // The replay starts its bins in the first cycle after the reset. A register read is
     // raised in the same cycle.
     u_sink.clear();
+    reg_access(1'b0, ADDR_LOCK_LOSSES, '0, data, done);
+    if (!done || data !== reset_value(ADDR_LOCK_LOSSES))
+      fail($sformatf("LOCK_LOSSES in the first cycle after rst_n: expected %08h, got %08h",
+                     reset_value(ADDR_LOCK_LOSSES), data));
     reg_access(1'b0, ADDR_DWELL, '0, data, done);
     if (data !== reset_value(ADDR_DWELL))
       fail($sformatf("DWELL after rst_n: expected %08h, got %08h", reset_value(ADDR_DWELL), data));
@@ -733,7 +855,7 @@ module ppmrx_tb;
 
   task automatic check_reset_values(input string what);
     logic [11:0] list [] = '{ADDR_ID, ADDR_CTRL, ADDR_MODE, ADDR_DWELL, ADDR_LOOP, ADDR_CORR,
-                            ADDR_LOCK_WAIT, ADDR_STATUS, ADDR_BEST, ADDR_BEST_OFFSET,
+                            ADDR_LOCK_WAIT, ADDR_STATUS, ADDR_LOCK_LOSSES, ADDR_BEST, ADDR_BEST_OFFSET,
                             12'h020, 12'h023, 12'h040, 12'h04F, 12'h050, 12'h080};
     foreach (list[k])
       reg_check(list[k], reset_value(list[k]), '1, what);
@@ -939,7 +1061,7 @@ module ppmrx_tb;
     logic [11:0] rw_list [$];
     logic [11:0] ro_list [] = '{ADDR_ID, ADDR_STATUS, ADDR_FE_GAPS, ADDR_EBUF_DROPS, ADDR_TRACK_OFFSET,
                                ADDR_BEST, ADDR_BEST_OFFSET, 12'h100, 12'h13F};
-    logic [11:0] unlisted [] = '{12'h00D, 12'h00E, 12'h00F, 12'h012, 12'h01F, 12'h024, 12'h03F,
+    logic [11:0] unlisted [] = '{12'h00E, 12'h00F, 12'h012, 12'h01F, 12'h024, 12'h03F,
                                 12'h060, 12'h07F, 12'h090, 12'h0FF, 12'h140, 12'h3FF, 12'h600, 12'hFFF};
     logic [31:0] data;
     logic [31:0] mode;
@@ -948,7 +1070,7 @@ module ppmrx_tb;
 
     // reset values
     for (int a = 0; a < 12'h140; a++) begin
-      if (a inside {[12'h000:12'h00C], 12'h010, 12'h011, [12'h020:12'h023], [12'h040:12'h05F],
+      if (a inside {[12'h000:12'h00D], 12'h010, 12'h011, [12'h020:12'h023], [12'h040:12'h05F],
                     [12'h080:12'h08F], [12'h100:12'h13F]})
         reg_check(12'(a), reset_value(12'(a)), '1, "reset value");
     end
@@ -979,6 +1101,8 @@ module ppmrx_tb;
     end
     reg_write(ADDR_SEARCH, 32'h0);
     reg_check(ADDR_SEARCH, 32'h0, '1, "SEARCH reads 0");
+    reg_write(ADDR_LOCK_LOSSES, 32'hFFFF_FFFF);
+    reg_check(ADDR_LOCK_LOSSES, 32'h0, '1, "LOCK_LOSSES written without a loss");
     reg_check(ADDR_STATUS_CLR, 32'h0, '1, "STATUS_CLR reads 0");
     foreach (unlisted[k])
       reg_write(unlisted[k], 32'hFFFF_FFFF);
@@ -1119,7 +1243,7 @@ module ppmrx_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("cases=%s", case_folder));
-    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clock period %0.3f ns, cases from %s", test_name, seed, period_ns, case_folder);
 
     u_sink.ready_mode = READY_ALWAYS;
 
@@ -1171,6 +1295,12 @@ module ppmrx_tb;
         stop_feeder();
         receiver_reset(4);
         run_case("move_unlock");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("order32_unlock");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("clear_unlock");
       end
       "manual": begin
         run_case("manual");
@@ -1186,6 +1316,9 @@ module ppmrx_tb;
         stop_feeder();
         receiver_reset(4);
         run_case("auto_abort");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("restart_lock");
       end
       "resets":
         test_resets();

@@ -81,6 +81,10 @@ PENDING_SWITCH_APPLIED_ON_UNLOCK = True
 
 # REGISTERS
 
+# LOCK_LOSSES shows a lock loss one cycle later than STATUS[2] does. A write to it
+# clears every loss that a read in the same cycle would show, and a later one
+# is counted after the clear (LossCounter).
+LOSS_COUNT_DELAY = 1
 # A RW register keeps only its defined fields and reads other bits as 0.
 # COEF is sampled when the first slot of a beat completes.
 

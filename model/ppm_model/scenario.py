@@ -10,7 +10,7 @@ from . import registers as reg
 
 READABLE = ([reg.ID, reg.CTRL, reg.MODE, reg.DWELL, reg.LOOP, reg.CORR, reg.SEARCH,
              reg.LOCK_WAIT, reg.STATUS, reg.STATUS_CLR, reg.FE_GAPS, reg.EBUF_DROPS,
-             reg.TRACK_OFFSET, reg.BEST, reg.BEST_OFFSET]
+             reg.TRACK_OFFSET, reg.LOCK_LOSSES, reg.BEST, reg.BEST_OFFSET]
             + [reg.CW_LEN + k for k in range(4)]
             + [reg.COEF + k for k in range(16)]
             + [reg.LANE_HYP + k for k in range(16)]
@@ -82,6 +82,8 @@ class _Reader:
             return min(drops, 0xFFFFFFFF)
         if addr == reg.TRACK_OFFSET:
             return tracking.track_offset
+        if addr == reg.LOCK_LOSSES:
+            return tracking.losses.value(cycle)
         finished = self.finished(cycle)
         if finished is None:
             return 0

@@ -1,3 +1,4 @@
+import bisect
 from dataclasses import dataclass, field
 
 from .frame import BINS_PER_CYCLE, HYPOTHESES, sat24, clamp
@@ -36,6 +37,29 @@ class Trial:
     start: int
     index: int = -1
     deadline: int = 0
+
+
+class LossCounter:
+    """LOCK_LOSSES over input cycles, from the cycles of the losses and of the writes."""
+
+    def __init__(self):
+        self.shown = []          # first read cycle that shows each loss
+        self.clears = []
+
+    def loss(self, cycle):
+        # STATUS[2] reads 0 from the next cycle, the count one cycle later
+        self.shown.append(cycle + 1 + rules.LOSS_COUNT_DELAY)
+
+    def clear(self, cycle):
+        self.clears.append(cycle)
+
+    def value(self, cycle):
+        index = bisect.bisect_right(self.clears, cycle) - 1
+        cleared = self.clears[index] if index >= 0 else None
+        count = bisect.bisect_right(self.shown, cycle)
+        if cleared is not None:
+            count -= bisect.bisect_right(self.shown, cleared)
+        return min(count, reg.LOCK_LOSSES_MAX)
 
 
 def metric(count, a, b):
@@ -83,6 +107,7 @@ class Tracking:
         self.switches = []       # (input cycle, bin, hypothesis)
         self.restarts = []       # (input cycle, hypothesis, offset)
         self.lock_events = []    # (input cycle, locked)
+        self.losses = LossCounter()
         self.cycle = 0
         self.clear(0)
 
@@ -137,6 +162,9 @@ class Tracking:
             return
         if addr == reg.STATUS_CLR:
             self.sticky &= ~(data & reg.STICKY)
+            return
+        if addr == reg.LOCK_LOSSES:
+            self.losses.clear(cycle)
             return
         if addr not in reg.RW:
             return
@@ -214,6 +242,7 @@ class Tracking:
                 self.sending = False
                 self.auto_locked = False
                 self.lock_events.append((cycle, False))
+                self.losses.loss(cycle)
                 if self.pending is not None and rules.PENDING_SWITCH_APPLIED_ON_UNLOCK:
                     self.unlock_request = (self.pending, self.registers[reg.MODE])
                 self.pending = None

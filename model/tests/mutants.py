@@ -134,6 +134,16 @@ MUTANTS = [
     ("tracking.py", "            self.sticky |= reg.ST_AUTO_FAILED\n", "            pass\n"),
     ("tracking.py", "        if self.registers[reg.CTRL] & reg.LOOP_EN:\n            self.acc, self.integ, dec",
      "        if True:\n            self.acc, self.integ, dec"),
+    # lock losses
+    ("tracking.py", "self.shown.append(cycle + 1 + rules.LOSS_COUNT_DELAY)", "self.shown.append(cycle + 1)"),
+    ("tracking.py", "count -= bisect.bisect_right(self.shown, cleared)", "count -= bisect.bisect_left(self.shown, cleared)"),
+    ("tracking.py", "return min(count, reg.LOCK_LOSSES_MAX)", "return count"),
+    ("tracking.py", "                self.losses.loss(cycle)\n", ""),
+    ("tracking.py", "        if self.locked:\n            self.lock_events.append((self.cycle, False))\n",
+     "        if self.locked:\n            self.lock_events.append((self.cycle, False))\n            self.losses.loss(self.cycle)\n"),
+    ("tracking.py", "        if self.locked:\n            self.lock_events.append((cycle, False))\n        self.hyp = hyp",
+     "        if self.locked:\n            self.lock_events.append((cycle, False))\n            self.losses.loss(cycle)\n        self.hyp = hyp"),
+    ("scenario.py", "            return tracking.losses.value(cycle)\n", "            return tracking.losses.value(cycle + 1)\n"),
 ]
 
 

@@ -105,6 +105,7 @@ def test_switch_at_codeword_boundary_keeps_lock_and_uses_new_coef():
     result = pm.run_scenario(stream.bins, stream.valid, writes)
     assert result.tracking.switches == [(switch_bin // 16, switch_bin % 16, 4)]
     assert [locked for _, locked in result.tracking.lock_events] == [True]
+    assert result.registers[reg.LOCK_LOSSES] == 0
     orders = [beat.order for beat in result.beats]
     change = orders.index(1)
     assert orders[:change] == [0] * change and set(orders[change:]) == {1}

@@ -99,6 +99,7 @@ module tb_reg_port;
     logic [12:0]  track_offset = '0;
     logic [23:0]  best = '0;
     logic [12:0]  best_offset = '0;
+    logic         lock_lost = 1'b0;
 
     ppm_reg_port u_regport (
         .reg_clk      (reg_clk),
@@ -192,7 +193,8 @@ module tb_reg_port;
         .cur_width       (cur_width),
         .fe_gaps         (fe_gaps),
         .ebuf_drops      (ebuf_drops),
-        .track_offset    (track_offset)
+        .track_offset    (track_offset),
+        .lock_lost       (lock_lost)
     );
 
     int errors = 0;
@@ -451,6 +453,14 @@ module tb_reg_port;
         end
     endtask
 
+    // One lock_lost pulse of a clk cycle, then a clk cycle low
+    task automatic lose_lock(input int count);
+        repeat (count) begin
+            @(posedge clk); #0.5 lock_lost = 1'b1;
+            @(posedge clk); #0.5 lock_lost = 1'b0;
+        end
+    endtask
+
     // SCENARIOS
     int          performed;
     int          skipped;
@@ -566,6 +576,39 @@ module tb_reg_port;
         write_reg(12'h009, 32'h0000_0010);
         check_reg(12'h008, 32'h0000_0000);
 
+        // LOCK_LOSSES counts, stops at 0xFFFF and is cleared by a write from there
+        check_reg(12'h00D, 32'd0);
+        lose_lock(3);
+        check_reg(12'h00D, 32'd3);
+        write_reg(12'h00D, 32'h0000_0000);
+        check_reg(12'h00D, 32'd0);
+        lose_lock(65534);
+        check_reg(12'h00D, 32'h0000_FFFE);
+        lose_lock(1);
+        check_reg(12'h00D, 32'h0000_FFFF);
+        lose_lock(3);
+        check_reg(12'h00D, 32'h0000_FFFF);
+        write_reg(12'h00D, 32'hFFFF_FFFF);
+        check_reg(12'h00D, 32'd0);
+        lose_lock(65537);
+        check_reg(12'h00D, 32'h0000_FFFF);
+        write_reg(12'h00D, 32'h0001_0000);
+        check_reg(12'h00D, 32'd0);
+
+        // A pulse in the cycle of the clearing write is counted after it
+        fork
+            write_reg(12'h00D, 32'd0);
+            begin
+                wait (u_regs.access_valid);
+                #0.5 lock_lost = 1'b1;
+                @(posedge clk);
+                #0.5 lock_lost = 1'b0;
+            end
+        join
+        check_reg(12'h00D, 32'd1);
+        lose_lock(2);
+        check_reg(12'h00D, 32'd3);
+
         // Template access with RX_EN clear
         for (int k = 0; k < 12; k++) begin
             logic [11:0] addr;
@@ -671,6 +714,7 @@ module tb_reg_port;
         end
         check_reg(12'h001, shadow[1]);
         check_reg(12'h002, shadow[2]);
+        check_reg(12'h00D, 32'd3);
 
         // reg_rst_n while a template access waits, then a new request at once
         tmpl_delay = 120;
