@@ -26,6 +26,7 @@
   "rtl/ppm_reg_port.sv",
   "rtl/ppm_reg_file.sv",
   "rtl/ppm_frame_bus.sv",
+  "rtl/ppm_metal_tie.sv",
   "rtl/ppmrx.sv"
  ],
  "inc": [],

@@ -1,8 +1,8 @@
 LINZ-PPMRX interface
 ====================
 
-This document is the specification of what is seen at the ports and registers of ``ppmrx``, release 1.2.
-Release 1.2 adds the ``LOCK_LOSSES`` register to release 1.1 and changes no port (Releases).
+This document is the specification of what is seen at the ports and registers of ``ppmrx``, release 2.0.
+Release 2.0 keeps the ports and registers of release 1.2 and adds the read-only ``REVISION`` register (Releases).
 The units behind them are described in the plan (``doc/plan.rst``).
 Every number that a testbench needs is given here or in the plan, once.
 
@@ -246,6 +246,11 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - RW
      - 0
      - [15:0] lock losses since ``rst_n`` or the last write, saturating at 0xFFFF (Lock losses). A write of any data clears it. From release 1.2. In release 1.1 the address is unmapped and reads 0.
+   * - 0x00E
+     - ``REVISION``
+     - RO
+     - 0x0000_2000
+     - [7:0] metal revision, [11:8] base minor, [15:12] base major (Revision). From release 2.0. In releases 1.0 to 1.2 the address is unmapped and reads 0.
    * - 0x010
      - ``BEST``
      - RO
@@ -306,6 +311,25 @@ A write clears every loss that a ``LOCK_LOSSES`` read at the same access edge wo
 
 At 0xFFFF the count stops until it is written or ``rst_n`` is asserted.
 
+Revision
+--------
+
+``REVISION`` tells firmware which release it runs on. The base field is set in the RTL of each base layout, and the metal field comes from eight metal-programmable tie cells, so that a release made by a change of wires and vias alone can set it without new base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``REVISION`` reads
+   * - 1.0, 1.1, 1.2
+     - 0 (unmapped address)
+   * - 2.0
+     - 0x0000_2000: base 2.0, metal revision 0
+   * - a metal-only release on the 2.0 base
+     - 0x0000_20nn, nn being the metal revision that the release sets (1 for the first)
+
+The value is constant. It is the same at every access edge, in the first access after any reset ends and during ``rst_n``, once the access is performed. A write is ignored and changes no register. Bits 31:16 read 0.
+
 Requests that meet
 ------------------
 
@@ -359,5 +383,7 @@ Releases
      - None. The RTL is that of 1.0, and only the layout's supply grid changed.
    * - 1.2
      - ``LOCK_LOSSES`` at 0x00D. The ports and every other register are those of 1.1.
+   * - 2.0
+     - ``REVISION`` at 0x00E. ``LOCK_LOSSES`` behaves exactly as in 1.2. The ports and every other register are those of 1.2.
 
-``ID`` reads 0x5050_4D52 in every release, so firmware cannot tell 1.1 from 1.2 by it. A ``LOCK_LOSSES`` read does not tell them apart either, because both releases read 0 there until a loss is counted. This is a known weakness of release 1.2.
+``ID`` reads 0x5050_4D52 in every release. Firmware tells 2.0 and later from the releases before it by ``REVISION``, which reads 0 in 1.0 to 1.2. It cannot tell 1.1 from 1.2, since neither has ``REVISION`` and both read 0 at ``LOCK_LOSSES`` until a loss is counted.

@@ -67,7 +67,8 @@ module ppm_reg_file (
     input  logic [31:0]   fe_gaps,
     input  logic [31:0]   ebuf_drops,
     input  logic [12:0]   track_offset,
-    input  logic          lock_lost         // one cycle after each lock loss
+    input  logic          lock_lost,        // one cycle after each lock loss
+    input  logic [7:0]    metal_revision    // from the metal-programmable ties
 );
 
     // ADDRESSES
@@ -85,6 +86,7 @@ module ppm_reg_file (
     localparam logic [11:0] ADDR_EBUF_DROPS   = 12'h00B;
     localparam logic [11:0] ADDR_TRACK_OFFSET = 12'h00C;
     localparam logic [11:0] ADDR_LOCK_LOSSES  = 12'h00D;
+    localparam logic [11:0] ADDR_REVISION     = 12'h00E;
     localparam logic [11:0] ADDR_BEST         = 12'h010;
     localparam logic [11:0] ADDR_BEST_OFFSET  = 12'h011;
     localparam logic [9:0]  PAGE_CW_LEN       = 10'h008;    // 0x020 to 0x023
@@ -96,6 +98,7 @@ module ppm_reg_file (
 
     // RESET VALUES
     localparam logic [31:0]       BLOCK_ID         = 32'h5050_4D52;
+    localparam logic [7:0]        BASE_REVISION    = 8'h20;         // release 2.0
     localparam logic [15:6]       DWELL_RESET      = 10'd128;       // 8192 cycles
     localparam logic [19:0]       LOOP_RESET       = 20'h8_6208;
     localparam logic [5:0]        CORR_THR_RESET   = 6'h1C;
@@ -307,6 +310,9 @@ module ppm_reg_file (
         end
         if (access_addr == ADDR_BEST_OFFSET) begin
             register_rdata[12:0] = best_offset;
+        end
+        if (access_addr == ADDR_REVISION) begin
+            register_rdata[15:0] = {BASE_REVISION, metal_revision};
         end
     end
 

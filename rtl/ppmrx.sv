@@ -146,6 +146,7 @@ module ppmrx #(
     logic [1:0]   cur_width;
     logic [12:0]  track_offset;
     logic         lock_lost;
+    logic [7:0]   metal_revision;
 
     logic         ebuf_overflow;
     logic [31:0]  ebuf_drops;
@@ -227,7 +228,8 @@ module ppmrx #(
         .fe_gaps         (fe_gaps),
         .ebuf_drops      (ebuf_drops),
         .track_offset    (track_offset),
-        .lock_lost       (lock_lost)
+        .lock_lost       (lock_lost),
+        .metal_revision  (metal_revision)
     );
 
     // HYPOTHESIS LANES
@@ -552,6 +554,16 @@ module ppmrx #(
         .overflow   (ebuf_overflow),
         .drops      (ebuf_drops)
     );
+
+    // METAL REVISION
+    // Release 2.0 reads 0 in every bit.
+    for (genvar i = 0; i < 8; i++) begin : u_metal_revision
+        ppm_metal_tie #(
+            .VALUE (1'b0)
+        ) u_bit (
+            .value (metal_revision[i])
+        );
+    end
 
     // FRAME BUS
     ppm_frame_bus u_fbus (
