@@ -27,6 +27,7 @@
   "rtl/ppm_reg_file.sv",
   "rtl/ppm_frame_bus.sv",
   "rtl/ppm_metal_tie.sv",
+  "rtl/ppm_spare_island.sv",
   "rtl/ppmrx.sv"
  ],
  "inc": [],

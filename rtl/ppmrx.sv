@@ -576,4 +576,73 @@ module ppmrx #(
         .fb_out_valid (fb_out_valid)
     );
 
+    // SPARE CELLS
+    // Islands for later metal-only changes, sized and placed by unit (doc/plan.rst, Spare cells).
+    // The flops run on the free clock and the synchronized main reset.
+    ppm_spare_island #(
+        .FLOPS     (36),
+        .INVERTERS (24),
+        .NANDS     (56),
+        .NORS      (48),
+        .ANDS      (24),
+        .ORS       (24),
+        .XORS      (8),
+        .MUXES     (16),
+        .BUFFERS_2 (24),
+        .BUFFERS_4 (12),
+        .BUFFERS_8 (6)
+    ) u_spare_regs (
+        .clk   (clk),
+        .rst_n (core_rst_n)
+    );
+
+    ppm_spare_island #(
+        .FLOPS     (16),
+        .INVERTERS (8),
+        .NANDS     (12),
+        .NORS      (12),
+        .ANDS      (4),
+        .ORS       (4),
+        .XORS      (4),
+        .MUXES     (4),
+        .BUFFERS_2 (8),
+        .BUFFERS_4 (4),
+        .BUFFERS_8 (4)
+    ) u_spare_corr (
+        .clk   (clk),
+        .rst_n (core_rst_n)
+    );
+
+    ppm_spare_island u_spare_metric (
+        .clk   (clk),
+        .rst_n (core_rst_n)
+    );
+
+    for (genvar row = 0; row < N_LANES / 4; row++) begin : u_spare_row
+        ppm_spare_island u_west (
+            .clk   (clk),
+            .rst_n (core_rst_n)
+        );
+
+        ppm_spare_island u_east (
+            .clk   (clk),
+            .rst_n (core_rst_n)
+        );
+
+        ppm_spare_island u_table (
+            .clk   (clk),
+            .rst_n (core_rst_n)
+        );
+    end
+
+    ppm_spare_island u_spare_ebuf (
+        .clk   (clk),
+        .rst_n (core_rst_n)
+    );
+
+    ppm_spare_island u_spare_fbus (
+        .clk   (clk),
+        .rst_n (core_rst_n)
+    );
+
 endmodule
