@@ -17,8 +17,6 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl flow/parasi
 .DELETE_ON_ERROR:
 all: place
 
-# RELEASE 1.2
-include eco/eco.mk
 synth: $(BUILD)/synth/ppmrx.v
 floorplan: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/check_floorplan.ok
@@ -63,9 +61,16 @@ $(BUILD)/3_pdn.hash: $(BUILD)/2_scan.odb FORCE
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.hash
 	$(call pnr_run,flow/pdn.tcl,$(BUILD)/logs/3_pdn.log)
 
+# SPARE CELLS
+$(BUILD)/3_spares.hash: $(BUILD)/3_pdn.odb FORCE
+	$(call input_hash,$@,$(BUILD)/3_pdn.odb flow/spares.tcl $(FLOW_COMMON))
+
+$(BUILD)/3_spares.odb: $(BUILD)/3_spares.hash
+	$(call pnr_run,flow/spares.tcl,$(BUILD)/logs/3_spares.log)
+
 # PLACEMENT
-$(BUILD)/4_place.hash: $(BUILD)/3_pdn.odb FORCE
-	$(call input_hash,$@,$(BUILD)/3_pdn.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl $(FLOW_COMMON))
+$(BUILD)/4_place.hash: $(BUILD)/3_spares.odb FORCE
+	$(call input_hash,$@,$(BUILD)/3_spares.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl $(FLOW_COMMON))
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.hash
 	$(call pnr_run,flow/place.tcl,$(BUILD)/logs/4_place.log)
@@ -98,6 +103,15 @@ gds: $(BUILD)/final/ppmrx.gds
 check-clocks:
 	$(call placed_layout,$(BUILD)/5_cts.odb)
 	python3 scripts/check_clocks.py --reports $(BUILD)/reports
+
+# The spare islands of the final layout against the plan's table and the spare stage's places.
+.PHONY: spare-report
+spare-report:
+	$(call placed_layout,$(BUILD)/final/ppmrx.def)
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/spare_report.py --def $(BUILD)/final/ppmrx.def --placed $(BUILD)/3_spares.def \
+	    --cell-lef $(DENSITY_LEF_DIR)/sg13g2_stdcell.lef --macro-lef $(wordlist 2,3,$(DENSITY_CELL_LEFS)) \
+	    > $(BUILD)/reports/spare_report.txt; status=$$?; cat $(BUILD)/reports/spare_report.txt; exit $$status
 
 # The routed layout's own reports: no router violation, no antenna net and no negative slack on
 # extracted routes that signoff/pending does not list.
@@ -234,7 +248,6 @@ xprop-sim:
 # The sign-off reads the constraints in their own modes, so it must not inherit the flow's mode.
 SIGNOFF := env -u PPMRX_SDC_MODE signoff
 SIGNOFF_CONFIG := signoff/ppmrx.toml
-ECO_SIGNOFF_CONFIG := signoff/ppmrx_eco1.toml
 
 # An early run must end in SIGNOFF PARTIAL, since it leaves the later checks out.
 .PHONY: signoff-early
@@ -283,23 +296,21 @@ bypass-report:
 	@cat $(BYPASS_REPORT_DIR)/bypass_slow.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_typ.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_fast.txt
 
 # FULL SIGN-OFF
-# Rebuilds 1.1 to the GDS and the ECO of 1.2 on it, runs the whole sign-off of each and then our own
-# checks on both layouts. It runs outside CI, and every check runs even after one fails, so that one
-# run shows them all. The supply results in doc/ are written last, from 1.2's run.
+# Rebuilds release 2.0 to the GDS, runs the whole sign-off and then our own checks on the layout. It
+# runs outside CI, and every check runs even after one fails, so that one run shows them all. The
+# supply results in doc/ are written last.
+SIGNOFF_CHECKS := check-clocks check-route spare-report current-density bypass-report equiv scan-sim xprop-sim
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
-	$(MAKE) eco1-gds
-	@mkdir -p $(BUILD)/logs $(ECO_DIR)/logs
+	@mkdir -p $(BUILD)/logs
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/logs/signoff.log; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) > $(ECO_DIR)/logs/signoff.log 2>&1 || status=1; \
-	tail -n 1 $(ECO_DIR)/logs/signoff.log; \
-	for check in check-clocks check-route current-density bypass-report equiv scan-sim xprop-sim; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) supply-report || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
@@ -336,28 +347,19 @@ ci:
 	$(MAKE) check-constraints
 	@echo "ci: early sign-off at $$(date +%T)"
 	$(MAKE) signoff-early
-	@echo "ci: release 1.2, sign-off of lock, design, bench, coverage and mutants on the patched copy at $$(date +%T)"
-	$(MAKE) eco1-src
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
-	@echo "ci: release 1.2, the ECO on the routed layout, its route check and equivalence at $$(date +%T)"
-	$(MAKE) eco1
-	$(MAKE) eco1-check-route
-	$(MAKE) eco1-equiv
-	@echo "ci: release 1.2, model tests and the register-file unit bench at $$(date +%T)"
-	python3 -m pytest -q $(ECO_SRC)/model/tests
-	BUILD_DIR=$(abspath $(ECO_DIR))/unit bash $(ECO_SRC)/tests/unit/periphery/run.sh tb_reg_port
+	@echo "ci: register-file unit bench at $$(date +%T)"
+	BUILD_DIR=$(BUILD_DIR)/unit bash tests/unit/periphery/run.sh tb_reg_port
 	@echo "ci: model and script tests at $$(date +%T)"
 	python3 -m pytest -q model/tests tests/power
 	@echo "ci: done at $$(date +%T)"
 
 # HAND-OFF VIEWS
-# The views are written from the final layout of 1.2, one corner and one mode a session. They name the
+# The views are written from the final layout, one corner and one mode a session. They name the
 # layout by its absolute path, which has no rule while BUILD is relative, so a newer layout
 # rebuilds them but a view never starts the flow, and a missing layout stops make.
-# Release 1.2 hands off the ECO's layout, so the views come from its database and folder.
-VIEW_BUILD := $(abspath $(ECO_DIR))
-VIEWS := $(ECO_DIR)/views
-VIEW_LAYOUT := $(VIEW_BUILD)/eco1.odb
+VIEW_BUILD := $(BUILD_DIR)
+VIEWS := $(BUILD)/views
+VIEW_LAYOUT := $(VIEW_BUILD)/8_eco.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/views_corners.tcl flow/parasitics.tcl flow/settings.tcl
@@ -374,7 +376,7 @@ view_session = BUILD_DIR=$(VIEW_BUILD) VIEW_DB=$(VIEW_LAYOUT) VIEW_KIND=$(1) VIE
 views: $(VIEW_FILES)
 
 # The copies must be newer than the layout, or they would hand off an older one than the rest.
-view_current = @test $(1) -nt $(VIEW_LAYOUT) || { echo "$(1) is older than $(VIEW_LAYOUT): run make eco1-gds first"; exit 1; }
+view_current = @test $(1) -nt $(VIEW_LAYOUT) || { echo "$(1) is older than $(VIEW_LAYOUT): run make gds first"; exit 1; }
 
 $(VIEWS)/ppmrx.gds: $(VIEW_BUILD)/final/ppmrx.gds $(VIEW_LAYOUT)
 	$(call view_current,$<)

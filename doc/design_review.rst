@@ -127,3 +127,43 @@ Timing across the strips was not worked, because the plan gives no budget for th
      - low
      - Each 28-bit word of a copy has its own clock gate, and ``HDR`` reads take row 0's copy, so the register file keeps none.
      - ``+test=registers`` and ``+test=manual`` (``HDR`` written, read back and scored); equivalence of the routed netlist
+
+Release 2.0 plan
+----------------
+
+The plan of release 2.0 (spare cells, a metal-programmable revision field, the lock-loss counter in the RTL, the clock tree held on the final layout, the outline and pins of 1.2) was read against the requirements, the released specification and flow, and the sign-off's rules for frozen checks, before its design work. These findings changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Spare flops with a tied clock fail three ways. The scan stitching stops on a flop clocked from neither ``clk`` nor ``reg_clk``, the constraint checks report it as unclocked, and a metal-only change cannot add the five clock leaves that 1.2's 33 flops needed. Spare flops made do-not-touch stop the tree builder.
+     - high
+     - Spare flops are reset scan flops on the free-running ``clk``, placed before the tree, given leaves by it and counted in the skew, stitched into the ``clk`` chains, FIRM in place but not do-not-touch (Spare cells).
+     - tree and scan stages run with the spares; ``make check-clocks``, ``make scan-sim`` and the sign-off's scan and constraint checks on the final layout; ``make spare-report`` (flop clock, reset, scan enable and scan input connected)
+   * - R13
+     - Islands sized together for the register file and the correlator fall short. 32 of 1.2's 33 flops and about 110 gates sat in the register file and register port, while the correlator is about 1.9 mm away across SRAM strips, so an even split leaves the register island 15 flops short. The read multiplexer had also missed setup by 0.262 ns with one register part more.
+     - medium
+     - Each island is sized for a change in its own units. The register file's island alone holds 1.2's change there, counted in two-input gates (36 flops, 200 gates, 42 buffers). It stands by that unit's read registers, which 1.1's layout put in the south band rather than the north. The read multiplexer keeps registered parts, so a spare part adds one OR input in the answering cycle.
+     - ``make spare-report`` against the plan's table; slack of the register read path in R19's record
+   * - R14
+     - "Every clock limit at every corner" cannot pass. The lane SRAM lead of 0.3 to 0.7 ns is a slow-corner limit, and at the fast corner delays are about 0.45 of slow, so the lead would need 0.67 to 0.7 ns at slow to hold at both.
+     - medium
+     - Each limit holds at the corners that the plan's table gives: skew at every corner, insertion delay at slow and fast, the lane SRAM lead at slow, and no SRAM clock pin later than 0.05 ns after the lane registers at every corner.
+     - ``make check-clocks`` on the tree stage and the final layout, seen to fail once on a bad report
+   * - R15
+     - Proving the five surviving mutants in CI fails or takes too long. ``make ci`` re-proves every listed proof with 300 s each, and the survivors gave no answer within 300 to 900 s, so CI would fail or grow by 25 to 75 minutes.
+     - medium
+     - Better tests come first. CI re-proves only proofs that take under a minute, and longer ones run in ``make signoff``.
+     - CI time in the runs log; mutant results in R19's record and ``tests/mutants/README.rst``
+   * - R16
+     - Keeping 1.2's ECO stage breaks the tree once the counter is in the RTL, since its patches fail to apply. It would also start from the wrong layout, and as a base for a metal-only ECO it removes fill, legalizes and repairs, which change base layers.
+     - low
+     - The ECO stage of 1.2 leaves the current tree, and 1.2 builds at its release commit. A later metal-only ECO gets a new script that only reconnects spares and routes (plan, Releases and Metal revision).
+     - CI on the release commit of 2.0; the README's release table with each release's build

@@ -7,7 +7,7 @@ It searches the PPM order and slot width, locks slot phase and codeword boundary
 The terminal's 128-bit frame bus passes through it.
 It is one flat level, ``ppmrx``, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs (the requirements plan 16 lanes and 20 SRAMs; Sizes gives the count).
 This plan is the specification; ports and registers are in ``doc/interface.rst``.
-It describes release 1.2, which adds a lock-loss counter (``LOCK_LOSSES``) to release 1.1 as a functional ECO on the routed layout of 1.1 (Functional ECO, release 1.2).
+It describes release 2.0, a new base layout with the outline, ports and pins of release 1.2. Its RTL holds the lock-loss counter (``LOCK_LOSSES``) that 1.2 added as a functional ECO, a ``REVISION`` register, and islands of spare cells for later changes in metal alone (Releases).
 
 Terms
 -----
@@ -225,7 +225,9 @@ Register port
 
 The ``reg_clk`` side registers the request and passes it to ``clk`` as a level through a two-flop synchronizer. Address, write enable and write data are held in registers without reset, loaded only when a new request starts while the returned acknowledge is low (qualified crossing). The register file is in the ``clk`` domain. The acknowledge returns the same way, and read data is held while ``reg_ack`` is high.
 
-From release 1.2 the register file holds ``LOCK_LOSSES``, a 16-bit counter on ``clk`` that saturates at 0xFFFF and is reset by the synchronized ``rst_n`` only. It counts the correlator's pulse at the edge after the pulse rises, so a loss reaches a read one cycle after ``STATUS[2]`` falls. A write loads the counter with the pulse rather than with 0, so a loss in the cycle of the write is counted after the clear. The count is read through a fourth registered part of the read multiplexer (16 flops), ORed with the other three in the answering cycle, so that the register part's paths stay as they were. The LINZ-PPMRX interface gives the outcome at the ports under Lock losses and Requests that meet.
+The register file holds ``LOCK_LOSSES``, from release 1.2, a 16-bit counter on ``clk`` that saturates at 0xFFFF and is reset by the synchronized ``rst_n`` only. It counts the correlator's pulse at the edge after the pulse rises, so a loss reaches a read one cycle after ``STATUS[2]`` falls. A write loads the counter with the pulse rather than with 0, so a loss in the cycle of the write is counted after the clear. The count is read through a fourth registered part of the read multiplexer (16 flops), ORed with the other three in the answering cycle, so that the register part's paths stay as they were. The LINZ-PPMRX interface gives the outcome at the ports under Lock losses and Requests that meet.
+
+``REVISION`` (release 2.0) is a constant of the register part. Its base field is set in the RTL, and its eight metal bits come from ``ppm_metal_tie`` wrappers in the top (Metal revision). Each bit reaches one gate of the register part's multiplexer, so the read path of the register part is that of a plain constant.
 
 Frame bus
 ---------
@@ -261,7 +263,7 @@ Synchronizers (``ppm_sync``) and reset synchronizers (``ppm_reset_sync``) are wr
 In shift mode the bypass multiplexer puts each reset pin straight onto its reset pins, under the same one-period bound as the synchronized path, so both are timed from placement on.
 The synchronizer of ``rst_n`` sits in the centre, at the root of its tree of about 27,000 loads. Those of ``fb_rst_n`` and ``reg_rst_n`` sit by their pins on the west edge, so that the frame bus's bypass runs once across the die, 3.2 mm to the east stage, and never back.
 Full scan has 16 chains: chain 15 holds the ``reg_clk`` flops and chains 0 to 14 the ``clk`` flops, stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
-Release 1.2 adds 33 scan flops to two ``clk`` chains: the pulse flop goes into chain 0 after the correlator's delayed ``RX_EN``, and the 16 counter bits and the 16 read flops into chain 1 after bit 0 of the register file's read register, which then holds 1,842 flops (the integration notes, Scan, list every chain).
+The chains of release 2.0 are stitched anew and take the counter's 33 flops and the 148 spare flops with the rest, by location (the integration notes, Scan, list every chain).
 
 Sizes
 -----
@@ -334,38 +336,128 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 ``make check-clocks`` holds the tree stage's reports to these, and the floorplan check holds the utilization.
 
+Spare cells
+-----------
+
+Release 1.1 had no spare cells, so the ECO of 1.2 needed new base layers. Release 2.0 holds 14 islands of spare cells, so that a later change of about 1.2's size can be made with wires and vias alone. Each island is a ``ppm_spare_island`` in the top, with these cells:
+
+- reset flops (sg13g2_dfrbpq_1, scan flops after the swap) on the free-running ``clk`` and the synchronized ``rst_n``;
+- inverters, NAND2, NOR2, AND2, OR2, XOR2 and MUX2 gates;
+- buffers of strengths 2, 4 and 8.
+
+Every input of a spare cell is tied low through a tie cell of its own, and every output is left open. A change then cuts one tie net and leaves the others as they are. The flop's scan input and enable are stitched like any other flop's.
+
+Islands are sized by unit, because a change stays in the units that it touches, and the north and south bands are about 1.9 mm apart across SRAM strips that only Metal5 crosses. A spare cell far from its logic would cost a long wire on the one layer that the strips leave.
+
+- The register file and register port. 1.2's change put 32 of its 33 flops there, with 104 logic cells and 42 data buffers (the run record of R18). 56 of those logic cells are complex (a22oi, or4, a21oi, nor3, o21ai), which take two or three two-input gates each, so the change needs about 195 two-input gates. The island holds 36 flops, 200 gates and 42 buffers.
+- The correlator, with the slot former, timing loop and mode controller beside it in the south band: 16 flops, 48 gates and 16 buffers, a third of 1.2's change.
+- The metric unit, the elastic buffer, the frame bus, each lane row's header table copy, and each pair of lanes in a row (columns 0 and 1, and 2 and 3): 8 flops, 24 gates and 8 buffers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Count
+     - Flops
+     - Gates (inv, nand, nor, and, or, xor, mux)
+     - Buffers (2, 4, 8)
+     - Place
+   * - ``u_spare_regs``
+     - 1
+     - 36
+     - 200 (24, 56, 48, 24, 24, 8, 16)
+     - 42 (24, 12, 6)
+     - south band, east of the east template, by the register file's read registers
+   * - ``u_spare_corr``
+     - 1
+     - 16
+     - 48 (8, 12, 12, 4, 4, 4, 4)
+     - 16 (8, 4, 4)
+     - south band, west of the west template
+   * - ``u_spare_metric``
+     - 1
+     - 8
+     - 24 (4, 6, 6, 2, 2, 2, 2)
+     - 8 (4, 2, 2)
+     - south band, midway between the core's west edge and the west template
+   * - ``u_spare_row[r].u_west``, ``u_east``
+     - 2 a lane row
+     - 8
+     - 24
+     - 8
+     - the row's logic band, at the gap between columns 0 and 1, and 2 and 3
+   * - ``u_spare_row[r].u_table``
+     - 1 a lane row
+     - 8
+     - 24
+     - 8
+     - the row's logic band in the centre channel, west of the frame bus's centre stage
+   * - ``u_spare_fbus``
+     - 1
+     - 8
+     - 24
+     - 8
+     - centre channel, east of the frame bus's centre stage, at the side pins' mid-height
+   * - ``u_spare_ebuf``
+     - 1
+     - 8
+     - 24
+     - 8
+     - north band, centre, between the last lane row and the elastic buffer's SRAMs
+
+With 12 lanes the islands hold 148 flops, 536 gates and 154 buffers, and 838 tie cells, 1,676 cells in all, about 30,000 um2 or 0.5% of the core. The register file's island is placed where 1.1's placement put that unit's read registers and 1.2's counter (``read_register_q`` at x 2,354 to 2,541 um, y 193 to 284 um; ``lock_losses_q`` at about (2,234, 283) um). Those registers sit in the south band beside the mode controller and the correlator, which read most of the control registers, not in the north band.
+
+The spare stage (``flow/spares.tcl``) follows the power grid. It finds the lane SRAMs, the templates, the elastic buffer's SRAMs, the core and the side pins' span by query, and puts each island's centre at the place in the table, ``spare_island_gap`` (20 um) from the macro or stage that it stands by. It places the cells row by row, each tie cell beside its cell, and marks them FIRM, so that global placement, the tree's legalization, repair and filling leave them where they are. Spare gates, buffers and tie cells, with the tie nets, are do-not-touch from the floorplan on, so that the floorplan's buffer removal and every repair pass them over. The flops are not do-not-touch, since the tree builder must connect their clock pins. They are placed before the clock tree, so the tree gives them leaves of at most eight flops and counts them in the skew, and the scan stitching puts them into the ``clk`` chains.
+
+``make spare-report`` lists each island with its cells and place from the final layout and holds it to the table: every cell of the table in its island, fixed where the spare stage put it, each input on its own tie cell, each gate output open, and each flop's clock, reset, scan enable and scan input connected.
+
+The read multiplexer of the register file must leave room for a spare register part, so that a later register can be read through a fifth registered part ORed in the answering cycle, as 1.2's count was. The slack of the paths into the read parts' registers is given in the run record of 2.0.
+
+Metal revision
+--------------
+
+``REVISION[7:0]`` comes from eight ``ppm_metal_tie`` wrappers, ``u_metal_revision[i].u_bit`` for bit i. Each holds a tie-high cell (``u_high``, sg13g2_tiehi, pin ``L_HI``) and a tie-low cell (``u_low``, sg13g2_tielo, pin ``L_LO``), and 2.0 connects the bit's net to ``L_LO``. Both cells are kept in every release and are do-not-touch, and the spare stage places each pair side by side in the register file's island.
+
+To flip bit i to 1 in a later metal-only release, the ECO script changes exactly one net, the net on ``u_metal_revision[i].u_bit.u_low/L_LO`` (it has one other pin, an input of the register part's multiplexer):
+
+- disconnect ``u_low/L_LO`` from the net and connect ``u_high/L_HI`` to it;
+- destroy the net's wires and vias and route it again, incremental global and detailed routing of that net alone.
+
+No cell is added, removed or moved, fill included. Only the wires and vias of that net on Metal1 to Metal5 change, so the change passes the sign-off's ``frozen`` check with ``base_layers``. Flipping a bit back to 0 is the same change the other way. Because the two cells stand side by side, the rerouted net is as long as before to within the width of one cell.
+
+Outline and pins
+----------------
+
+Release 2.0 keeps the outline, ports, pin shapes and pin order of release 1.2, so that the chip's floorplan takes it unchanged. The floorplan reads them from ``signoff/ppmrx_1v2_outline.def``, which ``scripts/outline_start.py`` wrote from 1.2's final layout (DEF sha256 43474bbec0f5) and which is committed as a generated file. The die, the core and every pin come from that file, and the macros, bands and guides are derived from the core as before. The sign-off judges the result with its own ``frozen`` check (ports, pins, pin order and outline) against the same file. The supply taps on TopMetal2 stand where the requirements put them, at the quarter points of the north edge and the third points of the south edge, as before.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit f41e2f2. The first full sign-off of the routed layout asked for no RTL change, and the bench additions after it changed no RTL file. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL of release 1.1 was frozen at commit f41e2f2. Release 2.0 changes the RTL for three reasons:
 
-Two failing runs changed the correlator, the metric unit and the top after the freeze. In the bench's ``+test=unlock`` run the RTL sent six beats of symbols 32 and 33 after lock was lost at symbol 31, where the model sends none. In the tracking unit run ``metric_every_cycle`` a boundary move in every cycle overflowed the metric unit's queue of eight at order 128 and W = 4. Both now pass, with the changes described under Fine correlator and Slot metric unit. A review finding of the per-row header tables (A2 in the design review) changed the header table rows and the register file, with no change at the ports (Sizes).
+- release 1.2's function, the lock-loss counter, which 1.2 held as a patch and built as an ECO, is now in ``rtl/`` exactly as 1.2 had it;
+- ``REVISION``, because firmware could not tell 1.1 from 1.2 (R18's record, Telling releases apart);
+- the spare-cell islands, because 1.1 had none.
 
-Release 1.2 leaves the RTL of 1.1 as it is. Its one change of function, the lock-loss counter, is held as a patch and built by the functional ECO below.
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Functional ECO, release 1.2
----------------------------
+Releases
+--------
 
-Release 1.2 is made as a functional ECO on the final routed database of release 1.1. The RTL and scripts of 1.1 stay unchanged, so ``make signoff`` still rebuilds 1.1 exactly (final DEF sha256 starting 92d2be5acc7e) and signs it off with its own configuration. This ECO is not the flow's own ECO stage, which repairs the routed layout on the way to the final database of 1.1.
+.. list-table::
+   :header-rows: 1
 
-Every change to the RTL, the reference model, the test cases and the testbench is a patch in ``eco/``. Make applies the patches to a copy of those trees in the build folder, so that one ``make`` builds and tests both releases from the same checkout. The copy is made again whenever a patch or a patched tree changes and is never edited.
+   * - Release
+     - Commit
+     - How it is built
+   * - 1.1
+     - 5eb02d2
+     - ``make signoff`` at that commit: the flow from RTL to GDS
+   * - 1.2
+     - 02dcae4
+     - ``make signoff`` at that commit: 1.1, then the functional ECO of ``eco/`` on its routed layout
+   * - 2.0
+     - this plan
+     - ``make signoff``: the flow from RTL to GDS, with the spare stage
 
-The ECO is a scripted stage with these steps:
-
-- Synthesize the patched RTL as for 1.1.
-- Take the fan-in cones of the changed registers from the new netlist into the final routed database of 1.1. These are the 33 new flops and bits 15:0 of the register port's held read data, whose OR gains the fourth read part. The router's netlist update pairs registers by name and keeps every gate whose net still carries the new netlist's signal, with the layout's scan chains first written into the new netlist so that they are kept.
-- Remove the gates that no longer drive anything.
-- Place the new cells in free sites, taking out fill where they land, with every 1.1 cell locked.
-- Make the new flops scan flops and stitch them into a nearby ``clk`` chain (Clocks, resets and scan). The chain lengths that the documents give and that ``make scan-sim`` checks follow.
-- Clock the new flops on the free-running ``clk``, as the patched RTL has them, from new leaf buffers of at most eight flops each. Each hangs on a net of the tree's last level above the leaves that is driven by a strong buffer and has room for one more load, chosen by the arrival that its leaves have. The tree is not rebuilt.
-- Run incremental global route, detailed route, antenna repair, fill and the supply connections. The second south VDD strap of 1.1 stays.
-
-The ECO has its own sign-off configuration, ``signoff/ppmrx_eco1.toml``. It includes the same locked limits as 1.1 and takes the patched RTL and bench and the resynthesized netlist. Its ``[frozen]`` table starts from the final database of 1.1 and keeps ports, pins, pin order, outline, placement and clock tree. Its ``except`` entries name only the cells that the patch replaces or adds and the fill that new cells take the place of, each with its reason.
-
-Its goals are set in that configuration:
-
-- ``cells_moved`` is 0, so no 1.1 cell moves.
-- ``cells_added``, ``cells_removed`` and ``nets_rerouted`` have bounds that the ECO's run record derives from the synthesized cone of the patch.
-- Setup, hold, IR drop and current density are held to the same limits as 1.1, and the run record compares each with R17.
-
-The cell counts, chain lengths and slack elsewhere in this plan are those of 1.1 until the ECO run gives its own.
+The functional ECO of 1.2 (``eco/``, ``flow/eco1.tcl`` and their targets and configuration) has left the current tree, because its patches no longer apply once the counter is in ``rtl/``, and it started from 1.1's routed layout, not 2.0's. Its run records stay in ``runs/``. That ECO also removed fill, legalized and repaired, which change base layers, so it could not serve a metal-only change. A later metal-only ECO on 2.0 gets a script of its own that only reconnects spare cells and tie pins and routes the changed nets (Metal revision), and is judged by a sign-off configuration with a ``[frozen]`` table that keeps ``base_layers``.

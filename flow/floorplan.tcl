@@ -15,6 +15,15 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Synthesis buffers were chosen before the cells had places; the repair after placement buffers anew.
+# Spare cells are kept out of it, the flops aside, which the scan swap replaces.
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match u_spare* $name] && ![string match *.g_flop*.u_cell $name]} {
+        $inst setDoNotTouch 1
+    } elseif {[string match u_metal_revision* $name]} {
+        $inst setDoNotTouch 1
+    }
+}
 remove_buffers
 
 # CORE SIZE

@@ -5,7 +5,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 source $flow_dir/libraries.tcl
-read_db $build_dir/3_pdn.odb
+read_db $build_dir/3_spares.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 source $flow_dir/parasitics.tcl

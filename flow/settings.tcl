@@ -62,6 +62,10 @@ set edge_strap_gap 6.0          ;# beside the second south VSS strap
 set tap_points_north {0.25 0.50 0.75}
 set tap_points_south {0.3333 0.6667}
 
+# SPARE CELLS
+set spare_island_density 0.6   ;# cells over an island's box
+set spare_island_gap 20.0       ;# island to the macro or guide that it is placed by
+
 # PLACEMENT
 set place_density 0.68
 set lane_guide_reach 40.0       ;# a lane's guide beyond its SRAM's side edges, at most
