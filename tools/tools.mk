@@ -54,8 +54,3 @@ mutant-equiv:
 	    > $(MUTANT_WORK)/mutant_equiv.log 2>&1; status=$$?; cat $(MUTANT_WORK)/mutant_equiv.log; exit $$status
 # The rule above must not become the Makefile's default goal.
 .DEFAULT_GOAL :=
-
-# FUNCTIONAL ECO
-# The netlist update that takes a resynthesized netlist into a routed layout is a command of this
-# router only, so the ECO sources it from here.
-ECO_NETLIST_HOOK := tools/eco_netlist.tcl
