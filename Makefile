@@ -42,9 +42,35 @@ $(BUILD)/synth/ppmrx.v: $(BUILD)/synth.hash
 	@mkdir -p $(BUILD)/synth
 	$(call synth_run,$(BUILD)/rtl.f,$(SDC),$@,$(BUILD)/reports,$(BUILD)/logs/synth.log)
 
+# OUTLINE OF RELEASE 1.2
+# The die, core and pins that 2.0 keeps, written once from 1.2's final DEF (built at commit 02dcae4)
+# and committed as signoff/ppmrx_1v2_outline.def. OUTLINE_SOURCE names that DEF.
+OUTLINE_SOURCE ?=
+.PHONY: outline-start
+outline-start:
+	@test -f "$(OUTLINE_SOURCE)" || { echo "OUTLINE_SOURCE must name release 1.2's final DEF"; exit 1; }
+	python3 scripts/outline_start.py $(OUTLINE_SOURCE) signoff/ppmrx_1v2_outline.def --release 1.2 \
+	    --source build/eco1/final/ppmrx.def
+
+# The final layout's outline, rows, SRAMs and every pin, supply taps included, written the same way
+# and compared line by line with 1.2's. The sign-off's frozen check holds the signal pins and the
+# outline, but it passed a layout without supply pins, so this holds the taps. OUTLINE_LAYOUT names
+# another DEF to show the check failing.
+OUTLINE_LAYOUT ?= $(BUILD)/final/ppmrx.def
+.PHONY: outline-check
+outline-check:
+	$(call placed_layout,$(OUTLINE_LAYOUT))
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/outline_start.py $(OUTLINE_LAYOUT) $(BUILD)/reports/outline.def --release 2.0
+	@tail -n +2 signoff/ppmrx_1v2_outline.def > $(BUILD)/reports/outline_1v2.txt
+	@tail -n +2 $(BUILD)/reports/outline.def > $(BUILD)/reports/outline_now.txt
+	@diff $(BUILD)/reports/outline_1v2.txt $(BUILD)/reports/outline_now.txt > $(BUILD)/reports/outline_diff.txt \
+	    && echo "outline-check: PASS, the outline, rows, SRAMs and pins equal release 1.2's" \
+	    || { head -n 20 $(BUILD)/reports/outline_diff.txt; echo "outline-check: FAIL, $$(grep -c '^[<>]' $(BUILD)/reports/outline_diff.txt) lines differ"; exit 1; }
+
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(BUILD)/1_floorplan.hash: $(BUILD)/synth/ppmrx.v FORCE
-	$(call input_hash,$@,$(BUILD)/synth/ppmrx.v $(SDC) flow/floorplan.tcl $(FLOW_COMMON))
+	$(call input_hash,$@,$(BUILD)/synth/ppmrx.v $(SDC) flow/floorplan.tcl flow/outline.tcl signoff/ppmrx_1v2_outline.def $(FLOW_COMMON))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.hash
 	$(call pnr_run,flow/floorplan.tcl,$(BUILD)/logs/1_floorplan.log)
@@ -299,7 +325,7 @@ bypass-report:
 # Rebuilds release 2.0 to the GDS, runs the whole sign-off and then our own checks on the layout. It
 # runs outside CI, and every check runs even after one fails, so that one run shows them all. The
 # supply results in doc/ are written last.
-SIGNOFF_CHECKS := check-clocks check-route spare-report current-density bypass-report equiv scan-sim xprop-sim
+SIGNOFF_CHECKS := check-clocks check-route outline-check spare-report current-density bypass-report equiv scan-sim xprop-sim
 .PHONY: signoff
 signoff:
 	$(MAKE) gds

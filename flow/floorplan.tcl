@@ -1,6 +1,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set build_dir $::env(BUILD_DIR)
+if {$outline_def ne ""} {
+    set outline_def [file normalize [file join $flow_dir .. $outline_def]]
+}
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -62,25 +65,29 @@ if {$lane_count ni {8 12 16}} {
 set lane_rows [expr {$lane_count / $lane_columns}]
 puts "Floorplan: $lane_count lanes in $lane_rows rows of $lane_columns"
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
 set lane_array_width [expr {$lane_columns * $lane_macro_width + 2 * $column_gap + $centre_channel + 2 * $edge_channel}]
-if {$core_width < $lane_array_width} {
-    puts "Floorplan: the core is widened from [format %.1f $core_width] to the lane array's $lane_array_width um"
-    set core_width $lane_array_width
-}
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+if {$outline_def ne ""} {
+    source $flow_dir/outline.tcl
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width [expr {sqrt($core_area * $core_aspect)}]
+    if {$core_width < $lane_array_width} {
+        puts "Floorplan: the core is widened from [format %.1f $core_width] to the lane array's $lane_array_width um"
+        set core_width $lane_array_width
+    }
+    set core_height [expr {$core_area / $core_width}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+    set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+    set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+    set die_width [expr {$core_width + 2 * $margin_x}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
+        $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
 
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+}
 
 # TRACKS
 # The cells' grid is 0.48 by 0.42 on every routing layer below the thick metals.
@@ -159,23 +166,25 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-proc span {from to} {
-    return "[format %.2f $from]-[format %.2f $to]"
+if {$outline_def eq ""} {
+    proc span {from to} {
+        return "[format %.2f $from]-[format %.2f $to]"
+    }
+    set die_centre [expr {$die_width / 2}]
+    set_io_pin_constraint -pin_names {clk rst_n fe_bins[*] fe_valid} \
+        -region bottom:[span [expr {$die_centre - $south_pin_span / 2 + 10}] [expr {$die_centre + $south_pin_span / 2 - 10}]]
+    set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*]} \
+        -region bottom:[span [expr {[lindex $scan_pin_span 0] * $die_width}] [expr {[lindex $scan_pin_span 1] * $die_width}]]
+    set_io_pin_constraint -pin_names {dec_data[*] dec_valid dec_first dec_order[*] dec_ready} \
+        -region top:[span [expr {$die_centre - $north_pin_span / 2}] [expr {$die_centre + $north_pin_span / 2}]]
+    set_io_pin_constraint -pin_names {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} \
+        -region left:[span [expr {[lindex $west_register_span 0] * $die_height}] [expr {[lindex $west_register_span 1] * $die_height}]]
+    set_io_pin_constraint -pin_names {fb_in_data[*] fb_in_valid fb_rst_n} \
+        -region left:[span [expr {[lindex $side_bus_span 0] * $die_height}] [expr {[lindex $side_bus_span 1] * $die_height}]]
+    set_io_pin_constraint -pin_names {fb_out_data[*] fb_out_valid} \
+        -region right:[span [expr {[lindex $side_bus_span 0] * $die_height}] [expr {[lindex $side_bus_span 1] * $die_height}]]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 100
 }
-set die_centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names {clk rst_n fe_bins[*] fe_valid} \
-    -region bottom:[span [expr {$die_centre - $south_pin_span / 2 + 10}] [expr {$die_centre + $south_pin_span / 2 - 10}]]
-set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*]} \
-    -region bottom:[span [expr {[lindex $scan_pin_span 0] * $die_width}] [expr {[lindex $scan_pin_span 1] * $die_width}]]
-set_io_pin_constraint -pin_names {dec_data[*] dec_valid dec_first dec_order[*] dec_ready} \
-    -region top:[span [expr {$die_centre - $north_pin_span / 2}] [expr {$die_centre + $north_pin_span / 2}]]
-set_io_pin_constraint -pin_names {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} \
-    -region left:[span [expr {[lindex $west_register_span 0] * $die_height}] [expr {[lindex $west_register_span 1] * $die_height}]]
-set_io_pin_constraint -pin_names {fb_in_data[*] fb_in_valid fb_rst_n} \
-    -region left:[span [expr {[lindex $side_bus_span 0] * $die_height}] [expr {[lindex $side_bus_span 1] * $die_height}]]
-set_io_pin_constraint -pin_names {fb_out_data[*] fb_out_valid} \
-    -region right:[span [expr {[lindex $side_bus_span 0] * $die_height}] [expr {[lindex $side_bus_span 1] * $die_height}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 100
 
 write_db $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def

@@ -16,6 +16,7 @@ set row_height 3.78
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 # FLOORPLAN
+set outline_def signoff/ppmrx_1v2_outline.def   ;# die, core and pins of release 1.2; empty sizes the die from the cells
 set core_utilization 0.62       ;# cells after scan plus macros, over the core
 set core_aspect 1.6             ;# width over height
 set core_margin 10.0            ;# die edge to core edge

@@ -7,6 +7,8 @@ stage in under a minute at 8 threads, on the 1.1 layout rebuilt in the same buil
 judged by the sign-off configuration ``signoff/ppmrx_eco1.toml``. The trials are not clean-checkout
 runs, and the bench of 1.2 was not yet in E1 to E4.
 
+The ECO's files that this record names (``eco/``, ``flow/eco1.tcl``, ``signoff/ppmrx_eco1.toml`` and its scripts and targets) are those of commit 02dcae4, release 1.2. They left the tree with release 2.0, whose RTL holds the counter.
+
 Netlist update
 --------------
 

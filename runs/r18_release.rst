@@ -8,6 +8,8 @@ signed off both configurations (sign-off 1.6d) and ran every check of our own on
 took 83 min at eight threads, beside a CI run for its first 23 minutes; the ``--release`` run took
 26 min, beside the last of our own checks.
 
+The ECO's files that this record names (``eco/``, ``flow/eco1.tcl``, ``signoff/ppmrx_eco1.toml`` and its scripts and targets) are those of commit 02dcae4, release 1.2. They left the tree with release 2.0, whose RTL holds the counter.
+
 The flow gave 1.1's final DEF of R17 (sha256 92d2be5acc7e), and the ECO gave the final DEF of trial
 E5 (sha256 43474bbec0f5), so R18's layout of 1.2 is E5's. The sign-off of 1.1 read setup +0.0875 and
 hold +0.0467 ns, as R17, and its record check passed against R17's figures.
