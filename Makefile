@@ -358,9 +358,11 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	@echo "ci: layout through detailed routing at $$(date +%T)"
 	$(MAKE) final
-	@echo "ci: clock and route checks at $$(date +%T)"
+	@echo "ci: clock, route, outline and spare checks at $$(date +%T)"
 	$(MAKE) check-clocks
 	$(MAKE) check-route
+	$(MAKE) outline-check
+	$(MAKE) spare-report
 	@echo "ci: equivalence of the routed netlist and of the proved mutants at $$(date +%T)"
 	$(MAKE) equiv
 	$(MAKE) mutant-equiv
