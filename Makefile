@@ -349,6 +349,7 @@ picture:
 	@mkdir -p $(BUILD)/logs
 	PICTURE_DEF=$(abspath $(PICTURE_SOURCE)) PICTURE_FILE=$(abspath doc/layout.png) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	python3 scripts/mark_islands.py --png doc/layout.png --def $(PICTURE_SOURCE)
 
 # CONTINUOUS INTEGRATION
 # Steps run in this order and stop at the first failure.
