@@ -7,17 +7,19 @@ module ppm_spare_island #(
     parameter int ANDS       = 2,
     parameter int ORS        = 2,
     parameter int XORS       = 2,
-    parameter int MUXES      = 2,
+    parameter int MUXES      = 10,
     parameter int BUFFERS_2  = 4,
     parameter int BUFFERS_4  = 2,
-    parameter int BUFFERS_8  = 2
+    parameter int BUFFERS_8  = 2,
+    parameter int DELAYS     = 0
 ) (
     input  logic clk,
     input  logic rst_n
 );
 
-    // Every input is held by a tie cell of its own cell, and every output is left open, so that a
-    // change cuts one tie net and leaves the others as they are.
+    // The inputs of each cell are held by a tie cell of its own, and every output is left open, so
+    // that a change cuts one tie net and leaves the others as they are. The flops run on a free
+    // clock, so the multiplexers outnumber them, one to hold each flop in a unit behind a clock gate.
 
     // FLOPS
     for (genvar i = 0; i < FLOPS; i++) begin : g_flop
@@ -86,6 +88,13 @@ module ppm_spare_island #(
         logic tie;
         (* keep *) sg13g2_tielo u_tie (.L_LO (tie));
         (* keep *) sg13g2_buf_8 u_cell (.A (tie), .X ());
+    end
+
+    // HOLD DELAYS
+    for (genvar i = 0; i < DELAYS; i++) begin : g_delay
+        logic tie;
+        (* keep *) sg13g2_tielo u_tie (.L_LO (tie));
+        (* keep *) sg13g2_dlygate4sd3_1 u_cell (.A (tie), .X ());
     end
 
 endmodule

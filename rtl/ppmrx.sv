@@ -578,19 +578,25 @@ module ppmrx #(
 
     // SPARE CELLS
     // Islands for later metal-only changes, sized and placed by unit (doc/plan.rst, Spare cells).
-    // The flops run on the free clock and the synchronized main reset.
+    // The flops run on the free clock and the synchronized reset of their domain.
+    ppm_spare_island u_spare_port (
+        .clk   (reg_clk),
+        .rst_n (port_rst_n)
+    );
+
     ppm_spare_island #(
         .FLOPS     (36),
         .INVERTERS (24),
-        .NANDS     (56),
-        .NORS      (48),
-        .ANDS      (24),
-        .ORS       (24),
-        .XORS      (8),
-        .MUXES     (16),
-        .BUFFERS_2 (24),
-        .BUFFERS_4 (12),
-        .BUFFERS_8 (6)
+        .NANDS     (72),
+        .NORS      (64),
+        .ANDS      (32),
+        .ORS       (32),
+        .XORS      (16),
+        .MUXES     (24),
+        .BUFFERS_2 (30),
+        .BUFFERS_4 (16),
+        .BUFFERS_8 (6),
+        .DELAYS    (4)
     ) u_spare_regs (
         .clk   (clk),
         .rst_n (core_rst_n)
@@ -604,10 +610,11 @@ module ppmrx #(
         .ANDS      (4),
         .ORS       (4),
         .XORS      (4),
-        .MUXES     (4),
+        .MUXES     (20),
         .BUFFERS_2 (8),
         .BUFFERS_4 (4),
-        .BUFFERS_8 (4)
+        .BUFFERS_8 (4),
+        .DELAYS    (2)
     ) u_spare_corr (
         .clk   (clk),
         .rst_n (core_rst_n)
