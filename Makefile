@@ -442,6 +442,14 @@ $(VIEWS)/ppmrx_%.sdc: constraints/ppmrx_%.sdc $(foreach corner,$(VIEW_CORNERS),$
     $(VIEW_LAYOUT) $(VIEW_SCRIPTS)
 	$(call view_session,sdc,,$*,$(abspath $<),$(BUILD)/logs/views_sdc_$*.log)
 
+# The LEF view against release 1.2's hand-off LEF, which is built at commit 02dcae4 and is named by
+# REFERENCE_LEF. This comparison does not rest on the generated outline that the floorplan reads.
+REFERENCE_LEF ?=
+.PHONY: pins-check
+pins-check: $(VIEWS)/ppmrx.lef
+	@test -f "$(REFERENCE_LEF)" || { echo "REFERENCE_LEF must name release 1.2's LEF view"; exit 1; }
+	python3 scripts/check_pins.py $(REFERENCE_LEF) $(VIEWS)/ppmrx.lef
+
 # READ-BACK OF THE VIEWS
 # Each view is read once as an integrator reads it, and the verdict compares the results. The port
 # timing of the models must stay within VIEWS_TOLERANCE of the flat netlist with its SPEF. 20 ps is

@@ -24,7 +24,7 @@ proc microns {value} {
 set islands {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^(u_spare_regs|u_spare_corr|u_spare_metric|u_spare_ebuf|u_spare_fbus|u_spare_row\[[0-9]+\]\.u_(west|east|table))\.(g_[a-z0-9]+\[[0-9]+\])\.u_(cell|tie)$} \
+    if {[regexp {^(u_spare_port|u_spare_regs|u_spare_corr|u_spare_metric|u_spare_ebuf|u_spare_fbus|u_spare_row\[[0-9]+\]\.u_(west|east|table))\.(g_[a-z0-9]+\[[0-9]+\])\.u_(cell|tie)$} \
             $name -> island - group part]} {
         dict lappend islands $island [list $group $part $inst]
     } elseif {[regexp {^u_metal_revision\[([0-9]+)\]\.u_bit\.u_(high|low)$} $name -> bit part]} {
@@ -57,14 +57,32 @@ set die [$block getDieArea]
 set bus_middle [expr {round(([lindex $side_bus_span 0] + [lindex $side_bus_span 1]) / 2 * [$die dy])}]
 set half_side [expr {[microns $side_stage_width] / 2}]
 set gap [microns $spare_island_gap]
+set register_pins {}
+foreach bterm [$block getBTerms] {
+    if {[string match reg_* [$bterm getName]]} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend register_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+}
+if {$register_pins eq ""} {
+    error "Spares: no reg_* pin is placed"
+}
+set register_middle [expr {([tcl::mathfunc::min {*}$register_pins] + [tcl::mathfunc::max {*}$register_pins]) / 2}]
 
-# Each island's centre. The south band holds the correlator's island by the west template, the
+# Each island's anchor, which is its centre or the edge that faces the macro or stage that it stands
+# by, spare_island_gap from that macro's or stage's edge. The register port's island sits inside the
+# west edge at the height of the reg_* pins, beside the register port's reset synchronizer. The south
+# band holds the correlator's island by the west template, the
 # metric unit's west of it, and the register file's east of the east template, where the register
 # file's read registers and the mode controller sit. Each lane row has an island in the gap between
 # columns 0 and 1 and between 2 and 3, and one in the centre channel for its header table copy,
 # west of the frame bus's centre stage. The frame bus's island sits east of that stage, and the
 # elastic buffer's between the last lane row and its own SRAMs.
 set south_middle [expr {([$core yMin] + $south_top) / 2}]
+dict set centres u_spare_port [list east [expr {[$core xMin] + 2 * $half_side + $gap}] $register_middle]
 dict set centres u_spare_corr [list west [expr {[$west_template xMin] - $gap}] $south_middle]
 dict set centres u_spare_metric [list centre [expr {([$core xMin] + [$west_template xMin]) / 2 - $gap}] $south_middle]
 dict set centres u_spare_regs [list east [expr {[$east_template xMax] + $gap}] $south_middle]
@@ -159,11 +177,12 @@ dict for {island members} $islands {
             error "Spares: $island overlaps $other"
         }
     }
+    set halo [microns $macro_halo]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-            error "Spares: $island overlaps [$inst getName]"
+        if {$x0 < [$box xMax] + $halo && $x1 > [$box xMin] - $halo && $y0 < [$box yMax] + $halo && $y1 > [$box yMin] - $halo} {
+            error "Spares: $island overlaps [$inst getName] or its halo"
         }
     }
     lappend placed_boxes $island [list $x0 $y0 $x1 $y1]

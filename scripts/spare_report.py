@@ -2,9 +2,10 @@
 """List the spare-cell islands of a layout and hold them to the plan's table.
 
 Reads the final DEF and the DEF of the spare stage (where the islands were placed). Every island
-must hold the plan's cells, stand where the spare stage put it, keep each input on its own tie cell
-and each gate output open, and clock its flops from the tree with the reset, scan enable and a scan
-input connected.
+must hold the plan's cells, stand where the spare stage put it, keep each cell's inputs on its own tie
+cell and each gate output open, and clock its flops from the tree with the reset, scan enable and a
+scan input connected. The tie pairs of the metal revision field must stand where they were placed,
+each tie-low output reaching exactly one gate.
 """
 import argparse
 import re
@@ -13,13 +14,14 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 # Cells of one island by kind, as doc/plan.rst (Spare cells) gives them.
-SMALL = {"flop": 8, "inv": 4, "nand": 6, "nor": 6, "and": 2, "or": 2, "xor": 2, "mux": 2,
+SMALL = {"flop": 8, "inv": 4, "nand": 6, "nor": 6, "and": 2, "or": 2, "xor": 2, "mux": 10,
          "buf2": 4, "buf4": 2, "buf8": 2}
 PLAN = {
-    "u_spare_regs": {"flop": 36, "inv": 24, "nand": 56, "nor": 48, "and": 24, "or": 24, "xor": 8, "mux": 16,
-                     "buf2": 24, "buf4": 12, "buf8": 6},
-    "u_spare_corr": {"flop": 16, "inv": 8, "nand": 12, "nor": 12, "and": 4, "or": 4, "xor": 4, "mux": 4,
-                     "buf2": 8, "buf4": 4, "buf8": 4},
+    "u_spare_regs": {"flop": 36, "inv": 24, "nand": 72, "nor": 64, "and": 32, "or": 32, "xor": 16, "mux": 24,
+                     "buf2": 30, "buf4": 16, "buf8": 6, "delay": 4},
+    "u_spare_corr": {"flop": 16, "inv": 8, "nand": 12, "nor": 12, "and": 4, "or": 4, "xor": 4, "mux": 20,
+                     "buf2": 8, "buf4": 4, "buf8": 4, "delay": 2},
+    "u_spare_port": SMALL,
     "u_spare_metric": SMALL,
     "u_spare_ebuf": SMALL,
     "u_spare_fbus": SMALL,
@@ -27,11 +29,11 @@ PLAN = {
 LANE_ROW_ISLANDS = ("u_west", "u_east", "u_table")
 MASTERS = {"flop": "sg13g2_sdfrbpq_1", "inv": "sg13g2_inv_1", "nand": "sg13g2_nand2_1", "nor": "sg13g2_nor2_1",
            "and": "sg13g2_and2_1", "or": "sg13g2_or2_1", "xor": "sg13g2_xor2_1", "mux": "sg13g2_mux2_1",
-           "buf2": "sg13g2_buf_2", "buf4": "sg13g2_buf_4", "buf8": "sg13g2_buf_8"}
+           "buf2": "sg13g2_buf_2", "buf4": "sg13g2_buf_4", "buf8": "sg13g2_buf_8", "delay": "sg13g2_dlygate4sd3_1"}
 INPUTS = {"inv": ["A"], "nand": ["A", "B"], "nor": ["A", "B"], "and": ["A", "B"], "or": ["A", "B"],
-          "xor": ["A", "B"], "mux": ["A0", "A1", "S"], "buf2": ["A"], "buf4": ["A"], "buf8": ["A"]}
+          "xor": ["A", "B"], "mux": ["A0", "A1", "S"], "buf2": ["A"], "buf4": ["A"], "buf8": ["A"], "delay": ["A"]}
 OUTPUTS = {"inv": "Y", "nand": "Y", "nor": "Y", "and": "X", "or": "X", "xor": "X", "mux": "X",
-           "buf2": "X", "buf4": "X", "buf8": "X"}
+           "buf2": "X", "buf4": "X", "buf8": "X", "delay": "X"}
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 SPARE = re.compile(r"^(u_spare_\w+|u_spare_row\[\d+\]\.u_\w+)\.g_([a-z]+?)(\d?)\[(\d+)\]\.u_(cell|tie)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -187,6 +189,24 @@ def main():
                 failures.append(f"{name}: output {OUTPUTS[kind]} drives {net_pins[output] - 1} pins on {output}")
     for island in sorted(set(islands) - set(plan)):
         failures.append(f"{island}: an island that the plan does not list")
+
+    # METAL REVISION
+    # Each bit's tie pair stands fixed where the spare stage put it, and the net on the tie-low pin
+    # reaches exactly one other pin, so that the bit flips by moving that one connection.
+    for bit in range(8):
+        pair = [f"u_metal_revision[{bit}].u_bit.u_{part}" for part in ("high", "low")]
+        for name in pair:
+            if name not in final:
+                failures.append(f"{name}: missing")
+            elif final[name][1] != "FIXED" or name not in placed or placed[name][1:] != final[name][1:]:
+                failures.append(f"{name}: not fixed where the spare stage put it")
+        low_net = pins.get(pair[1], {}).get("L_LO")
+        if low_net is None or net_pins[low_net] != 2:
+            failures.append(f"{pair[1]}: its L_LO net has {net_pins[low_net] if low_net else 0} pins, not 2")
+        high_net = pins.get(pair[0], {}).get("L_HI")
+        if high_net is not None and net_pins[high_net] > 1:
+            failures.append(f"{pair[0]}: L_HI drives {net_pins[high_net] - 1} pins")
+    print("metal revision: 8 tie pairs checked")
 
     flops = totals["flop"]
     buffers = totals["buf2"] + totals["buf4"] + totals["buf8"]
