@@ -167,3 +167,73 @@ The plan of release 2.0 (spare cells, a metal-programmable revision field, the l
      - low
      - The ECO stage of 1.2 leaves the current tree, and 1.2 builds at its release commit. A later metal-only ECO gets a new script that only reconnects spares and routes (plan, Releases and Metal revision).
      - CI on the release commit of 2.0; the README's release table with each release's build
+
+Release 2.0 plan, second reading
+--------------------------------
+
+Once written, the plan's sections on spare cells, the metal revision, the outline and pins, the RTL freeze and the releases were read again against the requirements and the plan alone, by a reader who had no part in them. These findings changed the plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The register file's island held 200 gates, 24 of them inverters, so 176 two-input gates against the 195 that 1.2's change needs, with 8 XOR2 for a 16-bit count and 42 buffers for 42, and no delay cell for hold.
+     - medium
+     - The island holds 240 two-input gates (16 XOR2, 24 MUX2), 24 inverters, 52 buffers and 4 delay cells (Spare cells).
+     - ``make spare-report`` against the plan's table
+   * - V2
+     - Every spare flop runs on the free clock, while 12 of the islands serve gated units. An 8-flop lane change that keeps its state through a gated dwell needs 8 hold multiplexers, and the island had 2.
+     - medium
+     - Every island holds at least as many MUX2 as flops (10 in the small islands, 20 in the correlator's).
+     - ``make spare-report``
+   * - V3
+     - No spare flop ran on ``reg_clk``, and the register file's island stands 2.3 mm from the register port. A ``reg_clk`` change would take a ``clk`` spare, which sits in chains 0 to 14 and makes an untimed scan hop between the clocks.
+     - medium
+     - ``u_spare_port``: 8 flops on ``reg_clk`` and its reset, with 32 gates and 8 buffers, inside the west edge at the ``reg_*`` pins, stitched into chain 15.
+     - ``make spare-report`` (clock connected); ``make scan-sim`` with chain 15's length
+   * - V4
+     - Flipping a revision bit changes ``REVISION`` from 0x0000_2000 to 0x0000_2001, against the RTL and the bench of 2.0, so the sign-off's rtl check and the bench on the netlist fail unless the ECO carries a change of the RTL.
+     - medium
+     - A metal-only ECO carries its RTL change as a patch in ``eco/`` (the bit's ``VALUE``), with the bench's and the model's expected value, and resynthesizes the patched copy (Metal revision).
+     - plan, Metal revision; the first metal-only ECO's own run
+   * - V5
+     - A flow that repairs tie fan-out before protecting the ties replaces ``u_low`` by a new tie at its load, and the revision nets were not held.
+     - medium
+     - The floorplan runs no tie repair. Spare and revision cells are do-not-touch from its first step and kept by ``keep`` in synthesis, and the spare stage holds the tie nets and the revision nets.
+     - ``make spare-report`` (each revision tie pair in place, its tie-low net with exactly two pins)
+   * - V6
+     - The lock might hold 1.1's RTL, so CI's lock check would fail on every landing of 2.0.
+     - medium
+     - No change. The lock holds the limits, not the RTL, and the sign-off's lock check passed on the RTL of 2.0.
+     - sign-off of trial v3 (lock passed)
+   * - V7
+     - Read as centre to macro, "20 um from the macro" puts the register file's island 16 um into the east template and the correlator's 4 to 5 um into the west one.
+     - medium
+     - The gap runs from the island's near edge to the macro's edge, and the spare stage fails on an island that overlaps a macro or its halo.
+     - the spare stage of every run
+   * - V8
+     - The rule of a tie cell for every input needs 1,338 ties, where the plan counted one a cell.
+     - low
+     - One tie cell a spare cell, driving all its inputs, is the rule, in the text, the totals and the report.
+     - ``make spare-report``
+   * - V9
+     - Routing a changed net also moves neighbouring wires, so "only that net's wires change" is false, and the timing of nearby nets changes.
+     - low
+     - The metal ECO routes the changed nets with every other net held, gives its goals (0 cells added, removed or moved, and the nets that it changes) and signs off the timing again. The layout has no metal fill to redo.
+     - plan, Metal revision
+   * - V10
+     - The interface's Releases row for 1.0 listed every register above but ``LOCK_LOSSES``, so ``REVISION`` too.
+     - low
+     - The row excludes ``REVISION`` as well.
+     - LINZ-PPMRX interface, Releases
+   * - V11
+     - The floorplan and the ``frozen`` check read the same generated outline, so a fault of its generator would pass both, and the supply taps were held by nothing.
+     - low
+     - ``make outline-check`` compares the final layout's pins with the outline, supply taps included, and ``make pins-check`` compares 2.0's LEF view with 1.2's hand-off LEF, built independently. A metal ECO keeps pins and outline as well as ``base_layers``.
+     - ``make outline-check`` in CI; ``make pins-check`` in R19's record

@@ -378,7 +378,7 @@ Releases
    * - Release
      - Change at the ports and registers
    * - 1.0
-     - First release, with the ports and registers above except ``LOCK_LOSSES``.
+     - First release, with the ports and registers above except ``LOCK_LOSSES`` and ``REVISION``.
    * - 1.1
      - None. The RTL is that of 1.0, and only the layout's supply grid changed.
    * - 1.2

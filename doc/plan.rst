@@ -339,19 +339,22 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 Spare cells
 -----------
 
-Release 1.1 had no spare cells, so the ECO of 1.2 needed new base layers. Release 2.0 holds 14 islands of spare cells, so that a later change of about 1.2's size can be made with wires and vias alone. Each island is a ``ppm_spare_island`` in the top, with these cells:
+Release 1.1 had no spare cells, so the ECO of 1.2 needed new base layers. Release 2.0 holds 15 islands of spare cells, so that a later change of about 1.2's size can be made with wires and vias alone. Each island is a ``ppm_spare_island`` in the top, with these cells:
 
-- reset flops (sg13g2_dfrbpq_1, scan flops after the swap) on the free-running ``clk`` and the synchronized ``rst_n``;
+- reset flops (sg13g2_dfrbpq_1, scan flops after the swap) on a free-running clock and the synchronized reset of that clock's domain;
 - inverters, NAND2, NOR2, AND2, OR2, XOR2 and MUX2 gates;
-- buffers of strengths 2, 4 and 8.
+- buffers of strengths 2, 4 and 8, and in the two largest islands delay cells (sg13g2_dlygate4sd3_1) for hold.
 
-Every input of a spare cell is tied low through a tie cell of its own, and every output is left open. A change then cuts one tie net and leaves the others as they are. The flop's scan input and enable are stitched like any other flop's.
+The inputs of each spare cell are tied low through a tie cell of its own, one tie cell a spare cell, and every output is left open. A change then cuts one tie net and leaves the others as they are. The flop's scan input and enable are stitched like any other flop's, so its Q drives the next scan input.
+
+The spare flops run on the free clock, while most of the units that they serve sit behind clock gates (lanes, header table words, the correlator, the metric unit and the frame bus's data). A spare flop that must keep its state while its unit is gated therefore takes a MUX2 as a hold multiplexer, and every island holds at least as many multiplexers as flops. Moving a spare flop onto a gated clock in metal would add a sink to a leaf that the kit's fanout limit of 8 already fills, which is a change of the tree.
 
 Islands are sized by unit, because a change stays in the units that it touches, and the north and south bands are about 1.9 mm apart across SRAM strips that only Metal5 crosses. A spare cell far from its logic would cost a long wire on the one layer that the strips leave.
 
-- The register file and register port. 1.2's change put 32 of its 33 flops there, with 104 logic cells and 42 data buffers (the run record of R18). 56 of those logic cells are complex (a22oi, or4, a21oi, nor3, o21ai), which take two or three two-input gates each, so the change needs about 195 two-input gates. The island holds 36 flops, 200 gates and 42 buffers.
-- The correlator, with the slot former, timing loop and mode controller beside it in the south band: 16 flops, 48 gates and 16 buffers, a third of 1.2's change.
-- The metric unit, the elastic buffer, the frame bus, each lane row's header table copy, and each pair of lanes in a row (columns 0 and 1, and 2 and 3): 8 flops, 24 gates and 8 buffers each.
+- The register file. 1.2's change put 32 of its 33 flops there, with 104 logic cells and 42 data buffers (the run record of R18). 56 of those logic cells are complex (a22oi, or4, a21oi, nor3, o21ai), which take two or three two-input gates each, and the count's 16 bits need 16 XOR2, so the change needs about 195 two-input gates besides its inverters. The island holds 36 flops, 240 two-input gates (16 of them XOR2 and 24 MUX2), 24 inverters, 52 buffers and 4 delay cells, a quarter more than that change in each kind.
+- The register port, whose ``reg_clk`` flops sit by the west-edge pins, 2.3 mm from the register file: its own island of 8 flops on ``reg_clk`` and its synchronized reset, so that a change there stays in chain 15 and on its own clock.
+- The correlator, with the slot former, timing loop and mode controller beside it in the south band: 16 flops, 64 gates (20 of them MUX2), 16 buffers and 2 delay cells, a third of 1.2's change.
+- The metric unit, the elastic buffer, the frame bus, each lane row's header table copy, and each pair of lanes in a row (columns 0 and 1, and 2 and 3): 8 flops, 32 gates (10 of them MUX2) and 8 buffers each.
 
 .. list-table::
    :header-rows: 1
@@ -360,56 +363,62 @@ Islands are sized by unit, because a change stays in the units that it touches, 
      - Count
      - Flops
      - Gates (inv, nand, nor, and, or, xor, mux)
-     - Buffers (2, 4, 8)
+     - Buffers (2, 4, 8), delay cells
      - Place
    * - ``u_spare_regs``
      - 1
      - 36
-     - 200 (24, 56, 48, 24, 24, 8, 16)
-     - 42 (24, 12, 6)
+     - 264 (24, 72, 64, 32, 32, 16, 24)
+     - 52 (30, 16, 6), 4
      - south band, east of the east template, by the register file's read registers
    * - ``u_spare_corr``
      - 1
      - 16
-     - 48 (8, 12, 12, 4, 4, 4, 4)
-     - 16 (8, 4, 4)
+     - 64 (8, 12, 12, 4, 4, 4, 20)
+     - 16 (8, 4, 4), 2
      - south band, west of the west template
+   * - ``u_spare_port``
+     - 1
+     - 8 on ``reg_clk``
+     - 32 (4, 6, 6, 2, 2, 2, 10)
+     - 8 (4, 2, 2)
+     - inside the west edge, at the height of the ``reg_*`` pins
    * - ``u_spare_metric``
      - 1
      - 8
-     - 24 (4, 6, 6, 2, 2, 2, 2)
-     - 8 (4, 2, 2)
+     - 32
+     - 8
      - south band, midway between the core's west edge and the west template
    * - ``u_spare_row[r].u_west``, ``u_east``
      - 2 a lane row
      - 8
-     - 24
+     - 32
      - 8
      - the row's logic band, at the gap between columns 0 and 1, and 2 and 3
    * - ``u_spare_row[r].u_table``
      - 1 a lane row
      - 8
-     - 24
+     - 32
      - 8
      - the row's logic band in the centre channel, west of the frame bus's centre stage
    * - ``u_spare_fbus``
      - 1
      - 8
-     - 24
+     - 32
      - 8
      - centre channel, east of the frame bus's centre stage, at the side pins' mid-height
    * - ``u_spare_ebuf``
      - 1
      - 8
-     - 24
+     - 32
      - 8
      - north band, centre, between the last lane row and the elastic buffer's SRAMs
 
-With 12 lanes the islands hold 148 flops, 536 gates and 154 buffers, and 838 tie cells, 1,676 cells in all, about 30,000 um2 or 0.5% of the core. The register file's island is placed where 1.1's placement put that unit's read registers and 1.2's counter (``read_register_q`` at x 2,354 to 2,541 um, y 193 to 284 um; ``lock_losses_q`` at about (2,234, 283) um). Those registers sit in the south band beside the mode controller and the correlator, which read most of the control registers, not in the north band.
+With 12 lanes the islands hold 156 flops (148 on ``clk``, 8 on ``reg_clk``), 744 gates, 172 buffers, 6 delay cells and 1,078 tie cells, 2,156 cells in all, about 0.45% of the core's area (the run record of 2.0 gives the figure). The register file's island is placed where 1.1's placement put that unit's read registers and 1.2's counter (``read_register_q`` at x 2,354 to 2,541 um, y 193 to 284 um; ``lock_losses_q`` at about (2,234, 283) um). Those registers sit in the south band beside the mode controller and the correlator, which read most of the control registers, not in the north band.
 
-The spare stage (``flow/spares.tcl``) follows the power grid. It finds the lane SRAMs, the templates, the elastic buffer's SRAMs, the core and the side pins' span by query, and puts each island's centre at the place in the table, ``spare_island_gap`` (20 um) from the macro or stage that it stands by. It places the cells row by row, each tie cell beside its cell, and marks them FIRM, so that global placement, the tree's legalization, repair and filling leave them where they are. Spare gates, buffers and tie cells, with the tie nets, are do-not-touch from the floorplan on, so that the floorplan's buffer removal and every repair pass them over. The flops are not do-not-touch, since the tree builder must connect their clock pins. They are placed before the clock tree, so the tree gives them leaves of at most eight flops and counts them in the skew, and the scan stitching puts them into the ``clk`` chains.
+The spare stage (``flow/spares.tcl``) follows the power grid. It finds the lane SRAMs, the templates, the elastic buffer's SRAMs, the core, the side pins' span and the ``reg_*`` pins by query. Each island's near edge stands ``spare_island_gap`` (20 um) from the edge of the macro or stage that it stands by, or its centre on the point that the table names. It places the cells row by row, each tie cell beside its cell, and fails if an island overlaps another, a macro or a macro's halo. The cells are marked FIRM, so that global placement, the tree's legalization, repair and filling leave them where they are. The floorplan runs no tie repair. Spare gates, buffers, delay and tie cells and the revision ties are do-not-touch from the floorplan's first step, ahead of its buffer removal, and the spare stage makes their tie nets and the revision bits' nets do-not-touch too, so that every repair passes them over. Synthesis keeps them because each cell is marked ``keep`` in the RTL. The flops are not do-not-touch, since the tree builder must connect their clock pins. They are placed before the clock tree, so the tree gives them leaves of at most eight flops and counts them in the skew, and the scan stitching puts them into the chains of their clocks.
 
-``make spare-report`` lists each island with its cells and place from the final layout and holds it to the table: every cell of the table in its island, fixed where the spare stage put it, each input on its own tie cell, each gate output open, and each flop's clock, reset, scan enable and scan input connected.
+``make spare-report`` lists each island with its cells and place from the final layout and holds it to the table: every cell of the table in its island, fixed where the spare stage put it, each cell's inputs on its own tie cell, each gate output open, and each flop's clock, reset, scan enable and scan input connected. It also holds each revision bit's tie pair in place, with the tie-low output on exactly one gate input.
 
 The read multiplexer of the register file must leave room for a spare register part, so that a later register can be read through a fifth registered part ORed in the answering cycle, as 1.2's count was. The slack of the paths into the read parts' registers is given in the run record of 2.0.
 
@@ -418,17 +427,25 @@ Metal revision
 
 ``REVISION[7:0]`` comes from eight ``ppm_metal_tie`` wrappers, ``u_metal_revision[i].u_bit`` for bit i. Each holds a tie-high cell (``u_high``, sg13g2_tiehi, pin ``L_HI``) and a tie-low cell (``u_low``, sg13g2_tielo, pin ``L_LO``), and 2.0 connects the bit's net to ``L_LO``. Both cells are kept in every release and are do-not-touch, and the spare stage places each pair side by side in the register file's island.
 
-To flip bit i to 1 in a later metal-only release, the ECO script changes exactly one net, the net on ``u_metal_revision[i].u_bit.u_low/L_LO`` (it has one other pin, an input of the register part's multiplexer):
+To flip bit i to 1 in a later metal-only release, the ECO changes exactly one connection, on the net of ``u_metal_revision[i].u_bit.u_low/L_LO`` (it has one other pin, an input of the register part's multiplexer):
 
 - disconnect ``u_low/L_LO`` from the net and connect ``u_high/L_HI`` to it;
-- destroy the net's wires and vias and route it again, incremental global and detailed routing of that net alone.
+- destroy the net's wires and vias and route it again, with every other net held.
 
-No cell is added, removed or moved, fill included. Only the wires and vias of that net on Metal1 to Metal5 change, so the change passes the sign-off's ``frozen`` check with ``base_layers``. Flipping a bit back to 0 is the same change the other way. Because the two cells stand side by side, the rerouted net is as long as before to within the width of one cell.
+No cell is added, removed or moved, fill cells included, so the change passes the sign-off's ``frozen`` check with ``base_layers``. Flipping a bit back to 0 is the same change the other way. Because the two cells stand side by side, the rerouted net is as long as before to within the width of one cell.
+
+A metal-only ECO is a change of function, so it follows the requirements' rule for ECOs. Its RTL change is a patch in ``eco/`` on a copy (for the revision, the ``VALUE`` parameter of the bit's ``ppm_metal_tie``), with the bench's and the model's expected ``REVISION`` in the same patch, and the patched RTL is resynthesized for the equivalence checks. Its sign-off configuration keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against 2.0's final layout. The router also moves wires of neighbouring nets when it routes a changed one, so the ECO routes the changed nets with every other net held (the held nets made special wires in a scratch session, as the sign-off's notes on ECOs describe), its goals are 0 cells added, removed and moved and the count of nets that it changes, and the timing is signed off again. The layout holds fill cells only, no metal fill, so no fill is redone.
 
 Outline and pins
 ----------------
 
-Release 2.0 keeps the outline, ports, pin shapes and pin order of release 1.2, so that the chip's floorplan takes it unchanged. The floorplan reads them from ``signoff/ppmrx_1v2_outline.def``, which ``scripts/outline_start.py`` wrote from 1.2's final layout (DEF sha256 43474bbec0f5) and which is committed as a generated file. The die, the core and every pin come from that file, and the macros, bands and guides are derived from the core as before. The sign-off judges the result with its own ``frozen`` check (ports, pins, pin order and outline) against the same file. The supply taps on TopMetal2 stand where the requirements put them, at the quarter points of the north edge and the third points of the south edge, as before.
+Release 2.0 keeps the outline, ports, pin shapes and pin order of release 1.2, so that the chip's floorplan takes it unchanged. The floorplan reads them from ``signoff/ppmrx_1v2_outline.def``, which ``scripts/outline_start.py`` wrote from 1.2's final layout (DEF sha256 43474bbec0f5) and which is committed as a generated file. The die, the core and every signal pin come from that file, and the macros, bands and guides are derived from the core as before. The supply taps on TopMetal2 are drawn by the grid stage where the requirements put them, at the quarter points of the north edge and the third points of the south edge, as before.
+
+Three checks hold the result:
+
+- the sign-off's ``frozen`` check (ports, pins, pin order and outline) against the same file;
+- ``make outline-check``, which writes the final layout's outline, rows, SRAMs and every pin, the supply taps included, the same way and compares each line with the file, since the ``frozen`` check does not read supply pins;
+- a comparison of 2.0's LEF view with 1.2's hand-off LEF by ``scripts/check_pins.py`` (size, every pin's direction, use, layer and shapes), which does not rest on the generated file, run for the release record because 1.2's LEF is built at its own commit.
 
 RTL freeze
 ----------
