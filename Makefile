@@ -124,11 +124,24 @@ route: droute
 final: $(BUILD)/final/ppmrx.def $(BUILD)/final/ppmrx.v
 gds: $(BUILD)/final/ppmrx.gds
 
-# The tree against the plan's skew, insertion delay and SRAM clock lead.
+# The tree against the plan's skew, insertion delay and SRAM clock lead, first on the tree stage's
+# estimates, then on the final layout's extraction. Both are judged, and a miss in either fails.
 .PHONY: check-clocks
 check-clocks:
 	$(call placed_layout,$(BUILD)/5_cts.odb)
-	python3 scripts/check_clocks.py --reports $(BUILD)/reports
+	$(call placed_layout,$(BUILD)/final/ppmrx.def)
+	$(MAKE) --no-print-directory final-clocks
+	@status=0; \
+	python3 scripts/check_clocks.py --reports $(BUILD)/reports --pending signoff/pending || status=1; \
+	python3 scripts/check_clocks.py --reports $(BUILD)/reports/final_clocks --pending signoff/pending \
+	    --name check-clocks-final || status=1; \
+	exit $$status
+
+# The tree stage's clock tables, taken from the final layout's extraction.
+.PHONY: final-clocks
+final-clocks: $(BUILD)/reports/final_clocks/cts_clocks.txt
+$(BUILD)/reports/final_clocks/cts_clocks.txt: $(BUILD)/final/ppmrx.def $(SDC) flow/final_clocks.tcl $(FLOW_COMMON)
+	$(call pnr_run,flow/final_clocks.tcl,$(BUILD)/logs/final_clocks.log)
 
 # The spare islands of the final layout against the plan's table and the spare stage's places.
 .PHONY: spare-report

@@ -334,7 +334,7 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
    * - any SRAM clock pin
      - no later than 0.05 ns after the lane registers' mean arrival
 
-``make check-clocks`` holds the tree stage's reports to these, and the floorplan check holds the utilization.
+``make check-clocks`` holds to these both the tree stage's reports, on placement estimates, and the same tables taken from the final layout's extraction. The floorplan check holds the utilization.
 
 Spare cells
 -----------

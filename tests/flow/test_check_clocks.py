@@ -7,6 +7,8 @@ ROOT = Path(__file__).resolve().parents[2]
 CLOCKS = """clock    corner    sinks     min_ns    mean_ns     max_ns  spread_ns
 clk      slow      27489      1.930      1.979      {high}      0.104
 clk      fast      27489      0.918      0.987      1.070      0.152
+reg_clk  slow         85      1.134      1.143      1.149      0.015
+reg_clk  fast         85      0.592      0.603      0.610      0.018
 """
 SRAMS = """slow corner: lane registers' mean clock arrival 1.981 ns
 sram                         pin    tap_net                  arrival_ns  offset_ns  slew_ns
@@ -15,6 +17,7 @@ u_corr.u_tmpl1.u_macro       A_CLK  sram_clock_1_1_net            1.942     -0.0
 fast corner: lane registers' mean clock arrival 0.982 ns
 sram                         pin    tap_net                  arrival_ns  offset_ns  slew_ns
 u_lane[0].u_hist.u_macro     A_CLK  sram_clock_4_1_net            0.800     -0.182    0.050
+u_corr.u_tmpl1.u_macro       A_CLK  sram_clock_1_1_net            0.950     -0.032    0.050
 """
 
 
