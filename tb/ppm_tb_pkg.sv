@@ -17,6 +17,7 @@ package ppm_tb_pkg;
   localparam logic [11:0] ADDR_EBUF_DROPS  = 12'h00B;
   localparam logic [11:0] ADDR_TRACK_OFFSET = 12'h00C;
   localparam logic [11:0] ADDR_LOCK_LOSSES = 12'h00D;
+  localparam logic [11:0] ADDR_REVISION    = 12'h00E;
   localparam logic [11:0] ADDR_BEST        = 12'h010;
   localparam logic [11:0] ADDR_BEST_OFFSET = 12'h011;
   localparam logic [11:0] ADDR_CW_LEN      = 12'h020;
@@ -65,6 +66,7 @@ package ppm_tb_pkg;
   localparam int OP_LOSS_PROBE = 16;
   localparam int OP_WRITE_AT   = 17;
   localparam int OP_READ_AT    = 18;
+  localparam int OP_RESET_AT   = 19;
 
   // SINK READY PATTERNS
   localparam int READY_ALWAYS   = 0;
@@ -88,6 +90,10 @@ package ppm_tb_pkg;
   localparam int BEAT_LATENCY = 11;
   localparam longint LATEST = 64'h7FFF_FFFF_FFFF_FFFF;
 
+  // Clock edges from the launch edge of a register request to its access edge: two synchronizer
+  // flops, then the copy into the registers of the clk side
+  localparam int ACCESS_EDGES = 3;
+
   // Launch edges, counted from the edge that samples the bins of a lock loss, over which the
   // bench searches for the first STATUS read that shows the loss
   localparam int LOSS_SEARCH_LOW  = -8;
@@ -101,6 +107,7 @@ package ppm_tb_pkg;
       ADDR_LOOP:            return 32'h0008_6208;
       ADDR_CORR:            return 32'h0000_031C;
       ADDR_LOCK_WAIT:       return 32'h000C_0000;
+      ADDR_REVISION:        return 32'h0000_2000;
       12'h020:              return 32'd3812;
       12'h021:              return 32'd3056;
       12'h022:              return 32'd2552;

@@ -548,8 +548,77 @@ module ppmrx_tb;
                      data & mask, rdata & mask, mask));
   endtask
 
-  // HOOKS
+  // RESETS AT A LOCK LOSS
+  // rst_n falls in the cycle that ends at clk edge d + edge_offset, so that edge is the first to see
+  // it. Edge d is one before the access edge of the first STATUS read that shows the loss, which
+  // is ACCESS_EDGES after its launch. A reset ends the pass, and the next pass of the case skips
+  // the resets made before.
   bit case_abort = 1'b0;
+  int resets_done = 0;
+  int resets_passed = 0;
+
+  task automatic reset_at_loss(input int unlock, input int edge_offset, input string what);
+    logic [31:0] data;
+    bit done;
+    longint reset_edge;
+    if (resets_passed < resets_done) begin
+      resets_passed++;
+      return;
+    end
+    if (loss_high - loss_low != 1 || loss_low == LOSS_SEARCH_LOW || loss_high == LOSS_SEARCH_HIGH) begin
+      fail($sformatf("%s: the loss edge was not found (launch %0d to %0d)", what, loss_low, loss_high));
+      return;
+    end
+    reset_edge = feed_base + unlock + loss_high + ACCESS_EDGES - 1 + edge_offset;
+    if (clk_cycle >= reset_edge - 1) begin
+      fail($sformatf("%s: reset for clk edge %0d started after edge %0d", what, reset_edge, clk_cycle));
+      return;
+    end
+    while (clk_cycle < reset_edge - 1)
+      @(posedge clk);
+
+    // The feeder stops with the reset and the next pass starts its bins in the first cycle
+    // after it, because the frame counter restarts at the first valid bins.
+    @(negedge clk);
+    rst_n = 1'b0;
+    feed_generation++;
+    fe_valid = 1'b0;
+    fe_bins = '0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    u_sink.clear();
+    start_feeder();
+    $display("%s: rst_n from the cycle of edge d %s %0d", what, edge_offset < 0 ? "-" : "+",
+             edge_offset < 0 ? -edge_offset : edge_offset);
+
+    reg_access(1'b0, ADDR_LOCK_LOSSES, '0, data, done);
+    if (!done || data !== reset_value(ADDR_LOCK_LOSSES))
+      fail($sformatf("%s: LOCK_LOSSES after rst_n at d %s %0d: expected %08h, got %08h", what,
+                     edge_offset < 0 ? "-" : "+", edge_offset < 0 ? -edge_offset : edge_offset,
+                     reset_value(ADDR_LOCK_LOSSES), data));
+    reg_check(ADDR_STATUS, 32'h0, 32'h0000_000C, $sformatf("%s: STATUS after rst_n", what));
+    resets_done++;
+    case_abort = 1'b1;
+  endtask
+
+  // A case with resets at its losses runs once for each reset and once more to its end.
+  task automatic run_reset_passes(input string name);
+    resets_done = 0;
+    resets_passed = 0;
+    run_case(name);
+    while (case_abort) begin
+      resets_passed = 0;
+      run_commands();
+      if (!case_abort)
+        finish_case();
+    end
+    if (resets_done == 0)
+      fail($sformatf("case %s: no reset made at a loss", name));
+    $display("case %s: %0d passes, each ended by rst_n at a loss, then one to the end", name, resets_done);
+  endtask
+
+  // HOOKS
   bit replay_pending = 1'b0;
   bit hooks_enabled = 1'b1;
 
@@ -659,11 +728,13 @@ module ppmrx_tb;
         check_gap(int'(arg) * 64);
       OP_HOOK:
         if (hooks_enabled)
-          hook(int'(arg), data);
+          hook(int'(arg), data, mask);
       OP_PROBE_EVAL:
         evaluate_probes(int'(arg));
       OP_LOSS_PROBE:
         probe_loss(int'(arg[23:16]), int'(arg[15:0]));
+      OP_RESET_AT:
+        reset_at_loss(int'(arg[15:0]), int'(signed'(arg[23:16])), what);
       OP_WRITE_AT, OP_READ_AT:
         access_at_loss(op == OP_WRITE_AT, int'(arg[15:0]), int'(signed'(arg[23:16])), addr, data, mask, what);
       default:
@@ -672,7 +743,11 @@ module ppmrx_tb;
   endtask
 
   // TEST HOOKS
-  task automatic hook(input int id, input logic [31:0] losses);
+  // A hook gets the LOCK_LOSSES count and the REVISION value that the model gives.
+  logic [31:0] revision_expected = '0;
+
+  task automatic hook(input int id, input logic [31:0] losses, input logic [31:0] revision);
+    revision_expected = revision;
     case (id)
       1: reset_alone_in_traffic(losses);
       2: receiver_reset_in_traffic(losses);
@@ -713,6 +788,55 @@ module ppmrx_tb;
     else if (data !== mode)
       fail($sformatf("MODE changed by reg_rst_n: %08h to %08h", mode, data));
     reg_check(ADDR_CTRL, ctrl, '1, "CTRL after reg_rst_n");
+
+    frame_bus_reset(4);
+    revision_first_read("fb_rst_n");
+    port_reset(4);
+    revision_first_read("reg_rst_n");
+  endtask
+
+  task automatic revision_first_read(input string reset_name);
+    logic [31:0] data;
+    bit done;
+    reg_access(1'b0, ADDR_REVISION, '0, data, done);
+    if (!done)
+      fail($sformatf("REVISION read in the first cycle after %s not completed", reset_name));
+    else if (data !== revision_expected)
+      fail($sformatf("REVISION in the first cycle after %s: expected %08h, got %08h", reset_name,
+                     revision_expected, data));
+  endtask
+
+  // A REVISION read raised while rst_n is low waits for the release and is performed in the first
+  // cycle in which the register port can answer.
+  task automatic revision_over_receiver_reset();
+    logic [31:0] data;
+    bit done;
+    realtime release_time;
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        #(300.0);
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        #(20.0);
+        reg_access(1'b0, ADDR_REVISION, '0, data, done);
+      end
+    join
+    if (!done)
+      fail("REVISION read raised during rst_n not completed");
+    else begin
+      if (last_ack_time < release_time)
+        fail($sformatf("REVISION read acknowledged at %0t, during rst_n (released at %0t)", last_ack_time,
+                       release_time));
+      if (data !== revision_expected)
+        fail($sformatf("REVISION read pending over rst_n: expected %08h, got %08h", revision_expected, data));
+    end
+    receiver_reset(4);
+    revision_first_read("rst_n");
   endtask
 
   // rst_n at minimum length while beats flow and frames pass at full rate.
@@ -773,12 +897,18 @@ module ppmrx_tb;
       run_commands();
       finish_case();
     end
+    revision_over_receiver_reset();
 
     sweep_receiver_reset();
     sweep_port_reset();
     sweep_port_reset_template(1'b1);
     sweep_port_reset_template(1'b0);
     read_pending_in_reset();
+
+    // rst_n around lock losses
+    fbus_mode = FBUS_RANDOM;
+    receiver_reset(4);
+    run_reset_passes("reset_unlock");
   endtask
 
   task automatic min_resets_together();
@@ -855,7 +985,7 @@ module ppmrx_tb;
 
   task automatic check_reset_values(input string what);
     logic [11:0] list [] = '{ADDR_ID, ADDR_CTRL, ADDR_MODE, ADDR_DWELL, ADDR_LOOP, ADDR_CORR,
-                            ADDR_LOCK_WAIT, ADDR_STATUS, ADDR_LOCK_LOSSES, ADDR_BEST, ADDR_BEST_OFFSET,
+                            ADDR_LOCK_WAIT, ADDR_STATUS, ADDR_LOCK_LOSSES, ADDR_REVISION, ADDR_BEST, ADDR_BEST_OFFSET,
                             12'h020, 12'h023, 12'h040, 12'h04F, 12'h050, 12'h080};
     foreach (list[k])
       reg_check(list[k], reset_value(list[k]), '1, what);
@@ -1060,8 +1190,8 @@ module ppmrx_tb;
   task automatic test_registers();
     logic [11:0] rw_list [$];
     logic [11:0] ro_list [] = '{ADDR_ID, ADDR_STATUS, ADDR_FE_GAPS, ADDR_EBUF_DROPS, ADDR_TRACK_OFFSET,
-                               ADDR_BEST, ADDR_BEST_OFFSET, 12'h100, 12'h13F};
-    logic [11:0] unlisted [] = '{12'h00E, 12'h00F, 12'h012, 12'h01F, 12'h024, 12'h03F,
+                               ADDR_REVISION, ADDR_BEST, ADDR_BEST_OFFSET, 12'h100, 12'h13F};
+    logic [11:0] unlisted [] = '{12'h00F, 12'h012, 12'h01F, 12'h024, 12'h03F,
                                 12'h060, 12'h07F, 12'h090, 12'h0FF, 12'h140, 12'h3FF, 12'h600, 12'hFFF};
     logic [31:0] data;
     logic [31:0] mode;
@@ -1070,7 +1200,7 @@ module ppmrx_tb;
 
     // reset values
     for (int a = 0; a < 12'h140; a++) begin
-      if (a inside {[12'h000:12'h00D], 12'h010, 12'h011, [12'h020:12'h023], [12'h040:12'h05F],
+      if (a inside {[12'h000:12'h00E], 12'h010, 12'h011, [12'h020:12'h023], [12'h040:12'h05F],
                     [12'h080:12'h08F], [12'h100:12'h13F]})
         reg_check(12'(a), reset_value(12'(a)), '1, "reset value");
     end
@@ -1090,6 +1220,7 @@ module ppmrx_tb;
       reg_write(rw_list[k], own_value(rw_list[k]));
     foreach (rw_list[k])
       reg_check(rw_list[k], own_value(rw_list[k]) & rw_mask(rw_list[k]), '1, "own value written");
+    revision_write_ignored();
     reg_write(ADDR_CTRL, 32'h0);
 
     // read-only registers ignore writes
@@ -1183,6 +1314,33 @@ module ppmrx_tb;
     reg_check(ADDR_STATUS, 32'h0, 32'h80, "STATUS[7] cleared");
     reg_write(ADDR_CTRL, 32'h0);
     stop_feeder();
+  endtask
+
+  // Writes of REVISION change no register of the map, the template words included.
+  task automatic revision_write_ignored();
+    logic [11:0] addresses [$];
+    logic [31:0] kept [$];
+    logic [31:0] data;
+    logic [31:0] values [] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_20FF, 32'h5A5A_A5A5};
+    for (int a = 12'h000; a < 12'h140; a++)
+      if (a inside {[12'h000:12'h00E], 12'h010, 12'h011, [12'h020:12'h023], [12'h040:12'h05F],
+                    [12'h080:12'h08F], [12'h100:12'h13F]})
+        addresses.push_back(12'(a));
+    addresses.push_back(12'h400);
+    addresses.push_back(12'h5FF);
+    foreach (addresses[k]) begin
+      reg_read(addresses[k], data);
+      kept.push_back(data);
+    end
+    if (kept[ADDR_REVISION] !== reset_value(ADDR_REVISION))
+      fail($sformatf("REVISION kept its writes: expected %08h, got %08h", reset_value(ADDR_REVISION),
+                     kept[ADDR_REVISION]));
+    foreach (values[v]) begin
+      reg_write(ADDR_REVISION, values[v]);
+      reg_check(ADDR_REVISION, reset_value(ADDR_REVISION), '1, $sformatf("REVISION after a write of %08h", values[v]));
+    end
+    foreach (addresses[k])
+      reg_check(addresses[k], kept[k], '1, "register after the writes of REVISION");
   endtask
 
   // Four-phase write of SEARCH with reg_req held for 200 register clock cycles past reg_ack.
@@ -1301,6 +1459,12 @@ module ppmrx_tb;
         stop_feeder();
         receiver_reset(4);
         run_case("clear_unlock");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("collide_unlock");
+        stop_feeder();
+        receiver_reset(4);
+        run_case("miss_unlock");
       end
       "manual": begin
         run_case("manual");

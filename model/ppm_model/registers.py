@@ -14,6 +14,7 @@ FE_GAPS = 0x00A
 EBUF_DROPS = 0x00B
 TRACK_OFFSET = 0x00C
 LOCK_LOSSES = 0x00D          # release 1.2 on, unmapped in 1.1
+REVISION = 0x00E             # release 2.0 on, unmapped before
 BEST = 0x010
 BEST_OFFSET = 0x011
 CW_LEN = 0x020
@@ -26,6 +27,12 @@ TMPL1 = 0x500
 
 ID_VALUE = 0x5050_4D52
 LOCK_LOSSES_MAX = 0xFFFF
+
+# REVISION fields
+BASE_MAJOR = 2
+BASE_MINOR = 0
+METAL_REVISION = 0
+REVISION_VALUE = BASE_MAJOR << 12 | BASE_MINOR << 8 | METAL_REVISION
 
 # CTRL bits
 RX_EN = 1 << 0
@@ -69,6 +76,7 @@ def _rw_table():
 RW = _rw_table()
 RESET = {addr: reset for addr, (reset, _) in RW.items()}
 RESET[ID] = ID_VALUE
+RESET[REVISION] = REVISION_VALUE
 
 
 def is_template(addr):

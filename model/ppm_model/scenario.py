@@ -10,7 +10,7 @@ from . import registers as reg
 
 READABLE = ([reg.ID, reg.CTRL, reg.MODE, reg.DWELL, reg.LOOP, reg.CORR, reg.SEARCH,
              reg.LOCK_WAIT, reg.STATUS, reg.STATUS_CLR, reg.FE_GAPS, reg.EBUF_DROPS,
-             reg.TRACK_OFFSET, reg.LOCK_LOSSES, reg.BEST, reg.BEST_OFFSET]
+             reg.TRACK_OFFSET, reg.LOCK_LOSSES, reg.REVISION, reg.BEST, reg.BEST_OFFSET]
             + [reg.CW_LEN + k for k in range(4)]
             + [reg.COEF + k for k in range(16)]
             + [reg.LANE_HYP + k for k in range(16)]
@@ -71,6 +71,8 @@ class _Reader:
             return tracking.template[addr - reg.TMPL0]
         if addr == reg.ID:
             return reg.ID_VALUE
+        if addr == reg.REVISION:
+            return reg.REVISION_VALUE
         if addr in reg.RW:
             return tracking.registers[addr]
         if addr == reg.STATUS:

@@ -144,6 +144,15 @@ MUTANTS = [
     ("tracking.py", "        if self.locked:\n            self.lock_events.append((cycle, False))\n        self.hyp = hyp",
      "        if self.locked:\n            self.lock_events.append((cycle, False))\n            self.losses.loss(cycle)\n        self.hyp = hyp"),
     ("scenario.py", "            return tracking.losses.value(cycle)\n", "            return tracking.losses.value(cycle + 1)\n"),
+    ("tracking.py", "self.misses = 0 if matched else self.misses + 1", "self.misses = 0 if matched else self.misses + 2"),
+    ("tracking.py", "            self.misses = 0 if matched else self.misses + 1\n",
+     "            self.misses = 0 if matched else self.misses + 1\n            if not matched:\n                self.losses.loss(cycle)\n"),
+    # revision
+    ("registers.py", "METAL_REVISION = 0", "METAL_REVISION = 1"),
+    ("scenario.py", "        if addr == reg.REVISION:\n            return reg.REVISION_VALUE\n", ""),
+    ("tracking.py", "        if addr not in reg.RW:\n            return\n",
+     "        if addr == reg.REVISION:\n            self.registers[reg.LOOP] = data & reg.RW[reg.LOOP][1]\n"
+     "        if addr not in reg.RW:\n            return\n"),
 ]
 
 

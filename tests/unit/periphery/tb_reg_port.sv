@@ -100,6 +100,7 @@ module tb_reg_port;
     logic [23:0]  best = '0;
     logic [12:0]  best_offset = '0;
     logic         lock_lost = 1'b0;
+    logic [7:0]   metal_revision = 8'h00;   // the top ties these to metal-programmable cells
 
     ppm_reg_port u_regport (
         .reg_clk      (reg_clk),
@@ -194,11 +195,13 @@ module tb_reg_port;
         .fe_gaps         (fe_gaps),
         .ebuf_drops      (ebuf_drops),
         .track_offset    (track_offset),
-        .lock_lost       (lock_lost)
+        .lock_lost       (lock_lost),
+        .metal_revision  (metal_revision)
     );
 
     int errors = 0;
     int accesses = 0;
+    logic [7:0] metal_values [] = '{8'h01, 8'h80, 8'hA5, 8'hFF};
 
     task automatic fail(input string message);
         errors++;
@@ -575,6 +578,17 @@ module tb_reg_port;
         check_reg(12'h008, 32'h0000_0010);
         write_reg(12'h009, 32'h0000_0010);
         check_reg(12'h008, 32'h0000_0000);
+
+        // REVISION takes the base field and the metal field, and ignores writes
+        check_reg(12'h00E, 32'h0000_2000);
+        foreach (metal_values[k]) begin
+            metal_revision = metal_values[k];
+            check_reg(12'h00E, {16'd0, 8'h20, metal_values[k]});
+            write_reg(12'h00E, ~{16'd0, 8'h20, metal_values[k]});
+            check_reg(12'h00E, {16'd0, 8'h20, metal_values[k]});
+        end
+        metal_revision = 8'h00;
+        check_reg(12'h00E, 32'h0000_2000);
 
         // LOCK_LOSSES counts, stops at 0xFFFF and is cleared by a write from there
         check_reg(12'h00D, 32'd0);
