@@ -119,7 +119,7 @@ clean-place:
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_grt.odb
 droute: $(BUILD)/7_route.odb
-eco: $(BUILD)/8_eco.odb
+eco: $(BUILD)/8_eco2.odb
 route: droute
 final: $(BUILD)/final/ppmrx.def $(BUILD)/final/ppmrx.v
 gds: $(BUILD)/final/ppmrx.gds
@@ -156,7 +156,7 @@ spare-report:
 # extracted routes that signoff/pending does not list.
 .PHONY: check-route
 check-route:
-	$(call placed_layout,$(BUILD)/8_eco.odb)
+	$(call placed_layout,$(BUILD)/8_eco2.odb)
 	python3 scripts/check_route.py --reports $(BUILD)/reports --stage eco --pending signoff/pending
 
 $(BUILD)/5_cts.hash: $(BUILD)/4_place.odb FORCE
@@ -192,8 +192,16 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 
 $(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
 
-$(BUILD)/final.hash: $(BUILD)/8_eco.odb FORCE
-	$(call input_hash,$@,$(BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON))
+# A second round on the first one's routes: a net that the first round buffered and rerouted can take
+# a long way round an SRAM row, which only its extraction shows (trial W7, reg_rdata[5]).
+$(BUILD)/8_eco2.hash: $(BUILD)/8_eco.odb FORCE
+	$(call input_hash,$@,$(BUILD)/8_eco.odb $(SDC) flow/eco.tcl $(FLOW_COMMON),$(THREADS))
+
+$(BUILD)/8_eco2.odb: $(BUILD)/8_eco2.hash
+	ECO_FROM=8_eco ECO_TO=8_eco2 $(call pnr_run,flow/eco.tcl,$(BUILD)/logs/8_eco2.log)
+
+$(BUILD)/final.hash: $(BUILD)/8_eco2.odb FORCE
+	$(call input_hash,$@,$(BUILD)/8_eco2.odb flow/final.tcl $(FLOW_COMMON))
 
 $(BUILD)/final/ppmrx.def: $(BUILD)/final.hash
 	@mkdir -p $(BUILD)/final
@@ -401,7 +409,7 @@ ci:
 # rebuilds them but a view never starts the flow, and a missing layout stops make.
 VIEW_BUILD := $(BUILD_DIR)
 VIEWS := $(BUILD)/views
-VIEW_LAYOUT := $(VIEW_BUILD)/8_eco.odb
+VIEW_LAYOUT := $(VIEW_BUILD)/8_eco2.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/views_corners.tcl flow/parasitics.tcl flow/settings.tcl

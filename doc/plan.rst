@@ -336,6 +336,8 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 ``make check-clocks`` holds to these both the tree stage's reports, on placement estimates, and the same tables taken from the final layout's extraction. The floorplan check holds the utilization.
 
+The tree is built and balanced at its own stage on wires estimated from the placement. The router then takes many of its trunks round the SRAM rows, which block Metal1 to Metal4, and through the 10 um column gaps, so that on the extracted wires the registers behind straight trunks (the register port's, at the west edge) arrive early and those behind detoured ones (the header table words of lane row 1, in the centre channel) late. On 1.1's layout the spread was 0.127 ns on the estimates of every stage after the tree and 0.332 ns on the routed wires' extraction; no step after the tree changes the tree. Building the tree with non-default rules on no level, on every level or on the root alone, with a shorter buffer distance, or on estimates by the extraction rules, gave 0.32 to 0.63 ns. A balance of the routed tree in the ECO stage, with delay buffers in front of early subtrees, took 1.1's spread to 0.195 ns, but on 2.0's layout it left 0.278 ns and cost setup and hold at the ports, so it is not in the flow. The skew on the final layout therefore stays open in ``signoff/pending``, with the figure of the release run.
+
 Spare cells
 -----------
 
@@ -382,7 +384,7 @@ Islands are sized by unit, because a change stays in the units that it touches, 
      - 8 on ``reg_clk``
      - 32 (4, 6, 6, 2, 2, 2, 10)
      - 8 (4, 2, 2)
-     - inside the west edge, at the height of the ``reg_*`` pins
+     - inside the west edge, just below the ``reg_*`` pins
    * - ``u_spare_metric``
      - 1
      - 8

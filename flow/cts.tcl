@@ -48,7 +48,8 @@ puts "SRAM clocks: [llength $sram_clocks] SRAMs taken off their clock nets"
 # CLOCK TREES
 # Options of the tree builder that only one tool has come from the tool layer (CTS_OPTIONS).
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_cells {*}$tree_options
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}$tree_options
 report_cts -out_file $report_dir/cts_tree.txt
 lappend cell_counts tree [llength [$block getInsts]]
 set_propagated_clock [all_clocks]

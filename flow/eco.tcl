@@ -5,7 +5,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 source $flow_dir/libraries.tcl
-read_db $build_dir/7_route.odb
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "8_eco"}]
+read_db $build_dir/$eco_from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -25,7 +27,7 @@ set path_groups {clk reg_clk sram_read inputs outputs asynchronous}
 set block [ord::get_db_block]
 
 # TIMING ON THE ROUTED LAYOUT
-read_corner_parasitics $build_dir/8_eco_routed.spef
+read_corner_parasitics $build_dir/${eco_to}_routed.spef
 report_groups $path_groups slow max $report_dir/eco_groups_unrepaired.txt
 report_groups $path_groups fast min $report_dir/eco_hold_groups_unrepaired.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_unrepaired.txt
@@ -50,7 +52,7 @@ proc cell_places {} {
 
 set pins_before {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
     dict set pins_before [$net getName] [net_pins $net]
 }
 set places_before [cell_places]
@@ -59,162 +61,6 @@ set places_before [cell_places]
 # The fill comes out so that the repair's cells find room, and the routes of changed nets are redone.
 remove_fillers
 global_route -start_incremental
-
-# CLOCK BALANCE ON THE ROUTED TREE
-# The tree is balanced at its own stage on placement estimates, but the router takes many of its
-# trunks round the SRAM rows and through the column gaps, and the subtrees of clk then arrive up to
-# 0.33 ns apart on the extracted wires. Working down from the clock port, each subtree whose latest
-# register is early on the latest of clk by at least one buffer's delay gets delay buffers in front of
-# its root. This runs on the extraction of the routed layout, before any repair of this stage.
-proc clock_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
-    if {[regexp {\(\S+ \^\)[^\n]*?[rf] (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return ""
-}
-
-proc clock_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc clock_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-# Latest register arrival below a cell of the tree; empty where no register of clk is below it.
-proc subtree_late {inst} {
-    global register_arrival subtree_late_of
-    set name [$inst getName]
-    if {[dict exists $subtree_late_of $name]} {
-        return [dict get $subtree_late_of $name]
-    }
-    set late ""
-    set net [clock_output $inst]
-    if {$net ne "NULL"} {
-        foreach iterm [clock_loads $net] {
-            set load [$iterm getInst]
-            set key [string map {\\ {}} [$load getName]]
-            if {[dict exists $register_arrival $key]} {
-                set time [dict get $register_arrival $key]
-            } else {
-                set time [subtree_late $load]
-            }
-            if {$time ne "" && ($late eq "" || $time > $late)} {
-                set late $time
-            }
-        }
-    }
-    dict set subtree_late_of $name $late
-    return $late
-}
-
-proc insert_clock_delay {iterm} {
-    global block clock_delay_buffer clock_delay_count
-    set master [[ord::get_db] findMaster $clock_delay_buffer]
-    set net [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    set buffer [odb::dbInst_create $block $master "clock_delay_$clock_delay_count"]
-    set branch [odb::dbNet_create $block "clock_delay_${clock_delay_count}_net"]
-    incr clock_delay_count
-    $branch setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $iterm connect $branch
-    return $buffer
-}
-
-proc remove_clock_delay {iterm buffer} {
-    set net [[$buffer findITerm A] getNet]
-    set branch [$iterm getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $branch
-    $iterm connect $net
-}
-
-proc output_arrival {inst} {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            return [clock_arrival [get_pins $name/[[$iterm getMTerm] getName]] slow]
-        }
-    }
-    return ""
-}
-
-# Buffers go in one at a time, each kept only while the subtree stays within a tolerance of the
-# target, and the delay that they add is read from the timer, since a small buffer in front of a
-# strong one also slows the strong one's edge.
-proc balance_subtrees {net shift} {
-    global clock_target clock_delay_least clock_delay_tolerance clock_delay_log
-    foreach iterm [clock_loads $net] {
-        set inst [$iterm getInst]
-        set output [clock_output $inst]
-        if {$output eq "NULL"} continue
-        set late [subtree_late $inst]
-        if {$late eq ""} continue
-        set need [expr {$clock_target - $late - $shift}]
-        set added 0.0
-        set count 0
-        # An inverter's output carries the clock's rising edge as a fall, which the arrival takes too.
-        set before [output_arrival $inst]
-        if {$need >= $clock_delay_least && $before ne ""} {
-            while {1} {
-                set buffer [insert_clock_delay $iterm]
-                set after [output_arrival $inst]
-                if {$after eq ""} {
-                    remove_clock_delay $iterm $buffer
-                    break
-                }
-                set delay [expr {$after - $before}]
-                if {$delay > $need + $clock_delay_tolerance || $delay <= $added} {
-                    remove_clock_delay $iterm $buffer
-                    break
-                }
-                set added $delay
-                incr count
-            }
-        }
-        if {$count} {
-            puts $clock_delay_log [format "%-44s %2d buffers, %.3f ns, latest register %.3f ns" \
-                [string map {\\ {}} [$inst getName]] $count $added [expr {$late + $shift}]]
-        }
-        balance_subtrees $output [expr {$shift + $added}]
-    }
-}
-
-set register_arrival {}
-foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
-    set time [clock_arrival $pin slow]
-    if {$time ne ""} {
-        dict set register_arrival [get_full_name [$pin instance]] $time
-    }
-}
-set clock_target [tcl::mathfunc::max {*}[dict values $register_arrival]]
-set subtree_late_of {}
-set clock_delay_count 0
-set clock_delay_log [open $report_dir/eco_clock_delays.txt w]
-puts $clock_delay_log [format "latest register of clk at the slow corner %.3f ns, over %d registers" \
-    $clock_target [dict size $register_arrival]]
-balance_subtrees [$block findNet clk] 0.0
-close $clock_delay_log
-puts "ECO: [llength [get_cells -quiet clock_delay_*]] delay buffers on the tree of clk"
 
 # In shift mode the reset synchronizers' test bypass puts the reset ports straight onto the flops'
 # resets, under the same one-period bound. The flow's constraints time both paths through the
@@ -287,13 +133,13 @@ dict for {name place} [cell_places] {
     if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             dict set touched [$net getName] 1
         }
     }
 }
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         dict set touched $name 1
@@ -342,12 +188,12 @@ puts $channel [format "%-28s %10d" "nets rerouted" $rerouted]
 puts $channel [format "%-28s %10d" "cells" [llength [$block getInsts]]]
 close $channel
 
-write_db $build_dir/8_eco.odb
-write_def $build_dir/8_eco.def
+write_db $build_dir/$eco_to.odb
+write_def $build_dir/$eco_to.def
 
 # TIMING ON EXTRACTED ROUTES
 # The databases are written first, since extraction drops the router's patches.
-read_corner_parasitics $build_dir/8_eco.spef
+read_corner_parasitics $build_dir/$eco_to.spef
 report_groups $path_groups slow max $report_dir/eco_groups.txt
 report_groups $path_groups fast min $report_dir/eco_hold_groups.txt
 report_checks -path_delay max -scenes slow -group_path_count $report_paths -format end > $report_dir/eco_ends.txt

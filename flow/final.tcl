@@ -4,7 +4,7 @@ set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/final
 
 source $flow_dir/libraries.tcl
-read_db $build_dir/8_eco.odb
+read_db $build_dir/8_eco2.odb
 
 # SECOND SOUTH VDD STRAP
 # It halves the drop along the south VDD edge strap, which drives tap current sideways through the

@@ -88,8 +88,7 @@ set setup_repair_passes 10
 
 # CLOCK TREE
 set cts_cluster_size 8          ;# leaves held to the libraries' fanout limit
-# Inverters are named with the buffers, since a tree of buffers alone came 0.3 ns later (trial v4).
-set cts_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set cts_cluster_diameter 150.0  ;# um; a leaf of spare flops took two islands across an SRAM row (trial W7)
 set clock_max_fanout 8
 set sram_clock_lead 0.5         ;# SRAM clock pins ahead of the lane registers' mean arrival
 set hold_margin 0.1             ;# hold into the SRAM inputs needs it
@@ -109,8 +108,5 @@ set antenna_margin 10           ;# percent below the antenna ratios
 set data_max_slew 0.8           ;# ns, held by repair from global routing on, far inside Liberty's limits
 set wire_cap_scale {slow 1.12 fast 0.88}   ;# the sign-off's reading of the nominal extraction at each corner
 set eco_setup_margin 0.3        ;# ns, for the routes that the ECO changes, which it times on estimates
-set clock_delay_buffer sg13g2_buf_2
-set clock_delay_least 0.1       ;# ns, least delay that one buffer adds in front of a tree cell
-set clock_delay_tolerance 0.03  ;# ns, a subtree's latest register past the latest of clk, at most
 set droute_end_iter 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, they break M1.b

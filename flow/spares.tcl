@@ -70,11 +70,12 @@ foreach bterm [$block getBTerms] {
 if {$register_pins eq ""} {
     error "Spares: no reg_* pin is placed"
 }
-set register_middle [expr {([tcl::mathfunc::min {*}$register_pins] + [tcl::mathfunc::max {*}$register_pins]) / 2}]
+set register_low [tcl::mathfunc::min {*}$register_pins]
 
 # Each island's anchor, which is its centre or the edge that faces the macro or stage that it stands
 # by, spare_island_gap from that macro's or stage's edge. The register port's island sits inside the
-# west edge at the height of the reg_* pins, beside the register port's reset synchronizer. The south
+# west edge just below the reg_* pins, where it leaves the way from the pins to the port's logic free
+# (in front of the pins it made the port's nets run round it, trial W5). The south
 # band holds the correlator's island by the west template, the
 # metric unit's west of it, and the register file's east of the east template, where the register
 # file's read registers and the mode controller sit. Each lane row has an island in the gap between
@@ -82,7 +83,7 @@ set register_middle [expr {([tcl::mathfunc::min {*}$register_pins] + [tcl::mathf
 # west of the frame bus's centre stage. The frame bus's island sits east of that stage, and the
 # elastic buffer's between the last lane row and its own SRAMs.
 set south_middle [expr {([$core yMin] + $south_top) / 2}]
-dict set centres u_spare_port [list east [expr {[$core xMin] + 2 * $half_side + $gap}] $register_middle]
+dict set centres u_spare_port [list below [expr {[$core xMin] + 2 * $half_side + $gap}] [expr {$register_low - $gap}]]
 dict set centres u_spare_corr [list west [expr {[$west_template xMin] - $gap}] $south_middle]
 dict set centres u_spare_metric [list centre [expr {([$core xMin] + [$west_template xMin]) / 2 - $gap}] $south_middle]
 dict set centres u_spare_regs [list east [expr {[$east_template xMax] + $gap}] $south_middle]
@@ -138,13 +139,18 @@ dict for {island members} $islands {
     set side_length [expr {sqrt($area / $spare_island_density)}]
     set width [expr {int(ceil($side_length / $site_width_dbu)) * $site_width_dbu}]
     set rows [expr {int(ceil($side_length / $row_height_dbu))}]
+    set y_middle $anchor_y
     switch $side {
         west { set x0 [expr {$anchor_x - $width}] }
         east { set x0 $anchor_x }
         centre { set x0 [expr {$anchor_x - $width / 2}] }
+        below {
+            set x0 $anchor_x
+            set y_middle [expr {$anchor_y - $rows * $row_height_dbu / 2}]
+        }
     }
     set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width_dbu) * $site_width_dbu}]
-    set y0 [expr {[$core yMin] + (($anchor_y - $rows * $row_height_dbu / 2 - [$core yMin]) / $row_height_dbu) * $row_height_dbu}]
+    set y0 [expr {[$core yMin] + (($y_middle - $rows * $row_height_dbu / 2 - [$core yMin]) / $row_height_dbu) * $row_height_dbu}]
     set x $x0
     set y $y0
     set row [row_at $y $x0 [expr {$x0 + $width}]]

@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/views_corners.tcl
 set build_dir $::env(BUILD_DIR)
-set layout_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/8_eco.odb"}]
+set layout_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/8_eco2.odb"}]
 set view_dir $build_dir/views
 set check_dir $view_dir/check
 set kind $::env(CHECK_KIND)
