@@ -77,6 +77,8 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # tree starts in the middle of its loads. The frame bus's and the register port's synchronizers sit
 # by their reset pins on the west edge, so that in shift mode, where the bypass multiplexer puts the
 # pin onto the reset pins, the wire runs once from the pin to the far loads and never doubles back.
+# The register port's reg_clk side joins its synchronizer there, so that the reg_clk tree stays by
+# its pins; spread down the west edge, its nets ran round the lane SRAM rows (trial W9).
 set bus_low [expr {round([lindex $side_bus_span 0] * [$die dy])}]
 set bus_high [expr {round([lindex $side_bus_span 1] * [$die dy])}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -154,6 +156,7 @@ set guide_patterns {
     {^u_rst_sync\.} centre
     {^u_fb_rst_sync\.} bus_west
     {^u_reg_rst_sync\.} register_west
+    {^u_regport\.u_host\.} register_west
     {^u_fbus\.(fb_out_|u_east_gate)} bus_east
     {^u_bin\.(trk_bins|trk_started|valid_q)} bin_stage
     {^u_(slot|loop)\.} tracking
