@@ -343,16 +343,16 @@ bypass-report:
 	@cat $(BYPASS_REPORT_DIR)/bypass_slow.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_typ.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_fast.txt
 
 # FULL SIGN-OFF
-# Rebuilds release 2.0 to the GDS, runs the whole sign-off and then our own checks on the layout. It
-# runs outside CI, and every check runs even after one fails, so that one run shows them all. The
-# supply results in doc/ are written last.
+# Rebuilds release 2.0 to the GDS, runs the whole sign-off with the release bars and then our own
+# checks on the layout. It runs outside CI, and every check runs even after one fails, so that one run
+# shows them all. The supply results in doc/ are written last.
 SIGNOFF_CHECKS := check-clocks check-route outline-check spare-report current-density bypass-report equiv scan-sim xprop-sim
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/logs/signoff.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
