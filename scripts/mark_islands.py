@@ -115,7 +115,7 @@ def main():
     top = int(np.argmax(rows[:height // 2]))
     left = int(np.argmax(columns[:width // 2]))
     right = width // 2 + int(np.argmax(columns[width // 2:]))
-    if rows[top] < width // 2 or columns[left] < height // 4 or columns[right] < height // 4:
+    if rows[top] < width // 2 or columns[left] < height // 5 or columns[right] < height // 5:
         print("mark_islands: no die frame found in the picture")
         return 1
     scale_x = scale_y = (right - left) / (die[2] - die[0])
