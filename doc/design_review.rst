@@ -211,7 +211,7 @@ Once written, the plan's sections on spare cells, the metal revision, the outlin
      - The lock might hold 1.1's RTL, so CI's lock check would fail on every landing of 2.0.
      - medium
      - No change. The lock holds the limits, not the RTL, and the sign-off's lock check passed on the RTL of 2.0.
-     - sign-off of trial v3 (lock passed)
+     - sign-off of trial W3 (lock passed), R19
    * - V7
      - Read as centre to macro, "20 um from the macro" puts the register file's island 16 um into the east template and the correlator's 4 to 5 um into the west one.
      - medium

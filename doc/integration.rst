@@ -6,11 +6,10 @@ grid, clock trees and scan chains. These notes give what the chip team needs to 
 time it and test it. Ports and registers are specified in the LINZ-PPMRX interface, and the units
 behind them in the LINZ-PPMRX plan.
 
-These notes describe release 1.2, the layout that is handed off. It is the final layout of release
-1.1 with the functional ECO of 1.2 (the ``LOCK_LOSSES`` register): 184 cells added and 16 removed,
-none moved, and the same pins, outline, grid and clock tree but five new clock leaves. Every figure
-here comes from the release run R18, the clean-checkout build of commit 02dcae4 and its full
-sign-off, which ended in SIGNOFF PASS for both releases, unless a row names another run.
+These notes describe release 2.0, the layout that is handed off. It is a new base layout built by
+the full flow from its RTL, with the outline, ports, pin shapes and pin order of release 1.2, so a
+floorplan made for 1.1 or 1.2 takes it unchanged. Every figure here comes from the release run R19,
+the clean-checkout build of commit 7b965e3 and its full sign-off, unless a row names another run.
 
 Outline
 -------
@@ -29,18 +28,16 @@ Outline
    * - layers used
      - cells and signals on Metal1 to Metal5, the grid on Metal1, Metal5, TopMetal1 and TopMetal2
 
-The core is sized from the cells and macros at the floorplan, at 62% utilization. Cells after the
-scan swap take 2.463 mm2 and the 16 SRAMs 1.447 mm2, so the core needs 6.307 mm2. At the plan's aspect
-of 1.6:1 that would be 3176.6 um wide, narrower than the lane array (four 702.83 um SRAMs, two
-10 um column gaps, the 300 um centre channel and two 40 um edge channels, 3211.32 um). The core is
-therefore widened to the lane array and rounded up to whole sites (3211.68 um), and its height of
-1963.9 um is rounded up to whole rows (520 rows, 1965.60 um). The margin from die to core is 10 um
-rounded up to a site (10.08 um) and to a row (11.34 um).
+The die, the core and every signal pin are those of release 1.2, read at the floorplan from
+``signoff/ppmrx_1v2_outline.def`` (LINZ-PPMRX plan, Outline and pins). The sign-off's frozen check holds
+ports, pins, pin order and outline against that file, and ``make outline-check`` holds the same and the
+supply taps, line by line. Release 1.1 sized the core from its cells at 62% utilization; with the
+counter, ``REVISION`` and the spare islands, 2.0's cells fill the same core to 62.5% at the floorplan.
 
 Pins
 ----
 
-Signal pins are 0.2 x 0.72 um on Metal2 along the north and south edges and 0.72 x 0.2 um on Metal3
+The pins are those of release 1.2 and 1.1. Signal pins are 0.2 x 0.72 um on Metal2 along the north and south edges and 0.72 x 0.2 um on Metal3
 along the west and east edges, centred 0.36 um inside the die edge. The pin placer set them in no
 bit order within a group, so the LEF view is the reference for each pin. The table gives the span of
 the pin centres along each edge, in um from the die origin.
@@ -129,9 +126,9 @@ The LEF view blocks every layer that the block uses over the whole die, TopMetal
 chip's wiring may touch the block only at its pins. The chip's TopMetal2 must therefore reach each
 tap on the pin itself and must stay off the rest of the block.
 
-The tap currents below are copied from R18's supply results (Power grid and supply, Current of
+The tap currents below are copied from R19's supply results (Power grid and supply, Current of
 each supply tap), where the generator takes them from the sign-off's solved grid at the measured
-peak of 376.0 mW. The taps of each rail add up to the 313.3 mA that this power draws at 1.2 V.
+peak of 376.6 mW. The taps of each rail add up to the 313.8 mA that this power draws at 1.2 V.
 
 .. list-table::
    :header-rows: 1
@@ -146,72 +143,72 @@ peak of 376.0 mW. The taps of each rail add up to the 313.3 mA that this power d
      - north
      - 813.000
      - 1956.940
-     - 58.97
-     - 73.71
+     - 59.56
+     - 74.45
    * - VDD
      - north
      - 1615.920
      - 1956.940
-     - 47.02
-     - 58.77
+     - 46.84
+     - 58.55
    * - VDD
      - north
      - 2418.840
      - 1956.940
-     - 58.55
-     - 73.19
+     - 58.59
+     - 73.24
    * - VDD
      - south
      - 1080.530
      - 11.340
-     - 72.47
-     - 90.59
+     - 73.05
+     - 91.31
    * - VDD
      - south
      - 2151.310
      - 11.340
-     - 76.29
-     - 95.36
+     - 75.76
+     - 94.70
    * - VSS
      - north
      - 813.000
      - 1932.940
-     - 70.35
-     - 87.94
+     - 70.92
+     - 88.65
    * - VSS
      - north
      - 1615.920
      - 1932.940
-     - 55.86
-     - 69.82
+     - 55.66
+     - 69.58
    * - VSS
      - north
      - 2418.840
      - 1932.940
-     - 69.00
-     - 86.25
+     - 69.10
+     - 86.38
    * - VSS
      - south
      - 1080.530
      - 35.340
-     - 59.56
-     - 74.45
+     - 60.14
+     - 75.17
    * - VSS
      - south
      - 2151.310
      - 35.340
-     - 58.53
-     - 73.16
+     - 57.96
+     - 72.45
 
 The block's share of the IR budget is a static drop of 2% per rail at 1.25 times the peak power,
 and a DC current density of 70% of the technology LEF's limit on every supply wire and via. The
 drop of the chip's grid up to the taps adds to the block's and is the chip's to budget.
 
-On R18 the static drop at 1.25 times the peak is 1.102% on VDD and 1.014% on VSS, 55.1% and
-50.7% of the block's share. The current density is within its share
-everywhere by ``make eco1-current-density``: the worst VDD Metal1 rail row takes 86.2% of it, the
-worst VSS Metal1 row 65.8%, the worst joint of a cell's pin tab and its rail 57.7%, and every other
-layer under 44% (Known misses gives why the check is our own).
+On R19 the static drop at 1.25 times the peak is 1.112% on VDD and 1.064% on VSS, 55.6% and
+53.2% of the block's share. The current density is within its share everywhere by
+``make current-density``: the worst VDD Metal1 rail row takes 63.6% of it, the worst VSS Metal1 row
+63.3%, the worst joint of a cell's pin tab and its rail 48.3%, and every other layer under 34%
+(Known misses gives why the check is our own).
 
 Clocks
 ------
@@ -228,21 +225,23 @@ Clocks
      - ``clk``, south
      - 6.666 ns (150 MHz)
      - 40 ns
-     - 2.194 / 1.425 / 0.986
+     - 2.238 / 1.447 / 0.996
    * - ``reg_clk``
      - ``reg_clk``, west
      - 50 ns (20 MHz)
      - 40 ns
-     - 1.121 / 0.771 / 0.561
+     - 0.426 / 0.277 / 0.189
 
-The insertion delay is the mean clock arrival from the clock port at the clock's registers, as R18's
+The insertion delay is the mean clock arrival from the clock port at the clock's registers, as R19's
 sign-off reports it on extracted parasitics (its figures ``clock_arrival_*``, equal in both modes).
-The plan limits the insertion delay of ``clk`` to 2.5 ns slow and 1.3 ns fast, and
-``make eco1-check-clocks``, which holds that limit by the plan's own definition on the final
-layout, read 1.912 and 0.859 ns on R18. The same check reads a skew of 0.291 ns at the slow corner,
-over the plan's 0.2 ns (Known misses). The two clocks are asynchronous to
-each other, and every crossing between them is inside the block. The constraints hold 0.2 ns of
-setup and 0.05 ns of hold uncertainty and 5% derates on cells and wires.
+The ``reg_clk`` tree is short because the register port's ``reg_clk`` side sits by its pins. The plan
+limits the insertion delay of ``clk`` to 2.5 ns slow and 1.3 ns fast, and ``make check-clocks`` holds
+that limit by the plan's own definition at the tree stage and on the final layout's extraction. On the
+final layout of R19 the skew of ``clk`` is 0.276 ns at the slow corner, over the plan's 0.2 ns, and one
+lane SRAM is clocked 0.259 ns ahead of the lane registers where the plan asks for 0.3 to 0.7 ns (Known
+misses). The two clocks are asynchronous to each other, and every crossing between them is inside the
+block. The constraints hold 0.2 ns of setup and 0.05 ns of hold uncertainty and 5% derates on cells and
+wires.
 
 Port budgets
 ------------
@@ -367,53 +366,44 @@ Scan
 ----
 
 The block has full scan in 16 chains from ``scan_in[n]`` to ``scan_out[n]``. Chain 15 holds the
-``reg_clk`` flops and chains 0 to 14 the ``clk`` flops. The chains were stitched by location after
-the first global placement of 1.1, and the ECO of release 1.2 inserts its 33 new flops into two of
-them: the correlator's pulse flop into chain 0 and the register file's 32 into chain 1. For shift,
-``scan_en`` and ``test_mode`` are both 1 and both clocks run at 40 ns. ``test_mode`` holds every clock
-gate open and takes each reset past its synchronizer. Both must be 0 in functional use. The SRAMs'
-BIST pins are tied off in their wrappers, so the memories are tested through the functional paths.
+``reg_clk`` flops, the register port's spare flops among them, and chains 0 to 14 the ``clk`` flops,
+148 spare flops included. The chains are stitched by location after the first global placement. For
+shift, ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 40 ns. ``test_mode`` holds every
+clock gate open and takes each reset past its synchronizer. Both must be 0 in functional use. The
+SRAMs' BIST pins are tied off in their wrappers, so the memories are tested through the functional
+paths.
 
-``make eco1-scan-sim`` on the final netlist of 1.2 (run R18) shifted a walking one and a random
-pattern through every chain, and each came out after exactly its length:
+``make scan-sim`` on the final netlist of R19 shifted a walking one and a random pattern through
+every chain, and each came out after exactly its length:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
+     - Flops in each, 2.0
      - Flops in each, 1.2
-     - Flops in each, 1.1
-   * - 0
+   * - 0 and 7
      - ``clk``
-     - 1,810
-     - 1,809
-   * - 1
+     - 1,821
+     - 1,809 to 1,842
+   * - the other 13 of 0 to 14
      - ``clk``
-     - 1,842
-     - 1,810
-   * - 5 and 10
-     - ``clk``
-     - 1,809
-     - 1,809
-   * - 2 to 4, 6 to 9 and 11 to 14
-     - ``clk``
-     - 1,810
-     - 1,810
+     - 1,822
+     - 1,809 to 1,842
    * - 15
      - ``reg_clk``
-     - 85
+     - 93
      - 85
 
-A full load of the longest chain takes 1,842 cycles, 73.7 us at 40 ns (1,810 cycles in 1.1).
+A full load of the longest chain takes 1,822 cycles, 72.9 us at 40 ns (1,842 cycles in 1.2).
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.2 into ``build/eco1/views`` from the ECO's
-final layout, one corner and one mode a session. A view never starts the flow. A missing layout
-stops make, and the GDS and netlist copies must be newer than the ECO's database, so
-``make eco1-gds`` comes first.
+``make views`` writes the hand-off views of release 2.0 into ``build/ppmrx/views`` from the final
+layout, one corner and one mode a session. A view never starts the flow. A missing layout stops make,
+and the GDS and netlist copies must be newer than the layout's database, so ``make gds`` comes first.
 
 .. list-table::
    :header-rows: 1
@@ -475,31 +465,28 @@ It does not compare these:
 - the SDC views with anything but the flat netlist, because their port budgets name inner
   registers with ``-reference_pin``
 
-``make views`` and ``make views-check`` were run on the layout of 1.2 from trial E5, whose final DEF is
-R18's (sha256 43474bbec0f5), after its sign-off (``make signoff`` does not build them). The read-back passed: every model value lay
+``make views`` and ``make views-check`` were run on the layout of trial W10, whose final DEF is R19's,
+after its sign-off (``make signoff`` does not build them). The read-back passed: every model value lay
 within the 20 ps tolerance of flat timing at all three corners in both modes, and every other
-comparison above held.
+comparison above held. ``make pins-check`` compared that LEF view with the hand-off LEF of release
+1.2 and found the size and all 472 pins alike.
 
 Known misses
 ------------
 
 - Current density is judged by our own check. The sign-off's IR solver joins every rectangle of a
   cell's supply pin to one node, so its current files give rail current to pin tabs; the joints are
-  judged on the rail's cross-section by ``make eco1-current-density``, and the item stays in
+  judged on the rail's cross-section by ``make current-density``, and the item stays in
   ``signoff/pending`` under ``tool:`` (Power grid and supply, VDD Metal1 row of R15).
-- The clock skew of ``clk`` on the final layout is 0.291 ns at the slow corner on placement
-  estimates (0.329 ns extracted), over the plan's 0.2 ns, as on release 1.1's final layout; it stands
-  in ``signoff/pending``. The sign-off's clocks check passes, with a skew of 0.369 ns and a slew of
-  134 ps, which the five new leaves of 1.2 raised from 66 ps.
-- Margins are thin at the boundary. Setup at the slow corner is +0.088 ns, and hold at the fast
-  corner is +0.047 ns, at ``fb_in_data[71]`` into the frame bus's west data register with the
-  input's minimum delay of 0.
-- Firmware cannot tell release 1.1 from 1.2 by a register: ``ID`` is the same, and ``LOCK_LOSSES``
-  reads 0 in both until a loss is counted.
+- The clock skew of ``clk`` on the final layout is 0.276 ns at the slow corner on its extraction, over
+  the plan's 0.2 ns, and ``u_lane[10]``'s SRAM is clocked 0.259 ns ahead of the lane registers, under
+  the plan's 0.3 ns; both stand in ``signoff/pending``. The sign-off's clocks check passes, with a skew
+  of 0.315 ns and a slew of 66 ps, and its setup and hold checks pass at every corner.
+- Spare cells are placed for later metal-only changes, but no such change has been made on 2.0, so
+  the procedure of the plan (Metal revision) is untried.
 - The kit's extra DRC rules and the density rules were not run. IR drop is solved at the typical
   corner only, dynamic drop is not analysed, and the current density of signal wires is not
   checked.
 - No top was built, so how the chip's TopMetal2 reaches the taps and how a top routes to the
   pins have not been tried.
-- Six mutants survive with arguments that are not proofs but for one (Top-level testbench,
-  Mutants).
+- Five mutants survive without a test or a proof (Top-level testbench, Mutants).

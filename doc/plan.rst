@@ -336,7 +336,7 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 ``make check-clocks`` holds to these both the tree stage's reports, on placement estimates, and the same tables taken from the final layout's extraction. The floorplan check holds the utilization.
 
-The tree is built and balanced at its own stage on wires estimated from the placement. The router then takes many of its trunks round the SRAM rows, which block Metal1 to Metal4, and through the 10 um column gaps, so that on the extracted wires the registers behind straight trunks (the register port's, at the west edge) arrive early and those behind detoured ones (the header table words of lane row 1, in the centre channel) late. On 1.1's layout the spread was 0.127 ns on the estimates of every stage after the tree and 0.332 ns on the routed wires' extraction; no step after the tree changes the tree. Building the tree with non-default rules on no level, on every level or on the root alone, with a shorter buffer distance, or on estimates by the extraction rules, gave 0.32 to 0.63 ns. A balance of the routed tree in the ECO stage, with delay buffers in front of early subtrees, took 1.1's spread to 0.195 ns, but on 2.0's layout it left 0.278 ns and cost setup and hold at the ports, so it is not in the flow. The skew on the final layout therefore stays open in ``signoff/pending``, with the figure of the release run.
+The tree is built and balanced at its own stage on wires estimated from the placement. The router then takes many of its trunks round the SRAM rows, which block Metal1 to Metal4, and through the 10 um column gaps, so that on the extracted wires the registers behind straight trunks (the register port's, at the west edge) arrive early and those behind detoured ones (the header table words of lane row 1, in the centre channel) late. On 1.1's layout the spread was 0.127 ns on the estimates of every stage after the tree and 0.332 ns on the routed wires' extraction; no step after the tree changes the tree. Building the tree with non-default rules on no level, on every level or on the root alone, with a shorter buffer distance, or on estimates by the extraction rules, gave 0.32 to 0.63 ns. A balance of the routed tree in the ECO stage, with delay buffers in front of early subtrees, took 1.1's spread to 0.195 ns, but on 2.0's layout it left 0.278 ns and cost setup and hold at the ports, so it is not in the flow. The skew on the final layout therefore stays open in ``signoff/pending`` (0.276 ns at the slow corner in R19), with the lead of one lane SRAM (``u_lane[10]``, 0.259 ns), whose tap is chosen at the tree stage on estimates.
 
 Spare cells
 -----------
@@ -416,7 +416,7 @@ Islands are sized by unit, because a change stays in the units that it touches, 
      - 8
      - north band, centre, between the last lane row and the elastic buffer's SRAMs
 
-With 12 lanes the islands hold 156 flops (148 on ``clk``, 8 on ``reg_clk``), 744 gates, 172 buffers, 6 delay cells and 1,078 tie cells, 2,156 cells in all, about 0.45% of the core's area (the run record of 2.0 gives the figure). The register file's island is placed where 1.1's placement put that unit's read registers and 1.2's counter (``read_register_q`` at x 2,354 to 2,541 um, y 193 to 284 um; ``lock_losses_q`` at about (2,234, 283) um). Those registers sit in the south band beside the mode controller and the correlator, which read most of the control registers, not in the north band.
+With 12 lanes the islands hold 156 flops (148 on ``clk``, 8 on ``reg_clk``), 744 gates, 172 buffers, 6 delay cells and 1,078 tie cells, 2,156 cells in all, 27,862 um2 or 0.44% of the core's area in R19. The register file's island is placed where 1.1's placement put that unit's read registers and 1.2's counter (``read_register_q`` at x 2,354 to 2,541 um, y 193 to 284 um; ``lock_losses_q`` at about (2,234, 283) um). Those registers sit in the south band beside the mode controller and the correlator, which read most of the control registers, not in the north band.
 
 The spare stage (``flow/spares.tcl``) follows the power grid. It finds the lane SRAMs, the templates, the elastic buffer's SRAMs, the core, the side pins' span and the ``reg_*`` pins by query. Each island's near edge stands ``spare_island_gap`` (20 um) from the edge of the macro or stage that it stands by, or its centre on the point that the table names. It places the cells row by row, each tie cell beside its cell, and fails if an island overlaps another, a macro or a macro's halo. The cells are marked FIRM, so that global placement, the tree's legalization, repair and filling leave them where they are. The floorplan runs no tie repair. Spare gates, buffers, delay and tie cells and the revision ties are do-not-touch from the floorplan's first step, ahead of its buffer removal, and the spare stage makes their tie nets and the revision bits' nets do-not-touch too, so that every repair passes them over. Synthesis keeps them because each cell is marked ``keep`` in the RTL. The flops are not do-not-touch, since the tree builder must connect their clock pins. They are placed before the clock tree, so the tree gives them leaves of at most eight flops and counts them in the skew, and the scan stitching puts them into the chains of their clocks.
 
