@@ -494,7 +494,8 @@ CI
 
 ``make ci`` runs its steps in order and stops at the first failure. On a fresh clone of commit
 7b965e3 (release 2.0) with an empty HOME, ``bash .ci/run`` exited 0 after 17 min 59 s, beside the
-release run R19. On a fresh clone of commit
+release run R19. On 26a6912, which adds only records, docs and the picture, it exited 0 after
+13 min 51 s. On a fresh clone of commit
 02dcae4 (release 1.2) with an empty HOME, ``bash .ci/run`` exited 0 after 22 min 33 s, beside the
 release run R18; the steps of 1.2 (the patched copy's sign-off of lock, design, bench, coverage and
 mutants, the ECO with its route check and equivalence, the patched model's tests and the
