@@ -2,6 +2,8 @@
 """Draw a frame round each spare-cell island on the layout picture.
 
 The picture's die outline is found by its grey frame, and each island's box is taken from the DEF.
+With --used (a metal-only ECO's list of spares), each spare that the ECO took is marked by a magenta
+square.
 """
 import argparse
 import re
@@ -13,6 +15,7 @@ import numpy as np
 
 ISLAND = re.compile(r"^\s*-\s+(u_spare_[a-z]+|u_spare_row\\\[\d+\\\]\.u_[a-z]+)\.\S+\s+\S+\s.*?\+\s+FIXED\s+\(\s*(\d+)\s+(\d+)\s*\)")
 FRAME = (0, 255, 255, 255)
+USED = (255, 0, 255, 255)
 
 
 def read_png(path):
@@ -84,13 +87,27 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--margin", type=float, default=15.0, help="um round each island")
+    parser.add_argument("--used", help="the metal-only ECO's list of the spares that it took")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            used.update(word for word in line.split() if word.startswith("u_spare"))
+        if not used:
+            print(f"mark_islands: no spare listed in {args.used}")
+            return 1
+    used_places = {}
 
     die = None
     boxes = {}
     for line in open(args.layout):
         if line.startswith("DIEAREA"):
             die = [int(value) for value in re.findall(r"-?\d+", line)]
+        words = line.split()
+        if len(words) > 2 and words[0] == "-" and words[1].replace("\\", "") in used:
+            place = re.search(r"\+\s+FIXED\s+\(\s*(\d+)\s+(\d+)\s*\)", line)
+            if place:
+                used_places[words[1].replace("\\", "")] = (int(place.group(1)), int(place.group(2)))
         match = ISLAND.match(line)
         if match:
             island, x, y = match.group(1), int(match.group(2)), int(match.group(3))
@@ -131,8 +148,16 @@ def main():
             image[py1 - thickness, px0:px1 + 1] = FRAME
             image[py0:py1 + 1, px0 + thickness] = FRAME
             image[py0:py1 + 1, px1 - thickness] = FRAME
+    missing = used - set(used_places)
+    if missing:
+        print(f"mark_islands: used spares not placed in {args.layout}: {', '.join(sorted(missing))}")
+        return 1
+    for x, y in used_places.values():
+        px = int(left + (x - die[0]) * scale_x)
+        py = int(bottom - (y - die[1]) * scale_y)
+        image[py - 2:py + 3, px - 2:px + 3] = USED
     write_png(args.png, image)
-    print(f"mark_islands: {len(boxes)} islands framed in {args.png}")
+    print(f"mark_islands: {len(boxes)} islands framed, {len(used_places)} used spares marked in {args.png}")
     return 0
 
 

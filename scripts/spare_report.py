@@ -5,7 +5,10 @@ Reads the final DEF and the DEF of the spare stage (where the islands were place
 must hold the plan's cells, stand where the spare stage put it, keep each cell's inputs on its own tie
 cell and each gate output open, and clock its flops from the tree with the reset, scan enable and a
 scan input connected. The tie pairs of the metal revision field must stand where they were placed,
-each tie-low output reaching exactly one gate.
+each tie-low output reaching exactly one gate. After a metal-only change, --used names the spares
+that it took into use (the ECO's list) and --metal-revision the field it set: a used cell must have
+left its tie on every input it uses, and a set bit's tie-high output reaches the gate in place of
+the tie-low one.
 """
 import argparse
 import re
@@ -99,8 +102,24 @@ def main():
     parser.add_argument("--macro-lef", nargs="*", type=Path, default=[])
     parser.add_argument("--cell-lef", required=True, type=Path)
     parser.add_argument("--lane-rows", type=int, default=3)
+    parser.add_argument("--used", type=Path, help="the metal-only ECO's list of spares taken into use")
+    parser.add_argument("--metal-revision", type=int, default=0, help="the metal field that the layout sets")
     args = parser.parse_args()
     failures = []
+    used = set()
+    if args.used:
+        try:
+            for line in args.used.read_text().splitlines():
+                words = [word for word in line.split() if word.startswith("u_spare")]
+                if len(words) != 1:
+                    raise ValueError(f"{args.used}: unparsed line: {line}")
+                used.add(words[0])
+        except (OSError, ValueError) as error:
+            print(f"FAIL     {error}")
+            return 1
+        if not used:
+            print(f"FAIL     {args.used}: no spare listed")
+            return 1
 
     try:
         final, pins, net_pins, units = read_def(args.final, True)
@@ -134,7 +153,7 @@ def main():
             failures.append(f"{name}: a spare cell outside every island")
 
     print(f"{'island':26s} {'flops':>5s} {'gates':>5s} {'bufs':>5s} {'ties':>5s} {'x_um':>8s} {'y_um':>8s} "
-          f"{'w_um':>6s} {'h_um':>6s}")
+          f"{'w_um':>6s} {'h_um':>6s} {'used':>5s} {'left':>5s}")
     totals = Counter()
     for island in sorted(plan):
         cells = islands.get(island, [])
@@ -155,8 +174,11 @@ def main():
         flops = counts["flop"]
         buffers = counts["buf2"] + counts["buf4"] + counts["buf8"]
         gates = sum(counts.values()) - flops - buffers
+        taken = sum(1 for cell in cells if cell[3] in used)
+        totals["used"] += taken
         print(f"{island:26s} {flops:5d} {gates:5d} {buffers:5d} {ties:5d} {min(xs) / units:8.1f} "
-              f"{min(ys) / units:8.1f} {(max(xs) - min(xs)) / units:6.1f} {(max(ys) - min(ys)) / units + 3.78:6.1f}")
+              f"{min(ys) / units:8.1f} {(max(xs) - min(xs)) / units:6.1f} {(max(ys) - min(ys)) / units + 3.78:6.1f} "
+              f"{taken:5d} {sum(counts.values()) - taken:5d}")
 
         for kind, index, part, name, master, status, x, y in cells:
             expected = MASTERS[kind] if part == "cell" else "sg13g2_tielo"
@@ -172,6 +194,19 @@ def main():
                 continue
             tie = pins.get(name.rsplit(".", 1)[0] + ".u_tie", {}).get("L_LO")
             cell_pins = pins.get(name, {})
+            if name in used:
+                # A used cell joins the design: its output drives a load and no used input stays on
+                # the tie; a flop also keeps its clock, reset and scan pins.
+                output = cell_pins.get("Q" if kind == "flop" else OUTPUTS[kind])
+                if output is None or net_pins[output] < 2:
+                    failures.append(f"{name}: used, but its output drives nothing")
+                inputs = ["D"] if kind == "flop" else INPUTS[kind]
+                if all(cell_pins.get(pin) == tie for pin in inputs):
+                    failures.append(f"{name}: used, but every input is still on its tie cell")
+                if kind == "flop" and any(cell_pins.get(pin) is None for pin in ("CLK", "RESET_B", "SCE", "SCD")):
+                    failures.append(f"{name}: used, but a clock, reset or scan pin is open")
+                used.discard(name)
+                continue
             if kind == "flop":
                 if cell_pins.get("D") is None or cell_pins.get("D") != tie:
                     failures.append(f"{name}: D is not on its tie cell")
@@ -187,6 +222,8 @@ def main():
             output = cell_pins.get(OUTPUTS[kind])
             if output is not None and net_pins[output] > 1:
                 failures.append(f"{name}: output {OUTPUTS[kind]} drives {net_pins[output] - 1} pins on {output}")
+    for name in sorted(used):
+        failures.append(f"{name}: listed as used but is no spare cell of the layout")
     for island in sorted(set(islands) - set(plan)):
         failures.append(f"{island}: an island that the plan does not list")
 
@@ -200,18 +237,23 @@ def main():
                 failures.append(f"{name}: missing")
             elif final[name][1] != "FIXED" or name not in placed or placed[name][1:] != final[name][1:]:
                 failures.append(f"{name}: not fixed where the spare stage put it")
-        low_net = pins.get(pair[1], {}).get("L_LO")
-        if low_net is None or net_pins[low_net] != 2:
-            failures.append(f"{pair[1]}: its L_LO net has {net_pins[low_net] if low_net else 0} pins, not 2")
-        high_net = pins.get(pair[0], {}).get("L_HI")
-        if high_net is not None and net_pins[high_net] > 1:
-            failures.append(f"{pair[0]}: L_HI drives {net_pins[high_net] - 1} pins")
-    print("metal revision: 8 tie pairs checked")
+        # The tie that gives the bit reaches exactly one gate, and the other drives nothing.
+        given, other = (pair[0], pair[1]) if (args.metal_revision >> bit) & 1 else (pair[1], pair[0])
+        given_pin = "L_HI" if given == pair[0] else "L_LO"
+        other_pin = "L_LO" if given_pin == "L_HI" else "L_HI"
+        given_net = pins.get(given, {}).get(given_pin)
+        if given_net is None or net_pins[given_net] != 2:
+            failures.append(f"{given}: its {given_pin} net has {net_pins[given_net] if given_net else 0} pins, not 2")
+        other_net = pins.get(other, {}).get(other_pin)
+        if other_net is not None and net_pins[other_net] > 1:
+            failures.append(f"{other}: {other_pin} drives {net_pins[other_net] - 1} pins")
+    print(f"metal revision: 8 tie pairs checked, field 0x{args.metal_revision:02X}")
 
     flops = totals["flop"]
     buffers = totals["buf2"] + totals["buf4"] + totals["buf8"]
-    gates = sum(totals.values()) - flops - buffers - totals["tie"]
-    print(f"{'total':26s} {flops:5d} {gates:5d} {buffers:5d} {totals['tie']:5d}")
+    gates = sum(totals.values()) - flops - buffers - totals["tie"] - totals["used"]
+    print(f"{'total':26s} {flops:5d} {gates:5d} {buffers:5d} {totals['tie']:5d} {'':8s} {'':8s} {'':6s} {'':6s} "
+          f"{totals['used']:5d} {flops + gates + buffers - totals['used']:5d}")
 
     # CELLS AND UTILIZATION
     cells = spares = 0

@@ -1,0 +1,372 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir $build_dir/work
+
+source $flow_dir/libraries.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+
+# The scratch session starts from release 2.0's final DEF, the layout after the final stage's second
+# south VDD strap, since a session from the database crashes the router once nets are made special.
+read_def $::env(ECO_START_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: no instance $name"
+    }
+    return $inst
+}
+
+proc find_iterm {inst_name pin} {
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "ECO: $inst_name has no pin $pin"
+    }
+    return $iterm
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "ECO: net [$net getName] has no driver"
+}
+
+# NETS THAT THE CHANGE JOINS
+# Named in 2.0's final netlist with the function that the plan gives each (Sticky lock-lost bit); the
+# driver's cell is checked, so that a netlist of another build stops the ECO here.
+proc expect_cell {net master what} {
+    set found [[[driver_iterm $net] getInst] getMaster]
+    if {[$found getName] ne $master} {
+        error "ECO: $what ([$net getName]) is driven by [$found getName], not $master"
+    }
+}
+
+proc named_net {name master what} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO: no net $name for $what"
+    }
+    expect_cell $net $master $what
+    return $net
+}
+
+set upper_zero_net [named_net net21826 sg13g2_and2_1 "access_addr\[11:4\] = 0"]
+set low_eight_net [named_net net21010 sg13g2_buf_1 "access_addr\[3:0\] = 8"]
+set clear_select_net [named_net net15556 sg13g2_inv_4 "write to STATUS_CLR"]
+set valid_net [named_net _6002_ sg13g2_inv_2 "access valid"]
+set clear_data_net [named_net _6023_ sg13g2_inv_1 "write data bit 14"]
+set lock_lost_net [[find_iterm {u_corr.lock_lost$_DFF_PN0_} Q] getNet]
+set losses_net [[find_iterm {u_regs.read_losses_q[14]$_DFFE_PN0P_} Q] getNet]
+set answer_pin ""
+foreach iterm [$losses_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_or4_1" && [string match u_regport.u_core.* [plain [[$iterm getInst] getName]]]} {
+        set answer_pin $iterm
+    }
+}
+if {$answer_pin eq ""} {
+    error "ECO: read_losses_q\[14\] reaches no four-input OR of the register port"
+}
+set answer_gate [$answer_pin getInst]
+
+# SPARE CELLS
+# Each new function takes a free cell of the register file's island, the one nearest the cells that
+# it joins, in the order below, so that a later cell is drawn towards the earlier ones. A gate is free
+# while every input is on its own tie cell, a flop while its D is, since its clock, reset and scan pins
+# are connected from the start.
+set island u_spare_regs
+proc is_free {inst} {
+    set name [plain [$inst getName]]
+    set tie [string map {.u_cell .u_tie} $name]
+    set flop [string match *dfrbpq* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ($flop && [[$iterm getMTerm] getName] ne "D")} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [plain [[[driver_iterm $net] getInst] getName]] ne $tie} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc choose_spare {group anchors} {
+    global block island taken
+    set best ""
+    set best_cost 0
+    foreach inst [$block getInsts] {
+        set name [plain [$inst getName]]
+        if {![string match "$island.$group\\\[*\\\].u_cell" $name] || [dict exists $taken $name] || ![is_free $inst]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set cost 0
+        foreach anchor $anchors {
+            lassign [centre $anchor] ax ay
+            set cost [expr {$cost + abs($x - $ax) + abs($y - $ay)}]
+        }
+        if {$best eq "" || $cost < $best_cost || ($cost == $best_cost && $name < [plain [$best getName]])} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "ECO: no free $group in $island"
+    }
+    dict set taken [plain [$best getName]] $group
+    return $best
+}
+
+proc driver_inst {net} {
+    return [[driver_iterm $net] getInst]
+}
+
+set taken {}
+set answer_or [choose_spare g_or [list $answer_gate [driver_inst $losses_net]]]
+set read_flop [choose_spare g_flop [list $answer_or]]
+set read_mux [choose_spare g_mux [list $read_flop [driver_inst $valid_net]]]
+set sticky_flop [choose_spare g_flop [list $read_mux [driver_inst $lock_lost_net]]]
+set status_gate [choose_spare g_and [list $read_mux $sticky_flop]]
+set decode_gate [choose_spare g_and [list $status_gate [driver_inst $upper_zero_net] [driver_inst $low_eight_net]]]
+set set_gate [choose_spare g_or [list $sticky_flop [driver_inst $lock_lost_net]]]
+set hold_gate [choose_spare g_and [list $sticky_flop $set_gate]]
+set clear_gate [choose_spare g_nand [list $hold_gate [driver_inst $clear_select_net] [driver_inst $clear_data_net]]]
+
+set report [open $report_dir/metal_eco_spares.txt w]
+foreach {role inst} [list "answer OR" $answer_or "read flop" $read_flop "read hold mux" $read_mux \
+        "sticky flop" $sticky_flop "status AND" $status_gate "decode AND" $decode_gate "set OR" $set_gate "hold AND" $hold_gate \
+        "clear NAND" $clear_gate] {
+    lassign [centre $inst] x y
+    puts $report [format "%-14s %-34s %-16s %9.3f %9.3f" $role [plain [$inst getName]] [[$inst getMaster] getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+close $report
+puts [exec cat $report_dir/metal_eco_spares.txt]
+
+# CONNECTIONS
+# Every pin that moves is listed with its old and new net, and the changed nets are those on either
+# side. A spare input leaves its tie net, a spare output joins a new or an existing net, and the answer
+# gate's one input moves from the count's read net to the new OR.
+set changed {}
+set moves [open $report_dir/metal_eco_moves.txt w]
+proc move_pin {inst pin net} {
+    global changed moves block
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set old_name [expr {$old eq "NULL" ? "-" : [plain [$old getName]]}]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set changed $old_name 1
+    }
+    $iterm connect $net
+    dict set changed [plain [$net getName]] 1
+    puts $moves [format "%-40s %-6s %-34s %s" [plain [$inst getName]] $pin $old_name [plain [$net getName]]]
+}
+
+proc new_net {name} {
+    global block
+    if {[$block findNet $name] ne "NULL"} {
+        error "ECO: net $name exists"
+    }
+    return [odb::dbNet_create $block $name]
+}
+
+proc output_net {inst name} {
+    set iterm [$inst findITerm [expr {[string match *dfrbpq* [[$inst getMaster] getName]] ? "Q" : ([string match *_inv_* [[$inst getMaster] getName]] || [string match *nand* [[$inst getMaster] getName]] ? "Y" : "X")}]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net $name]
+        move_pin $inst [[$iterm getMTerm] getName] $net
+    }
+    return $net
+}
+
+# Sticky bit: D = lock_lost | (Q & !(write to STATUS_CLR & wdata[14]))
+set sticky_net [output_net $sticky_flop eco_lost_sticky_q]
+set clear_n_net [output_net $clear_gate eco_lost_clear_n]
+set hold_net [output_net $hold_gate eco_lost_hold]
+set sticky_d_net [output_net $set_gate eco_lost_sticky_d]
+move_pin $clear_gate A $clear_select_net
+move_pin $clear_gate B $clear_data_net
+move_pin $hold_gate A $sticky_net
+move_pin $hold_gate B $clear_n_net
+move_pin $set_gate A $hold_net
+move_pin $set_gate B $lock_lost_net
+move_pin $sticky_flop D $sticky_d_net
+
+# Fifth read part: R = valid ? (STATUS address & sticky) : R, ORed into bit 14 of the answer.
+# The STATUS address is decoded beside the island from two partial decodes that end there, so that
+# no wire of the register part's critical decode is loaded (Sticky lock-lost bit).
+set read_q_net [output_net $read_flop eco_read_status_q]
+set decode_net [output_net $decode_gate eco_status_address]
+set status_net [output_net $status_gate eco_read_status]
+set read_d_net [output_net $read_mux eco_read_status_d]
+set answer_net [output_net $answer_or eco_read_answer_14]
+move_pin $decode_gate A $upper_zero_net
+move_pin $decode_gate B $low_eight_net
+move_pin $status_gate A $decode_net
+move_pin $status_gate B $sticky_net
+move_pin $read_mux S $valid_net
+move_pin $read_mux A0 $read_q_net
+move_pin $read_mux A1 $status_net
+move_pin $read_flop D $read_d_net
+move_pin $answer_or A $losses_net
+move_pin $answer_or B $read_q_net
+move_pin $answer_gate [[$answer_pin getMTerm] getName] $answer_net
+
+# Metal revision 1: bit 0's net moves from the tie-low to the tie-high cell beside it.
+set revision_low [find_iterm {u_metal_revision[0].u_bit.u_low} L_LO]
+set revision_high [find_iterm {u_metal_revision[0].u_bit.u_high} L_HI]
+set revision_net [$revision_low getNet]
+set high_net [$revision_high getNet]
+if {$high_net ne "NULL"} {
+    if {[llength [$high_net getITerms]] != 1} {
+        error "ECO: the tie-high output of revision bit 0 drives a load"
+    }
+    $revision_high disconnect
+    dict set changed [plain [$high_net getName]] 1
+    puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_high L_HI [plain [$high_net getName]] -]
+    odb::dbNet_destroy $high_net
+}
+$revision_low disconnect
+$revision_high connect $revision_net
+dict set changed [plain [$revision_net getName]] 1
+puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_low L_LO [plain [$revision_net getName]] -]
+puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_high L_HI - [plain [$revision_net getName]]]
+close $moves
+puts [exec cat $report_dir/metal_eco_moves.txt]
+puts "ECO: [dict size $changed] nets change"
+write_def $build_dir/work/connected.def
+
+# HELD NETS
+# Every net that the change leaves is made special, its wires and vias copied as special shapes, so
+# that the router sees them as fixed metal and routes only the changed nets. A wire left regular would
+# be ripped up and moved by the router even when marked fixed.
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [plain [$net getName]]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special [odb::dbSWire_create $net ROUTED]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set box [$via getBBox]
+                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+puts "ECO: $held nets held"
+
+# CHANGED NETS
+# Their old wires go, and each is routed again on the layers below Metal4.
+dict for {name -} $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set eco_top_layer Metal3
+set_routing_layers -signal $min_routing_layer-$eco_top_layer
+set_thread_count $::env(THREADS)
+global_route -allow_congestion -verbose
+file delete $report_dir/metal_eco_drc.rpt
+detailed_route -output_drc $report_dir/metal_eco_drc.rpt -droute_end_iter $droute_end_iter \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $eco_top_layer -verbose 1
+
+# Router violations, one 'violation type' entry each; without the report the count reads "none".
+set violations none
+if {[file exists $report_dir/metal_eco_drc.rpt]} {
+    set violations 0
+    set channel [open $report_dir/metal_eco_drc.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $channel
+}
+
+# The changed nets' names for the splice, and their routed length by layer.
+set channel [open $report_dir/metal_eco_nets.txt w]
+dict for {name -} $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        puts $channel "$name removed"
+        continue
+    }
+    set lengths {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {![$shape isVia]} {
+                set layer [[$shape getTechLayer] getName]
+                set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                dict incr lengths $layer $length
+            } else {
+                dict incr lengths [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getName] 1
+            }
+        }
+    }
+    puts $channel "$name routed [llength [$net getITerms]] $lengths"
+}
+close $channel
+set channel [open $report_dir/metal_eco_route.txt w]
+puts $channel [format "%-28s %10s" "router violations" $violations]
+puts $channel [format "%-28s %10d" "nets changed" [dict size $changed]]
+puts $channel [format "%-28s %10d" "nets held" $held]
+close $channel
+
+# The scratch DEF carries only the changed nets' routes to the splice, so the held copies go first.
+foreach net [$block getNets] {
+    if {[$net isSpecial] && ![string match {V[DS][DS]} [$net getName]]} {
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+    }
+}
+write_def $build_dir/work/scratch.def
