@@ -10,6 +10,10 @@ METAL_REVISION := 1
 METAL_SIGNOFF_CONFIG := signoff/ppmrx_2v1.toml
 METAL_SIGNOFF_DIR := build/signoff/ppmrx_2v1
 
+# A check of the Makefile run on the ECO's folder (BUILD=$(METAL_DIR)) reads none of the rules below,
+# which would clash with the Makefile's own rules for that folder.
+ifneq ($(abspath $(METAL_DIR)),$(abspath $(BUILD)))
+
 # PATCHED SOURCES
 # The copy is made again whenever a patch or a patched tree changes, never edited in place.
 METAL_TREE_FILES = $(shell find $(METAL_TREES) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | sort)
@@ -75,7 +79,8 @@ $(METAL_DIR)/final/ppmrx.v: $(METAL_DIR)/final.hash
 $(METAL_DIR)/gds.hash: $(METAL_DIR)/final/ppmrx.def FORCE
 	$(call input_hash,$@,$(METAL_DIR)/final/ppmrx.def scripts/gds_merge.py)
 
-$(METAL_DIR)/final/ppmrx.gds: $(METAL_DIR)/gds.hash
+# Made after the database of the last session, so that the views' copy of it is the newer.
+$(METAL_DIR)/final/ppmrx.gds: $(METAL_DIR)/gds.hash $(METAL_DIR)/final/ppmrx.v
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(METAL_DIR)/final/ppmrx.def --out $@ \
 	    > $(METAL_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(METAL_DIR)/logs/gds.log; exit 1; }
 	@tail -n 3 $(METAL_DIR)/logs/gds.log
@@ -94,9 +99,13 @@ metal-eco-estimate: $(METAL_DIR)/work/scratch.def
 	@mkdir -p $(METAL_PATHS)
 	$(call metal_paths,slow,$(METAL_DIR)/work/connected.def,,estimate_slow)
 	$(call metal_paths,fast,$(METAL_DIR)/work/connected.def,,estimate_fast)
+	$(call metal_paths,slow,$(METAL_START),,base_estimate_slow)
+	$(call metal_paths,fast,$(METAL_START),,base_estimate_fast)
 	$(call metal_paths,slow,$(METAL_START),build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef,base_slow)
 	$(call metal_paths,fast,$(METAL_START),build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef,base_fast)
-	@for name in estimate_slow estimate_fast base_slow base_fast; do sed -n '1,10p' $(METAL_PATHS)/$$name.txt; done
+	@for name in estimate_slow base_estimate_slow estimate_fast base_estimate_fast base_slow base_fast; do \
+	    sed -n '1,17p' $(METAL_PATHS)/$$name.txt; \
+	done
 
 metal-eco-paths:
 	$(call placed_layout,$(METAL_SIGNOFF_DIR)/layout/final.def)
@@ -104,7 +113,7 @@ metal-eco-paths:
 	@set -e; for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	    name=$${corner%%:*}; \
 	    $(call metal_paths,$$name,$(METAL_SIGNOFF_DIR)/layout/final.def,$(METAL_SIGNOFF_DIR)/parasitics/$${corner#*:}.spef,signoff_$$name); \
-	    sed -n '1,10p' $(METAL_PATHS)/signoff_$$name.txt; \
+	    sed -n '1,17p' $(METAL_PATHS)/signoff_$$name.txt; \
 	done
 
 # OWN CHECKS ON THE ECO'S LAYOUT
@@ -204,3 +213,5 @@ metal-eco-signoff:
 	$(MAKE) --no-print-directory metal-eco-checks || status=1; \
 	$(MAKE) --no-print-directory metal-eco-supply-report || status=1; \
 	exit $$status
+
+endif

@@ -95,9 +95,9 @@ set answer_gate [$answer_pin getInst]
 
 # SPARE CELLS
 # Each new function takes a free cell of the register file's island, the one nearest the cells that
-# it joins, in the order below, so that a later cell is drawn towards the earlier ones. A gate is free
-# while every input is on its own tie cell, a flop while its D is, since its clock, reset and scan pins
-# are connected from the start.
+# it joins, in the order below, so that a later cell is drawn towards the earlier ones; of two at the
+# same distance the lower name wins. A gate is free while every input is on its own tie cell, a flop
+# while its D is, since its clock, reset and scan pins are connected from the start.
 set island u_spare_regs
 proc is_free {inst} {
     set name [plain [$inst getName]]
@@ -157,6 +157,12 @@ set set_gate [choose_spare g_or [list $sticky_flop [driver_inst $lock_lost_net]]
 set hold_gate [choose_spare g_and [list $sticky_flop $set_gate]]
 set clear_gate [choose_spare g_nand [list $hold_gate [driver_inst $clear_select_net] [driver_inst $clear_data_net]]]
 
+# The RTL patch builds the bit on the flops named here, and the plan lists every cell, so a query that
+# picks another cell stops the ECO.
+set planned {
+    "answer OR" g_or[14] "read flop" g_flop[35] "read hold mux" g_mux[18] "sticky flop" g_flop[0]
+    "status AND" g_and[28] "decode AND" g_and[27] "set OR" g_or[17] "hold AND" g_and[31] "clear NAND" g_nand[48]
+}
 set report [open $report_dir/metal_eco_spares.txt w]
 foreach {role inst} [list "answer OR" $answer_or "read flop" $read_flop "read hold mux" $read_mux \
         "sticky flop" $sticky_flop "status AND" $status_gate "decode AND" $decode_gate "set OR" $set_gate "hold AND" $hold_gate \
@@ -167,6 +173,14 @@ foreach {role inst} [list "answer OR" $answer_or "read flop" $read_flop "read ho
 }
 close $report
 puts [exec cat $report_dir/metal_eco_spares.txt]
+foreach {role inst} [list "answer OR" $answer_or "read flop" $read_flop "read hold mux" $read_mux \
+        "sticky flop" $sticky_flop "status AND" $status_gate "decode AND" $decode_gate "set OR" $set_gate \
+        "hold AND" $hold_gate "clear NAND" $clear_gate] {
+    set expected "$island.[dict get $planned $role].u_cell"
+    if {[plain [$inst getName]] ne $expected} {
+        error "ECO: the query took [plain [$inst getName]] for the $role, the plan and the RTL patch have $expected"
+    }
+}
 
 # CONNECTIONS
 # Every pin that moves is listed with its old and new net, and the changed nets are those on either

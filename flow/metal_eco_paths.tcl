@@ -36,7 +36,8 @@ if {$::env(PATHS_SPEF) ne ""} {
 
 # PATHS OF THE CHANGE
 # The sticky bit and its read register, the answer's bit 14 through the new OR and beside it the
-# count's read part, and the register part's bit 14, which the change leaves.
+# count's read part, the register part, which the change leaves, and every path through a net of 2.0
+# that the change joins, so that their other loads are timed too.
 set rows {
     "sticky bit D"          {u_spare_regs.g_flop[0].u_cell/D} {}
     "status read D"         {u_spare_regs.g_flop[35].u_cell/D} {}
@@ -45,19 +46,32 @@ set rows {
     "count read part 14"    {u_regs.read_losses_q[14]$_DFFE_PN0P_/D} {}
     "register part 14"      {u_regs.read_register_q[14]$_DFFE_PN0P_/D} {}
     "register part"         {u_regs.read_register_q[*]$_DFFE_PN0P_/D} {}
+    "through net15556"      {} net15556
+    "through _6023_"        {} _6023_
+    "through _2362_"        {} _2362_
+    "through _6002_"        {} _6002_
+    "through net21826"      {} net21826
+    "through net21010"      {} net21010
+    "through _0667_"        {} _0667_
 }
 set channel [open $::env(PATHS_REPORT) w]
 puts $channel "# $corner corner, $source"
 puts $channel [format "%-22s %10s %10s  %s" path setup_ns hold_ns worst_setup_start]
 foreach {label end through} $rows {
-    set pins [get_pins -quiet $end]
     set options {}
-    if {$through ne ""} {
-        set through_pins [get_pins -quiet $through]
-        if {![llength $through_pins]} {
-            set pins {}
+    if {$end eq ""} {
+        set pins [get_nets -quiet $through]
+        set options [list -through $pins]
+    } else {
+        set pins [get_pins -quiet $end]
+        set options [list -to $pins]
+        if {$through ne ""} {
+            set through_pins [get_pins -quiet $through]
+            if {![llength $through_pins]} {
+                set pins {}
+            }
+            lappend options -through $through_pins
         }
-        set options [list -through $through_pins]
     }
     if {![llength $pins]} {
         puts $channel [format "%-22s %10s %10s  %s" [string map {" " _} $label] - - "not in this layout"]
@@ -66,7 +80,7 @@ foreach {label end through} $rows {
     set slacks {}
     set start -
     foreach delay {max min} {
-        set path [find_timing_paths -to $pins {*}$options -path_delay $delay -group_path_count 1]
+        set path [find_timing_paths {*}$options -path_delay $delay -group_path_count 1]
         if {![llength $path]} {
             lappend slacks untimed
             continue

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the metal-only ECO's DEF: the start DEF with the changed nets' entries taken from the scratch DEF.
 
-Every other line of the start DEF is copied unchanged, so components, fill, pins, supply wiring and
-the held nets' routes stay exactly as they were. The script fails if a changed net is missing from the
+Every other line of the start DEF is copied unchanged but the NETS count, so components, fill, pins,
+vias, supply wiring and the held nets' routes stay exactly as they were. The script fails if a changed net is missing from the
 scratch DEF, if a net outside the list differs in its connections, or if the scratch DEF has other
 components than the start.
 """
@@ -35,6 +35,14 @@ def split_def(text):
     return text[:start.start()], entries, order, text[end.end():], components.group(0)
 
 
+def via_definitions(text):
+    """The VIAS section's entries by name."""
+    section = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS\n", text, re.M | re.S)
+    if not section:
+        return {}
+    return {match.group(1): match.group(0) for match in re.finditer(r"^    - (\S+).*?;\n", section.group(1), re.M | re.S)}
+
+
 def connections(entry):
     """The (instance pin) pairs of a NETS entry, as a set, routing left out."""
     head = entry.split("\n      + ", 1)[0]
@@ -51,8 +59,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        start_head, start_nets, start_order, start_tail, start_components = split_def(args.start.read_text())
-        _, scratch_nets, _, _, scratch_components = split_def(args.scratch.read_text())
+        start_text = args.start.read_text()
+        scratch_text = args.scratch.read_text()
+        start_head, start_nets, start_order, start_tail, start_components = split_def(start_text)
+        _, scratch_nets, _, _, scratch_components = split_def(scratch_text)
+        start_vias = via_definitions(start_text)
+        scratch_vias = via_definitions(scratch_text)
         if start_components != scratch_components:
             raise ValueError("the scratch DEF has other components than the start DEF")
         changed = {}
@@ -72,6 +84,13 @@ def main():
             if state == "removed" and name is not None and name in scratch_nets:
                 raise ValueError(f"net {plain} is listed as removed but is in the scratch DEF")
         changed_names = {def_names[plain] for plain in changed if plain in def_names}
+
+        # A via that the route defined in the scratch DEF must be defined alike in the start DEF, since
+        # the spliced DEF keeps the start's VIAS section; the technology's vias need no entry.
+        for name in changed_names & set(scratch_nets):
+            for via in set(re.findall(r"\) (\S+)", scratch_nets[name])) & set(scratch_vias):
+                if start_vias.get(via) != scratch_vias[via]:
+                    raise ValueError(f"net {name} uses via {via}, which the start DEF does not define alike")
 
         # Every net outside the list keeps its connections.
         for name in set(start_nets) | set(scratch_nets):
