@@ -237,3 +237,118 @@ Once written, the plan's sections on spare cells, the metal revision, the outlin
      - low
      - ``make outline-check`` compares the final layout's pins with the outline, supply taps included, and ``make pins-check`` compares 2.0's LEF view with 1.2's hand-off LEF, built independently. A metal ECO keeps pins and outline as well as ``base_layers``.
      - ``make outline-check`` in CI; ``make pins-check`` in R19's record
+
+Release 2.1 plan
+----------------
+
+The plan for the metal-only change of release 2.1 (a sticky lock-lost bit, ``STATUS[14]``, from the register file's spare island, and metal revision 1) was read against the requirements, the released specification, the RTL of the register file, register port and spare islands, the flow's final stage, the run records R18 and R19, and the sign-off's notes on ECOs and on the ``frozen``, ``equiv`` and ``rtl`` checks, before its design work. These findings changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Only cutting tie connections and joining spare pins to nets leaves the bit no way into read data: every net on bit 14's read path already has a driver, so a spare output joined to one makes two drivers, and ``STATUS[14]`` reads 0 after a loss. The revision flip, a net leaving ``L_LO``, is not covered either.
+     - medium
+     - The allowed changes are listed: a spare input leaves its tie net, a spare pin joins a net, a revision net moves from ``L_LO`` to ``L_HI``, and where a spare gate enters an existing path one existing input pin moves to the spare's output. The plan lists each moved pin with its old and new net and counts both (the answer gate's input D moves from ``_0667_`` to the new OR).
+     - bench ``STATUS[14]`` checks on the patched RTL and in the sign-off's gate simulation of the ECO netlist; goal ``nets_rerouted`` at most 27 (plan, Sticky lock-lost bit)
+   * - F2
+     - ``equiv`` and ``rtl`` pair registers by name. A patched RTL with a sticky register of its own keeps the spare flop of the same instance name with D tied, while in the ECO netlist that flop is the sticky bit, so after the first loss the pair differs and the new register has no partner.
+     - high
+     - The RTL patch builds the bit and its read register on the spare flops that the ECO uses, ``u_spare_regs.g_flop[0]`` and ``g_flop[35]`` (``USED_FLOPS`` of ``ppm_spare_island``), driving their D with the next states and reading their Q, and adds no register.
+     - the sign-off's ``equiv`` and ``rtl`` on 2.1; ``make metal-eco-equiv`` in CI
+   * - F3
+     - The last routed database (``8_eco2``) is not 2.0's final layout, since the final stage adds the second south VDD strap on TopMetal2. An ECO from it loses the strap, so ``frozen`` with TopMetal2 held fails, or two more masks change and the worst VDD Metal1 row goes back toward the 101.75% of budget that the strap mended.
+     - high
+     - The ECO starts from 2.0's final DEF, the file that the ``[frozen]`` start names, and the scratch session, the spliced DEF, 2.1's database for the views and its GDS all come from it.
+     - the sign-off's ``frozen`` (``base_layers`` and ``layers``) and ``ir`` on 2.1; ``make metal-eco-current-density``
+   * - F4
+     - Slack on 2.0's sign-off parasitics cannot see the new path, since spare inputs are tied and outputs open there, and the register part's old slack (+0.658 ns) hides a loss that was about 0.46 ns on 1.2's first patch of that part.
+     - medium
+     - The new paths are timed on 2.0's layout with the connections made and every wire estimated from pin places, at the slow corner with 0.2 ns and 5% OCV and hold at the fast corner, beside 2.0's paths on its sign-off parasitics. This estimate showed that the first choice of STATUS decode cost the register part 0.9 ns, and the decode was moved into the island.
+     - plan's timing table (``make metal-eco-estimate``); the sign-off's ``slack`` on 2.1 and ``make metal-eco-paths`` at every corner
+   * - F5
+     - The sign-off's ``frozen`` check in CI breaks the 30-minute aim: CI took 18 minutes on 2.0 and ``frozen`` alone 670 s in R18.
+     - medium
+     - CI runs the ECO through routing, its route check, the equivalence of its netlist and the spare report; ``frozen`` runs in ``make signoff``.
+     - CI time in the run records; R20's ``frozen`` result
+
+Release 2.1 plan, second reading
+--------------------------------
+
+Once written, the plan's section on the sticky lock-lost bit was read again against the requirements, the plan and the interface alone, by a reader who had no part in it, working the bit's edges, each reset, the moved pins, the net count, the timing table and the mask claim. The next-state equation, the read edge, the resets, scan, the moved pins and the count of 27 nets held. These findings changed the plan, the scripts or the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The fifth part loads at every access, writes included, so a write to ``STATUS`` with bit 14 set seemed to answer with bit 14, where a write must return 0.
+     - medium
+     - No change of function: the answer takes the read parts only for a read (``read_busy``), as for the count's part. The plan says so.
+     - the bench's register host checks ``reg_rdata`` = 0 after every write; bench case of a write to ``STATUS`` with the bit set
+   * - G2
+     - The table timed paths into the new flops only, not the other loads of the seven nets of 2.0 that the change joins and reroutes; two of them gain 250 and 316 um on an inv_1 and a buf_1.
+     - medium
+     - The estimate adds a row through each joined net, for 2.1 and 2.0 on the same estimate. The worst cost is 0.32 ns of setup through ``net21010``, on a path with 0.8 ns on 2.0's extraction; no buffer is needed.
+     - ``make metal-eco-estimate``; the sign-off's ``slack`` and ``electrical`` on 2.1; ``make metal-eco-paths``
+   * - G3
+     - Rerouting whole nets changes Metal4, Metal5, Via3 and Via4, which the new logic does not need, and the plan dropped the alternative without a reason.
+     - medium
+     - The reason is given: in the scratch session the router ripped up old wires left regular, and found no pin access with them made the nets' own special shapes. The masks changed are listed, and a route of the new branches alone stays open.
+     - the sign-off's ``frozen`` with the unchanged top layers listed; README's masks; open item
+   * - G4
+     - ``make spare-report`` as specified fails on 2.1, whose used spares have left their ties and whose revision bit 0 is on the tie-high cell.
+     - medium
+     - The report reads the ECO's list of used spares and the metal field (``--used``, ``--metal-revision``), lists used and left spares by island, and holds the rest as before; seen to fail with the list on 2.0's layout.
+     - ``make metal-eco-spare-report`` in CI and in ``make signoff``
+   * - G5
+     - The estimate's offset from the extraction varies (0.60 to 0.83 ns), and only one row had 2.0 on the same estimate.
+     - low
+     - Every row gives 2.0 on the same estimate, the offset is given as a range with its cause, and the modes and corners that the table leaves are left to the sign-off.
+     - ``make metal-eco-estimate``
+   * - G6
+     - ``g_or[14]`` and ``g_or[17]`` tie for the first pick, and the rule gave no tie-break, so the flops that the RTL patch names could differ from the layout's.
+     - low
+     - The lower name wins a tie, and the ECO script stops if any pick differs from the plan's table.
+     - the ECO script in every run
+   * - G7
+     - Removing the tie-high's net changes the DEF's net count, and a via defined by the route would be lost in a splice that keeps the start's VIAS.
+     - low
+     - The plan says that the count line changes. The splice fails if a changed net uses a via that the start DEF does not define alike.
+     - ``scripts/eco_splice.py`` in every run; the sign-off's ``frozen`` and DRC
+   * - G8
+     - Read literally, the interface left ``STATUS[14]`` clear for a loss after the count stopped at 0xFFFF, while the design sets it.
+     - low
+     - The interface says the bit is set by every loss of that kind, also at 0xFFFF.
+     - LINZ-PPMRX interface, Lock losses
+   * - G9
+     - The register map gave ``REVISION`` as 0x0000_2000 while the Revision table gives 0x0000_2001 for 2.1.
+     - low
+     - The map points to the Revision table, and the interface and plan name both releases.
+     - bench ``REVISION`` check of 2.1
+   * - G10
+     - No bench case was named for the bit, and mutants of the clear's priority, of the data bit and of either partial decode need particular cases.
+     - low
+     - The bench cases of 2.1 are listed in the testbench notes, with a clear at d, d + 1 and d + 2, a clear with bit 14 = 0, and reads of other addresses with the bit set.
+     - the sign-off's ``bench`` and ``mutants`` on 2.1
+   * - G11
+     - The section cited the interface by file name and joined facts with a semicolon.
+     - low
+     - Cited by title and section, and the sentence split.
+     - plan, Sticky lock-lost bit
+   * - G12
+     - Spare cells said that every island holds as many multiplexers as flops and a quarter more of each kind, against its own table.
+     - low
+     - The sentences give the islands of gated units and the margin by kind.
+     - plan, Spare cells

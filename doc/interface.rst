@@ -1,8 +1,8 @@
 LINZ-PPMRX interface
 ====================
 
-This document is the specification of what is seen at the ports and registers of ``ppmrx``, release 2.0.
-Release 2.0 keeps the ports and registers of release 1.2 and adds the read-only ``REVISION`` register (Releases).
+This document is the specification of what is seen at the ports and registers of ``ppmrx``, releases 2.0 and 2.1.
+Release 2.0 keeps the ports and registers of release 1.2 and adds the read-only ``REVISION`` register. Release 2.1 adds ``STATUS[14]`` and sets the metal field of ``REVISION`` (Releases).
 The units behind them are described in the plan (``doc/plan.rst``).
 Every number that a testbench needs is given here or in the plan, once.
 
@@ -53,9 +53,9 @@ A reset longer than its minimum behaves the same. The three resets may be assert
 
 What each reset does alone:
 
-- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port's hold registers: the configuration returns to its reset values, ``LOCK_LOSSES`` is cleared, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. A register request that is pending while ``rst_n`` is asserted is not acknowledged until the reset ends; it is then performed once, on the reset register file.
-- ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running, and ``LOCK_LOSSES`` keeps its count.
-- ``reg_rst_n`` clears the request and acknowledge flops on the ``reg_clk`` side and drops ``reg_ack``. A request whose level had already reached the ``clk`` side is completed there exactly as requested, because the address, write data and write enable are held in registers that have no reset and cannot be loaded again until the ``clk`` side has dropped its acknowledge. A request that had not reached it is not performed. The receiver keeps running with its configuration and the ``LOCK_LOSSES`` count unchanged, so the first read after the reset returns the count.
+- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port's hold registers: the configuration returns to its reset values, ``LOCK_LOSSES`` and ``STATUS[14]`` are cleared, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. A register request that is pending while ``rst_n`` is asserted is not acknowledged until the reset ends; it is then performed once, on the reset register file.
+- ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running, and ``LOCK_LOSSES`` and ``STATUS[14]`` keep their values.
+- ``reg_rst_n`` clears the request and acknowledge flops on the ``reg_clk`` side and drops ``reg_ack``. A request whose level had already reached the ``clk`` side is completed there exactly as requested, because the address, write data and write enable are held in registers that have no reset and cannot be loaded again until the ``clk`` side has dropped its acknowledge. A request that had not reached it is not performed. The receiver keeps running with its configuration, the ``LOCK_LOSSES`` count and ``STATUS[14]`` unchanged, so the first read after the reset returns them.
 
 No port accepts a transfer while the logic behind it is in reset: bins are ignored and ``dec_valid`` is low during ``rst_n``, ``fb_in_valid`` is ignored during ``fb_rst_n``, and ``reg_req`` is ignored during ``reg_rst_n``. The first cycle after a reset ends may carry a transfer.
 
@@ -220,7 +220,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - ``STATUS``
      - RO
      - 0
-     - [0] search busy, [1] search done, [2] locked, [3] switch pending, [4] elastic-buffer overflow (sticky), [5] template access refused (sticky), [6] search command dropped (sticky), [7] auto mode failed (sticky), [8] auto mode locked, [9] no signal in the last search, [11:10] current order, [13:12] current width.
+     - [0] search busy, [1] search done, [2] locked, [3] switch pending, [4] elastic-buffer overflow (sticky), [5] template access refused (sticky), [6] search command dropped (sticky), [7] auto mode failed (sticky), [8] auto mode locked, [9] no signal in the last search, [11:10] current order, [13:12] current width, [14] lock lost (sticky, from release 2.1; Lock losses).
    * - 0x009
      - ``STATUS_CLR``
      - W
@@ -249,7 +249,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
    * - 0x00E
      - ``REVISION``
      - RO
-     - 0x0000_2000
+     - by release (Revision)
      - [7:0] metal revision, [11:8] base minor, [15:12] base major (Revision). From release 2.0. In releases 1.0 to 1.2 the address is unmapped and reads 0.
    * - 0x010
      - ``BEST``
@@ -311,6 +311,8 @@ A write clears every loss that a ``LOCK_LOSSES`` read at the same access edge wo
 
 At 0xFFFF the count stops until it is written or ``rst_n`` is asserted.
 
+From release 2.1, ``STATUS[14]`` is set by every loss of the kind that ``LOCK_LOSSES`` counts, also once the count has stopped at 0xFFFF, and by no other end of lock, so firmware that polls ``STATUS`` sees a loss and relock between two polls. It shows at the access edge at which the count shows the loss (or would, at 0xFFFF): a ``STATUS`` read at access edge d + 1 or earlier returns bit 14 without the loss, and a read at d + 2 or later returns 1. It stays set across a relock and further losses until ``STATUS_CLR[14]`` is written with 1 or ``rst_n`` is asserted. A clear at access edge d + 1 or earlier leaves the bit set by that loss, so a loss is never lost to a clear, as for ``LOCK_LOSSES``; a clear at d + 2 or later clears it (Requests that meet).
+
 Revision
 --------
 
@@ -325,8 +327,10 @@ Revision
      - 0 (unmapped address)
    * - 2.0
      - 0x0000_2000: base 2.0, metal revision 0
-   * - a metal-only release on the 2.0 base
-     - 0x0000_20nn, nn being the metal revision that the release sets (1 for the first)
+   * - 2.1
+     - 0x0000_2001: base 2.0, metal revision 1
+   * - a later metal-only release on the 2.0 base
+     - 0x0000_20nn, nn being the metal revision that the release sets
 
 The value is constant. It is the same at every access edge, in the first access after any reset ends and during ``rst_n``, once the access is performed. A write is ignored and changes no register. Bits 31:16 read 0.
 
@@ -367,7 +371,12 @@ Requests that meet
    * - ``LOCK_LOSSES`` written at access edge d + 2, the cycle after
      - The write clears the loss with the rest of the count, as a read at d + 2 returns it. The register reads 0 afterwards.
 
-In these three rows "afterwards" means at every later access edge until the next loss is counted.
+   * - ``STATUS_CLR`` with bit 14 = 1 written at access edge d or d + 1 (d as under Lock losses), release 2.1
+     - The older losses are cleared and the loss sets the bit after the clear. ``STATUS[14]`` reads 1 afterwards.
+   * - ``STATUS_CLR`` with bit 14 = 1 written at access edge d + 2 or later, release 2.1
+     - The write clears the bit with the loss, as a read at d + 2 returns it. ``STATUS[14]`` reads 0 afterwards.
+
+In these rows "afterwards" means at every later access edge until the next loss is counted.
 
 Releases
 --------
@@ -385,5 +394,7 @@ Releases
      - ``LOCK_LOSSES`` at 0x00D. The ports and every other register are those of 1.1.
    * - 2.0
      - ``REVISION`` at 0x00E. ``LOCK_LOSSES`` behaves exactly as in 1.2. The ports and every other register are those of 1.2.
+   * - 2.1
+     - ``STATUS[14]``, lock lost (sticky), and ``REVISION`` = 0x0000_2001. The ports and every other register are those of 2.0.
 
 ``ID`` reads 0x5050_4D52 in every release. Firmware tells 2.0 and later from the releases before it by ``REVISION``, which reads 0 in 1.0 to 1.2. It cannot tell 1.1 from 1.2, since neither has ``REVISION`` and both read 0 at ``LOCK_LOSSES`` until a loss is counted.

@@ -7,7 +7,7 @@ It searches the PPM order and slot width, locks slot phase and codeword boundary
 The terminal's 128-bit frame bus passes through it.
 It is one flat level, ``ppmrx``, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs (the requirements plan 16 lanes and 20 SRAMs; Sizes gives the count).
 This plan is the specification; ports and registers are in ``doc/interface.rst``.
-It describes release 2.0, a new base layout with the outline, ports and pins of release 1.2. Its RTL holds the lock-loss counter (``LOCK_LOSSES``) that 1.2 added as a functional ECO, a ``REVISION`` register, and islands of spare cells for later changes in metal alone (Releases).
+It describes release 2.0, a new base layout with the outline, ports and pins of release 1.2. Its RTL holds the lock-loss counter (``LOCK_LOSSES``) that 1.2 added as a functional ECO, a ``REVISION`` register, and islands of spare cells for later changes in metal alone. Release 2.1 adds a sticky lock-lost bit and metal revision 1 to 2.0's layout by a change of wires and vias alone (Sticky lock-lost bit, Releases).
 
 Terms
 -----
@@ -349,11 +349,11 @@ Release 1.1 had no spare cells, so the ECO of 1.2 needed new base layers. Releas
 
 The inputs of each spare cell are tied low through a tie cell of its own, one tie cell a spare cell, and every output is left open. A change then cuts one tie net and leaves the others as they are. The flop's scan input and enable are stitched like any other flop's, so its Q drives the next scan input.
 
-The spare flops run on the free clock, while most of the units that they serve sit behind clock gates (lanes, header table words, the correlator, the metric unit and the frame bus's data). A spare flop that must keep its state while its unit is gated therefore takes a MUX2 as a hold multiplexer, and every island holds at least as many multiplexers as flops. Moving a spare flop onto a gated clock in metal would add a sink to a leaf that the kit's fanout limit of 8 already fills, which is a change of the tree.
+The spare flops run on the free clock, while most of the units that they serve sit behind clock gates (lanes, header table words, the correlator, the metric unit and the frame bus's data). A spare flop that must keep its state while its unit is gated therefore takes a MUX2 as a hold multiplexer, and every island of a gated unit holds at least as many multiplexers as flops. The register file runs on the free clock, so its island holds fewer (24 for 36 flops). Moving a spare flop onto a gated clock in metal would add a sink to a leaf that the kit's fanout limit of 8 already fills, which is a change of the tree.
 
 Islands are sized by unit, because a change stays in the units that it touches, and the north and south bands are about 1.9 mm apart across SRAM strips that only Metal5 crosses. A spare cell far from its logic would cost a long wire on the one layer that the strips leave.
 
-- The register file. 1.2's change put 32 of its 33 flops there, with 104 logic cells and 42 data buffers (the run record of R18). 56 of those logic cells are complex (a22oi, or4, a21oi, nor3, o21ai), which take two or three two-input gates each, and the count's 16 bits need 16 XOR2, so the change needs about 195 two-input gates besides its inverters. The island holds 36 flops, 240 two-input gates (16 of them XOR2 and 24 MUX2), 24 inverters, 52 buffers and 4 delay cells, a quarter more than that change in each kind.
+- The register file. 1.2's change put 32 of its 33 flops there, with 104 logic cells and 42 data buffers (the run record of R18). 56 of those logic cells are complex (a22oi, or4, a21oi, nor3, o21ai), which take two or three two-input gates each, and the count's 16 bits need 16 XOR2, so the change needs about 195 two-input gates besides its inverters. The island holds 36 flops, 240 two-input gates (16 of them XOR2 and 24 MUX2), 24 inverters, 52 buffers and 4 delay cells: a quarter more gates and buffers than that change, an eighth more flops and as many XOR2.
 - The register port, whose ``reg_clk`` flops sit by the west-edge pins, 2.3 mm from the register file: its own island of 8 flops on ``reg_clk`` and its synchronized reset, so that a change there stays in chain 15 and on its own clock.
 - The correlator, with the slot former, timing loop and mode controller beside it in the south band: 16 flops, 64 gates (20 of them MUX2), 16 buffers and 2 delay cells, a third of 1.2's change.
 - The metric unit, the elastic buffer, the frame bus, each lane row's header table copy, and each pair of lanes in a row (columns 0 and 1, and 2 and 3): 8 flops, 32 gates (10 of them MUX2) and 8 buffers each.
@@ -420,7 +420,7 @@ With 12 lanes the islands hold 156 flops (148 on ``clk``, 8 on ``reg_clk``), 744
 
 The spare stage (``flow/spares.tcl``) follows the power grid. It finds the lane SRAMs, the templates, the elastic buffer's SRAMs, the core, the side pins' span and the ``reg_*`` pins by query. Each island's near edge stands ``spare_island_gap`` (20 um) from the edge of the macro or stage that it stands by, or its centre on the point that the table names. It places the cells row by row, each tie cell beside its cell, and fails if an island overlaps another, a macro or a macro's halo. The cells are marked FIRM, so that global placement, the tree's legalization, repair and filling leave them where they are. The floorplan runs no tie repair. Spare gates, buffers, delay and tie cells and the revision ties are do-not-touch from the floorplan's first step, ahead of its buffer removal, and the spare stage makes their tie nets and the revision bits' nets do-not-touch too, so that every repair passes them over. Synthesis keeps them because each cell is marked ``keep`` in the RTL. The flops are not do-not-touch, since the tree builder must connect their clock pins. They are placed before the clock tree, so the tree gives them leaves of at most eight flops and counts them in the skew, and the scan stitching puts them into the chains of their clocks.
 
-``make spare-report`` lists each island with its cells and place from the final layout and holds it to the table: every cell of the table in its island, fixed where the spare stage put it, each cell's inputs on its own tie cell, each gate output open, and each flop's clock, reset, scan enable and scan input connected. It also holds each revision bit's tie pair in place, with the tie-low output on exactly one gate input.
+``make spare-report`` lists each island with its cells and place from the final layout and holds it to the table: every cell of the table in its island, fixed where the spare stage put it, each cell's inputs on its own tie cell, each gate output open, and each flop's clock, reset, scan enable and scan input connected. It also holds each revision bit's tie pair in place, with the tie-low output on exactly one gate input. After a metal-only change it reads the ECO's list of the spares that it took and the metal field that it set (``make metal-eco-spare-report``): each used cell must drive a load and have left its tie on its used inputs, every other spare is held as above, and each bit's tie-high or tie-low output, as the field gives, reaches exactly one gate. It lists the spares used and left in each island.
 
 The read multiplexer of the register file must leave room for a spare register part, so that a later register can be read through a fifth registered part ORed in the answering cycle, as 1.2's count was. The slack of the paths into the read parts' registers is given in the run record of 2.0.
 
@@ -437,6 +437,198 @@ To flip bit i to 1 in a later metal-only release, the ECO changes exactly one co
 No cell is added, removed or moved, fill cells included, so the change passes the sign-off's ``frozen`` check with ``base_layers``. Flipping a bit back to 0 is the same change the other way. Because the two cells stand side by side, the rerouted net is as long as before to within the width of one cell.
 
 A metal-only ECO is a change of function, so it follows the requirements' rule for ECOs. Its RTL change is a patch in ``eco/`` on a copy (for the revision, the ``VALUE`` parameter of the bit's ``ppm_metal_tie``), with the bench's and the model's expected ``REVISION`` in the same patch, and the patched RTL is resynthesized for the equivalence checks. Its sign-off configuration keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against 2.0's final layout. The router also moves wires of neighbouring nets when it routes a changed one, so the ECO routes the changed nets with every other net held (the held nets made special wires in a scratch session, as the sign-off's notes on ECOs describe), its goals are 0 cells added, removed and moved and the count of nets that it changes, and the timing is signed off again. The layout holds fill cells only, no metal fill, so no fill is redone.
+
+Sticky lock-lost bit (release 2.1)
+----------------------------------
+
+Release 2.1 adds ``STATUS[14]``, lock lost (sticky), and sets the metal revision field to 1, as a change of wires and vias on 2.0's final layout (the DEF written after the final stage's second south VDD strap). Nothing else changes. The LINZ-PPMRX interface gives the function (Lock losses, Requests that meet). The change is a patch in ``eco/`` on a copy of the RTL, and ``flow/metal_eco.tcl`` makes it on the layout (Releases).
+
+The function is built from cells of the register file's island ``u_spare_regs`` only:
+
+- The bit is spare flop 0. Its next state is ``lock_lost | (Q & !(clear & wdata[14]))``, with ``clear`` high for a write to ``STATUS_CLR``. It takes three gates: NAND2 (``clear``, ``wdata[14]``), AND2 (Q, NAND), OR2 (AND, ``lock_lost``). The flop is on ``clk``, on the tree and in its scan chain from 2.0, and on the synchronized ``rst_n``, so ``reg_rst_n`` and ``fb_rst_n`` leave it.
+- The bit is read through a fifth registered part of the read multiplexer, the room that Spare cells left for it, on spare flop 35. Its next state is ``valid ? (STATUS address & Q0) : Q35``, one MUX2 and two AND2 (the STATUS address from two partial decodes, then with the bit). An OR2 joins Q35 to the count's part, bit 14, in the answering cycle. Like the other parts it loads at every access, writes too, and the answer takes the parts only for a read (``read_busy``), so a write to ``STATUS`` still returns 0.
+- The revision field's bit 0 moves from ``u_metal_revision[0].u_bit.u_low/L_LO`` to ``u_high/L_HI`` (Metal revision).
+
+The fifth part is chosen over the register part because of where the cells are. The register part's bit 14 and its read register sit at (1,858, 38) um, 400 to 600 um west of the island, so a spare gate in that path would add about 1 mm of wire to one of the register part's paths. The answering cycle's OR of bit 14 (``u_regport.u_core._381_``) and ``core_rdata[14]`` stand at (2,269, 265) um, 100 um north of the island, beside ``LOCK_LOSSES``'s part. The only net of 2.0 that carries the whole STATUS address decode, ``u_regs._0922_``, lies on the register part's critical decode 800 um away. Loading it cost 0.9 ns of the register part's setup slack on the estimate below (-0.136 to -1.038 ns), so the address is decoded in the island from two partial decodes that end beside it.
+
+Nets of 2.0 that the change joins, named in 2.0's final netlist. Each was found by random simulation of that netlist against its function, and the sign-off's ``equiv`` proves the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Driver, place (um)
+   * - ``net15556``
+     - write to ``STATUS_CLR`` (as for bits 7:4)
+     - inv_4, (2,270, 238)
+   * - ``_6023_``
+     - ``access_wdata[14]``
+     - inv_1, (2,475, 208)
+   * - ``_2362_``
+     - ``lock_lost``, the correlator's loss pulse
+     - ``u_corr.lock_lost`` Q, (2,303, 83)
+   * - ``_6002_``
+     - ``access_valid``
+     - inv_2, (2,285, 265)
+   * - ``net21826``
+     - ``access_addr[11:4]`` = 0
+     - and2_1, (2,241, 193)
+   * - ``net21010``
+     - ``access_addr[3:0]`` = 8
+     - buf_1, (2,476, 204)
+   * - ``_0667_``
+     - ``read_losses_q[14]``
+     - its flop, (2,325, 276)
+
+The spare cells are taken by query in the ECO script: for each function, in the order of the table, the free cell of the right type in ``u_spare_regs`` (every used input still on its own tie cell) whose centre is nearest, by the sum of Manhattan distances, to the cells that it joins and the spares taken before it, the lower name on a tie (``g_or[14]`` and ``g_or[17]`` tie for the first pick). The script writes the table to its report and stops if a pick differs from this table, which the RTL patch follows for the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cell
+     - Place (um)
+   * - answer OR, bit 14
+     - ``g_or[14]``, or2_1
+     - (2,272.6, 160.7)
+   * - read register of the bit (flop 35)
+     - ``g_flop[35]``, sdfrbpq_1
+     - (2,262.5, 130.4)
+   * - read hold multiplexer
+     - ``g_mux[18]``, mux2_1
+     - (2,269.0, 138.0)
+   * - sticky bit (flop 0)
+     - ``g_flop[0]``, sdfrbpq_1
+     - (2,282.6, 107.7)
+   * - bit and STATUS address
+     - ``g_and[28]``, and2_1
+     - (2,272.6, 96.4)
+   * - STATUS address
+     - ``g_and[27]``, and2_1
+     - (2,267.8, 96.4)
+   * - set OR
+     - ``g_or[17]``, or2_1
+     - (2,287.0, 160.7)
+   * - hold AND
+     - ``g_and[31]``, and2_1
+     - (2,287.0, 96.4)
+   * - clear NAND
+     - ``g_nand[48]``, nand2_1
+     - (2,287.7, 145.5)
+
+Every moved pin, with its old and new net (the spares' pins are ``u_spare_regs.NAME.u_cell/PIN``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Old net
+     - New net
+   * - ``g_nand[48]`` A, B
+     - its tie ``_0221_``
+     - ``net15556``, ``_6023_``
+   * - ``g_and[31]`` A, B
+     - its tie ``_0661_``
+     - ``_0030_`` (flop 0 Q), ``_0222_`` (NAND out)
+   * - ``g_or[17]`` A, B
+     - its tie ``_0191_``
+     - ``_0662_`` (AND out), ``_2362_``
+   * - ``g_flop[0]`` D
+     - its tie ``_0066_``
+     - ``_0192_`` (OR out)
+   * - ``g_and[27]`` A, B
+     - its tie ``_0641_``
+     - ``net21826``, ``net21010``
+   * - ``g_and[28]`` A, B
+     - its tie ``_0651_``
+     - ``_0642_`` (address), ``_0030_``
+   * - ``g_mux[18]`` S, A0, A1
+     - its tie ``_0547_``
+     - ``_6002_``, ``_0012_`` (flop 35 Q), ``_0652_``
+   * - ``g_flop[35]`` D
+     - its tie ``_0048_``
+     - ``_0548_`` (multiplexer out)
+   * - ``g_or[14]`` A, B
+     - its tie ``_0163_``
+     - ``_0667_``, ``_0012_``
+   * - ``u_regport.u_core._381_`` D
+     - ``_0667_``
+     - ``_0164_`` (answer OR out)
+   * - ``u_metal_revision[0].u_bit.u_low`` L_LO
+     - ``_6171_``
+     - none
+   * - ``u_metal_revision[0].u_bit.u_high`` L_HI
+     - ``u_metal_revision[0].u_bit._1_``
+     - ``_6171_``
+
+That changes 27 nets: the 9 tie nets, the 9 spare outputs (the flops' Q nets already reached the next scan input), the 7 nets of 2.0 in the table above, the revision bit's net, and the tie-high's own net, which is left without a pin and removed. This count is the ECO's ``nets_rerouted`` goal.
+
+Before any route, the new paths were timed on 2.0's final layout with these connections made and every wire estimated from the pins' places, in ``func`` mode with 0.2 ns setup and 0.05 ns hold uncertainty and 5% OCV, one corner a session (``make metal-eco-estimate``). The same estimate of 2.0 and 2.0's sign-off parasitics stand beside them. The estimate reads 0.6 to 0.8 ns of setup below the extraction on 2.0's paths, and hold alike, because it takes every wire, the clock tree's too, from pin places, so only the difference between the two estimate columns counts. Rows "through" a net give the worst path through any load of that net of 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 2.1 estimate, setup slow / hold fast
+     - 2.0 estimate
+     - 2.0 sign-off (R19's parasitics)
+   * - into the sticky bit's D
+     - +0.910 / +0.357
+     - tied
+     - tied
+   * - into the read register of the bit
+     - +1.944 / +0.286
+     - tied
+     - tied
+   * - bit 14 of the answer, through the new OR
+     - +4.650 / +0.428
+     - none
+     - none
+   * - bit 14 of the answer, worst
+     - +1.422 / +0.265
+     - +1.422 / +0.265
+     - +2.024 / +0.265
+   * - register part, worst bit
+     - -0.136 / +0.267
+     - -0.136 / +0.267
+     - +0.659 / +0.268
+   * - through ``net15556`` (write to ``STATUS_CLR``)
+     - +0.794 / +1.112
+     - +0.902 / +1.171
+     - +1.555 / +1.069
+   * - through ``_6023_`` (``wdata[14]``)
+     - +1.695 / +1.259
+     - +2.158 / +1.162
+     - +1.466 / +1.254
+   * - through ``_2362_`` (``lock_lost``)
+     - +3.935 / +0.279
+     - +3.979 / +0.267
+     - +3.928 / +0.240
+   * - through ``_6002_`` (``access_valid``)
+     - +0.840 / +0.765
+     - +0.973 / +0.766
+     - +1.491 / +0.675
+   * - through ``net21826`` (address 11:4 zero)
+     - +0.324 / +0.832
+     - +0.499 / +0.951
+     - +1.256 / +0.908
+   * - through ``net21010`` (address 3:0 eight)
+     - +0.216 / +1.301
+     - +0.535 / +1.252
+     - +0.820 / +1.009
+   * - through ``_0667_`` (count part, bit 14)
+     - +4.650 / +0.246
+     - +5.056 / +0.214
+     - +5.032 / +0.213
+
+The change costs at most 0.32 ns of setup through the nets that it joins (``net21010``, whose buf_1 drives 300 um more), where 2.0 has 0.8 ns or more on extraction, and no hold. No buffer or delay cell of the island is needed, so none is taken. Setup at the fast corner, hold at the slow one and ``shift`` mode are left to the sign-off, which times every mode at both corners on 2.1's extraction.
+
+The sticky bit's worst path starts at ``access_addr`` through the write decode of ``STATUS_CLR``, not at ``lock_lost``. The sign-off's slack of every new path on 2.1 is in the run record of 2.1.
+
+Only the changed nets are routed, with every other net held: in a scratch session from 2.0's final DEF every other net is made special, its wires and vias copied as special shapes, and the changed nets' old wires are removed and routed again on Metal2 and Metal3 (pin access on Metal1). ``scripts/eco_splice.py`` then copies their new entries into the final DEF and leaves every other line as it was but the count of nets, so cells, fill, vias and the held nets' wires are unchanged. It fails if a changed net uses a via that the start DEF does not define alike, or if any other net's connections differ. No cell is added, removed, moved or resized, and no metal fill is redone, since the layout holds none.
+
+The router routes a changed net whole, so the old routes of six long nets leave their Metal4 segments and two of them (``net15556`` and ``_6171_``) their Metal5 segments. The new wires use Metal1 to Metal3 only, and no changed net needs Metal4 or above. 2.1 therefore changes the masks of Metal1 to Metal5 and Via1 to Via4, and leaves TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer. A route that kept the old branches of those six nets and added only the new ones would leave Metal4, Metal5, Via3 and Via4 as well. Two ways were tried in the scratch session and failed. With the old wires left regular, the router ripped them up and routed the nets again on Metal2 and Metal3. With the old wires made special shapes of their own nets, it found no access point on 19 pins of those nets, which the fixed shapes shut in. A route of the new branches alone, from a pin of the old route, is not made.
 
 Outline and pins
 ----------------
@@ -476,7 +668,10 @@ Releases
      - 02dcae4
      - ``make signoff`` at that commit: 1.1, then the functional ECO of ``eco/`` on its routed layout
    * - 2.0
+     - 7b965e3
+     - ``make signoff`` in this tree builds it first: the flow from RTL to GDS, with the spare stage
+   * - 2.1
      - this plan
-     - ``make signoff``: the flow from RTL to GDS, with the spare stage
+     - ``make signoff``: 2.0, then the metal-only ECO of ``eco/`` on 2.0's final layout (Sticky lock-lost bit)
 
-The functional ECO of 1.2 (``eco/``, ``flow/eco1.tcl`` and their targets and configuration) has left the current tree, because its patches no longer apply once the counter is in ``rtl/``, and it started from 1.1's routed layout, not 2.0's. Its run records stay in ``runs/``. That ECO also removed fill, legalized and repaired, which change base layers, so it could not serve a metal-only change. A later metal-only ECO on 2.0 gets a script of its own that only reconnects spare cells and tie pins and routes the changed nets (Metal revision), and is judged by a sign-off configuration with a ``[frozen]`` table that keeps ``base_layers``.
+The functional ECO of 1.2 (``eco/``, ``flow/eco1.tcl`` and their targets and configuration) has left the current tree, because its patches no longer apply once the counter is in ``rtl/``, and it started from 1.1's routed layout, not 2.0's. Its run records stay in ``runs/``. That ECO also removed fill, legalized and repaired, which change base layers, so it could not serve a metal-only change. The metal-only ECO of 2.1 has a script of its own that only reconnects spare cells and tie pins and routes the changed nets, and is judged by ``signoff/ppmrx_2v1.toml``, whose ``[frozen]`` table keeps ``base_layers`` against 2.0's final DEF of the same build. Its RTL, bench, model and case changes are patches in ``eco/`` that ``make metal-eco-src`` applies to a copy, so ``rtl/`` and the flow's scripts stay those of 2.0 and ``make`` rebuilds 2.0's database.
