@@ -429,9 +429,9 @@ Metal revision
 
 ``REVISION[7:0]`` comes from eight ``ppm_metal_tie`` wrappers, ``u_metal_revision[i].u_bit`` for bit i. Each holds a tie-high cell (``u_high``, sg13g2_tiehi, pin ``L_HI``) and a tie-low cell (``u_low``, sg13g2_tielo, pin ``L_LO``), and 2.0 connects the bit's net to ``L_LO``. Both cells are kept in every release and are do-not-touch, and the spare stage places each pair side by side in the register file's island.
 
-To flip bit i to 1 in a later metal-only release, the ECO changes exactly one connection, on the net of ``u_metal_revision[i].u_bit.u_low/L_LO`` (it has one other pin, an input of the register part's multiplexer):
+To flip bit i to 1 in a later metal-only release, the ECO moves the net of ``u_metal_revision[i].u_bit.u_low/L_LO`` (it has one other pin, an input of the register part's multiplexer) and swaps the tie outputs:
 
-- disconnect ``u_low/L_LO`` from the net and connect ``u_high/L_HI`` to it;
+- disconnect ``u_low/L_LO`` from the net and connect ``u_high/L_HI`` to it, and put ``u_low/L_LO`` on the net of one pin that ``u_high/L_HI`` leaves, so that neither cell is left without a connection;
 - destroy the net's wires and vias and route it again, with every other net held.
 
 No cell is added, removed or moved, fill cells included, so the change passes the sign-off's ``frozen`` check with ``base_layers``. Flipping a bit back to 0 is the same change the other way. Because the two cells stand side by side, the rerouted net is as long as before to within the width of one cell.
@@ -555,14 +555,14 @@ Every moved pin, with its old and new net (the spares' pins are ``u_spare_regs.N
    * - ``u_regport.u_core._381_`` D
      - ``_0667_``
      - ``_0164_`` (answer OR out)
+   * - ``u_metal_revision[0].u_bit.u_high`` L_HI
+     - ``u_metal_revision[0].u_bit._1_`` (its own net)
+     - ``_6171_``
    * - ``u_metal_revision[0].u_bit.u_low`` L_LO
      - ``_6171_``
-     - none
-   * - ``u_metal_revision[0].u_bit.u_high`` L_HI
      - ``u_metal_revision[0].u_bit._1_``
-     - ``_6171_``
 
-That changes 27 nets: the 9 tie nets, the 9 spare outputs (the flops' Q nets already reached the next scan input), the 7 nets of 2.0 in the table above, the revision bit's net, and the tie-high's own net, which is left without a pin and removed. This count is the ECO's ``nets_rerouted`` goal.
+That changes 27 nets: the 9 tie nets, the 9 spare outputs (the flops' Q nets already reached the next scan input), the 7 nets of 2.0 in the table above, the revision bit's net, and the tie-high's own net of one pin, which the tie-low's output takes, so that no net is removed and both tie cells stay connected (the sign-off counts a cell with no connection as removed, as its first run on 2.1 showed). This count is the ECO's ``nets_rerouted`` goal. The sign-off counts 26 of them as rerouted, since the one-pin net has no wire before or after.
 
 Before any route, the new paths were timed on 2.0's final layout with these connections made and every wire estimated from the pins' places, in ``func`` mode with 0.2 ns setup and 0.05 ns hold uncertainty and 5% OCV, one corner a session (``make metal-eco-estimate``). The same estimate of 2.0 and 2.0's sign-off parasitics stand beside them. The estimate reads 0.6 to 0.8 ns of setup below the extraction on 2.0's paths, and hold alike, because it takes every wire, the clock tree's too, from pin places, so only the difference between the two estimate columns counts. Rows "through" a net give the worst path through any load of that net of 2.0.
 

@@ -253,25 +253,23 @@ move_pin $answer_or A $losses_net
 move_pin $answer_or B $read_q_net
 move_pin $answer_gate [[$answer_pin getMTerm] getName] $answer_net
 
-# Metal revision 1: bit 0's net moves from the tie-low to the tie-high cell beside it.
+# Metal revision 1: bit 0's net moves from the tie-low to the tie-high cell beside it, and the tie-low
+# output takes the tie-high's own net of one pin, so that both cells keep a connection.
 set revision_low [find_iterm {u_metal_revision[0].u_bit.u_low} L_LO]
 set revision_high [find_iterm {u_metal_revision[0].u_bit.u_high} L_HI]
 set revision_net [$revision_low getNet]
 set high_net [$revision_high getNet]
-if {$high_net ne "NULL"} {
-    if {[llength [$high_net getITerms]] != 1} {
-        error "ECO: the tie-high output of revision bit 0 drives a load"
-    }
-    $revision_high disconnect
-    dict set changed [plain [$high_net getName]] 1
-    puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_high L_HI [plain [$high_net getName]] -]
-    odb::dbNet_destroy $high_net
+if {$high_net eq "NULL" || [llength [$high_net getITerms]] != 1} {
+    error "ECO: the tie-high output of revision bit 0 is not alone on a net of its own"
 }
+$revision_high disconnect
 $revision_low disconnect
 $revision_high connect $revision_net
+$revision_low connect $high_net
+dict set changed [plain [$high_net getName]] 1
 dict set changed [plain [$revision_net getName]] 1
-puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_low L_LO [plain [$revision_net getName]] -]
-puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_high L_HI - [plain [$revision_net getName]]]
+puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_high L_HI [plain [$high_net getName]] [plain [$revision_net getName]]]
+puts $moves [format "%-40s %-6s %-34s %s" u_metal_revision\[0\].u_bit.u_low L_LO [plain [$revision_net getName]] [plain [$high_net getName]]]
 close $moves
 puts [exec cat $report_dir/metal_eco_moves.txt]
 puts "ECO: [dict size $changed] nets change"
