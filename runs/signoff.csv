@@ -17,6 +17,24 @@ ppmrx,setup_slack_ns,0.197524
 ppmrx,synth_cells,113259
 ppmrx,timed_endpoints,165473
 ppmrx,wire_length_um,1.01427e+07
+ppmrx_2v1,bench_ebuf_beats_held,256
+ppmrx_2v1,bench_move_edges,5
+ppmrx_2v1,bench_power_end_ns,188318
+ppmrx_2v1,bench_power_start_ns,174666
+ppmrx_2v1,bench_search_cycles,16742
+ppmrx_2v1,cell_area_um2,2.91351e+06
+ppmrx_2v1,core_area_um2,6.31288e+06
+ppmrx_2v1,die_area_um2,6.4258e+06
+ppmrx_2v1,excepted_endpoints,54318
+ppmrx_2v1,exceptions,16
+ppmrx_2v1,hold_slack_ns,0.119847
+ppmrx_2v1,max_delays_ns,6.666
+ppmrx_2v1,period_ns,6.666
+ppmrx_2v1,power_mw,376.554
+ppmrx_2v1,setup_slack_ns,0.191267
+ppmrx_2v1,synth_cells,113067
+ppmrx_2v1,timed_endpoints,165477
+ppmrx_2v1,wire_length_um,1.01445e+07
 ppmrx_eco1,bench_ebuf_beats_held,256
 ppmrx_eco1,bench_move_edges,5
 ppmrx_eco1,bench_power_end_ns,188318

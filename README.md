@@ -5,9 +5,52 @@ Every 150 MHz cycle it takes 16 photon-count bins from the front end, searches t
 The terminal's 128-bit frame bus passes through it in exactly three cycles.
 It is one flat level, `ppmrx`, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs.
 
-![Routed layout of release 2.0, run R19; the 15 spare-cell islands are framed in cyan](doc/layout.png)
+![Routed layout of release 2.1 (trial M5); the 15 spare-cell islands are framed in cyan and the nine spares that 2.1 uses are marked in magenta](doc/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply in `doc/power.rst`.
+
+## Release 2.1
+
+Release 2.1 adds `STATUS[14]`, lock lost (sticky), and sets `REVISION` to 0x0000_2001, by a change of wires and vias alone on release 2.0's final layout (`doc/plan.rst`, Sticky lock-lost bit; `doc/interface.rst`, Lock losses).
+Nine spare cells of the register file's island are connected, one revision tie pair swaps its outputs, and 27 nets are routed again with every other net held. No cell is added, removed, moved or resized.
+The RTL, bench, model and case changes are patches in `eco/`; `rtl/` and the flow's scripts stay those of 2.0, and `make signoff` builds 2.0 first (`eco/eco.mk`).
+
+**State: 2.1 is signed off by trial M5 but not released.** M5, a full sign-off of 2.1 with `--record` on the layout of commit c6ea62d and the bench patch of this tree, printed SIGNOFF PASS (30 passed; record, rebuilt, levels and faults not applicable) (`runs/m1_m5_release21_trials.rst`).
+The clean-checkout release run R20 (`make signoff`, with `--release` for both releases) has not been run, so no run has yet shown SIGNOFF PASS with `--release` for 2.1, and the views of 2.1 have not been made in a release run's own build.
+
+| Target | Required | 2.1 (M5) | 2.0 (R19) | State |
+|---|---|---|---|---|
+| Sign-off of 2.1 | SIGNOFF PASS with `--release` | SIGNOFF PASS without `--release`, 30 checks | SIGNOFF PASS with `--release`, 31 checks | open: R20 not run |
+| Setup, func | 0 at 6.666 ns | +0.191 slow, +1.602 typical, +2.133 fast | +0.198, +1.602, +2.133 | met; 6 ps below 2.0 at slow (below) |
+| Setup, shift | 0 at 40 ns | +0.837, +3.131, +4.375 | same | met |
+| Hold, both modes | 0 | +0.344, +0.213, +0.120 | same | met |
+| ECO goals | 0 cells added, removed, moved, resized; at most 27 nets rerouted | 0, 0, 0, 0; 26 rerouted (27 changed) | | met |
+| Base layers and top metals | unchanged | `frozen` passes: base layers, TopVia1, TopMetal1, TopVia2, TopMetal2, ports, pins, pin order, outline | | met |
+| Masks changed | fewest possible | Metal1 to Metal5, Via1 to Via4 | | see Open |
+| `REVISION` | 0x0000_2001 | bench passes on the patched RTL and in gate simulation of the ECO netlist | 0x0000_2000 | met |
+| Equivalence | ECO netlist = patched RTL | sign-off `equiv` and `rtl` pass; `make metal-eco-equiv` proves it | | met |
+| IR drop at 1.25 x peak | 2% per rail | peak 0.890%, as 2.0 (2.0's 1.25 x figure: 1.112%; 2.1's supply report not written) | 0.890% | met |
+| Power | | 376.55 mW, as 2.0 | 376.55 mW | |
+| Coverage, mutants | 90%; 85% and 70% | 99.50 / 98.90%; 86.7% and 90% | 99.50 / 98.89%; 86.7% and 85% | met |
+| DRC, LVS | clean | clean (main rules) | clean | met |
+
+The worst setup path of 2.1 at the slow corner is 2.0's (`u_corr.locked` to `u_metric.queue_coef[4]`), 6 ps later because the extraction gives its net `net15181` 3.3 fF more, from rerouted wires beside it; the net itself did not change.
+Own checks run on 2.1's layout and passing: `make metal-eco-check-route`, `metal-eco-spare-report` (9 used, 1,069 left), `metal-eco-outline-check`, `metal-eco-equiv`, `metal-eco-scan-sim` (every chain its 2.0 length), `metal-eco-check-clocks` (with the two final-layout rows of 2.0 in `signoff/pending`, figures unchanged), `metal-eco-xprop-sim`, `metal-eco-current-density` (on M5's first run's IR files), the register-file unit bench and model tests of the patched copy.
+
+| Release | Commit | How it is built | State |
+|---|---|---|---|
+| 1.0 | b3e3cb0 | `make gds` at that commit | signed off (R15) |
+| 1.1 | 5eb02d2 | `make signoff` at that commit | signed off (R17, R18) |
+| 1.2 | 02dcae4 | `make signoff` at that commit | signed off (R18) |
+| 2.0 | 7b965e3 | `make signoff` in this tree builds it first | signed off (R19) |
+| 2.1 | this tree | `make signoff`: 2.0, then the metal-only ECO of `eco/` on 2.0's final DEF | signed off by M5 without `--release`; release run R20 not run |
+
+Open for 2.1:
+
+- R20, the clean-checkout `make signoff`, with its views, `make views-check` and `make pins-check` in its own build, the supply results of 2.1 in `doc/`, and CI's time with the new ECO steps.
+- Metal4, Metal5, Via3 and Via4 change only because the router routes a changed net whole and six of them had Metal4 (two Metal5) in 2.0; keeping their old branches failed in two ways (`runs/m1_m5_release21_trials.rst`, M2).
+- The bench patch is the state of its writer's work when this tree landed: it passes the bench, gate simulation, coverage and mutants, but its own record (each new check seen to fail once on a changed copy, the measured edges of `reset_unlock`, and the testbench notes for 2.1) is not in the tree.
+- Mutant survivors of M5's draw: 12, 21 and 30 (lane, SRAM clock pin and fold logic, none in the new logic); not yet given tests.
 
 ## Release 2.0
 
@@ -32,7 +75,7 @@ Slack is the sign-off's, on extracted parasitics with 5% OCV, 0.2 ns setup and 0
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS with `--release`, 30 checks | R19 | met |
+| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS with `--release`, 31 checks | R19 | met |
 | Main clock, func | 6.666 ns | setup +0.198 ns slow, +1.602 typical, +2.133 fast (1.2: +0.088, +1.435, +1.803) | R19 | met |
 | Shift mode | 40 ns, resets within one main period | setup +0.837 slow, +3.131 typical, +4.375 fast (1.2: +2.044 slow, where the reset bypass binds) | R19 | met |
 | Hold, both modes | 0 ns | +0.344 slow, +0.213 typical, +0.120 fast (1.2: +0.193, +0.107, +0.047) | R19 | met |
@@ -124,5 +167,4 @@ Open:
 - five mutants survive with no test and no proof (10, 20, 28, 93, 97 of 1.1's draw; 11, 20, 28, 93, 97 in R19's): the equivalence checker gave no answer in 900 s on each (`tests/mutants/README.rst`); a 2.0 draw on another layout listed a survivor 101 (`updated` of lane 6's header unit never reset), which has a reason in `tb/README.rst` but no patch
 - the reset-at-a-loss case may place its resets one edge later than its labels say (latency read from the RTL, not measured); the expected result is the same at every edge tried. A loss in the cycle of `reg_rst_n` or `fb_rst_n` and saturation at the top level are not run
 - the sign-off's rtl check rests 16 of its 86,705 compare points (`u_slot.carry_count[3]` and more) on 20,000 random cycles; `make equiv` proves the final netlist equal to the RTL with scan held off
-- no metal-only ECO has been run on 2.0, so the flip of a revision bit and the use of spare cells are planned, not tried
 - not made: the kit's extra DRC rules and density rules; signal-wire current density; dynamic IR drop; a routed top for the views
