@@ -49,7 +49,7 @@ Open for 2.1:
 
 - R20, the clean-checkout `make signoff`, with its views, `make views-check` and `make pins-check` in its own build, the supply results of 2.1 in `doc/`, and CI's time with the new ECO steps.
 - Metal4, Metal5, Via3 and Via4 change only because the router routes a changed net whole and six of them had Metal4 (two Metal5) in 2.0; keeping their old branches failed in two ways (`runs/m1_m5_release21_trials.rst`, M2).
-- The bench patch is the state of its writer's work when this tree landed: it passes the bench, gate simulation, coverage and mutants, but its own record (each new check seen to fail once on a changed copy, the measured edges of `reset_unlock`, and the testbench notes for 2.1) is not in the tree.
+- The bench patch is the state of its writer's work when this tree landed: it passes the bench (16 items), the patched model's tests (132) and the register-file unit bench; an earlier state of it passed gate simulation, coverage and mutants in M5, the committed one has not been run through those. Its own record (each new check seen to fail once on a changed copy, the measured edges of `reset_unlock`, and the testbench notes for 2.1) is not in the tree.
 - Mutant survivors of M5's draw: 12, 21 and 30 (lane, SRAM clock pin and fold logic, none in the new logic); not yet given tests.
 
 ## Release 2.0
