@@ -574,12 +574,16 @@ module ppmrx_tb;
       fail($sformatf("%s: reset for clk edge %0d started after edge %0d", what, reset_edge, clk_cycle));
       return;
     end
+
+    // The edge count moves at the rising edge, so the wait steps on falling edges. A task woken at
+    // the rising edge can read the count before it moves and assert the reset one edge late.
     while (clk_cycle < reset_edge - 1)
-      @(posedge clk);
+      @(negedge clk);
+    if (clk_cycle != reset_edge - 1)
+      fail($sformatf("%s: rst_n asserted after clk edge %0d, expected %0d", what, clk_cycle, reset_edge - 1));
 
     // The feeder stops with the reset and the next pass starts its bins in the first cycle
     // after it, because the frame counter restarts at the first valid bins.
-    @(negedge clk);
     rst_n = 1'b0;
     feed_generation++;
     fe_valid = 1'b0;
