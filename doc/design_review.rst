@@ -352,3 +352,43 @@ Once written, the plan's section on the sticky lock-lost bit was read again agai
      - low
      - The sentences give the islands of gated units and the margin by kind.
      - plan, Spare cells
+
+Release 2.1 completion
+----------------------
+
+The plan to finish 2.1 (the bench in its final state, a route of the new branches alone so that fewer masks change, and the clean-checkout release run) was read against the requirements, the plan's Spare cells, Metal revision and Sticky lock-lost bit sections, the ECO scripts and splice, the bench patch, the trial records and the sign-off's notes on ECOs and its ``frozen`` check. Nothing was run for the reading. These findings changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - K1
+     - Branch targets taken before the leaving wires are removed. The revision net's two tie pins sit side by side, so the nearest point to ``L_HI`` is ``L_LO``'s pin, and a branch there joins tie-high to tie-low. A branch to ``L_LO``'s via is left open once that via goes, and removing every wire that served ``L_LO`` alone on a net of two pins removes the whole route, Metal5 included. On ``_0667_`` the nearest point to the new OR's input is ``_381_`` D, the pin that leaves.
+     - high
+     - The trim removes the leaving wires first and takes targets only from what stays, never a leaving pin. A pin swap on a route of two pins cuts only the via onto the leaving pin, and the joining pin is routed to the cut end.
+     - ``scripts/eco_trim.py`` report of trial M6 (``_6171_``: one via removed, the cut end the target; ``_0667_``: five statements removed, target on the kept Metal3); sign-off ``lvs``, ``routing`` and ``frozen`` on M6; ``REVISION`` = 0x0000_2001 in gate simulation of the ECO netlist
+   * - K2
+     - A fix of the reset wait in ``tb/`` breaks the bench patch, whose hunk on ``reset_at_loss`` removes the old wait line, so ``metal-eco-src`` stops, CI fails at the ECO's equivalence and ``make signoff`` fails 2.1.
+     - high
+     - The ``tb/`` fix lands first, the patch is rebuilt against it, the fail-once runs are repeated on the rebuilt patch, and ``make metal-eco-src`` is seen to apply it in a clean clone before the release run.
+     - CI on the commit of the rebuilt patch; release run R20
+   * - K3
+     - A branch routed as a net of its own that ends on a held shape of another net stops short or marks a short, and the scratch session never sees the rules of one net (minimum step, enclosure) at the junction, while the route check read the scratch session's count.
+     - medium
+     - The target is a pin shape of the branch net, cut out of the held copy. The router's own checker counts violations on the spliced DEF, in the final session.
+     - ``make metal-eco-check-route`` on the spliced layout (seen to fail on a spliced DEF with one added via, M6); sign-off ``routing`` and ``drc``
+   * - K4
+     - The plan had the splice fail on unreached pins, open ends and touching nets, a geometric trace of opens and shorts that repeats the sign-off's ``routing`` and ``lvs`` checks.
+     - medium
+     - The splice keeps to connection lists and via definitions and lists the wires it removed and added. Opens, shorts and junction rules are judged by the sign-off.
+     - ``signoff run --only routing,lvs,drc,antenna,frozen`` on M6, then the full sign-off
+   * - K5
+     - Mutant survivors named by numbers of two draws: 2.0's draw numbers 1.1's mutant 10 as 11, and three of M5's survivors are the same changes as three of R19's, so a test could aim at the wrong mutant and a survivor be counted twice.
+     - low
+     - Each survivor is named by its draw, file, line and change, and each distinct change gets a test or stays listed with its reason.
+     - the survivor table in the testbench notes and R20's record; sign-off ``mutants`` in R20

@@ -626,9 +626,71 @@ The change costs at most 0.32 ns of setup through the nets that it joins (``net2
 
 The sticky bit's worst path starts at ``access_addr`` through the write decode of ``STATUS_CLR``, not at ``lock_lost``. The sign-off's slack of every new path on 2.1 is in the run record of 2.1.
 
-Only the changed nets are routed, with every other net held: in a scratch session from 2.0's final DEF every other net is made special, its wires and vias copied as special shapes, and the changed nets' old wires are removed and routed again on Metal2 and Metal3 (pin access on Metal1). ``scripts/eco_splice.py`` then copies their new entries into the final DEF and leaves every other line as it was but the count of nets, so cells, fill, vias and the held nets' wires are unchanged. It fails if a changed net uses a via that the start DEF does not define alike, or if any other net's connections differ. No cell is added, removed, moved or resized, and no metal fill is redone, since the layout holds none.
+Only the new wiring is routed, and every old wire that the change does not need to touch stays. A
+first session from 2.0's final DEF takes the spares and moves the pins (``flow/metal_eco.tcl``).
+``scripts/eco_trim.py`` then reads each changed net's old route as a graph of its segments and vias,
+cut at every junction, and works in this order:
 
-The router routes a changed net whole, so the old routes of six long nets leave their Metal4 segments and two of them (``net15556`` and ``_6171_``) their Metal5 segments. The new wires use Metal1 to Metal3 only, and no changed net needs Metal4 or above. 2.1 therefore changes the masks of Metal1 to Metal5 and Via1 to Via4, and leaves TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer. A route that kept the old branches of those six nets and added only the new ones would leave Metal4, Metal5, Via3 and Via4 as well. Two ways were tried in the scratch session and failed. With the old wires left regular, the router ripped them up and routed the nets again on Metal2 and Metal3. With the old wires made special shapes of their own nets, it found no access point on 19 pins of those nets, which the fixed shapes shut in. A route of the new branches alone, from a pin of the old route, is not made.
+- For a pin that leaves a net, the wires and vias that served that pin alone are removed, from the
+  pin back to the first junction or remaining pin, so that no stub is left. The nine tie nets lose
+  their whole route, since every input of a taken spare leaves its tie. ``_0667_`` loses the via stack
+  and the 51 um of Metal3 that reached ``_381_`` D.
+- Where the route served the leaving pin and one other pin only, and a pin joins in its place, only
+  the via onto the leaving pin is cut. That is the revision flip: the Via1 onto ``L_LO`` goes, and
+  ``L_HI`` is routed to the Metal2 landing left above it, so the net's run on Metal5 to the register
+  part stays as it was.
+- For a pin that joins a net, the target is the kept segment on Metal1 to Metal3 nearest to it,
+  0.5 um clear of the segment's ends. A target is taken only from what stays, never from a pin that
+  leaves or a shape just removed.
+
+A scratch session (``flow/metal_eco_route.tcl``) reads the connected DEF and holds every net as
+special shapes, the changed nets with what the trim kept. Each net that gains pins gets a branch net,
+which takes the joining pins and a pin shape on its target. That shape is cut out of the held copy, so
+the router reaches it as its own net and never ends on another net's metal. The branches and the
+spare outputs, which had no wire, are routed on Metal2 and Metal3 with pin access on Metal1. The
+router's antenna cure is left out there, because a branch alone has no driver and would count as an
+open gate, and the cure would add diodes. ``scripts/eco_splice.py`` then writes each changed net with
+its connections from the connected DEF, the kept statements and its branch's wiring, and leaves every
+other line of the DEF as it was but the count of nets. It fails if a net outside the list changes its
+connections, if a branch belongs to no changed net that keeps its route, or if a via is not defined
+alike, and it lists every removed and added statement with the masks that it touches
+(``metal_eco_wires.txt``). The router's own checker and the antenna check read the spliced layout,
+where the branches meet the kept wires. Opens, shorts and the rules at those junctions are left to the
+sign-off's ``routing``, ``lvs``, ``drc``, ``antenna`` and ``frozen`` checks. No cell is added, removed,
+moved or resized, and no metal fill is redone, since the layout holds none.
+
+Every branch stays on Metal1 to Metal3, because its pins are on Metal1 and its target on Metal2 or
+Metal3, and no new path needs a faster layer (the estimate above). The removed and added statements
+touch Metal1, Via1, Metal2, Via2 and Metal3 only, so 2.1 changes these five masks and leaves Via3 and
+every layer above it, which the ``frozen`` check holds, and every base layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - Statements removed
+     - Statements added
+   * - Metal1 (via landings)
+     - 28
+     - 26
+   * - Via1
+     - 28
+     - 26
+   * - Metal2
+     - 71
+     - 271
+   * - Via2
+     - 18
+     - 90
+   * - Metal3
+     - 29
+     - 162
+
+The first route of 2.1 (trial M5) routed every changed net whole, so the old routes of six long nets
+lost their Metal4 segments and two of them (``net15556`` and ``_6171_``) their Metal5 segments, and
+Metal1 to Metal5 and Via1 to Via4 changed. Two earlier ways to keep the old wires failed (trial M2):
+left regular, they were ripped up and routed again, and made special shapes of their own nets, they
+shut in 19 of those nets' pins.
 
 Outline and pins
 ----------------

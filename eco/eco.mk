@@ -50,25 +50,33 @@ $(METAL_DIR)/synth/ppmrx.v: $(METAL_DIR)/synth.hash
 	$(call synth_run,$(METAL_DIR)/rtl.f,$(SDC),$@,$(METAL_DIR)/reports,$(METAL_DIR)/logs/synth.log)
 
 # THE ECO ON 2.0'S FINAL LAYOUT
-# A scratch session from the final DEF takes the spares, moves the pins and routes the changed nets with
-# every other net held; their routes are spliced into a copy of the DEF, which a last session reads for
-# the route checks, the database of the views and the netlist.
+# A first session from the final DEF takes the spares and moves the pins. The trim then removes the
+# old wires that served leaving pins alone and picks where each joining pin lands, and a scratch
+# session routes those branches and the nets without old wires, with every other wire held. The
+# splice puts the kept and new wiring into a copy of the DEF, which a last session reads for the
+# route checks, the database of the views and the netlist.
 metal-eco: $(METAL_DIR)/final/ppmrx.v
 metal-eco-gds: $(METAL_DIR)/final/ppmrx.gds
 
 $(METAL_DIR)/route.hash: $(METAL_START) FORCE
 	@mkdir -p $(METAL_DIR)
-	$(call input_hash,$@,$(METAL_START) flow/metal_eco.tcl $(FLOW_COMMON),$(THREADS))
+	$(call input_hash,$@,$(METAL_START) flow/metal_eco.tcl flow/metal_eco_route.tcl scripts/eco_trim.py scripts/eco_splice.py $(FLOW_COMMON),$(THREADS))
 
 $(METAL_DIR)/work/scratch.def: $(METAL_DIR)/route.hash
 	@mkdir -p $(METAL_DIR)/work $(METAL_DIR)/logs
 	BUILD_DIR=$(abspath $(METAL_DIR)) ECO_START_DEF=$(abspath $(METAL_START)) \
 	    $(call pnr_run,flow/metal_eco.tcl,$(METAL_DIR)/logs/metal_eco.log)
-	@cat $(METAL_DIR)/reports/metal_eco_spares.txt $(METAL_DIR)/reports/metal_eco_route.txt
+	@cat $(METAL_DIR)/reports/metal_eco_spares.txt
+	python3 scripts/eco_trim.py --start $(METAL_START) --moves $(METAL_DIR)/reports/metal_eco_moves.txt \
+	    --pins $(METAL_DIR)/reports/metal_eco_pins.txt --plan $(METAL_DIR)/reports/metal_eco_trim_plan.txt \
+	    --kept $(METAL_DIR)/work/kept.txt --report $(METAL_DIR)/reports/metal_eco_trim.txt
+	BUILD_DIR=$(abspath $(METAL_DIR)) $(call pnr_run,flow/metal_eco_route.tcl,$(METAL_DIR)/logs/metal_eco_route.log)
+	@cat $(METAL_DIR)/reports/metal_eco_route.txt
 
 $(METAL_DIR)/final/ppmrx.def: $(METAL_DIR)/work/scratch.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py --start $(METAL_START) --scratch $< --nets $(METAL_DIR)/reports/metal_eco_nets.txt \
-	    --out $@
+	python3 scripts/eco_splice.py --start $(METAL_START) --connected $(METAL_DIR)/work/connected.def --scratch $< \
+	    --nets $(METAL_DIR)/reports/metal_eco_nets.txt --kept $(METAL_DIR)/work/kept.txt --out $@ \
+	    --wires $(METAL_DIR)/reports/metal_eco_wires.txt
 
 $(METAL_DIR)/final.hash: $(METAL_DIR)/final/ppmrx.def FORCE
 	$(call input_hash,$@,$(METAL_DIR)/final/ppmrx.def $(SDC) flow/metal_eco_final.tcl $(FLOW_COMMON))
@@ -91,7 +99,7 @@ $(METAL_DIR)/final/ppmrx.gds: $(METAL_DIR)/gds.hash $(METAL_DIR)/final/ppmrx.v
 # its parasitics at every corner. One corner a session.
 METAL_PATHS := $(METAL_DIR)/reports/paths
 metal_paths = PATHS_CORNER=$(1) PATHS_DEF=$(abspath $(2)) PATHS_SPEF=$(if $(3),$(abspath $(3))) \
-    PATHS_REPORT=$(abspath $(METAL_PATHS))/$(4).txt SDC_FILE=$(abspath constraints/ppmrx_func.sdc) env -u PPMRX_SDC_MODE \
+    PATHS_REPORT=$(abspath $(METAL_PATHS))/$(4).txt SDC_FILE=$(abspath constraints/ppmrx_$(if $(5),$(5),func).sdc) env -u PPMRX_SDC_MODE \
     $(call pnr_run,flow/metal_eco_paths.tcl,$(METAL_DIR)/logs/paths_$(4).log)
 .PHONY: metal-eco-estimate metal-eco-paths
 metal-eco-estimate: $(METAL_DIR)/work/scratch.def
@@ -104,7 +112,7 @@ metal-eco-estimate: $(METAL_DIR)/work/scratch.def
 	$(call metal_paths,slow,$(METAL_START),build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef,base_slow)
 	$(call metal_paths,fast,$(METAL_START),build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef,base_fast)
 	@for name in estimate_slow base_estimate_slow estimate_fast base_estimate_fast base_slow base_fast; do \
-	    sed -n '1,17p' $(METAL_PATHS)/$$name.txt; \
+	    sed -n '1,19p' $(METAL_PATHS)/$$name.txt; \
 	done
 
 metal-eco-paths:
@@ -113,7 +121,9 @@ metal-eco-paths:
 	@set -e; for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	    name=$${corner%%:*}; \
 	    $(call metal_paths,$$name,$(METAL_SIGNOFF_DIR)/layout/final.def,$(METAL_SIGNOFF_DIR)/parasitics/$${corner#*:}.spef,signoff_$$name); \
-	    sed -n '1,17p' $(METAL_PATHS)/signoff_$$name.txt; \
+	    sed -n '1,19p' $(METAL_PATHS)/signoff_$$name.txt; \
+	    $(call metal_paths,$$name,$(METAL_SIGNOFF_DIR)/layout/final.def,$(METAL_SIGNOFF_DIR)/parasitics/$${corner#*:}.spef,signoff_shift_$$name,shift); \
+	    sed -n '1,19p' $(METAL_PATHS)/signoff_shift_$$name.txt; \
 	done
 
 # OWN CHECKS ON THE ECO'S LAYOUT
@@ -212,6 +222,7 @@ metal-eco-signoff:
 	tail -n 1 $(METAL_DIR)/logs/signoff.log; \
 	$(MAKE) --no-print-directory metal-eco-checks || status=1; \
 	$(MAKE) --no-print-directory metal-eco-supply-report || status=1; \
+	$(MAKE) --no-print-directory metal-eco-picture || status=1; \
 	exit $$status
 
 endif

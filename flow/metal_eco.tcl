@@ -275,110 +275,26 @@ puts [exec cat $report_dir/metal_eco_moves.txt]
 puts "ECO: [dict size $changed] nets change"
 write_def $build_dir/work/connected.def
 
-# HELD NETS
-# Every net that the change leaves is made special, its wires and vias copied as special shapes, so
-# that the router sees them as fixed metal and routes only the changed nets. A wire left regular would
-# be ripped up and moved by the router even when marked fixed.
-set itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-set held 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [plain [$net getName]]]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set special [odb::dbSWire_create $net ROUTED]
-        $itr begin $wire
-        while {[$itr next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
+# Pin shapes of every pin on a changed net, placed, for the trim of the old routes.
+set channel [open $report_dir/metal_eco_pins.txt w]
+dict for {name -} $changed {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        set transform [$inst getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                    continue
                 }
-                set box [$via getBBox]
-                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-            } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-        }
-        odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-}
-puts "ECO: $held nets held"
-
-# CHANGED NETS
-# Their old wires go, and each is routed again on the layers below Metal4.
-dict for {name -} $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set eco_top_layer Metal3
-set_routing_layers -signal $min_routing_layer-$eco_top_layer
-set_thread_count $::env(THREADS)
-global_route -allow_congestion -verbose
-file delete $report_dir/metal_eco_drc.rpt
-detailed_route -output_drc $report_dir/metal_eco_drc.rpt -droute_end_iter $droute_end_iter \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $eco_top_layer -verbose 1
-
-# Router violations, one 'violation type' entry each; without the report the count reads "none".
-set violations none
-if {[file exists $report_dir/metal_eco_drc.rpt]} {
-    set violations 0
-    set channel [open $report_dir/metal_eco_drc.rpt]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $channel
-}
-
-# The changed nets' names for the splice, and their routed length by layer.
-set channel [open $report_dir/metal_eco_nets.txt w]
-dict for {name -} $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        puts $channel "$name removed"
-        continue
-    }
-    set lengths {}
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        $itr begin $wire
-        while {[$itr next $shape]} {
-            if {![$shape isVia]} {
-                set layer [[$shape getTechLayer] getName]
-                set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-                dict incr lengths $layer $length
-            } else {
-                dict incr lengths [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getName] 1
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                puts $channel [format "%s %s %s %d %d %d %d" [plain [$inst getName]] [[$iterm getMTerm] getName] \
+                    [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
             }
         }
     }
-    puts $channel "$name routed [llength [$net getITerms]] $lengths"
 }
-close $channel
-set channel [open $report_dir/metal_eco_route.txt w]
-puts $channel [format "%-28s %10s" "router violations" $violations]
-puts $channel [format "%-28s %10d" "nets changed" [dict size $changed]]
-puts $channel [format "%-28s %10d" "nets held" $held]
 close $channel
 
-# The scratch DEF carries only the changed nets' routes to the splice, so the held copies go first.
-foreach net [$block getNets] {
-    if {[$net isSpecial] && ![string match {V[DS][DS]} [$net getName]]} {
-        foreach special [$net getSWires] {
-            odb::dbSWire_destroy $special
-        }
-    }
-}
-write_def $build_dir/work/scratch.def

@@ -31,13 +31,21 @@ report_checks -path_delay min -scenes fast -group_path_count $report_paths -form
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/metal_eco_electrical.txt
 
 # ROUTE SUMMARY
-# The router's count comes from the scratch session; the antenna check reads the spliced layout.
+# The router's own checker reads the spliced layout, where the branches meet the kept wires of their
+# nets; the scratch session never saw those junctions.
+file delete $report_dir/metal_eco_drc.rpt
+drt::check_drc -output_file $report_dir/metal_eco_drc.rpt
 set violations none
-set channel [open $report_dir/metal_eco_route.txt]
-foreach line [split [read $channel] \n] {
-    regexp {^router violations\s+(\S+)} $line -> violations
+if {[file exists $report_dir/metal_eco_drc.rpt]} {
+    set violations 0
+    set channel [open $report_dir/metal_eco_drc.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $channel
 }
-close $channel
 set antennas [check_antennas -report_file $report_dir/metal_eco_antennas.txt]
 set channel [open $report_dir/metal_eco_summary.txt w]
 puts $channel [format "%-28s %10s" "router violations" $violations]

@@ -53,9 +53,11 @@ set rows {
     "through net21826"      {} net21826
     "through net21010"      {} net21010
     "through _0667_"        {} _0667_
+    "through flop 35 Q"     {} u_spare_regs._0012_
+    "through flop 0 Q"      {} u_spare_regs._0030_
 }
 set channel [open $::env(PATHS_REPORT) w]
-puts $channel "# $corner corner, $source"
+puts $channel "# $corner corner, [file rootname [file tail $::env(SDC_FILE)]], $source"
 puts $channel [format "%-22s %10s %10s  %s" path setup_ns hold_ns worst_setup_start]
 foreach {label end through} $rows {
     set options {}
