@@ -346,6 +346,12 @@ Requests that meet
      - Refused: a write is dropped, a read returns 0, and ``STATUS[5]`` is set. The correlator is not disturbed.
    * - Register access during ``rst_n``
      - Not acknowledged until the reset ends, then performed once.
+   * - Register write whose access edge has passed when ``rst_n`` is asserted, with its acknowledge not yet at the host
+     - Performed again when the reset ends, and acknowledged then. The reset has undone the first access, so the write acts once, from the release: a ``SEARCH`` starts one search after the reset and ``STATUS[6]`` stays clear, and a ``STATUS_CLR`` finds its bits already cleared by the reset (``STATUS[14]`` reads 0 afterwards, and the next loss sets it).
+   * - Register write whose acknowledge has reached the host when ``rst_n`` is asserted
+     - Not performed again. The reset undoes it, as it undoes every access made before it, so no search runs after the reset. The acknowledge may arrive while ``rst_n`` is still asserted.
+   * - Register read whose access edge has passed when ``rst_n`` is asserted, with its acknowledge not yet at the host
+     - Open defect of 2.0 and 2.1 (below): the host may take the acknowledge of the first access with read data that the reset has cleared, so the read returns 0.
    * - Register access during ``reg_rst_n``
      - Ignored. A request cut by ``reg_rst_n`` is either completed as requested or not performed.
    * - ``SEARCH`` written while a search is busy
@@ -377,6 +383,21 @@ Requests that meet
      - The write clears the bit with the loss, as a read at d + 2 returns it. ``STATUS[14]`` reads 0 afterwards.
 
 In these rows "afterwards" means at every later access edge until the next loss is counted.
+
+Firmware never sees a write act twice, because ``rst_n`` clears every register that a write changes, the
+template SRAMs aside, and a template write performed again writes the same word. A write made shortly
+before a reset may be undone by it, as before. In simulation (the 2.1 testbench's ``SEARCH`` sweep) a
+reset first seen 1 to 19 ``clk`` edges after the access edge of a ``SEARCH`` write gave one search after
+the release, and one seen 20 edges or later gave none, the boundary depending on the phase of ``reg_clk``.
+
+A register read cut the same way is a defect of releases 2.0 and 2.1. In a probe copy of the 2.1
+testbench, a ``REVISION`` read whose access edge came 10 to 19 ``clk`` edges before ``rst_n`` was first
+seen was acknowledged after the release with data 0 in place of 0x0000_2001. The host takes the
+acknowledge of the first access, which had entered its synchronizer before the reset, together with the
+read data that the reset had cleared. Firmware that reads a register around an ``rst_n`` it asserts
+itself must wait for the acknowledge before asserting ``rst_n``, or read again after the release. The
+bench does not check this case, because a check would fail on both releases, and the RTL of 2.0 stays
+as released.
 
 Releases
 --------

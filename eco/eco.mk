@@ -15,7 +15,8 @@ METAL_SIGNOFF_DIR := build/signoff/ppmrx_2v1
 ifneq ($(abspath $(METAL_DIR)),$(abspath $(BUILD)))
 
 # PATCHED SOURCES
-# The copy is made again whenever a patch or a patched tree changes, never edited in place.
+# The copy is made again whenever a patch or a patched tree changes, never edited in place. The patched
+# generator writes the copy's cases, so the patch carries no generated files.
 METAL_TREE_FILES = $(shell find $(METAL_TREES) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | sort)
 .PHONY: metal-eco-src metal-eco-synth metal-eco metal-eco-gds
 metal-eco-src: $(METAL_SRC)/.done
@@ -31,8 +32,9 @@ $(METAL_SRC)/.done: $(METAL_DIR)/src.hash
 	cp -r $(METAL_TREES) $(METAL_SRC)/
 	find $(METAL_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	set -e; for patch in $(METAL_PATCHES); do \
-	    patch -d $(METAL_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; \
+	    patch -d $(METAL_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch; \
 	done
+	python3 $(METAL_SRC)/model/gen_cases.py > $(METAL_DIR)/gen_cases.log
 	touch $@
 
 # SYNTHESIS OF THE PATCHED RTL
