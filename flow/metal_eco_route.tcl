@@ -222,8 +222,10 @@ set eco_top_layer Metal3
 set_routing_layers -signal $min_routing_layer-$eco_top_layer
 set_thread_count $::env(THREADS)
 global_route -allow_congestion -verbose
+# Options of the router that only one tool has come from the tool layer (ECO_ROUTE_OPTIONS).
+set route_options [expr {[info exists ::env(ECO_ROUTE_OPTIONS)] ? $::env(ECO_ROUTE_OPTIONS) : ""}]
 detailed_route -droute_end_iter $droute_end_iter -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $eco_top_layer -skip_antennas -verbose 1
+    -top_routing_layer $eco_top_layer {*}$route_options -verbose 1
 
 # Routed length by layer of every net with new wiring, and the branch nets for the splice.
 set channel [open $report_dir/metal_eco_nets.txt w]
