@@ -661,8 +661,9 @@ moved or resized, and no metal fill is redone, since the layout holds none.
 
 Every branch stays on Metal1 to Metal3, because its pins are on Metal1 and its target on Metal2 or
 Metal3, and no new path needs a faster layer (the estimate above). The removed and added statements
-touch Metal1, Via1, Metal2, Via2 and Metal3 only, so 2.1 changes these five masks and leaves Via3 and
-every layer above it, which the ``frozen`` check holds, and every base layer:
+touch Metal1, Via1, Metal2, Via2 and Metal3 only (``metal_eco_wires.txt`` of trial M6 and of R20, the
+same layout), so 2.1 changes these five masks and leaves Via3 and every layer above it, which the
+``frozen`` check holds, and every base layer:
 
 .. list-table::
    :header-rows: 1

@@ -89,4 +89,37 @@ commit, 51 min at ``-j 4``):
      - +0.266 / +0.137
 
 Not run in M6: the rest of the sign-off (timing, equivalence, bench, gate simulation, power and IR).
-M7 below runs it.
+
+M7: full sign-off of the M6 layout, cut short
+---------------------------------------------
+
+M7 was ``signoff run signoff/ppmrx_2v1.toml --record -j 6`` on the M6 layout of commit 1d19f40, with the
+sources of the earlier bench patch still in the build's copy. It ended without a verdict after 1,471 s,
+when the session's processes were stopped, and recorded nothing. Every check that had finished passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  frozen       13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+
+Not finished in M7: DRC, LVS and routing (which M6 passed on the same layout), gate simulation,
+mutants, power, IR, goals and record. It was not run again: the release run R20 signs off this layout
+with the final bench (``runs/r20_release.rst``), and the rows of ``ppmrx_2v1`` in ``runs/signoff.csv``
+stay those of M5, within 2% of M6's wire length.

@@ -5,52 +5,59 @@ Every 150 MHz cycle it takes 16 photon-count bins from the front end, searches t
 The terminal's 128-bit frame bus passes through it in exactly three cycles.
 It is one flat level, `ppmrx`, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs.
 
-![Routed layout of release 2.1 (trial M5); the 15 spare-cell islands are framed in cyan and the nine spares that 2.1 uses are marked in magenta](doc/layout.png)
+![Routed layout of release 2.1 (run R20); the 15 spare-cell islands are framed in cyan and the nine spares that 2.1 uses are marked in magenta](doc/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply in `doc/power.rst`.
 
 ## Release 2.1
 
 Release 2.1 adds `STATUS[14]`, lock lost (sticky), and sets `REVISION` to 0x0000_2001, by a change of wires and vias alone on release 2.0's final layout (`doc/plan.rst`, Sticky lock-lost bit; `doc/interface.rst`, Lock losses).
-Nine spare cells of the register file's island are connected, one revision tie pair swaps its outputs, and 27 nets are routed again with every other net held. No cell is added, removed, moved or resized.
-The RTL, bench, model and case changes are patches in `eco/`; `rtl/` and the flow's scripts stay those of 2.0, and `make signoff` builds 2.0 first (`eco/eco.mk`).
+Nine spare cells of the register file's island are connected and one revision tie pair swaps its outputs. No cell is added, removed, moved or resized.
+Only the new wiring is routed: the wires that served a leaving pin alone are removed, each joining pin is routed as a branch to the nearest kept wire of its net on Metal1 to Metal3, and every other wire stays. 27 nets change (26 count as rerouted), and the masks of Metal1, Via1, Metal2, Via2 and Metal3 change, five of thirteen.
+The RTL, bench and model changes are patches in `eco/`; `rtl/`, `tb/` and the flow's scripts build 2.0, and `make signoff` builds 2.0 first and then 2.1 (`eco/eco.mk`).
 
-**State: 2.1 is signed off by trial M5 but not released.** M5, a full sign-off of 2.1 with `--record` on the layout of commit c6ea62d and the bench patch of this tree, printed SIGNOFF PASS (30 passed; record, rebuilt, levels and faults not applicable) (`runs/m1_m5_release21_trials.rst`).
-The clean-checkout release run R20 (`make signoff`, with `--release` for both releases) has not been run, so no run has yet shown SIGNOFF PASS with `--release` for 2.1, and the views of 2.1 have not been made in a release run's own build.
+**State: 2.1 is signed off and released by run R20 on commit 3cae38f.** R20 is `make signoff` in a fresh clone with an empty HOME and an empty build folder: 2.0 from RTL with `--release` (SIGNOFF PASS, 31 passed), then the ECO and 2.1 with `--release` (SIGNOFF PASS, 31 passed), and every check of our own on 2.1's layout, in 98 min 23 s (`runs/r20_release.rst`).
+Figures below are R20's unless a row names another run. The tree's head differs from 3cae38f only in documents and in where one router option is written (`tools/tools.mk`), and `make` at the head rebuilds R20's final DEF of 2.0 (sha256 98a5eca22113) and of 2.1 (sha256 d898bbb208ac) exactly.
 
-| Target | Required | 2.1 (M5) | 2.0 (R19) | State |
+| Target | Required | 2.1 (R20) | 2.0 (R19; again in R20) | State |
 |---|---|---|---|---|
-| Sign-off of 2.1 | SIGNOFF PASS with `--release` | SIGNOFF PASS without `--release`, 30 checks | SIGNOFF PASS with `--release`, 31 checks | open: R20 not run |
-| Setup, func | 0 at 6.666 ns | +0.191 slow, +1.602 typical, +2.133 fast | +0.198, +1.602, +2.133 | met; 6 ps below 2.0 at slow (below) |
-| Setup, shift | 0 at 40 ns | +0.837, +3.131, +4.375 | same | met |
-| Hold, both modes | 0 | +0.344, +0.213, +0.120 | same | met |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 31 checks | met |
+| Setup, func | 0 at 6.666 ns | +0.197 slow, +1.602 typical, +2.133 fast | +0.198, +1.602, +2.133 | met; 0.22 ps below 2.0 at slow (below) |
+| Setup, shift | 0 at 40 ns | +0.837, +3.131, +4.375 | the same | met |
+| Hold, both modes | 0 | +0.344, +0.213, +0.120 | the same | met |
 | ECO goals | 0 cells added, removed, moved, resized; at most 27 nets rerouted | 0, 0, 0, 0; 26 rerouted (27 changed) | | met |
-| Base layers and top metals | unchanged | `frozen` passes: base layers, TopVia1, TopMetal1, TopVia2, TopMetal2, ports, pins, pin order, outline | | met |
-| Masks changed | fewest possible | Metal1 to Metal5, Via1 to Via4 | | see Open |
-| `REVISION` | 0x0000_2001 | bench passes on the patched RTL and in gate simulation of the ECO netlist | 0x0000_2000 | met |
+| Held layers | base layers and every layer not needed | `frozen` passes: base layers, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2, ports, pins, pin order, outline | | met |
+| Masks changed | those of the new wiring only | Metal1, Via1, Metal2, Via2, Metal3 (M5: Metal1 to Metal5, Via1 to Via4) | | met |
+| `STATUS[14]`, `REVISION` | as the interface gives; 0x0000_2001 | bench (16 items) and gate simulation (24 items) pass on 2.1 | 0x0000_2000 | met |
 | Equivalence | ECO netlist = patched RTL | sign-off `equiv` and `rtl` pass; `make metal-eco-equiv` proves it | | met |
-| IR drop at 1.25 x peak | 2% per rail | peak 0.890%, as 2.0 (2.0's 1.25 x figure: 1.112%; 2.1's supply report not written) | 0.890% | met |
-| Power | | 376.55 mW, as 2.0 | 376.55 mW | |
-| Coverage, mutants | 90%; 85% and 70% | 99.50 / 98.90%; 86.7% and 90% | 99.50 / 98.89%; 86.7% and 85% | met |
-| DRC, LVS | clean | clean (main rules) | clean | met |
+| New paths | slack at every corner and mode | worst +0.521 ns setup (through `net21010`, slow), +0.191 ns hold (flop 35's Q, fast) | | met (`runs/r20_release.rst`) |
+| IR drop at 1.25 x peak | 2% per rail | VDD 1.112%, VSS 1.064% (`doc/supply_results.rst`) | the same | met |
+| Current density at 1.25 x peak | under 70% of the LEF limit | worst Metal1 rail 63.6% of that share, by our own check | the same | met by our own check, sign-off's current files under `tool:` |
+| Power | | 376.55 mW | 376.55 mW | |
+| Views of 2.1 | GDS, LEF, Liberty at every corner and mode, netlist, SPEF, SDC | written in R20's build; `make views-check` passes (within 20 ps of the flat netlist); `make pins-check` against 2.0's LEF of the same build: 472 pins alike | | met |
+| Coverage, mutants | 90%; 85% and 70% | 99.50 / 98.90%; 26 of 30 and 18 of 20 | 99.50 / 98.89%; 26 of 30 and 18 of 20 | met |
+| DRC, LVS, routing | clean | clean (main rules); 0 router violations on the spliced layout | clean | met |
 
-The worst setup path of 2.1 at the slow corner is 2.0's (`u_corr.locked` to `u_metric.queue_coef[4]`), 6 ps later because the extraction gives its net `net15181` 3.3 fF more, from rerouted wires beside it; the net itself did not change.
-Own checks run on 2.1's layout and passing: `make metal-eco-check-route`, `metal-eco-spare-report` (9 used, 1,069 left), `metal-eco-outline-check`, `metal-eco-equiv`, `metal-eco-scan-sim` (every chain its 2.0 length), `metal-eco-check-clocks` (with the two final-layout rows of 2.0 in `signoff/pending`, figures unchanged), `metal-eco-xprop-sim`, `metal-eco-current-density` (on M5's first run's IR files), the register-file unit bench and model tests of the patched copy.
+The worst setup path of 2.1 at the slow corner is 2.0's (`u_corr.locked` to `u_metric.queue_coef[4]`), 0.22 ps later because the extraction gives its net `net15181` 0.018 fF more from new wiring beside it; the net itself did not change.
+Own checks run on 2.1's layout in R20 and passing: `make metal-eco-check-route`, `metal-eco-spare-report` (9 used, 1,069 left), `metal-eco-outline-check`, `metal-eco-check-clocks` (the two final-layout rows of 2.0 stay in `signoff/pending` with the same figures), `metal-eco-current-density`, `metal-eco-bypass-report`, `metal-eco-paths`, `metal-eco-equiv`, `metal-eco-scan-sim`, `metal-eco-xprop-sim`, `metal-eco-views-check`, `metal-eco-pins-check`, and the supply report and picture.
+The bench of 2.1 is `eco/bench.patch` in its final state: every new check of `STATUS[14]` and `REVISION` was seen to fail on one of 26 changed copies of the patched RTL (`eco/checks/record.rst`), and the reset-at-a-loss edges were measured with a probe copy of the bench (`tb/README.rst`, Checks of 2.0 and Release 2.1).
+
+Masks: trial M5 routed every changed net whole and changed Metal1 to Metal5 and Via1 to Via4 (nine masks), because six long nets lost their Metal4 segments and two their Metal5 ones. Two earlier ways to keep the old wires failed (M2: the router ripped up regular wires, and special wires of the same net shut in 19 pins). The third way, the branches alone, changes five masks and was judged by the sign-off's routing, LVS, DRC, antenna and `frozen` checks with Via3 and every layer above held (M6), then by R20 (`runs/m6_m7_release21_branches.rst`).
 
 | Release | Commit | How it is built | State |
 |---|---|---|---|
 | 1.0 | b3e3cb0 | `make gds` at that commit | signed off (R15) |
 | 1.1 | 5eb02d2 | `make signoff` at that commit | signed off (R17, R18) |
 | 1.2 | 02dcae4 | `make signoff` at that commit | signed off (R18) |
-| 2.0 | 7b965e3 | `make signoff` in this tree builds it first | signed off (R19) |
-| 2.1 | this tree | `make signoff`: 2.0, then the metal-only ECO of `eco/` on 2.0's final DEF | signed off by M5 without `--release`; release run R20 not run |
+| 2.0 | 7b965e3 | `make signoff` at that commit, or in this tree, which builds it first | signed off (R19, again in R20) |
+| 2.1 | 3cae38f | `make signoff`: 2.0, then the metal-only ECO of `eco/` on 2.0's final DEF | signed off (R20) |
 
-Open for 2.1:
+Open for 2.1 (and 2.0 where named):
 
-- R20, the clean-checkout `make signoff`, with its views, `make views-check` and `make pins-check` in its own build, the supply results of 2.1 in `doc/`, and CI's time with the new ECO steps.
-- Metal4, Metal5, Via3 and Via4 change only because the router routes a changed net whole and six of them had Metal4 (two Metal5) in 2.0; keeping their old branches failed in two ways (`runs/m1_m5_release21_trials.rst`, M2).
-- The bench patch is the state of its writer's work when this tree landed: it passes the bench (16 items), the patched model's tests (132) and the register-file unit bench; an earlier state of it passed gate simulation, coverage and mutants in M5, the committed one has not been run through those. Its own record (each new check seen to fail once on a changed copy, the measured edges of `reset_unlock`, and the testbench notes for 2.1) is not in the tree.
-- Mutant survivors of M5's draw: 12, 21 and 30 (lane, SRAM clock pin and fold logic, none in the new logic); not yet given tests.
+- A register read cut by `rst_n` after its access edge and before its acknowledge may return 0 (2.0 and 2.1): the host takes the acknowledge of the first access with read data that the reset has cleared. Seen in a probe of the bench (a `REVISION` read cut 10 to 19 edges after its access edge), not checked by the bench, because a check would fail on both releases; the interface gives firmware the rule (`doc/interface.rst`, Requests that meet). Cut writes act once, from the release, and are checked.
+- Four mutant survivors have no test and no proof (the same changes in both draws: `eval_hyp == dwell_hyp` of lane 7, `B_CLK` of the upper buffer SRAM, `start_q` of lane 3, `entry_e4` of lane 5); `running` of lane 3 is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting (`tb/README.rst`, Survivors of 2.0 and 2.1).
+- Bench weaknesses left: a loss after `LOCK_LOSSES` stops at 0xFFFF is checked in the register-file unit bench only; a `STATUS_CLR` of bit 14 with bits 7:4 is seen at top level with bit 5 set only (all four in the unit bench); the bench was not run in the team's simulator after its last change (`tb/README.rst`, Release 2.1).
+- The two final-layout clock rows of 2.0 stay in `signoff/pending` with 2.1's figures, and the sign-off's current files stay under `tool:` (below).
 
 ## Release 2.0
 
@@ -133,6 +140,9 @@ The sign-off command is needed too.
 | `make place` | synthesis, floorplan from 1.2's outline, scan swap, power grid, spare islands, placement with repair, floorplan check |
 | `make gds` | clock tree, global route, detailed route, two rounds of repair on the routed layout, final DEF and netlist, GDS |
 | `make signoff` | `make gds`, the whole sign-off, then every check and report of our own; outside CI |
+| `make metal-eco` | release 2.1: the patched copy (`make metal-eco-src`, which also writes its cases), the ECO on 2.0's final DEF, its splice and final session (`eco/eco.mk`) |
+| `make metal-eco-signoff` | 2.1's sign-off with `--release`, every check of our own on its layout, its views, supply report and picture; `make signoff` runs it after 2.0's |
+| `python3 scripts/eco_bench_patch.py tree DIR` / `write DIR` | the 2.1 sources for editing, and `eco/bench.patch` rebuilt from them when `tb/` moves |
 | `make views` | GDS, LEF, Liberty at three corners and two modes, netlist, SPEF and SDC for chip integration |
 | `make views-check` | reads the views back as an integrator would |
 | `make pins-check REFERENCE_LEF=...` | the LEF view against 1.2's hand-off LEF |
@@ -147,6 +157,16 @@ CI runs `bash .ci/run`, which installs what it uses and calls `make ci` (`runs/R
 Releases 1.1 and 1.2 build from their commits in a clone of their own: `git checkout 5eb02d2` (or `02dcae4`) and `make signoff`.
 
 ## Closed and open
+
+Closed in release 2.1 (figures from R20):
+
+- `STATUS[14]` and `REVISION` 0x0000_2001 by a metal-only ECO on 2.0's final layout, signed off with `--release`, with its views, supply report and picture in R20's build
+- only the new wiring routed, so five masks change (Metal1, Via1, Metal2, Via2, Metal3) where trial M5 changed nine; the router's own checker counts violations on the spliced layout
+- the bench of 2.1 in its final state, each new check seen to fail on a changed copy (`eco/checks/record.rst`), with tests for the weaknesses that the first bench work listed
+- the reset wait of `reset_unlock`, which placed each reset one edge late in 2.0's bench, fixed in `tb/` and signed off on 2.0 in R20; the edges were measured with a probe copy of the bench
+- register writes cut by `rst_n` before their acknowledge: measured for `SEARCH` and `STATUS_CLR` and stated in the interface
+- the mutant survivors named by draw, file, line and change; 101 proved in CI
+- the review of the plan to finish 2.1 (K1 to K5, `doc/design_review.rst`)
 
 Closed in release 2.0 (figures from R19):
 
@@ -164,7 +184,7 @@ Open:
 
 - `tool:` the sign-off's current files give rail current to pin tabs; they stay listed in `signoff/pending`, and our own check stands in
 - the plan's clock skew of 0.2 ns holds at the tree stage (0.131 ns) but not on the final layout's extraction (0.276 ns at the slow corner), and one lane SRAM is clocked 0.259 ns ahead where the plan asks for 0.3 to 0.7 ns. The spread does not grow after the tree stage on its estimates; it shows only on the routed wires, because the router takes trunks of the tree round the SRAM rows and through the column gaps. Non-default rules on none, every or the root level, a shorter buffer distance and a balance of the routed tree with delay buffers were tried, and none held 0.2 ns on 2.0's layout (`runs/w1_w10_release2_trials.rst`); both items stand in `signoff/pending`. The sign-off's own clocks check passes
-- five mutants survive with no test and no proof (10, 20, 28, 93, 97 of 1.1's draw; 11, 20, 28, 93, 97 in R19's): the equivalence checker gave no answer in 900 s on each (`tests/mutants/README.rst`); a 2.0 draw on another layout listed a survivor 101 (`updated` of lane 6's header unit never reset), which has a reason in `tb/README.rst` but no patch
-- the reset-at-a-loss case may place its resets one edge later than its labels say (latency read from the RTL, not measured); the expected result is the same at every edge tried. A loss in the cycle of `reg_rst_n` or `fb_rst_n` and saturation at the top level are not run
+- four mutant changes survive with no test and no proof, the same in the draws of 2.0 and 2.1 (2.0's 11, 20, 28, 97; 2.1's 12, 21, 30, 97): the equivalence checker gave no answer and the bench shows none (`tb/README.rst`, Survivors of 2.0 and 2.1). `running` of lane 3 (93) is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting; 31 and 101 are proved in CI
+- a register read cut by `rst_n` after its access edge and before its acknowledge may return 0 (2.0 and 2.1, seen in a probe of the bench, not checked by it; `doc/interface.rst`, Requests that meet)
 - the sign-off's rtl check rests 16 of its 86,705 compare points (`u_slot.carry_count[3]` and more) on 20,000 random cycles; `make equiv` proves the final netlist equal to the RTL with scan held off
 - not made: the kit's extra DRC rules and density rules; signal-wire current density; dynamic IR drop; a routed top for the views
