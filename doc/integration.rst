@@ -482,11 +482,17 @@ Known misses
   the plan's 0.2 ns, and ``u_lane[10]``'s SRAM is clocked 0.259 ns ahead of the lane registers, under
   the plan's 0.3 ns; both stand in ``signoff/pending``. The sign-off's clocks check passes, with a skew
   of 0.315 ns and a slew of 66 ps, and its setup and hold checks pass at every corner.
-- Spare cells are placed for later metal-only changes, but no such change has been made on 2.0, so
-  the procedure of the plan (Metal revision) is untried.
+- Release 2.1 is the first metal-only change on 2.0 (plan, Sticky lock-lost bit). It changes the
+  masks of Metal1, Via1, Metal2, Via2 and Metal3 and leaves every base layer, Via3 and every layer
+  above; its views were made and checked in run R20. The revision flip of the plan (Metal revision)
+  was made for bit 0 only.
+- A register read cut by ``rst_n`` after its access edge and before its acknowledge may return 0 in
+  2.0 and 2.1 (LINZ-PPMRX interface, Requests that meet). Firmware that asserts ``rst_n`` itself must
+  wait for a pending read's acknowledge first, or read again after the release.
 - The kit's extra DRC rules and the density rules were not run. IR drop is solved at the typical
   corner only, dynamic drop is not analysed, and the current density of signal wires is not
   checked.
 - No top was built, so how the chip's TopMetal2 reaches the taps and how a top routes to the
   pins have not been tried.
-- Five mutants survive without a test or a proof (Top-level testbench, Mutants).
+- Four mutant changes survive without a test or a proof (Top-level testbench, Survivors of 2.0 and
+  2.1).
