@@ -516,7 +516,8 @@ CI
 ``make ci`` runs its steps in order and stops at the first failure. On a fresh clone of commit
 3cae38f (release 2.1) with an empty HOME, ``bash .ci/run`` exited 0 after 21 min 55 s, beside the
 release run R20; the steps of 2.1 (the ECO through the splice, its route check, spare report,
-equivalence, the patched copy's bench, model tests and unit bench) took 4 min 2 s. On a fresh
+equivalence, the patched copy's bench, model tests and unit bench) took 4 min 2 s. On 1518efd, which adds R20's records, docs and picture, it exited 0
+after 18 min 35 s. On a fresh
 clone of commit 7b965e3 (release 2.0) with an empty HOME, ``bash .ci/run`` exited 0 after 17 min 59 s, beside the
 release run R19. On 26a6912, which adds only records, docs and the picture, it exited 0 after
 13 min 51 s. On a fresh clone of commit
