@@ -98,7 +98,7 @@ module ppm_reg_file (
 
     // RESET VALUES
     localparam logic [31:0]       BLOCK_ID         = 32'h5050_4D52;
-    localparam logic [7:0]        BASE_REVISION    = 8'h20;         // release 2.0
+    localparam logic [7:0]        BASE_REVISION    = 8'h30;         // release 3.0
     localparam logic [15:6]       DWELL_RESET      = 10'd128;       // 8192 cycles
     localparam logic [19:0]       LOOP_RESET       = 20'h8_6208;
     localparam logic [5:0]        CORR_THR_RESET   = 6'h1C;
@@ -138,6 +138,7 @@ module ppm_reg_file (
     logic [31:0]            read_data;
     logic [7:4]             sticky_set;
     logic [7:4]             sticky_clear;
+    logic                   lost_sticky_q;          // STATUS[14]
 
     // DECODE
     assign write             = access_valid && access_we;
@@ -225,7 +226,17 @@ module ppm_reg_file (
         end
     end
 
-    assign status_word = {18'd0, cur_width, cur_order, no_signal, auto_locked, sticky_q, switch_pending, locked, search_done, search_busy};
+    // LOCK LOST, STICKY
+    // A loss in the cycle of its clear sets the bit again, so no loss is lost to a clear.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_sticky_q <= 1'b0;
+        end else begin
+            lost_sticky_q <= lock_lost || (lost_sticky_q && !(write && access_addr == ADDR_STATUS_CLR && access_wdata[14]));
+        end
+    end
+
+    assign status_word = {17'd0, lost_sticky_q, cur_width, cur_order, no_signal, auto_locked, sticky_q, switch_pending, locked, search_done, search_busy};
 
     // LOCK LOSSES
     // A write clears the count, and a loss in the same cycle is counted after the clear, so that no

@@ -92,12 +92,20 @@ module ppm_reg_port_core (
     // acknowledged, so a later request is never answered with its data.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            core_ack   <= 1'b0;
-            core_rdata <= '0;
+            core_ack <= 1'b0;
         end else if (!request_sync) begin
             core_ack <= 1'b0;
         end else if (access_done && (access_valid || !cut)) begin
-            core_ack   <= 1'b1;
+            core_ack <= 1'b1;
+        end
+    end
+
+    // Read data
+    // No reset: an acknowledge that rst_n cuts may already be in the reg_clk
+    // synchronizer, and the host then takes this word with it. Cleared, it
+    // would hand the host a 0 in place of the register's value.
+    always_ff @(posedge clk) begin
+        if (request_sync && access_done && (access_valid || !cut)) begin
             core_rdata <= access_rdata;
         end
     end

@@ -556,7 +556,7 @@ module ppmrx #(
     );
 
     // METAL REVISION
-    // Release 2.0 reads 0 in every bit.
+    // Release 3.0 reads 0 in every bit.
     for (genvar i = 0; i < 8; i++) begin : u_metal_revision
         ppm_metal_tie #(
             .VALUE (1'b0)
