@@ -5,7 +5,6 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/ppmrx_func.sdc
 
 include tools/tools.mk
-include eco/eco.mk
 
 export THREADS
 export BUILD_DIR := $(abspath $(BUILD))
@@ -344,23 +343,23 @@ bypass-report:
 	@cat $(BYPASS_REPORT_DIR)/bypass_slow.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_typ.txt; tail -n +2 $(BYPASS_REPORT_DIR)/bypass_fast.txt
 
 # FULL SIGN-OFF
-# Rebuilds release 2.0 to the GDS and runs its whole sign-off with the release bars and our own checks,
-# then makes release 2.1 by the metal-only ECO on 2.0's final layout and does the same for it
-# (eco/eco.mk). It runs outside CI, and every check runs even after one fails, so that one run shows
-# them all. The supply results in doc/ are 2.1's, written last.
+# Rebuilds the base layout of 3.0 from RTL to the GDS, runs the whole sign-off and then our own checks
+# on the layout. A trial runs without the release bars, and the release run sets SIGNOFF_BARS to
+# --release. It runs outside CI, and every check runs even after one fails, so that one run shows
+# them all. The supply results in doc/ are written last.
 SIGNOFF_CHECKS := check-clocks check-route outline-check spare-report current-density bypass-report equiv scan-sim xprop-sim
+SIGNOFF_BARS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/logs/signoff.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) metal-eco-estimate || status=1; \
-	$(MAKE) metal-eco-signoff || status=1; \
+	$(MAKE) supply-report || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
@@ -405,15 +404,6 @@ ci:
 	BUILD_DIR=$(BUILD_DIR)/unit bash tests/unit/periphery/run.sh tb_reg_port
 	@echo "ci: model and script tests at $$(date +%T)"
 	python3 -m pytest -q model/tests tests/power
-	@echo "ci: release 2.1, the metal-only ECO on 2.0's final layout, its route check, spares and equivalence at $$(date +%T)"
-	$(MAKE) metal-eco
-	$(MAKE) metal-eco-check-route
-	$(MAKE) metal-eco-spare-report
-	$(MAKE) metal-eco-equiv
-	@echo "ci: release 2.1's bench, patched model and register-file unit bench at $$(date +%T)"
-	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci_2v1
-	python3 -m pytest -q $(METAL_SRC)/model/tests
-	BUILD_DIR=$(abspath $(METAL_DIR))/unit bash $(METAL_SRC)/tests/unit/periphery/run.sh tb_reg_port
 	@echo "ci: done at $$(date +%T)"
 
 # HAND-OFF VIEWS
