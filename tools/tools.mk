@@ -9,9 +9,6 @@ PNR := laypnr
 # The tree builder's skew bound, an option of this tool only; without it the registers' spread was
 # 196 ps in place of 139 ps and the tree took 6,094 cells in place of 4,431.
 export CTS_OPTIONS := -max_skew 0.15
-# The release 2.1 ECO's scratch route leaves out this router's own antenna cure: a branch routed alone
-# has no driver, so the cure saw open gate area and put a diode in place of a filler (trial M6).
-export ECO_ROUTE_OPTIONS := -skip_antennas
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null
 
