@@ -240,11 +240,13 @@ assertion and a dump in which one lane clock stops.
 
 The following limits apply to these figures:
 
-- The probe holds the design's assertions off until the three synchronized resets are known, at
-  42.3 ns, the first edge of ``reg_clk``. Without that, two immediate assertions of ``ppm_ebuf``
-  (its credit and port checks) fail at the first edge of ``clk`` (3.333 ns) in the four-state
-  simulator, under the else of a reset test whose reset is still unknown, and the run ends with exit
-  status 1. Any later failed assertion fails the measurement.
+- The probe holds the design's assertions off until ``rst_n`` has been low and has risen (199.98 ns
+  with the bench of 3.0), as the bench does. It used to switch them on once the three synchronized
+  resets were known, which with the reset pins starting high (from the bench of 2.0) came at 92.3 ns,
+  before the first reset. Two immediate assertions of ``ppm_ebuf`` and two of every
+  ``ppm_lane_fold`` then failed on unknown values at the eight ``clk`` edges before that reset
+  (96.657 to 143.319 ns), so ``make activity`` failed from 2.0 on although the bench passed. Any
+  failed assertion after the switch fails the measurement.
 - The dump leaves unpacked arrays out unless the simulator is told with ``SIM_DUMP_ARRAYS`` of
   ``tools/tools.mk``. Without it the count fails rather than miss the arrays' registers.
 - The counts are of RTL nets, not of the pins of the netlist that the sign-off annotates, and a

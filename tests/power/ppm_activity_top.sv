@@ -6,12 +6,13 @@ module ppm_activity_top;
     ppmrx_tb bench ();
 
     // ASSERTIONS AFTER RESET
-    // The design's assertions are held off until the three synchronized resets are known. In four
-    // states the first clock edge finds them unknown, and an assertion under the else of a reset test
-    // fails there although no reset has acted yet.
+    // The design's assertions are held off until rst_n has been low and has risen, as in the bench.
+    // The reset pins start high, so the synchronized resets are known well before the first reset,
+    // and an assertion switched on then judges the unknown start state of the core.
     initial begin
         $assertoff(0, bench.dut);
-        wait (bench.dut.core_rst_n !== 1'bx && bench.dut.fbus_rst_n !== 1'bx && bench.dut.port_rst_n !== 1'bx);
+        wait (bench.rst_n === 1'b0);
+        wait (bench.rst_n === 1'b1);
         $asserton(0, bench.dut);
         $display("ACTIVITY assertions on at %0.3f ns", $realtime);
     end
