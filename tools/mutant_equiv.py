@@ -81,6 +81,7 @@ def yaml_map(names, value):
 
 def prove(number, unit, patch, args, rtl_files, extra_files):
     settings = dict(UNIT_DEFAULT, **UNITS.get(unit, {}))
+    settings["constants"] = sorted(set(settings["constants"]) | set(args.hold))
     if not settings["sram_model"]:
         extra_files = [path for path in extra_files if os.path.basename(path) != SRAM_MODEL]
     files = rtl_files + extra_files
@@ -174,6 +175,7 @@ def main():
     parser.add_argument("--proved", action="store_true", help="only the rows listed as proved")
     parser.add_argument("--patch", help="a patch outside the table, run as mutant 0, which must prove")
     parser.add_argument("--unit", help="the unit for --patch, or in place of the table's")
+    parser.add_argument("--hold", nargs="*", default=[], help="inputs held at 0 besides the unit's own, such as test_mode")
     args = parser.parse_args()
 
     # The checker refuses a path through a symbolic link and inputs in its own working folder.

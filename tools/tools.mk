@@ -52,5 +52,20 @@ mutant-equiv:
 	    --wall $(MUTANT_WALL) --work $(MUTANT_WORK) --mutants $(MUTANT_DIR) \
 	    $(if $(MUTANTS),--only $(MUTANTS),--proved) \
 	    > $(MUTANT_WORK)/mutant_equiv.log 2>&1; status=$$?; cat $(MUTANT_WORK)/mutant_equiv.log; exit $$status
-# The rule above must not become the Makefile's default goal.
+# MEASURE EQUIVALENCE
+# Each power measure of tests/measures is a patch on the RTL, proved equal to the RTL from reset with
+# the scan test held off. The table also lists a patch that must fail, to show that the proof sees a
+# beat one cycle late (make measure-equiv MEASURES=90).
+MEASURE_WORK ?= build/measure_equiv
+MEASURE_DIR ?= tests/measures
+MEASURES ?=
+.PHONY: measure-equiv
+measure-equiv:
+	@mkdir -p $(MEASURE_WORK)
+	python3 $(MUTANT_SCRIPT) --synth $(SYNTH) --checker $(EQUIV) --threads $(MUTANT_THREADS) \
+	    --wall $(MEASURE_WALL) --work $(MEASURE_WORK) --mutants $(MEASURE_DIR) --hold test_mode \
+	    $(if $(MEASURES),--only $(MEASURES),--proved) \
+	    > $(MEASURE_WORK)/measure_equiv.log 2>&1; status=$$?; cat $(MEASURE_WORK)/measure_equiv.log; exit $$status
+MEASURE_WALL := 1500
+# The rules above must not become the Makefile's default goal.
 .DEFAULT_GOAL :=
