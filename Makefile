@@ -360,6 +360,7 @@ signoff:
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) supply-report || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
@@ -388,9 +389,10 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) outline-check
 	$(MAKE) spare-report
-	@echo "ci: equivalence of the routed netlist and of the proved mutants at $$(date +%T)"
+	@echo "ci: equivalence of the routed netlist, the proved mutants and the power measures at $$(date +%T)"
 	$(MAKE) equiv
 	$(MAKE) mutant-equiv
+	$(MAKE) measure-equiv
 	@echo "ci: scan shift and four-state simulations at $$(date +%T)"
 	$(MAKE) scan-sim
 	$(MAKE) xprop-sim
@@ -543,6 +545,15 @@ activity:
 	@$(call sim_run,$(ACTIVITY_DIR)/dump.f,ppm_activity_top,FUNCTIONAL,$(ACTIVITY_DIR)/dump.log); \
 	    python3 scripts/activity.py count --work $(ACTIVITY_DIR) --log $(ACTIVITY_DIR)/dump.log --status $$? \
 	    --run $(ACTIVITY_RUN)
+
+# Peak power taken apart by unit, class, flop, SRAM and clock tree, from the sign-off's power run and
+# the RTL dump of the workload window (doc/power.rst, Peak power by cause).
+POWER_SIGNOFF ?= $(SIGNOFF_DIR)
+POWER_RUN ?=
+.PHONY: power-breakdown
+power-breakdown: activity
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) --out $(BUILD)/power_breakdown \
+	    --dump $(ACTIVITY_DIR)/activity.vcd --openroad $(OPENROAD) --threads 4 $(if $(POWER_RUN),--run $(POWER_RUN))
 
 # Supply results at 1.25 times the peak, written into doc/ from the sign-off run in IR_DIR.
 # SUPPLY_RUN names that run in the text and the picture.
