@@ -23,6 +23,9 @@ OP_LOSS_PROBE, OP_WRITE_AT, OP_READ_AT, OP_RESET_AT = 16, 17, 18, 19
 
 READY_ALWAYS, READY_RANDOM, READY_ONE_IN_3, READY_STALL, READY_BURSTS = 0, 1, 2, 3, 4
 FBUS_IDLE, FBUS_FULL, FBUS_RANDOM = 0, 1, 2
+RESET_RECEIVER, RESET_FRAME_BUS, RESET_PORT = 0, 1, 2
+# An access at a chosen edge with this address bit runs on while the next command, a reset, is made.
+IN_FLIGHT = 1 << 16
 
 FIGURE_POWER_START, FIGURE_POWER_END = 0, 1
 
@@ -38,6 +41,13 @@ ASAP = -1
 # before the loss, and the bench finds the edge by a search over LOSS_PROBES losses.
 AT_LEAD = 40
 LOSS_PROBES = 6
+
+# STATUS bits that the tracking cases read: current mode, sticky bits, lock and switch
+STATUS_MASK = 0x7F0C
+TAIL_MASK = 0x7FFC
+# The read after fb_rst_n or reg_rst_n at a loss is made 20 to 60 cycles after it, and STATUS
+# holds from two cycles after a loss until the next lock.
+LOST_SETTLED = 100
 
 CW_LEN = 64
 
@@ -95,20 +105,26 @@ class Case:
     def loss_probe(self, unlock, number):
         self.command(OP_LOSS_PROBE, arg=number << 16 | unlock, cycle=unlock - AT_LEAD, addr=reg.STATUS)
 
-    def write_at(self, unlock, edge, addr, data):
-        self.command(OP_WRITE_AT, arg=(edge & 0xFF) << 16 | unlock, cycle=unlock - AT_LEAD, addr=addr, data=data)
+    def write_at(self, unlock, edge, addr, data, in_flight=False):
+        self.command(OP_WRITE_AT, arg=(edge & 0xFF) << 16 | unlock, cycle=unlock - AT_LEAD,
+                     addr=addr | (IN_FLIGHT if in_flight else 0), data=data)
         self.exact_writes.append((unlock + edge, addr, data))
 
-    def read_at(self, unlock, edge, addr, mask=0xFFFFFFFF):
-        index = self.command(OP_READ_AT, arg=(edge & 0xFF) << 16 | unlock, cycle=unlock - AT_LEAD, addr=addr,
-                             mask=mask)
+    def read_at(self, unlock, edge, addr, mask=0xFFFFFFFF, in_flight=False):
+        index = self.command(OP_READ_AT, arg=(edge & 0xFF) << 16 | unlock, cycle=unlock - AT_LEAD,
+                             addr=addr | (IN_FLIGHT if in_flight else 0), mask=mask)
         self.reads.append((index, unlock + edge, addr, True))
         return index
 
-    # rst_n asserted in the cycle that ends at edge d + edge of a lock loss. The model has no
-    # reset, so the bench judges the reads after it by the reset values and replays the case.
-    def reset_at(self, unlock, edge):
-        self.command(OP_RESET_AT, arg=(edge & 0xFF) << 16 | unlock, cycle=unlock - AT_LEAD)
+    # A reset asserted in the cycle that ends at edge d + edge of a lock loss. The model has no
+    # reset, so the bench judges the reads after rst_n by the reset values and replays the case.
+    # fb_rst_n and reg_rst_n leave the model running, and the STATUS read in the first cycle after
+    # them takes the model's value at LOST_SETTLED cycles after the loss.
+    def reset_at(self, unlock, edge, kind=RESET_RECEIVER):
+        index = self.command(OP_RESET_AT, arg=(edge & 0xFF) << 16 | unlock, cycle=unlock - AT_LEAD, addr=kind,
+                             mask=STATUS_MASK)
+        if kind != RESET_RECEIVER:
+            self.reads.append((index, unlock + LOST_SETTLED, reg.STATUS, True))
 
     def search(self, cycle, figure=False, wait=True, limit=300):
         data = (1 if figure else 0) | (0 if wait else 2)
@@ -170,7 +186,8 @@ class Case:
                     now = cycle
                 elif now is None:
                     now = model_cycles.get(index, 0)
-                now += ACCESS_CYCLES
+                if not addr & IN_FLIGHT:
+                    now += ACCESS_CYCLES
             elif op in (OP_SEARCH, OP_POLL, OP_BEATS, OP_GAP_CHECK, OP_HOOK):
                 now = None
             elif cycle >= 0 and now is not None:
@@ -334,7 +351,7 @@ def workload():
     power_start = second + 128
     power_end = power_start + 2048
     case.command(OP_FIGURE, cycle=power_start, data=FIGURE_POWER_START)
-    case.read(power_start + 1024, reg.STATUS, mask=0x3F0F)
+    case.read(power_start + 1024, reg.STATUS, mask=0x7F0F)
     case.command(OP_FIGURE, cycle=power_end, data=FIGURE_POWER_END)
     case.command(OP_FBUS, data=FBUS_RANDOM)
     case.read(ASAP, reg.BEST, model_cycle=power_end + 100)
@@ -399,7 +416,7 @@ def period_group():
     results_at = search_end(second, 1024) + 400
     case.command(OP_POLL, arg=150, addr=reg.STATUS, data=reg.ST_AUTO_LOCKED, mask=reg.ST_AUTO_LOCKED)
     # A candidate that scores its header first but does not lock costs one LOCK_WAIT.
-    case.read(results_at + lock_wait + 1500, reg.STATUS, mask=0x3F8C)
+    case.read(results_at + lock_wait + 1500, reg.STATUS, mask=0x7F8C)
     case.command(OP_BEATS, arg=150)
 
     # The results stay until the next search, so they are read after the beats.
@@ -429,14 +446,14 @@ def switch_locked():
     halves = [HYPOTHESES[4 * s.order + s.width].NW * CW_LEN // 32 for s in segments]
     middle = [starts[k + 1] - halves[k] for k in range(3)]
     case.write(middle[0], reg.MODE, reg.mode_word(0, 1, 7))
-    case.read(middle[0] + ACCESS_CYCLES, reg.STATUS, mask=0x3F0C)
+    case.read(middle[0] + ACCESS_CYCLES, reg.STATUS, mask=0x7F0C)
 
     # a newer request replaces the pending one
     case.write(middle[1] - 200, reg.MODE, reg.mode_word(2, 2, 3))
     case.write(middle[1], reg.MODE, reg.mode_word(1, 0, 5))
-    case.read(middle[1] + ACCESS_CYCLES, reg.STATUS, mask=0x3F0C)
+    case.read(middle[1] + ACCESS_CYCLES, reg.STATUS, mask=0x7F0C)
     case.write(middle[2], reg.MODE, reg.mode_word(0, 0, 9))
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.read(cycles - 300 + ACCESS_CYCLES, reg.LOCK_LOSSES)
     case.command(OP_BEATS, arg=100)
 
@@ -462,14 +479,14 @@ def switch_unlocked():
     results_at = search_end(first, 1024) + 400
     case.read(ASAP, reg.BEST, model_cycle=results_at)
     case.read(ASAP, reg.BEST_OFFSET, model_cycle=results_at)
-    case.read(ASAP, reg.STATUS, mask=0x3F0C, model_cycle=results_at)
+    case.read(ASAP, reg.STATUS, mask=0x7F0C, model_cycle=results_at)
 
     # switch to the period and offset that the search found
     switch = results_at + 8 * ACCESS_CYCLES
     case.write(switch, reg.MODE, reg.mode_word(0, 1, offset))
-    case.read(switch + ACCESS_CYCLES, reg.STATUS, mask=0x3F08)
+    case.read(switch + ACCESS_CYCLES, reg.STATUS, mask=0x7F08)
     case.command(OP_POLL, arg=60, addr=reg.STATUS, data=reg.ST_LOCKED, mask=reg.ST_LOCKED)
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.read(cycles - 300 + ACCESS_CYCLES, reg.TRACK_OFFSET, mask=0x1FFF)
     case.command(OP_BEATS, arg=100)
 
@@ -495,7 +512,7 @@ def drift():
                                        ctrl=reg.RX_EN | reg.LOOP_EN, signal=4.0, drift=-1.0 / 150.0,
                                        steps=[(lead_cycles([0], [0], 1) + start, 0.25)
                                               for start in range(2500, 4000, 20)])
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.command(OP_BEATS, arg=100)
 
     result = case.evaluate(trace=True)
@@ -582,9 +599,10 @@ def resets():
     revision = first.registers[reg.REVISION]
     case.command(OP_FBUS, data=FBUS_FULL)
     case.command(OP_BEATS, arg=60, data=200)
-    case.command(OP_HOOK, arg=1, data=losses.value(cycles), mask=revision)
+    lost = int(first.tracking.lost.value(cycles) > 0)
+    case.command(OP_HOOK, arg=lost << 8 | 1, data=losses.value(cycles), mask=revision)
     case.command(OP_BEATS, arg=60, data=600)
-    case.command(OP_HOOK, arg=2, data=losses.value(cycles), mask=revision)
+    case.command(OP_HOOK, arg=lost << 8 | 2, data=losses.value(cycles), mask=revision)
     case.command(OP_BEATS, arg=100)
     result = case.evaluate()
     check(len(result.beats) > 900, f"resets: {len(result.beats)} beats")
@@ -593,6 +611,8 @@ def resets():
           f"resets: lock events {events}")
     check(result.tracking.losses.value(result.beats[199].cycle) == 1 and result.registers[reg.LOCK_LOSSES] == 1,
           "resets: the loss is not counted before the first hook")
+    check(lost == 1 and result.tracking.lost.value(result.beats[199].cycle) == 1,
+          "resets: STATUS[14] not set before the first hook")
     return case
 
 
@@ -607,7 +627,7 @@ def backpressure():
     case.command(OP_READY, cycle=start + 1200, data=READY_BURSTS)
     case.command(OP_READY, cycle=start + 1800, data=READY_ALWAYS)
     case.read(start + 1900, reg.EBUF_DROPS)
-    case.read(start + 1900 + ACCESS_CYCLES, reg.STATUS, mask=0x3F1C)
+    case.read(start + 1900 + ACCESS_CYCLES, reg.STATUS, mask=0x7F1C)
 
     # a stall long enough to overflow the buffer, then the drops and the sticky flag
     case.command(OP_READY, arg=1, cycle=start + 2200, data=READY_STALL)
@@ -808,7 +828,7 @@ def queued_mode():
     case.feed_held = True
     case.command(OP_FEED)
     case.command(OP_POLL, arg=60, addr=reg.STATUS, data=reg.ST_LOCKED, mask=reg.ST_LOCKED)
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.command(OP_BEATS, arg=100)
     result = case.evaluate()
     check(result.tracking.hyp.index == 1 and all_locked(result), "queued_mode: no lock at W = 8")
@@ -830,7 +850,7 @@ def auto_fail():
     case.search(first, limit=100)
     results_at = search_end(first, 1024) + 400
     case.command(OP_POLL, arg=60, addr=reg.STATUS, data=reg.ST_AUTO_FAILED, mask=reg.ST_AUTO_FAILED)
-    case.read(ASAP, reg.STATUS, mask=0x3F8C, model_cycle=results_at + 3 * lock_wait + 800)
+    case.read(ASAP, reg.STATUS, mask=0x7F8C, model_cycle=results_at + 3 * lock_wait + 800)
     case.read(ASAP, reg.BEST, model_cycle=results_at + 3 * lock_wait + 800)
     check(results_at + 3 * lock_wait + 1000 < cycles, "auto_fail: bins end before the last read")
     result = case.evaluate(result_latencies=(16, 200))
@@ -858,10 +878,10 @@ def pending_unlock():
     bins[starts[3] - 40:starts[3] + 200] = 0
     switch_offset = stream.mode_offset(1)
     case.write(starts[3] + 20, reg.MODE, reg.mode_word(0, 1, switch_offset))
-    case.read(starts[3] + 20 + ACCESS_CYCLES, reg.STATUS, mask=0x3F0C)
-    case.read(starts[4] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(starts[3] + 20 + ACCESS_CYCLES, reg.STATUS, mask=0x7F0C)
+    case.read(starts[4] + 100, reg.STATUS, mask=0x7F0C)
     case.read(starts[4] + 100 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.read(cycles - 300 + ACCESS_CYCLES, reg.TRACK_OFFSET, mask=0x1FFF)
     case.command(OP_BEATS, arg=100)
 
@@ -892,9 +912,9 @@ def aligned_unlock():
     check(all(symbol.start % 16 == 0 for symbol in codewords), "aligned_unlock: symbols not aligned to a cycle")
     starts = [symbol.start // 16 for symbol in codewords]
     case.bins[starts[3] - 40:starts[3] + 200] = 0
-    case.read(starts[4] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(starts[4] + 100, reg.STATUS, mask=0x7F0C)
     case.read(starts[4] + 100 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.command(OP_BEATS, arg=100)
 
     result = case.evaluate()
@@ -920,9 +940,9 @@ def drift_unlock():
     wrong_marker(case, stream, 3, drift)
     starts = [symbol.start // 16 for symbol in stream.codeword_starts()]
     case.read(starts[3] - 200, reg.LOCK_LOSSES)
-    case.read(starts[4] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(starts[4] + 100, reg.STATUS, mask=0x7F0C)
     case.read(starts[4] + 100 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(cycles - 400, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 400, reg.STATUS, mask=0x7F0C)
     read_between_moves(case, case.run().tracking.moves, cycles - 400 + ACCESS_CYCLES, cycles - 150,
                        reg.TRACK_OFFSET, 0x1FFF)
     case.command(OP_BEATS, arg=100)
@@ -958,9 +978,9 @@ def move_unlock():
     wrong_marker(case, stream, 3, drift)
     starts = [symbol.start // 16 for symbol in stream.codeword_starts()]
     case.read(starts[3] - 200, reg.LOCK_LOSSES)
-    case.read(starts[4] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(starts[4] + 100, reg.STATUS, mask=0x7F0C)
     case.read(starts[4] + 100 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(cycles - 400, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 400, reg.STATUS, mask=0x7F0C)
     read_between_moves(case, case.run().tracking.moves, cycles - 400 + ACCESS_CYCLES, cycles - 150,
                        reg.TRACK_OFFSET, 0x1FFF)
     case.command(OP_BEATS, arg=100)
@@ -1002,11 +1022,11 @@ def order32_unlock():
         wrong_marker(case, stream, codeword, drift)
     starts = [symbol.start // 16 for symbol in stream.codeword_starts()]
     case.read(starts[3] - 200, reg.LOCK_LOSSES)
-    case.read(starts[4] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(starts[4] + 100, reg.STATUS, mask=0x7F0C)
     case.read(starts[4] + 100 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(starts[6] + 100, reg.STATUS, mask=0x3F0C)
+    case.read(starts[6] + 100, reg.STATUS, mask=0x7F0C)
     case.read(starts[6] + 100 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(cycles - 400, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 400, reg.STATUS, mask=0x7F0C)
     case.command(OP_BEATS, arg=100)
 
     result = case.evaluate()
@@ -1028,11 +1048,13 @@ def clear_unlock():
     # 3 on has no marker, so lock is lost at its symbol 31 and found again on the next one. All
     # losses fall at the same phase of the input cycle. The bench finds the edge d of the first
     # losses with STATUS reads, then places accesses at chosen edges around each later one.
+    # STATUS[14] is cleared ahead of every placed access, so each loss sets it anew.
     offset = 24
     checks = [("status", 0), ("status", 1), ("count", 1), ("count", 2),
-              ("clear", -1), ("clear", 0), ("clear", 1), ("clear", 2), ("clear", 3)]
+              ("clear", -1), ("clear", 0), ("clear", 1), ("clear", 2), ("clear", 3),
+              ("lost", -1), ("lost", 0), ("lost", 1), ("lost", 2), ("lost", 3), ("status", 2)]
     losses = LOSS_PROBES + len(checks)
-    length = (2 * losses + 4) * 5 * CW_LEN + 400
+    length = (2 * losses + 5) * 5 * CW_LEN + 400
     extra = [(reg.CORR, 0x01C)]
     case, stream, lead, cycles = tracking_case("clear_unlock", [Segment(0, 0)], offset, length, 211, [0], [0],
                                                reg.mode_word(0, 0, offset), extra, ctrl=reg.RX_EN)
@@ -1050,24 +1072,58 @@ def clear_unlock():
         if number < LOSS_PROBES:
             case.loss_probe(unlock, number)
         else:
+            case.write(unlock - 250, reg.STATUS_CLR, reg.ST_LOCK_LOST)
             kind, edge = checks[number - LOSS_PROBES]
             if kind == "status":
-                case.read_at(unlock, edge, reg.STATUS, mask=0x3F0C)
+                case.read_at(unlock, edge, reg.STATUS, mask=STATUS_MASK)
             elif kind == "count":
                 case.read_at(unlock, edge, reg.LOCK_LOSSES)
-            else:
+            elif kind == "clear":
                 case.write_at(unlock, edge, reg.LOCK_LOSSES, 0xFFFF_FFFF if edge % 2 else 0)
+            else:
+                case.write_at(unlock, edge, reg.STATUS_CLR, 0xFFFF_FFFF if edge % 2 else reg.ST_LOCK_LOST)
         case.read(unlock + 200, reg.LOCK_LOSSES)
+        if number >= LOSS_PROBES:
+            case.read(unlock + 200 + ACCESS_CYCLES, reg.STATUS, mask=STATUS_MASK)
+
+    # STATUS_CLR without bit 14 clears STATUS[5] and leaves bit 14, a write of STATUS, which is
+    # read-only, changes neither, and STATUS_CLR 0x40F0 clears both and leaves LOCK_LOSSES. A template
+    # read with RX_EN set is refused and sets STATUS[5].
+    tail = unlocks[-1] + 200 + 2 * ACCESS_CYCLES
+    refused = reg.TMPL0 + 0x80
+    case.read(tail, refused)
+    case.read(tail + ACCESS_CYCLES, reg.STATUS, mask=TAIL_MASK)
+    case.write(tail + 2 * ACCESS_CYCLES, reg.STATUS_CLR, 0xFFFF_BFFF)
+    case.read(tail + 3 * ACCESS_CYCLES, reg.STATUS, mask=TAIL_MASK)
+    case.write(tail + 4 * ACCESS_CYCLES, reg.STATUS, 0xFFFF_FFFF)
+    case.read(tail + 5 * ACCESS_CYCLES, reg.STATUS, mask=TAIL_MASK)
+    case.read(tail + 6 * ACCESS_CYCLES, refused)
+    case.read(tail + 7 * ACCESS_CYCLES, reg.STATUS, mask=TAIL_MASK)
+    case.write(tail + 8 * ACCESS_CYCLES, reg.STATUS_CLR, reg.ST_LOCK_LOST | reg.STICKY)
+    case.read(tail + 9 * ACCESS_CYCLES, reg.LOCK_LOSSES)
+    case.read(tail + 10 * ACCESS_CYCLES, reg.STATUS, mask=TAIL_MASK)
     case.command(OP_BEATS, arg=100)
+    check(tail + 11 * ACCESS_CYCLES < cycles - 100, "clear_unlock: bins end before the last read")
 
     result = case.evaluate()
     events = result.tracking.lock_events
     check([locked for _, locked in events] == [True, False] * losses + [True], f"clear_unlock: lock events {events}")
     values = {index: case.commands[index][4] for index, _, _, _ in case.reads}
-    after = [values[index] for index, _, _, exact in case.reads if not exact]
+    timed = [(addr, values[index]) for index, _, addr, exact in case.reads if not exact]
+    after = [value for addr, value in timed if addr == reg.LOCK_LOSSES]
+    lost = [bool(value & reg.ST_LOCK_LOST) for addr, value in timed if addr == reg.STATUS]
+    tail_status = [value & (reg.ST_LOCK_LOST | reg.STICKY) for addr, value in timed if addr == reg.STATUS][-5:]
     exact = [values[index] for index, _, _, exact in case.reads if exact]
-    check(exact[:4] == [reg.ST_LOCKED, 0, LOSS_PROBES + 2, LOSS_PROBES + 4], f"clear_unlock: edge reads {exact}")
-    check(after[-5:] == [1, 1, 1, 0, 0], f"clear_unlock: counts after the clears {after[-5:]}")
+    check(exact == [reg.ST_LOCKED, 0, LOSS_PROBES + 2, LOSS_PROBES + 4, reg.ST_LOCK_LOST],
+          f"clear_unlock: edge reads {exact}")
+    cleared = 1 + LOSS_PROBES + 4
+    check(after[cleared:cleared + 5] == [1, 1, 1, 0, 0] and after[-1] == after[-2] == 6,
+          f"clear_unlock: counts after the clears {after}")
+    check(lost[:9] == [True] * 9 and lost[9:14] == [True, True, True, False, False],
+          f"clear_unlock: STATUS[14] after the clears {lost}")
+    both = reg.ST_LOCK_LOST | reg.ST_TMPL_REFUSED
+    check(tail_status == [both, reg.ST_LOCK_LOST, reg.ST_LOCK_LOST, both, 0],
+          f"clear_unlock: STATUS[14] and [7:4] at the end {[hex(value) for value in tail_status]}")
     print(f"clear_unlock: {losses} losses from {unlocks[0]} every {unlocks[1] - unlocks[0]} cycles, "
           f"counts {after}")
     return case
@@ -1078,12 +1134,15 @@ def collide_unlock():
     # the transmitter fast by one bin in 150 cycles. The markers of every odd codeword from 3 on sit
     # two slots off, so lock is lost at its symbol 31 while the pulses keep their timing, and is
     # found again on the next codeword. STATUS reads at d and d + 1 come before and after the writes,
-    # to show that the edge found on the first losses holds for the later ones under drift.
+    # to show that the edge found on the first losses holds for the later ones under drift. The last
+    # four losses follow a STATUS_CLR[14] each and place the edge of STATUS[14]: reads at d + 1 and
+    # d + 2, then clears at d + 1 and d + 2.
     offset = 88
     drift = -1.0 / 150.0
     loop = (8 << 16) | (10 << 12) | (4 << 8) | 8
     checks = [("status", 0), ("status", 1), ("count", 1), ("count", 2),
-              ("clear", 0), ("clear", 1), ("clear", 2), ("status", 0), ("status", 1)]
+              ("clear", 0), ("clear", 1), ("clear", 2), ("status", 0), ("status", 1),
+              ("lost_status", 1), ("lost_status", 2), ("lost", 1), ("lost", 2)]
     losses = LOSS_PROBES + len(checks)
     codeword = 64 * HYPOTHESES[4].NW // 16
     length = (2 * losses + 4) * codeword + 400
@@ -1098,27 +1157,38 @@ def collide_unlock():
 
     case.read(unlocks[0] - 200, reg.LOCK_LOSSES)
     for number, unlock in enumerate(unlocks):
+        kind = "probe"
         if number < LOSS_PROBES:
             case.loss_probe(unlock, number)
         else:
             kind, edge = checks[number - LOSS_PROBES]
-            if kind == "status":
-                case.read_at(unlock, edge, reg.STATUS, mask=0x3F0C)
+            if kind.startswith("lost"):
+                case.write(unlock - 250, reg.STATUS_CLR, reg.ST_LOCK_LOST)
+            if kind in ("status", "lost_status"):
+                case.read_at(unlock, edge, reg.STATUS, mask=0x7F0C)
             elif kind == "count":
                 case.read_at(unlock, edge, reg.LOCK_LOSSES)
-            else:
+            elif kind == "clear":
                 case.write_at(unlock, edge, reg.LOCK_LOSSES, 0 if edge % 2 else 0xFFFF_FFFF)
+            else:
+                case.write_at(unlock, edge, reg.STATUS_CLR, reg.ST_LOCK_LOST)
         case.read(unlock + 200, reg.LOCK_LOSSES)
+        if kind == "lost":
+            case.read(unlock + 200 + ACCESS_CYCLES, reg.STATUS, mask=0x7F0C)
     case.command(OP_BEATS, arg=100)
 
     result = case.evaluate()
     events = result.tracking.lock_events
     check([locked for _, locked in events] == [True, False] * losses + [True], f"collide_unlock: lock events {events}")
     values = {index: case.commands[index][4] for index, _, _, _ in case.reads}
-    after = [values[index] for index, _, _, exact in case.reads if not exact]
+    after = [values[index] for index, _, addr, exact in case.reads if not exact and addr == reg.LOCK_LOSSES]
     exact = [values[index] for index, _, _, exact in case.reads if exact]
-    check(exact == [reg.ST_LOCKED | 1 << 10, 1 << 10, LOSS_PROBES + 2, LOSS_PROBES + 4, reg.ST_LOCKED | 1 << 10,
-                    1 << 10], f"collide_unlock: edge reads {exact}")
+    lost = [values[index] & reg.ST_LOCK_LOST for index, _, addr, exact in case.reads
+            if not exact and addr == reg.STATUS]
+    held = reg.ST_LOCK_LOST | 1 << 10
+    check(exact == [reg.ST_LOCKED | held, held, LOSS_PROBES + 2, LOSS_PROBES + 4, reg.ST_LOCKED | held, held,
+                    1 << 10, held], f"collide_unlock: edge reads {exact}")
+    check(lost == [reg.ST_LOCK_LOST, 0], f"collide_unlock: STATUS[14] after the clears at d + 1 and d + 2 {lost}")
     check(after[LOSS_PROBES + 5:LOSS_PROBES + 8] == [1, 1, 0], f"collide_unlock: counts after the clears {after}")
     moves = result.tracking.moves
     check(len(moves) > 20, f"collide_unlock: {len(moves)} moves")
@@ -1127,13 +1197,23 @@ def collide_unlock():
 
 
 def reset_unlock():
-    # rst_n asserted around a lock loss at order 16 and W = 4 with the loop open, in the cycle that
-    # ends at edge d - 1, d, d + 1 and d + 2 (d as for LOCK_LOSSES). Each reset ends a pass of the
-    # case, and the bench replays it for the next, so every pass finds d again on the first losses
-    # and the reads between the losses show the count restarting from 0.
+    # A reset asserted around a lock loss at order 16 and W = 4 with the loop open, in the cycle that
+    # ends at edge d + k (d as for LOCK_LOSSES). Each rst_n ends a pass of the case, and the bench
+    # replays it for the next, so every pass finds d again on the first losses and the reads between
+    # the losses show the count and STATUS[14] restarting from 0. The last pass runs to the end with
+    # fb_rst_n and reg_rst_n.
+    # rst_n at k = -1 to 3, then rst_n 1, 8 and 16 edges after the access edge of a STATUS_CLR[14]
+    # write at d + 2, which is still waiting for its acknowledge. fb_rst_n and reg_rst_n at k = -1 to
+    # 2, fb_rst_n at d + 1 with a STATUS read of access edge d in flight, and reg_rst_n at d - 1 and
+    # d + 2 with a STATUS_CLR[14] write of access edge d + 1 in flight, which the reset cuts before
+    # and after its access edge.
     offset = 24
-    edges = (-1, 0, 1, 2)
-    losses = LOSS_PROBES + len(edges)
+    resets = [(RESET_RECEIVER, edge, None) for edge in (-1, 0, 1, 2, 3)]
+    resets += [(RESET_RECEIVER, 2 + after, ("clear", 2)) for after in (1, 8, 16)]
+    resets += [(RESET_FRAME_BUS, edge, None) for edge in (-1, 0, 1, 2)]
+    resets += [(RESET_PORT, edge, None) for edge in (-1, 0, 1, 2)]
+    resets += [(RESET_FRAME_BUS, 1, ("status", 0)), (RESET_PORT, -1, ("clear", 1)), (RESET_PORT, 2, ("clear", 1))]
+    losses = LOSS_PROBES + len(resets)
     length = (2 * losses + 4) * 5 * CW_LEN + 400
     extra = [(reg.CORR, 0x01C)]
     case, stream, lead, cycles = tracking_case("reset_unlock", [Segment(0, 0)], offset, length, 241, [0], [0],
@@ -1145,18 +1225,36 @@ def reset_unlock():
     unlocks = [cycle for cycle, locked in case.run().tracking.lock_events if not locked]
     check(len(unlocks) == losses, f"reset_unlock: {len(unlocks)} unlocks for {losses} missing markers")
 
+    # STATUS expected from the model: after a loss the bit is set and lock is low, unless a clear at
+    # d + 2 took the bit; an access in flight at d reads lock still high
+    expected = [reg.ST_LOCKED]
+    case.read(unlocks[0] - 200, reg.STATUS, mask=STATUS_MASK)
     for number, unlock in enumerate(unlocks):
+        cleared = False
         if number < LOSS_PROBES:
             case.loss_probe(unlock, number)
         else:
-            case.reset_at(unlock, edges[number - LOSS_PROBES])
+            kind, edge, access = resets[number - LOSS_PROBES]
+            if access is not None and access[0] == "clear":
+                case.write_at(unlock, access[1], reg.STATUS_CLR, reg.ST_LOCK_LOST, in_flight=True)
+                cleared = access[1] >= 2
+            elif access is not None:
+                case.read_at(unlock, access[1], reg.STATUS, mask=STATUS_MASK, in_flight=True)
+                expected.append(reg.ST_LOCKED | reg.ST_LOCK_LOST)
+            case.reset_at(unlock, edge, kind)
+            if kind != RESET_RECEIVER:
+                expected.append(reg.ST_LOCK_LOST)
         case.read(unlock + 200, reg.LOCK_LOSSES)
+        case.read(unlock + 200 + ACCESS_CYCLES, reg.STATUS, mask=STATUS_MASK)
+        expected.append(0 if cleared else reg.ST_LOCK_LOST)
 
     result = case.evaluate()
     events = result.tracking.lock_events
     check([locked for _, locked in events] == [True, False] * losses + [True], f"reset_unlock: lock events {events}")
-    after = [case.commands[index][4] for index, _, _, _ in case.reads]
-    check(after == list(range(1, losses + 1)), f"reset_unlock: counts {after}")
+    counts = [case.commands[index][4] for index, _, addr, exact in case.reads if addr == reg.LOCK_LOSSES]
+    check(counts == list(range(1, losses + 1)), f"reset_unlock: counts {counts}")
+    status = [case.commands[index][4] for index, _, addr, _ in case.reads if addr == reg.STATUS]
+    check(status == expected, f"reset_unlock: STATUS reads {[hex(value) for value in status]}")
     print(f"reset_unlock: {losses} losses from {unlocks[0]} every {unlocks[1] - unlocks[0]} cycles")
     return case
 
@@ -1180,9 +1278,9 @@ def miss_unlock():
         wrong_marker(case, stream, number, drift)
     starts = [symbol.start // 16 for symbol in stream.codeword_starts()]
     for number in (3, 4, 5, 8, 9):
-        case.read(starts[number] + 700, reg.STATUS, mask=0x3F0C)
+        case.read(starts[number] + 700, reg.STATUS, mask=0x7F0C)
         case.read(starts[number] + 700 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.read(cycles - 300 + ACCESS_CYCLES, reg.LOCK_LOSSES)
     case.command(OP_BEATS, arg=100)
 
@@ -1218,13 +1316,13 @@ def restart_lock():
     starts = [symbol.start // 16 for symbol in stream.codeword_starts()]
     search = grid_cycle(starts[0] - 64)
     case.search(search, wait=False)
-    case.read(starts[0] + 300, reg.STATUS, mask=0x3F0C)
+    case.read(starts[0] + 300, reg.STATUS, mask=0x7F0C)
     restart = search + 64 + 1024 + 64
-    case.read(restart + 400, reg.STATUS, mask=0x3F0C)
+    case.read(restart + 400, reg.STATUS, mask=0x7F0C)
     case.read(restart + 400 + ACCESS_CYCLES, reg.LOCK_LOSSES)
-    case.read(starts[1] + 400, reg.STATUS, mask=0x3F8C)
+    case.read(starts[1] + 400, reg.STATUS, mask=0x7F8C)
     case.write(starts[1] + 400 + ACCESS_CYCLES, reg.CTRL, 0)
-    case.read(starts[1] + 400 + 2 * ACCESS_CYCLES, reg.STATUS, mask=0x3F8C)
+    case.read(starts[1] + 400 + 2 * ACCESS_CYCLES, reg.STATUS, mask=0x7F8C)
     case.read(starts[1] + 400 + 3 * ACCESS_CYCLES, reg.LOCK_LOSSES)
     check(starts[1] + 400 + 4 * ACCESS_CYCLES < starts[2] - 100, "restart_lock: RX_EN cleared too late")
 
@@ -1256,8 +1354,8 @@ def auto_abort():
     case.search(first, limit=100)
     results_at = search_end(first, 1024) + 400
     case.write(results_at + 600, reg.MODE, reg.mode_word(0, 1, 40))
-    case.read(results_at + 600 + ACCESS_CYCLES, reg.STATUS, mask=0x3F8C)
-    case.read(results_at + 3 * lock_wait + 800, reg.STATUS, mask=0x3F8C)
+    case.read(results_at + 600 + ACCESS_CYCLES, reg.STATUS, mask=0x7F8C)
+    case.read(results_at + 3 * lock_wait + 800, reg.STATUS, mask=0x7F8C)
     case.read(results_at + 3 * lock_wait + 800 + ACCESS_CYCLES, reg.TRACK_OFFSET, mask=0x1FFF)
     check(results_at + 3 * lock_wait + 1000 < cycles, "auto_abort: bins end before the last read")
     result = case.evaluate(result_latencies=(16, 200))
@@ -1292,7 +1390,7 @@ def loop_limits():
     case.write(lead - 200, reg.CTRL, reg.RX_EN | reg.LOOP_EN)
     for end in (lead + 2 * phase, lead + 4 * phase):
         case.read(end - 2 * ACCESS_CYCLES, reg.TRACK_OFFSET, mask=0x1FFF)
-        case.read(end - ACCESS_CYCLES, reg.STATUS, mask=0x3F0C)
+        case.read(end - ACCESS_CYCLES, reg.STATUS, mask=0x7F0C)
 
     result = case.evaluate(trace=True)
     accs = [acc for _, _, _, acc, _ in result.tracking.trace]
@@ -1314,7 +1412,7 @@ def metric_limits():
     case, stream, lead, cycles = tracking_case("metric_limits", [Segment(0, 1)], offset, length, 151, [0], [1],
                                                reg.mode_word(0, 1, offset), [(reg.COEF + 1, clamp)],
                                                ctrl=reg.RX_EN | reg.LOOP_EN)
-    case.read(cycles - 300, reg.STATUS, mask=0x3F0C)
+    case.read(cycles - 300, reg.STATUS, mask=0x7F0C)
     case.read(cycles - 300 + ACCESS_CYCLES, reg.COEF + 1)
     case.command(OP_BEATS, arg=100)
     result = case.evaluate()

@@ -45,6 +45,7 @@ package ppm_tb_pkg;
   localparam int ST_AUTO_FAILED  = 7;
   localparam int ST_AUTO_LOCKED  = 8;
   localparam int ST_NO_SIGNAL    = 9;
+  localparam int ST_LOCK_LOST    = 14;
 
   // CASE FILE COMMANDS
   // A command line is {op[7:0], arg[23:0], cycle[31:0], addr[31:0], data[31:0], mask[31:0]}.
@@ -67,6 +68,14 @@ package ppm_tb_pkg;
   localparam int OP_WRITE_AT   = 17;
   localparam int OP_READ_AT    = 18;
   localparam int OP_RESET_AT   = 19;
+
+  // RESETS AT A LOCK LOSS
+  localparam int RESET_RECEIVER  = 0;
+  localparam int RESET_FRAME_BUS = 1;
+  localparam int RESET_PORT      = 2;
+
+  // Address bit of an access at a loss that stays in flight over the reset made next
+  localparam int IN_FLIGHT_BIT = 16;
 
   // SINK READY PATTERNS
   localparam int READY_ALWAYS   = 0;
@@ -107,7 +116,7 @@ package ppm_tb_pkg;
       ADDR_LOOP:            return 32'h0008_6208;
       ADDR_CORR:            return 32'h0000_031C;
       ADDR_LOCK_WAIT:       return 32'h000C_0000;
-      ADDR_REVISION:        return 32'h0000_2000;
+      ADDR_REVISION:        return 32'h0000_3000;
       12'h020:              return 32'd3812;
       12'h021:              return 32'd3056;
       12'h022:              return 32'd2552;

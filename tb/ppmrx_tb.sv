@@ -528,40 +528,79 @@ module ppmrx_tb;
                loss_high);
   endtask
 
+  // An access in flight runs on while the next command, a reset at the same loss, is made. Every
+  // other command waits for its end, and the reset judges whether it had to complete.
+  bit      flight_busy = 1'b0;
+  bit      flight_done = 1'b0;
+  realtime flight_ack_time = 0;
+
   task automatic access_at_loss(input bit write, input int unlock, input int edge_offset, input logic [11:0] addr,
-                                input logic [31:0] data, input logic [31:0] mask, input string what);
-    logic [31:0] rdata;
-    bit done;
-    string place = $sformatf("d %s %0d", edge_offset < 0 ? "-" : "+", edge_offset < 0 ? -edge_offset : edge_offset);
-    string kind = write ? "write" : "read";
+                                input logic [31:0] data, input logic [31:0] mask, input bit in_flight,
+                                input string what);
     if (loss_high - loss_low != 1 || loss_low == LOSS_SEARCH_LOW || loss_high == LOSS_SEARCH_HIGH) begin
       fail($sformatf("%s: the loss edge was not found (launch %0d to %0d)", what, loss_low, loss_high));
       return;
     end
+    if (!in_flight) begin
+      placed_access(write, unlock, edge_offset, addr, data, mask, 1'b0, what);
+      return;
+    end
+    flight_busy = 1'b1;
+    flight_done = 1'b0;
+    fork
+      placed_access(write, unlock, edge_offset, addr, data, mask, 1'b1, what);
+    join_none
+  endtask
+
+  task automatic placed_access(input bit write, input int unlock, input int edge_offset, input logic [11:0] addr,
+                               input logic [31:0] data, input logic [31:0] mask, input bit in_flight,
+                               input string what);
+    logic [31:0] rdata;
+    bit done;
+    string place = $sformatf("d %s %0d", edge_offset < 0 ? "-" : "+", edge_offset < 0 ? -edge_offset : edge_offset);
+    string kind = write ? "write" : "read";
     reg_access(write, addr, data, rdata, done, feed_base + unlock + loss_high - 1 + edge_offset);
-    $display("%s: %s of 0x%03h at %s, launched %0d edges after the bins of the loss", what, kind, addr, place,
-             loss_high - 1 + edge_offset);
-    if (!done)
+    if (!in_flight)
+      $display("%s: %s of 0x%03h at %s, launched %0d edges after the bins of the loss", what, kind, addr, place,
+               loss_high - 1 + edge_offset);
+    else if (done)
+      $display("%s: %s of 0x%03h at %s in flight, launched %0d edges after the bins of the loss", what, kind, addr,
+               place, loss_high - 1 + edge_offset);
+    else
+      $display("%s: %s of 0x%03h at %s in flight and cut, launched %0d edges after the bins of the loss", what, kind,
+               addr, place, loss_high - 1 + edge_offset);
+    if (!done && !in_flight)
       fail($sformatf("%s: access not completed", what));
-    else if (!write && (rdata & mask) !== (data & mask))
+    else if (done && !write && (rdata & mask) !== (data & mask))
       fail($sformatf("%s: register 0x%03h at %s expected %08h, got %08h (mask %08h)", what, addr, place,
                      data & mask, rdata & mask, mask));
+    if (in_flight) begin
+      flight_done = done;
+      flight_ack_time = last_ack_time;
+      flight_busy = 1'b0;
+    end
   endtask
 
   // RESETS AT A LOCK LOSS
-  // rst_n falls in the cycle that ends at clk edge d + edge_offset, so that edge is the first to see
+  // A reset falls in the cycle that ends at clk edge d + edge_offset, so that edge is the first to see
   // it. Edge d is one before the access edge of the first STATUS read that shows the loss, which
-  // is ACCESS_EDGES after its launch. A reset ends the pass, and the next pass of the case skips
-  // the resets made before.
+  // is ACCESS_EDGES after its launch. An rst_n ends the pass, and the next pass of the case skips
+  // the receiver resets made before. fb_rst_n and reg_rst_n leave the case running, and the first
+  // access after them reads STATUS against the model.
   bit case_abort = 1'b0;
   int resets_done = 0;
   int resets_passed = 0;
 
-  task automatic reset_at_loss(input int unlock, input int edge_offset, input string what);
+  task automatic reset_at_loss(input int unlock, input int edge_offset, input int kind,
+                               input logic [31:0] expected, input logic [31:0] mask, input string what);
     logic [31:0] data;
     bit done;
     longint reset_edge;
-    if (resets_passed < resets_done) begin
+    string place = $sformatf("d %s %0d", edge_offset < 0 ? "-" : "+", edge_offset < 0 ? -edge_offset : edge_offset);
+    string name = kind == RESET_RECEIVER ? "rst_n" : kind == RESET_FRAME_BUS ? "fb_rst_n" : "reg_rst_n";
+    bit flight = flight_busy;
+    realtime release_time;
+    if (kind == RESET_RECEIVER && resets_passed < resets_done) begin
       resets_passed++;
       return;
     end
@@ -580,28 +619,68 @@ module ppmrx_tb;
     while (clk_cycle < reset_edge - 1)
       @(negedge clk);
     if (clk_cycle != reset_edge - 1)
-      fail($sformatf("%s: rst_n asserted after clk edge %0d, expected %0d", what, clk_cycle, reset_edge - 1));
+      fail($sformatf("%s: %s asserted after clk edge %0d, expected %0d", what, name, clk_cycle, reset_edge - 1));
 
-    // The feeder stops with the reset and the next pass starts its bins in the first cycle
-    // after it, because the frame counter restarts at the first valid bins.
-    rst_n = 1'b0;
-    feed_generation++;
-    fe_valid = 1'b0;
-    fe_bins = '0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (2) @(posedge clk);
-    u_sink.clear();
-    start_feeder();
-    $display("%s: rst_n from the cycle of edge d %s %0d", what, edge_offset < 0 ? "-" : "+",
-             edge_offset < 0 ? -edge_offset : edge_offset);
+    case (kind)
+      RESET_RECEIVER: begin
+        // The feeder stops with the reset and the next pass starts its bins in the first cycle
+        // after it, because the frame counter restarts at the first valid bins.
+        rst_n = 1'b0;
+        feed_generation++;
+        fe_valid = 1'b0;
+        fe_bins = '0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+        repeat (2) @(posedge clk);
+        u_sink.clear();
+        start_feeder();
+      end
+      RESET_FRAME_BUS: begin
+        fb_rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        fb_rst_n = 1'b1;
+        release_time = $realtime;
+        repeat (2) @(posedge clk);
+      end
+      default: begin
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        repeat (4) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        release_time = $realtime;
+        repeat (2) @(posedge reg_clk);
+      end
+    endcase
+    $display("%s: %s from the cycle of edge %s (clk edge %0d)", what, name, place, reset_edge);
 
+    // An access in flight must complete across rst_n and fb_rst_n, and reg_rst_n may cut it
+    if (flight) begin
+      wait (!flight_busy);
+      if (!flight_done && kind != RESET_PORT)
+        fail($sformatf("%s: access in flight over %s not completed", what, name));
+      else if (flight_done && flight_ack_time < release_time)
+        $display("%s: access in flight over %s acknowledged %0.1f ns before the release", what, name,
+                 release_time - flight_ack_time);
+      else if (flight_done)
+        $display("%s: access in flight over %s acknowledged %0.1f ns after the release", what, name,
+                 flight_ack_time - release_time);
+    end
+
+    // STATUS is the first access after every reset
+    reg_access(1'b0, ADDR_STATUS, '0, data, done);
+    if (kind != RESET_RECEIVER) begin
+      if (!done || (data & mask) !== (expected & mask))
+        fail($sformatf("%s: STATUS after %s at %s: expected %08h, got %08h (mask %08h)", what, name, place,
+                       expected & mask, data & mask, mask));
+      return;
+    end
+    if (!done || (data & 32'h0000_400C) !== 32'h0)
+      fail($sformatf("%s: STATUS after rst_n at %s: expected 0 in bits 14, 3 and 2, got %08h", what, place, data));
     reg_access(1'b0, ADDR_LOCK_LOSSES, '0, data, done);
     if (!done || data !== reset_value(ADDR_LOCK_LOSSES))
-      fail($sformatf("%s: LOCK_LOSSES after rst_n at d %s %0d: expected %08h, got %08h", what,
-                     edge_offset < 0 ? "-" : "+", edge_offset < 0 ? -edge_offset : edge_offset,
+      fail($sformatf("%s: LOCK_LOSSES after rst_n at %s: expected %08h, got %08h", what, place,
                      reset_value(ADDR_LOCK_LOSSES), data));
-    reg_check(ADDR_STATUS, 32'h0, 32'h0000_000C, $sformatf("%s: STATUS after rst_n", what));
     resets_done++;
     case_abort = 1'b1;
   endtask
@@ -670,6 +749,8 @@ module ppmrx_tb;
     {op, arg, cycle, addr, data, mask} = {cmds[n][159:152], cmds[n][151:128], cmds[n][127:96],
                                           cmds[n][75:64], cmds[n][63:32], cmds[n][31:0]};
     what = $sformatf("case %s command %0d", case_name, n);
+    if (op != OP_RESET_AT)
+      wait (!flight_busy);
     if (op != OP_PROBE && op != OP_FEED)
       wait_input_cycle(cycle, what);
 
@@ -732,40 +813,47 @@ module ppmrx_tb;
         check_gap(int'(arg) * 64);
       OP_HOOK:
         if (hooks_enabled)
-          hook(int'(arg), data, mask);
+          hook(int'(arg[7:0]), data, mask, arg[8]);
       OP_PROBE_EVAL:
         evaluate_probes(int'(arg));
       OP_LOSS_PROBE:
         probe_loss(int'(arg[23:16]), int'(arg[15:0]));
       OP_RESET_AT:
-        reset_at_loss(int'(arg[15:0]), int'(signed'(arg[23:16])), what);
+        reset_at_loss(int'(arg[15:0]), int'(signed'(arg[23:16])), int'(addr), data, mask, what);
       OP_WRITE_AT, OP_READ_AT:
-        access_at_loss(op == OP_WRITE_AT, int'(arg[15:0]), int'(signed'(arg[23:16])), addr, data, mask, what);
+        access_at_loss(op == OP_WRITE_AT, int'(arg[15:0]), int'(signed'(arg[23:16])), addr, data, mask,
+                       cmds[n][64 + IN_FLIGHT_BIT], what);
       default:
         fail($sformatf("%s: unknown command %0d", what, op));
     endcase
   endtask
 
   // TEST HOOKS
-  // A hook gets the LOCK_LOSSES count and the REVISION value that the model gives.
+  // A hook gets the LOCK_LOSSES count, the REVISION value and STATUS[14] that the model gives.
   logic [31:0] revision_expected = '0;
 
-  task automatic hook(input int id, input logic [31:0] losses, input logic [31:0] revision);
+  task automatic hook(input int id, input logic [31:0] losses, input logic [31:0] revision, input bit lost);
     revision_expected = revision;
     case (id)
-      1: reset_alone_in_traffic(losses);
-      2: receiver_reset_in_traffic(losses);
+      1: reset_alone_in_traffic(losses, lost);
+      2: receiver_reset_in_traffic(losses, lost);
       default: fail($sformatf("unknown hook %0d", id));
     endcase
   endtask
 
   // fb_rst_n and reg_rst_n alone while beats flow: the receiver keeps running, and
-  // LOCK_LOSSES keeps the count of the case.
-  task automatic reset_alone_in_traffic(input logic [31:0] losses);
+  // LOCK_LOSSES and STATUS[14] keep the values of the case.
+  task automatic reset_alone_in_traffic(input logic [31:0] losses, input bit lost);
     logic [31:0] mode;
     logic [31:0] ctrl;
     logic [31:0] data;
     bit done;
+
+    reg_check(ADDR_STATUS, 32'(lost) << ST_LOCK_LOST, 32'h4000, "STATUS[14] before fb_rst_n");
+    frame_bus_reset(4);
+    lost_first_read("fb_rst_n", lost);
+    port_reset(4);
+    lost_first_read("reg_rst_n", lost);
 
     reg_read(ADDR_MODE, mode);
     reg_read(ADDR_CTRL, ctrl);
@@ -797,6 +885,17 @@ module ppmrx_tb;
     revision_first_read("fb_rst_n");
     port_reset(4);
     revision_first_read("reg_rst_n");
+  endtask
+
+  task automatic lost_first_read(input string reset_name, input bit lost);
+    logic [31:0] data;
+    bit done;
+    reg_access(1'b0, ADDR_STATUS, '0, data, done);
+    if (!done)
+      fail($sformatf("STATUS read in the first cycle after %s not completed", reset_name));
+    else if (data[ST_LOCK_LOST] !== lost)
+      fail($sformatf("STATUS[14] in the first cycle after %s: expected %0d, got %0d", reset_name, lost,
+                     data[ST_LOCK_LOST]));
   endtask
 
   task automatic revision_first_read(input string reset_name);
@@ -844,12 +943,13 @@ module ppmrx_tb;
   endtask
 
   // rst_n at minimum length while beats flow and frames pass at full rate.
-  task automatic receiver_reset_in_traffic(input logic [31:0] losses);
+  task automatic receiver_reset_in_traffic(input logic [31:0] losses, input bit lost);
     logic [31:0] data;
     bit done;
     int frames = u_fbus.delivered;
 
     reg_check(ADDR_LOCK_LOSSES, losses, '1, "LOCK_LOSSES before rst_n");
+    reg_check(ADDR_STATUS, 32'(lost) << ST_LOCK_LOST, 32'h4000, "STATUS[14] before rst_n");
 
     fbus_mode = FBUS_FULL;
 
@@ -876,6 +976,7 @@ module ppmrx_tb;
       fail($sformatf("DWELL after rst_n: expected %08h, got %08h", reset_value(ADDR_DWELL), data));
     reg_check(ADDR_CTRL, 32'h0, '1, "CTRL after rst_n");
     reg_check(ADDR_MODE, 32'h0, '1, "MODE after rst_n");
+    reg_check(ADDR_STATUS, 32'h0, 32'h4000, "STATUS[14] after rst_n");
     if (u_fbus.delivered <= frames)
       fail("no frames delivered across rst_n");
     case_abort = 1'b1;
@@ -908,6 +1009,8 @@ module ppmrx_tb;
     sweep_port_reset_template(1'b1);
     sweep_port_reset_template(1'b0);
     read_pending_in_reset();
+    search_cut_by_reset();
+    reads_cut_by_reset();
 
     // rst_n around lock losses
     fbus_mode = FBUS_RANDOM;
@@ -1190,6 +1293,171 @@ module ppmrx_tb;
                      reset_value(ADDR_LOOP)));
   endtask
 
+  // REQUESTS CUT BY RST_N
+  // rst_n of minimum length first seen 1 to CUT_EDGES edges after the access edge of a request, so
+  // that it meets the request before and after its acknowledge reaches the host. The clk side
+  // performs a request again after rst_n while the host still holds it.
+  localparam int CUT_EDGES = 24;
+
+  realtime cut_assert_time = 0;
+  realtime cut_release_time = 0;
+
+  task automatic access_cut_by_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                     input int after, output logic [31:0] rdata, output bit done);
+    longint launch = clk_cycle + 20;
+    longint reset_edge = launch + ACCESS_EDGES + after;
+    fork
+      reg_access(write, addr, wdata, rdata, done, launch);
+      begin
+        while (clk_cycle < reset_edge - 1)
+          @(negedge clk);
+        if (clk_cycle != reset_edge - 1)
+          fail($sformatf("access of 0x%03h cut: rst_n asserted after clk edge %0d, expected %0d", addr, clk_cycle,
+                         reset_edge - 1));
+        rst_n = 1'b0;
+        cut_assert_time = $realtime;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        cut_release_time = $realtime;
+      end
+    join
+  endtask
+
+  function automatic string cut_acknowledged();
+    if (last_ack_time < cut_assert_time)
+      return "before rst_n";
+    if (last_ack_time < cut_release_time)
+      return "during rst_n";
+    return "after the release";
+  endfunction
+
+  // SEARCH CUT BY RST_N
+  // A write acknowledged after the release has started a search after it, and one acknowledged before
+  // the release has not. No SEARCH may be dropped as a second one.
+  task automatic search_cut_by_reset();
+    logic [31:0] data;
+    bit done;
+    int running = 0;
+    int acknowledged_after = 0;
+    for (int after = 1; after <= CUT_EDGES; after++) begin
+      realtime ack_time;
+      string acknowledged;
+      access_cut_by_reset(1'b1, ADDR_SEARCH, 32'h1, after, data, done);
+      if (!done) begin
+        fail($sformatf("SEARCH cut by rst_n %0d edges after its access edge: not completed", after));
+        continue;
+      end
+      ack_time = last_ack_time;
+      acknowledged = cut_acknowledged();
+      if (ack_time >= cut_release_time)
+        acknowledged_after++;
+      reg_read(ADDR_STATUS, data);
+      $display("SEARCH cut by rst_n %0d edges after its access edge: acknowledged %s, search %s", after,
+               acknowledged, data[ST_BUSY] ? "running" : "not running");
+      if (data[ST_BUSY])
+        running++;
+      if (data[ST_BUSY] != (ack_time >= cut_release_time))
+        fail($sformatf("SEARCH cut by rst_n %0d edges after its access edge: acknowledged %s, search %s", after,
+                       acknowledged, data[ST_BUSY] ? "running" : "not running"));
+      if (data[ST_DROPPED])
+        fail($sformatf("SEARCH cut by rst_n %0d edges after its access edge: STATUS[6] set", after));
+    end
+    $display("SEARCH cut by rst_n: acknowledged after the release for %0d of %0d edges, search running after %0d",
+             acknowledged_after, CUT_EDGES, running);
+    if (acknowledged_after == 0 || acknowledged_after == CUT_EDGES)
+      fail("SEARCH cut by rst_n: the sweep did not reach both sides of the acknowledge");
+  endtask
+
+  // READS CUT BY RST_N
+  // The host is answered with the word of the first access if that access's acknowledge had entered
+  // its synchronizer before the reset, else with the word of the access performed again from the
+  // release. Neither may be read data that the reset cleared.
+  localparam logic [31:0] CUT_CORR = 32'h0000_021C;
+
+  task automatic reads_cut_by_reset();
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit have_previous = 1'b0;
+    bit done;
+    int changes = 0;
+    int reset_count = 0;
+    int written_count = 0;
+    int written_from = 0;
+
+    // REVISION at every cut edge
+    for (int after = 1; after <= CUT_EDGES; after++) begin
+      access_cut_by_reset(1'b0, ADDR_REVISION, '0, after, data, done);
+      $display("REVISION read cut by rst_n %0d edges after its access edge: acknowledged %s, %08h", after,
+               cut_acknowledged(), data);
+      if (!done)
+        fail($sformatf("REVISION read cut by rst_n %0d edges after its access edge: not completed", after));
+      else if (data !== reset_value(ADDR_REVISION))
+        fail($sformatf("REVISION read cut by rst_n %0d edges after its access edge: expected %08h, got %08h", after,
+                       reset_value(ADDR_REVISION), data));
+    end
+
+    // CORR written first, so the reset value and the written value tell the two accesses apart
+    for (int after = 1; after <= CUT_EDGES; after++) begin
+      reg_write(ADDR_CORR, CUT_CORR);
+      access_cut_by_reset(1'b0, ADDR_CORR, '0, after, data, done);
+      $display("CORR read cut by rst_n %0d edges after its access edge: acknowledged %s, %08h", after,
+               cut_acknowledged(), data);
+      if (!done) begin
+        fail($sformatf("CORR read cut by rst_n %0d edges after its access edge: not completed", after));
+        continue;
+      end
+      if (data === reset_value(ADDR_CORR))
+        reset_count++;
+      else if (data === CUT_CORR)
+        written_count++;
+      else
+        fail($sformatf("CORR read cut by rst_n %0d edges after its access edge: expected %08h or %08h, got %08h", after,
+                       reset_value(ADDR_CORR), CUT_CORR, data));
+      if (have_previous && data !== previous) begin
+        changes++;
+        if (written_from == 0 && data === CUT_CORR)
+          written_from = after;
+        if (changes > 1 || previous !== reset_value(ADDR_CORR))
+          fail($sformatf("CORR read cut by rst_n %0d edges after its access edge: %08h after %08h, a second boundary or one the wrong way",
+                         after, data, previous));
+      end
+      previous = data;
+      have_previous = 1'b1;
+    end
+    $display("CORR read cut by rst_n: reset value at %0d edges, written value at %0d, from edge %0d on", reset_count,
+             written_count, written_from);
+    if (reset_count == 0 || written_count == 0)
+      fail("CORR read cut by rst_n: the sweep did not reach both outcomes");
+  endtask
+
+  // STICKY BITS CLEARED WITH STATUS[14]
+  // miss_unlock ends locked, with STATUS[14] set by its loss. Bits 7:4 are set beside it, and one
+  // STATUS_CLR clears all five. The buffer overflows on the data slots that the receiver sends
+  // after the bins. RX_EN is cleared before the clear, because the markers missing after the bins
+  // end lock with a loss that would set bit 14 again.
+  task automatic sticky_clear_with_lost();
+    bit found;
+    reg_check(ADDR_STATUS, 32'h4004, 32'h40F4, "STATUS[14] and lock at the end of miss_unlock");
+
+    // overflow, template read refused
+    u_sink.ready_mode = READY_STALL;
+    poll(ADDR_STATUS, 32'h10, 32'h10, 2000, "STATUS[4] after a stall past the bins", found);
+    u_sink.ready_mode = READY_ALWAYS;
+    reg_check(12'h480, 32'h0, '1, "template read while RX_EN set");
+
+    // dropped SEARCH, auto mode without a candidate
+    reg_write(ADDR_DWELL, 32'd512);
+    reg_write(ADDR_CTRL, 32'h9);
+    reg_write(ADDR_SEARCH, 32'h1);
+    reg_write(ADDR_SEARCH, 32'h1);
+    poll(ADDR_STATUS, 32'h2, 32'h3, 4000, "search done in auto mode past the bins", found);
+    reg_write(ADDR_CTRL, 32'h0);
+
+    reg_check(ADDR_STATUS, 32'h40F0, 32'h40F4, "STATUS[14] and [7:4] before STATUS_CLR 0x40F0");
+    reg_write(ADDR_STATUS_CLR, 32'h40F0);
+    reg_check(ADDR_STATUS, 32'h0, 32'h40F0, "STATUS[14] and [7:4] after STATUS_CLR 0x40F0");
+  endtask
+
   // REGISTER TEST
   task automatic test_registers();
     logic [11:0] rw_list [$];
@@ -1469,6 +1737,7 @@ module ppmrx_tb;
         stop_feeder();
         receiver_reset(4);
         run_case("miss_unlock");
+        sticky_clear_with_lost();
       end
       "manual": begin
         run_case("manual");

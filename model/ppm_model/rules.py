@@ -85,6 +85,10 @@ PENDING_SWITCH_APPLIED_ON_UNLOCK = True
 # clears every loss that a read in the same cycle would show, and a later one
 # is counted after the clear (LossCounter).
 LOSS_COUNT_DELAY = 1
+# STATUS[14] (release 2.1 on) is set by every loss that LOCK_LOSSES counts, in
+# the same cycle as the count. STATUS_CLR[14] clears every loss that a read in
+# its cycle would show, like a write of LOCK_LOSSES, so a later loss sets the
+# bit again after the clear. Neither register clears the other.
 # A RW register keeps only its defined fields and reads other bits as 0.
 # COEF is sampled when the first slot of a beat completes.
 

@@ -76,7 +76,7 @@ class _Reader:
         if addr in reg.RW:
             return tracking.registers[addr]
         if addr == reg.STATUS:
-            word = tracking.status() | self.search_status(cycle)
+            word = tracking.status(cycle) | self.search_status(cycle)
             return word | (reg.ST_OVERFLOW if overflow else 0)
         if addr == reg.FE_GAPS:
             return int(self.gaps[min(cycle, len(self.gaps) - 1)])

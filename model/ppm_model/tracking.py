@@ -108,6 +108,7 @@ class Tracking:
         self.restarts = []       # (input cycle, hypothesis, offset)
         self.lock_events = []    # (input cycle, locked)
         self.losses = LossCounter()
+        self.lost = LossCounter()    # STATUS[14] is set while its count is above 0
         self.cycle = 0
         self.clear(0)
 
@@ -162,6 +163,8 @@ class Tracking:
             return
         if addr == reg.STATUS_CLR:
             self.sticky &= ~(data & reg.STICKY)
+            if data & reg.ST_LOCK_LOST:
+                self.lost.clear(cycle)
             return
         if addr == reg.LOCK_LOSSES:
             self.losses.clear(cycle)
@@ -243,6 +246,7 @@ class Tracking:
                 self.auto_locked = False
                 self.lock_events.append((cycle, False))
                 self.losses.loss(cycle)
+                self.lost.loss(cycle)
                 if self.pending is not None and rules.PENDING_SWITCH_APPLIED_ON_UNLOCK:
                     self.unlock_request = (self.pending, self.registers[reg.MODE])
                 self.pending = None
@@ -364,8 +368,10 @@ class Tracking:
         self.cycle = cycle + 1
 
     # STATUS
-    def status(self):
+    def status(self, cycle):
         word = self.sticky
+        if self.lost.value(cycle):
+            word |= reg.ST_LOCK_LOST
         if self.locked:
             word |= reg.ST_LOCKED
         if self.pending is not None:

@@ -148,11 +148,21 @@ MUTANTS = [
     ("tracking.py", "            self.misses = 0 if matched else self.misses + 1\n",
      "            self.misses = 0 if matched else self.misses + 1\n            if not matched:\n                self.losses.loss(cycle)\n"),
     # revision
-    ("registers.py", "METAL_REVISION = 0", "METAL_REVISION = 1"),
+    ("registers.py", "BASE_MAJOR = 3", "BASE_MAJOR = 2"),
     ("scenario.py", "        if addr == reg.REVISION:\n            return reg.REVISION_VALUE\n", ""),
     ("tracking.py", "        if addr not in reg.RW:\n            return\n",
      "        if addr == reg.REVISION:\n            self.registers[reg.LOOP] = data & reg.RW[reg.LOOP][1]\n"
      "        if addr not in reg.RW:\n            return\n"),
+    # lock lost, STATUS[14]
+    ("tracking.py", "                self.lost.loss(cycle)\n", ""),
+    ("tracking.py", "if self.lost.value(cycle):", "if self.lost.value(cycle + 1):"),
+    ("tracking.py", "            if data & reg.ST_LOCK_LOST:\n", "            if True:\n"),
+    ("tracking.py", "            self.losses.clear(cycle)\n",
+     "            self.losses.clear(cycle)\n            self.lost.clear(cycle)\n"),
+    ("tracking.py", "        if self.locked:\n            self.lock_events.append((self.cycle, False))\n        self.clear(0)",
+     "        if self.locked:\n            self.lock_events.append((self.cycle, False))\n            self.lost.loss(self.cycle)\n"
+     "        self.clear(0)"),
+    ("registers.py", "ST_LOCK_LOST = 1 << 14", "ST_LOCK_LOST = 1 << 15"),
 ]
 
 

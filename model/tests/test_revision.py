@@ -7,11 +7,11 @@ from test_lock_losses import lost_once
 
 def test_reset_value_and_fields():
     assert reg.REVISION == 0x00E
-    assert reg.REVISION_VALUE == 0x0000_2000
-    assert reg.RESET[reg.REVISION] == 0x0000_2000
+    assert reg.REVISION_VALUE == 0x0000_3000
+    assert reg.RESET[reg.REVISION] == 0x0000_3000
     result = pm.run_scenario([[0] * 16] * 10, reads=[(0, reg.REVISION), (9, reg.REVISION)])
-    assert [value for _, _, value in result.reads] == [0x2000, 0x2000]
-    assert result.registers[reg.REVISION] == 0x2000
+    assert [value for _, _, value in result.reads] == [0x3000, 0x3000]
+    assert result.registers[reg.REVISION] == 0x3000
 
 
 def test_write_changes_no_register():
@@ -23,7 +23,7 @@ def test_write_changes_no_register():
     assert changed.reads == plain.reads
     assert changed.registers == plain.registers
     assert [b.word for b in changed.beats] == [b.word for b in plain.beats]
-    assert all(value == 0x2000 for _, addr, value in changed.reads if addr == reg.REVISION)
+    assert all(value == 0x3000 for _, addr, value in changed.reads if addr == reg.REVISION)
 
 
 def test_miss_limit_counts_one_loss():

@@ -456,6 +456,16 @@ module tb_reg_port;
         end
     endtask
 
+    // STATUS[7:4] all set: overflow, a template read refused with RX_EN set, dropped search, auto fail
+    task automatic set_sticky_bits();
+        logic [31:0] rdata;
+        @(posedge clk); #0.5 ebuf_overflow = 1'b1; search_dropped = 1'b1; auto_failed = 1'b1;
+        @(posedge clk); #0.5 ebuf_overflow = 1'b0; search_dropped = 1'b0; auto_failed = 1'b0;
+        write_reg(12'h001, 32'h0000_0001);
+        access(1'b0, 12'h4C0, 32'd0, rdata);
+        write_reg(12'h001, shadow[1]);
+    endtask
+
     // One lock_lost pulse of a clk cycle, then a clk cycle low
     task automatic lose_lock(input int count);
         repeat (count) begin
@@ -580,20 +590,22 @@ module tb_reg_port;
         check_reg(12'h008, 32'h0000_0000);
 
         // REVISION takes the base field and the metal field, and ignores writes
-        check_reg(12'h00E, 32'h0000_2000);
+        check_reg(12'h00E, 32'h0000_3000);
         foreach (metal_values[k]) begin
             metal_revision = metal_values[k];
-            check_reg(12'h00E, {16'd0, 8'h20, metal_values[k]});
-            write_reg(12'h00E, ~{16'd0, 8'h20, metal_values[k]});
-            check_reg(12'h00E, {16'd0, 8'h20, metal_values[k]});
+            check_reg(12'h00E, {16'd0, 8'h30, metal_values[k]});
+            write_reg(12'h00E, ~{16'd0, 8'h30, metal_values[k]});
+            check_reg(12'h00E, {16'd0, 8'h30, metal_values[k]});
         end
         metal_revision = 8'h00;
-        check_reg(12'h00E, 32'h0000_2000);
+        check_reg(12'h00E, 32'h0000_3000);
 
         // LOCK_LOSSES counts, stops at 0xFFFF and is cleared by a write from there
         check_reg(12'h00D, 32'd0);
+        check_reg(12'h008, 32'h0000_0000);
         lose_lock(3);
         check_reg(12'h00D, 32'd3);
+        check_reg(12'h008, 32'h0000_4000);
         write_reg(12'h00D, 32'h0000_0000);
         check_reg(12'h00D, 32'd0);
         lose_lock(65534);
@@ -602,12 +614,63 @@ module tb_reg_port;
         check_reg(12'h00D, 32'h0000_FFFF);
         lose_lock(3);
         check_reg(12'h00D, 32'h0000_FFFF);
+
+        // A loss with the count stopped at 0xFFFF still sets STATUS[14]
+        write_reg(12'h009, 32'h0000_4000);
+        check_reg(12'h008, 32'h0000_0000);
+        lose_lock(1);
+        check_reg(12'h008, 32'h0000_4000);
+        check_reg(12'h00D, 32'h0000_FFFF);
         write_reg(12'h00D, 32'hFFFF_FFFF);
         check_reg(12'h00D, 32'd0);
         lose_lock(65537);
         check_reg(12'h00D, 32'h0000_FFFF);
         write_reg(12'h00D, 32'h0001_0000);
         check_reg(12'h00D, 32'd0);
+
+        // STATUS[14] LOCK LOST
+        // It reads on STATUS alone, stays over a relock, a write of STATUS returns 0, and neither a
+        // LOCK_LOSSES write nor a STATUS_CLR without bit 14 clears it
+        check_reg(12'h008, 32'h0000_4000);
+        check_map();
+        locked = 1'b1;
+        check_reg(12'h008, 32'h0000_4004);
+        locked = 1'b0;
+        write_reg(12'h008, 32'hFFFF_FFFF);
+        write_reg(12'h00D, 32'd0);
+        write_reg(12'h009, 32'hFFFF_BFFF);
+        check_reg(12'h008, 32'h0000_4000);
+
+        // Cleared together with every bit of 7:4, and apart from them
+        set_sticky_bits();
+        check_reg(12'h008, 32'h0000_40F0);
+        write_reg(12'h009, 32'h0000_40F0);
+        check_reg(12'h008, 32'h0000_0000);
+        set_sticky_bits();
+        lose_lock(1);
+        check_reg(12'h008, 32'h0000_40F0);
+        write_reg(12'h009, 32'h0000_00F0);
+        check_reg(12'h008, 32'h0000_4000);
+        set_sticky_bits();
+        write_reg(12'h009, 32'h0000_4000);
+        check_reg(12'h008, 32'h0000_00F0);
+        write_reg(12'h009, 32'h0000_00F0);
+        check_reg(12'h00D, 32'd1);
+
+        // A loss in the cycle of the clear sets the bit after it
+        fork
+            write_reg(12'h009, 32'h0000_4000);
+            begin
+                wait (u_regs.access_valid);
+                #0.5 lock_lost = 1'b1;
+                @(posedge clk);
+                #0.5 lock_lost = 1'b0;
+            end
+        join
+        check_reg(12'h008, 32'h0000_4000);
+        write_reg(12'h009, 32'h0000_4000);
+        check_reg(12'h008, 32'h0000_0000);
+        write_reg(12'h00D, 32'd0);
 
         // A pulse in the cycle of the clearing write is counted after it
         fork
@@ -622,6 +685,7 @@ module tb_reg_port;
         check_reg(12'h00D, 32'd1);
         lose_lock(2);
         check_reg(12'h00D, 32'd3);
+        check_reg(12'h008, 32'h0000_4000);
 
         // Template access with RX_EN clear
         for (int k = 0; k < 12; k++) begin
@@ -643,7 +707,7 @@ module tb_reg_port;
         check_reg(12'h433, 32'd0);
         write_reg(12'h433, 32'h5555_AAAA);
         tmpl_refuse_next = 1'b0;
-        check_reg(12'h008, 32'h0000_0020);
+        check_reg(12'h008, 32'h0000_4020);
         check_reg(12'h433, {1'b0, 7'd0, 8'h33, 16'hBEEF});
         write_reg(12'h009, 32'h0000_0020);
 
@@ -656,7 +720,7 @@ module tb_reg_port;
         if (tmpl_requests != requests_before) begin
             fail("template request sent while RX_EN is set");
         end
-        check_reg(12'h008, 32'h0000_0020);
+        check_reg(12'h008, 32'h0000_4020);
         write_reg(12'h001, 32'h0000_0000);
         shadow[12'h001] = 32'h0;
         check_reg(12'h555, {1'b1, 7'd0, 8'h55, 16'hBEEF});
@@ -729,6 +793,7 @@ module tb_reg_port;
         check_reg(12'h001, shadow[1]);
         check_reg(12'h002, shadow[2]);
         check_reg(12'h00D, 32'd3);
+        check_reg(12'h008, 32'h0000_4000);
 
         // reg_rst_n while a template access waits, then a new request at once
         tmpl_delay = 120;
@@ -780,6 +845,7 @@ module tb_reg_port;
         shadow[2] = 32'h0000_4321;
         check_map();
         check_outputs();
+        check_reg(12'h008, 32'h0000_0000);
 
         // A read pending across rst_n returns the reset value
         write_reg(12'h005, 32'h0000_0101);
