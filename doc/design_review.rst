@@ -392,3 +392,43 @@ The plan to finish 2.1 (the bench in its final state, a route of the new branche
      - low
      - Each survivor is named by its draw, file, line and change, and each distinct change gets a test or stays listed with its reason.
      - the survivor table in the testbench notes and R20's record; sign-off ``mutants`` in R20
+
+Release 3.0, part one
+---------------------
+
+The plan for the first part of the power-recovery base (2.1's function and the cut-read fix in the RTL and bench, a base layout signed off, the peak power taken apart by cause and a costed recovery plan, with the bench then held for the power work) was read against the requirements, the plan, the interface, the power document, the testbench notes, the records of R19 and R20, the sign-off configuration and the sign-off's rules for locks, mutants and power. Nothing was run for the reading. These findings changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - L1
+     - Holding ``tb/`` alone does not hold the workload. Its bins and the window are cases that ``model/gen_cases.py`` writes into ``tests/cases/workload/`` (the window starts 128 cycles after the second dwell's start), and the ``[power]`` table of ``signoff/ppmrx.toml`` names the run and the window's figures. A regenerated case or an edited table moves ``power_mw`` with ``tb/`` unchanged, and the record's 2% on ``bench_power_start_ns`` would not see the window moved by 512 cycles.
+     - high
+     - The bench held for the power work is ``tb/``, ``tests/cases/`` with its generator and what the generator imports, and the ``[power]`` keys ``workload``, ``from_ns`` and ``to_ns``. The run record gives the sha256 of each.
+     - hashes in the record of R21; the release run of 3.0 repeats them
+   * - L2
+     - A saving judged at placement or after the clock tree, set against a routed baseline: a layout without a tree read 285.6 against 389.6 mW, and the largest candidates are clock and SRAM power. A split by unit from RTL nets leaves out buffers, repair and the tree and cannot add up to ``power_mw``.
+     - high
+     - Every saving is measured on a routed trial by the sign-off's ``power`` check over the workload's window at the typical corner, each with its own ``--out``; estimates only rank measures; the stated peak is the base's power less measured savings; each breakdown table adds up to its run's ``power_mw`` within 1%.
+     - trials Q0 to Q4 (``runs/q0_q4_power_trials.rst``); ``make power-breakdown``, which fails when a table does not add up (seen on a cut ``instances.tsv``)
+   * - L3
+     - The mutant bar has no margin. 2.0 and 2.1 catch exactly 26 of 30, and a measure that adds expressions to the draw with one new survivor gives 25 of 30, which fails CI and the release, once the bench may take no test.
+     - high
+     - Each RTL measure's trial goes through the sign-off's ``mutants`` check with this part's bench, so that a survivor in its logic gets its test now.
+     - ``signoff run --only bench,mutants`` on the RTL of trial Q4 (record of the trials)
+   * - L4
+     - "Proved or by the bench's full runs" lets through a change that the held bench cannot see. The sink checks beats by order and content, not by the edge that accepts them, so a register added at the metric unit's output passes every run; no lost lock is run at order 128 or at widths of 16 and 32 bins; and the sign-off's ``equiv`` and ``rtl`` compare the netlist only with the new RTL.
+     - high
+     - A function-preserving RTL change is proved equal to this part's RTL from reset with scan held off, unit by unit where the whole does not finish, and a measure whose proof does not finish stays out. The bench never stands in.
+     - ``make measure-equiv``; measure 90 (one more register at the metric unit's output) is not equivalent in 2 s; E1b stays out for want of a proof
+   * - L5
+     - A cut-read check on ``STATUS`` cannot fail on 2.1, since ``STATUS`` resets to 0 and 2.1's cut read returns 0; ``REVISION`` is constant and cannot tell a repeated read from one answered by the first access.
+     - medium
+     - The sweep reads ``REVISION`` and ``CORR`` written 0x0000_021C (reset value 0x0000_031C), so that 2.1's answer, a read performed again and a read answered by the first access all differ.
+     - the cut-read sweep in the bench, seen to fail on 2.1's RTL and passing on 3.0 (testbench notes, Release 3.0)

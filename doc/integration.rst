@@ -488,7 +488,12 @@ Known misses
   was made for bit 0 only.
 - A register read cut by ``rst_n`` after its access edge and before its acknowledge may return 0 in
   2.0 and 2.1 (LINZ-PPMRX interface, Requests that meet). Firmware that asserts ``rst_n`` itself must
-  wait for a pending read's acknowledge first, or read again after the release.
+  wait for a pending read's acknowledge first, or read again after the release. Release 3.0 answers
+  such a read with the value of one of its accesses, before or after the reset.
+- Release 3.0, a new base layout with the function of 2.1, ``REVISION`` 0x0000_3000 and that fix,
+  is in work and has no hand-off views yet. Its first base layout keeps the outline, pins, pin order
+  and taps of 1.2, so the chip's floorplan takes it unchanged, and its peak power is 379.5 mW before
+  the power measures that the plan gives (Power recovery).
 - The kit's extra DRC rules and the density rules were not run. IR drop is solved at the typical
   corner only, dynamic drop is not analysed, and the current density of signal wires is not
   checked.

@@ -1,8 +1,8 @@
 LINZ-PPMRX interface
 ====================
 
-This document is the specification of what is seen at the ports and registers of ``ppmrx``, releases 2.0 and 2.1.
-Release 2.0 keeps the ports and registers of release 1.2 and adds the read-only ``REVISION`` register. Release 2.1 adds ``STATUS[14]`` and sets the metal field of ``REVISION`` (Releases).
+This document is the specification of what is seen at the ports and registers of ``ppmrx``, releases 2.0, 2.1 and 3.0.
+Release 2.0 keeps the ports and registers of release 1.2 and adds the read-only ``REVISION`` register. Release 2.1 adds ``STATUS[14]`` and sets the metal field of ``REVISION``. Release 3.0 is a new base layout with the function of 2.1, its own ``REVISION`` and a fix of the register read cut by ``rst_n`` (Releases).
 The units behind them are described in the plan (``doc/plan.rst``).
 Every number that a testbench needs is given here or in the plan, once.
 
@@ -331,6 +331,8 @@ Revision
      - 0x0000_2001: base 2.0, metal revision 1
    * - a later metal-only release on the 2.0 base
      - 0x0000_20nn, nn being the metal revision that the release sets
+   * - 3.0
+     - 0x0000_3000: base 3.0, metal revision 0
 
 The value is constant. It is the same at every access edge, in the first access after any reset ends and during ``rst_n``, once the access is performed. A write is ignored and changes no register. Bits 31:16 read 0.
 
@@ -351,7 +353,7 @@ Requests that meet
    * - Register write whose acknowledge has reached the host when ``rst_n`` is asserted
      - Not performed again. The reset undoes it, as it undoes every access made before it, so no search runs after the reset. The acknowledge may arrive while ``rst_n`` is still asserted.
    * - Register read whose access edge has passed when ``rst_n`` is asserted, with its acknowledge not yet at the host
-     - Open defect of 2.0 and 2.1 (below): the host may take the acknowledge of the first access with read data that the reset has cleared, so the read returns 0.
+     - From release 3.0, answered with the register's value at one of the read's accesses, never with read data that the reset cleared. The read is performed again when the reset ends, as a cut write is. The host takes the first acknowledge that reaches it, with the word of the last access completed by then: the first access's (the value before the reset) when that acknowledge reaches the host before the access made again completes, and otherwise the value after the reset. In 2.0 and 2.1 this is an open defect (below): the read may return 0.
    * - Register access during ``reg_rst_n``
      - Ignored. A request cut by ``reg_rst_n`` is either completed as requested or not performed.
    * - ``SEARCH`` written while a search is busy
@@ -377,9 +379,9 @@ Requests that meet
    * - ``LOCK_LOSSES`` written at access edge d + 2, the cycle after
      - The write clears the loss with the rest of the count, as a read at d + 2 returns it. The register reads 0 afterwards.
 
-   * - ``STATUS_CLR`` with bit 14 = 1 written at access edge d or d + 1 (d as under Lock losses), release 2.1
+   * - ``STATUS_CLR`` with bit 14 = 1 written at access edge d or d + 1 (d as under Lock losses), from release 2.1
      - The older losses are cleared and the loss sets the bit after the clear. ``STATUS[14]`` reads 1 afterwards.
-   * - ``STATUS_CLR`` with bit 14 = 1 written at access edge d + 2 or later, release 2.1
+   * - ``STATUS_CLR`` with bit 14 = 1 written at access edge d + 2 or later, from release 2.1
      - The write clears the bit with the loss, as a read at d + 2 returns it. ``STATUS[14]`` reads 0 afterwards.
 
 In these rows "afterwards" means at every later access edge until the next loss is counted.
@@ -394,10 +396,21 @@ A register read cut the same way is a defect of releases 2.0 and 2.1. In a probe
 testbench, a ``REVISION`` read whose access edge came 10 to 19 ``clk`` edges before ``rst_n`` was first
 seen was acknowledged after the release with data 0 in place of 0x0000_2001. The host takes the
 acknowledge of the first access, which had entered its synchronizer before the reset, together with the
-read data that the reset had cleared. Firmware that reads a register around an ``rst_n`` it asserts
-itself must wait for the acknowledge before asserting ``rst_n``, or read again after the release. The
-bench does not check this case, because a check would fail on both releases, and the RTL of 2.0 stays
-as released.
+read data that the reset had cleared. Firmware for 2.0 and 2.1 that reads a register around an ``rst_n``
+it asserts itself must wait for the acknowledge before asserting ``rst_n``, or read again after the
+release. The RTL of 2.0 stays as released.
+
+Release 3.0 keeps the read data of the ``clk`` side out of ``rst_n``. An acknowledge that the reset
+cuts after it has entered the ``reg_clk`` synchronizer then carries a word that an access of the read
+produced: its own, or that of the access made again after the release if that one has completed by
+the ``reg_clk`` edge that takes it. Which of the two answers a read gets depends on where ``rst_n``
+falls against the edges of ``reg_clk`` and on how long it is asserted, so firmware that must have the
+value after the reset reads again after the release, as before. The testbench sweeps ``rst_n`` over
+every ``clk`` edge from the access edge of a ``REVISION`` read and of a read of ``CORR`` written with
+0x0000_021C to the acknowledge, in its ``resets`` run: ``REVISION`` reads 0x0000_3000 at every edge,
+and ``CORR`` reads 0x0000_031C when cut 1 to 9 edges after its access edge and 0x0000_021C from
+10 edges on, at the phase of ``reg_clk`` that the bench uses. 2.1's RTL returns 0 for cuts at 10 to
+19 edges.
 
 Releases
 --------
@@ -417,5 +430,7 @@ Releases
      - ``REVISION`` at 0x00E. ``LOCK_LOSSES`` behaves exactly as in 1.2. The ports and every other register are those of 1.2.
    * - 2.1
      - ``STATUS[14]``, lock lost (sticky), and ``REVISION`` = 0x0000_2001. The ports and every other register are those of 2.0.
+   * - 3.0
+     - ``REVISION`` = 0x0000_3000, and a register read cut by ``rst_n`` never returns read data that the reset cleared (Requests that meet). ``STATUS[14]`` and the ports and every other register are those of 2.1.
 
 ``ID`` reads 0x5050_4D52 in every release. Firmware tells 2.0 and later from the releases before it by ``REVISION``, which reads 0 in 1.0 to 1.2. It cannot tell 1.1 from 1.2, since neither has ``REVISION`` and both read 0 at ``LOCK_LOSSES`` until a loss is counted.

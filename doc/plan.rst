@@ -227,6 +227,8 @@ The ``reg_clk`` side registers the request and passes it to ``clk`` as a level t
 
 The register file holds ``LOCK_LOSSES``, from release 1.2, a 16-bit counter on ``clk`` that saturates at 0xFFFF and is reset by the synchronized ``rst_n`` only. It counts the correlator's pulse at the edge after the pulse rises, so a loss reaches a read one cycle after ``STATUS[2]`` falls. A write loads the counter with the pulse rather than with 0, so a loss in the cycle of the write is counted after the clear. The count is read through a fourth registered part of the read multiplexer (16 flops), ORed with the other three in the answering cycle, so that the register part's paths stay as they were. The LINZ-PPMRX interface gives the outcome at the ports under Lock losses and Requests that meet.
 
+From release 3.0 the ``clk`` side's read-data register (``u_regport.u_core.core_rdata``, 32 flops) has no reset. It loads only in the cycle that raises the acknowledge, so the word that the host takes is always the answer of one of the request's accesses. With the reset on it, an ``rst_n`` that cut an acknowledge already on its way through the ``reg_clk`` synchronizer cleared the word behind it, and the host read 0 (the LINZ-PPMRX interface, Requests that meet). ``core_ack`` keeps its reset, so the clk side performs the held request again after the release, as for a cut write, and the host's ``acked`` flag lets only the first acknowledge through. That acknowledge may carry the word of the access made again, when that access completes before the ``reg_clk`` edge that takes it.
+
 ``REVISION`` (release 2.0) is a constant of the register part. Its base field is set in the RTL, and its eight metal bits come from ``ppm_metal_tie`` wrappers in the top (Metal revision). Each bit reaches one gate of the register part's multiplexer, so the read path of the register part is that of a plain constant.
 
 Frame bus
@@ -438,8 +440,12 @@ No cell is added, removed or moved, fill cells included, so the change passes th
 
 A metal-only ECO is a change of function, so it follows the requirements' rule for ECOs. Its RTL change is a patch in ``eco/`` on a copy (for the revision, the ``VALUE`` parameter of the bit's ``ppm_metal_tie``), with the bench's and the model's expected ``REVISION`` in the same patch, and the patched RTL is resynthesized for the equivalence checks. Its sign-off configuration keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against 2.0's final layout. The router also moves wires of neighbouring nets when it routes a changed one, so the ECO routes the changed nets with every other net held (the held nets made special wires in a scratch session, as the sign-off's notes on ECOs describe), its goals are 0 cells added, removed and moved and the count of nets that it changes, and the timing is signed off again. The layout holds fill cells only, no metal fill, so no fill is redone.
 
-Sticky lock-lost bit (release 2.1)
-----------------------------------
+Sticky lock-lost bit
+--------------------
+
+From release 3.0 ``STATUS[14]`` is an ordinary flop of the register file, ``u_regs.lost_sticky_q``, with 2.1's next state ``lock_lost | (Q & !(clear & wdata[14]))``, on ``clk`` and the synchronized ``rst_n``. It is read as bit 14 of the status word through the register part, at the same access edge as 2.1's fifth part, so the outcome at the ports is 2.1's (the LINZ-PPMRX interface, Lock losses). The spare islands of 3.0 are whole again.
+
+The rest of this section describes 2.1, which built the bit from spare cells in metal alone.
 
 Release 2.1 adds ``STATUS[14]``, lock lost (sticky), and sets the metal revision field to 1, as a change of wires and vias on 2.0's final layout (the DEF written after the final stage's second south VDD strap). Nothing else changes. The LINZ-PPMRX interface gives the function (Lock losses, Requests that meet). The change is a patch in ``eco/`` on a copy of the RTL, and ``flow/metal_eco.tcl`` makes it on the layout (Releases).
 
@@ -693,6 +699,135 @@ Metal1 to Metal5 and Via1 to Via4 changed. Two earlier ways to keep the old wire
 left regular, they were ripped up and routed again, and made special shapes of their own nets, they
 shut in 19 of those nets' pins.
 
+Power recovery
+--------------
+
+Release 3.0's base layout draws 379.50 mW at the peak workload (typical corner, extracted
+parasitics, the workload's window of 2,048 cycles, trial Q0), against 376.55 mW for 2.1 (R20). The
+aim for 3.0 is at least 15% below 2.1, that is 320 mW at most, with every target of the
+requirements met. The LINZ-PPMRX power document (Peak power by cause) takes the peak apart: flop
+clock pins draw 125.4 mW and the SRAMs 120.7 mW, and the lane evaluators draw 79.1 mW although each
+has a stream in progress at 60 of the window's 2,048 edges. Most flops whose value holds at nearly
+every edge sit on a free or always-open clock behind a hold multiplexer.
+
+A saving counts only as the baseline was measured: a routed layout of the measure, built by the full
+flow from its RTL, and the sign-off's ``power`` check over the same window at the typical corner,
+each ``signoff run --only`` with its own ``--out`` (``runs/q0_q4_power_trials.rst``). A measure must
+keep the function at every port in every cycle, so the testbench runs unchanged. An RTL measure is
+proved equal to 3.0's RTL by the equivalence checker from reset with ``test_mode`` held at 0, unit by
+unit where the lane does not finish (``tests/measures``, ``make measure-equiv``), and a measure
+without a proof stays out of 3.0. The bench's full runs do not stand in for the proof, because the
+sink checks beats by order and content and would pass a beat one cycle late. The checker was seen to
+find exactly that: measure 90, one more register at the metric unit's output, is not equivalent.
+
+Measures
+~~~~~~~~
+
+Every measure below is an RTL change that puts registers behind instances of ``ppm_clock_gate``
+(sg13g2_slgcp_1, held open by ``test_mode``), so scan shifts through them as through the gates of
+2.0. The savings come from routed trials: E1 alone (Q1), E1 with G2 (Q2), E1a with G2 (Q3) and E1a
+with G2 and G3 (Q4). A single measure's saving is the difference of two trials, so it is measured
+beside the others named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Change
+     - Saving (mW)
+     - Proof
+     - State
+   * - E1a
+     - Evaluator: the differences, prefix sums, window sums and the two minimum stages load through five clock gates enabled by their stage flags (``valid_v1``, ``step_v2`` to ``step_v5``)
+     - 36.3 (Q0 to Q3, less G2 of Q1 to Q2)
+     - proved, evaluator (measures 1 and 3)
+     - in 3.0's plan
+   * - E1b
+     - Evaluator: ``word_v1`` loads only on a stream word, and the delay line shifts only with one (two more gates)
+     - 45.0 (Q3 to Q2)
+     - no answer: the lane in 1,119 s and the fold with the evaluator in 1,155 s (measure 6)
+     - out of 3.0: no proof
+   * - G2
+     - Lane result register and the header's 16 match counts behind gates on their load conditions
+     - 15.2 (Q1 to Q2)
+     - proved, lane (measures 2 and 4)
+     - in 3.0's plan
+   * - G3
+     - Evaluator's sums, minimum and results, and the lane's kept phase, behind gates on their load conditions
+     - 9.9 (Q3 to Q4)
+     - proved, evaluator and lane (measures 3 and 4)
+     - in 3.0's plan
+
+What each measure costs, taken on Q4 against Q0 (sign-off ``--only slack,clocks,electrical,ir,power,size``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Q0 (base)
+     - Q4 (E1a, G2, G3)
+   * - power (mW)
+     - 379.50
+     - 318.09
+   * - clock power (mW)
+     - 57.15
+     - 44.97
+   * - logic cells
+     - 106,406
+     - 104,410 (108 more clock gates, 2,104 fewer other cells)
+   * - cell area at placement (um2)
+     - 4,207,543
+     - 4,186,334
+   * - setup, func, slow / typical / fast (ns)
+     - +0.336 / +1.640 / +2.219
+     - +0.141 / +1.617 / +2.195
+   * - setup, shift, slow (ns)
+     - +2.572
+     - +1.265
+   * - hold, worst (ns)
+     - +0.114
+     - +0.107
+   * - clock skew, clk, slow (ns)
+     - 0.300
+     - 0.457
+   * - static IR drop at the peak
+     - 0.904%
+     - 0.813%
+
+The setup margin at the slow corner falls by 0.195 ns. Q4's worst path (``u_slot.slot_count[15]``
+to ``u_loop.error_scaled[15]``) lies outside the changed logic, and it lost the margin to the new
+placement and clock tree, whose skew grew by 0.157 ns because the tree builder balances the new gated
+branches coarsely. Both stay within the sign-off's limits, which Q4 passes. The risk to the function
+is covered by the proofs, and the gates add no state that a scan test cannot set. Q4's RTL also
+passed the sign-off's ``mutants`` check with this part's bench, 26 of 30 over all modules and 17 of
+20 in control logic, and none of its survivors lies in the measures' logic, so the held bench needs
+no test for them.
+
+Not taken, and why:
+
+- E1b: the largest single saving, but neither proof finished. Its delay line holds older words in
+  place of the read data that the released RTL passes through it between streams, so the two designs
+  agree only while a stream has filled the line, which the checker has to derive from the fold's
+  counters. It stays as the next measure to prove (``runs/q0_q4/q2.patch``).
+- Register file, search and mode controllers (about 4.5, 2.1 and 0.7 mW of flop clock power, D = Q
+  at every edge): each under 5 mW, so none was trialled. The register file's gates need
+  ``test_mode`` as a new port, which moves its proof to the whole receiver.
+- Lane SRAMs: every read is used, and skipping the 76 accesses a lane that store an unchanged word
+  would save about 0.33 mW a lane, under 4 mW in all, for a change to the fold's read-modify-write
+  pipeline.
+- The clock tree's leaves: each drives 8 sinks, the Liberty's fanout limit, so the tree cannot be
+  built with fewer leaf buffers. The measures cut its load instead (57.1 to 45.0 mW).
+
+Peak power of 3.0
+~~~~~~~~~~~~~~~~~
+
+With E1a, G2 and G3, 3.0 reaches 318.1 mW at the peak workload and typical corner: the base's
+379.50 mW less the 61.4 mW that trial Q4 measured, 15.5% below 2.1's 376.55 mW, with every target
+that Q4 was checked against met. Two errors of the figure itself apply to the base and to Q4 alike:
+the elastic buffer's SRAMs read 2.9 mW low, and glitches, which no figure counts, add about 15 mW
+(Peak power by cause). The measures' RTL is kept for the next issue as the trial patches in
+``runs/q0_q4``, and ``rtl/`` carries 3.0's function only.
+
 Outline and pins
 ----------------
 
@@ -713,6 +848,11 @@ The RTL of release 1.1 was frozen at commit f41e2f2. Release 2.0 changes the RTL
 - ``REVISION``, because firmware could not tell 1.1 from 1.2 (R18's record, Telling releases apart);
 - the spare-cell islands, because 1.1 had none.
 
+Release 3.0 changes the RTL for two reasons:
+
+- release 2.1's function, ``STATUS[14]``, which 2.1 held as a patch and built in metal on spare cells, is now in ``rtl/`` with 2.1's behaviour, and ``REVISION`` reads 0x0000_3000;
+- the register read cut by ``rst_n``, an open defect of 2.0 and 2.1 (the LINZ-PPMRX interface, Requests that meet).
+
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Releases
@@ -732,9 +872,12 @@ Releases
      - ``make signoff`` at that commit: 1.1, then the functional ECO of ``eco/`` on its routed layout
    * - 2.0
      - 7b965e3
-     - ``make signoff`` in this tree builds it first: the flow from RTL to GDS, with the spare stage
+     - ``make signoff`` at that commit: the flow from RTL to GDS, with the spare stage
    * - 2.1
+     - 3cae38f
+     - ``make signoff`` at that commit: 2.0, then the metal-only ECO of ``eco/`` on 2.0's final layout (Sticky lock-lost bit)
+   * - 3.0
      - this plan
-     - ``make signoff``: 2.0, then the metal-only ECO of ``eco/`` on 2.0's final layout (Sticky lock-lost bit)
+     - ``make signoff``: the flow from RTL to GDS, with the spare stage
 
-The functional ECO of 1.2 (``eco/``, ``flow/eco1.tcl`` and their targets and configuration) has left the current tree, because its patches no longer apply once the counter is in ``rtl/``, and it started from 1.1's routed layout, not 2.0's. Its run records stay in ``runs/``. That ECO also removed fill, legalized and repaired, which change base layers, so it could not serve a metal-only change. The metal-only ECO of 2.1 has a script of its own that only reconnects spare cells and tie pins and routes the changed nets, and is judged by ``signoff/ppmrx_2v1.toml``, whose ``[frozen]`` table keeps ``base_layers`` against 2.0's final DEF of the same build. Its RTL, bench, model and case changes are patches in ``eco/`` that ``make metal-eco-src`` applies to a copy, so ``rtl/`` and the flow's scripts stay those of 2.0 and ``make`` rebuilds 2.0's database.
+The functional ECO of 1.2 (``eco/``, ``flow/eco1.tcl`` and their targets and configuration) has left the current tree, because its patches no longer apply once the counter is in ``rtl/``, and it started from 1.1's routed layout, not 2.0's. Its run records stay in ``runs/``. That ECO also removed fill, legalized and repaired, which change base layers, so it could not serve a metal-only change. The metal-only ECO of 2.1 has a script of its own that only reconnects spare cells and tie pins and routes the changed nets, and is judged by ``signoff/ppmrx_2v1.toml``, whose ``[frozen]`` table keeps ``base_layers`` against 2.0's final DEF of the same build. Its RTL, bench, model and case changes were patches in ``eco/`` that ``make metal-eco-src`` applied to a copy. With 3.0 they are in ``rtl/``, ``tb/`` and ``model/``, so the ECO stage of 2.1 (``eco/``, ``flow/metal_eco*.tcl``, its scripts and ``signoff/ppmrx_2v1.toml``) has left the tree as well. 2.0 and 2.1 build at their own commits, and their records stay in ``runs/``.

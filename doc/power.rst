@@ -310,8 +310,347 @@ of the pins in both runs. Glitches are not counted, because the activity comes f
 without cell delays.
 
 T2 is the estimate to use. The pin activity of the two runs is the same (checked on the lane SRAMs'
-clock and enable pins), yet T1's SRAMs draw 1.0 mW each against 9.0 mW in T2. We have not traced
-this. The likely cause is the clock slew in T1, where one unbuffered net drives every clock pin.
+clock and enable pins), yet T1's SRAMs draw 1.0 mW each against 9.0 mW in T2. The clock slew of T1
+cannot explain it, because the SRAMs' Liberty charges a scalar energy per clock edge (Peak power by
+cause, SRAMs). The gap is still not traced, and T1's files are no longer kept.
+
+Peak power by cause
+-------------------
+
+The figures of this section come from trial Q0, the sign-off of 3.0's base layout (commit a27be7f,
+``runs/q0_q4_power_trials.rst``), at the typical corner over the workload's window, 174,666 to
+188,318 ns. Its ``power_mw`` is 379.50 mW, against 376.55 mW for 2.1 (R20). ``make power-breakdown``
+runs ``scripts/power_breakdown.py`` on a sign-off folder (``POWER_SIGNOFF``, by default the last
+full sign-off) and on the RTL dump of ``make activity``. It reads the sign-off's
+``power/instances.tsv``, its activity annotation, netlist, parasitics and layout, and writes the
+tables below and their CSV files into ``build/ppmrx/power_breakdown``. Every table must add up to
+``power_mw`` within 1%, and a missing file, an unparsed line or a table that does not add up fails
+the target. It was seen to fail on an ``instances.tsv`` cut at 20 MB.
+
+Each instance is counted once. Cells of a unit count by their names. Cells that the flow added
+without a unit's name (repair, port and hold buffers) count with the unit that owns most of what they
+drive. The clock tree is traced in the netlist from ``clk`` and ``reg_clk`` through buffers,
+inverters and gates: 4,919 cells and 57.15 mW, which is the sign-off's ``clock_power_mw``. The clock-pin share of a flop's internal power is not in
+``instances.tsv``. A second power session on the same inputs (``scripts/power_split.tcl``) keeps
+every flop pin's duty but takes the toggles off all pins but the clock, and the Liberty's clock-pin
+tables at each pin's slew give the same figure on every flop that was checked.
+
+By unit, the twelve lanes summed (Q0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Power (mW)
+   * - lane histogram SRAMs
+     - 108.38
+   * - lane evaluators
+     - 79.11
+   * - clock tree (buffers, inverters and 93 gates)
+     - 57.15
+   * - lane folds
+     - 43.89
+   * - lane header matches
+     - 29.53
+   * - elastic buffer (SRAMs 11.64, logic 3.76)
+     - 15.39
+   * - lane control and result registers, and the lanes' repair buffers
+     - 10.19
+   * - frame bus (logic 4.96, repair 3.69)
+     - 8.65
+   * - correlator and templates (template SRAMs 0.87)
+     - 4.71
+   * - register file and port
+     - 5.15
+   * - metric unit
+     - 3.78
+   * - slot former and timing loop
+     - 4.63
+   * - search controller, mode controller, bin input
+     - 6.10
+   * - top-level port buffers
+     - 1.81
+   * - spare islands, reset synchronizers, header and result rows, revision ties, fill
+     - 1.02
+   * - total (sign-off: 379.50)
+     - 379.49
+
+By class (Q0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Power (mW)
+   * - flop clock pins, internal
+     - 125.39
+   * - SRAMs, internal
+     - 120.71
+   * - flops, data and output arcs, internal
+     - 39.86
+   * - net switching, clock nets
+     - 29.92
+   * - clock buffers and gates, internal
+     - 27.23
+   * - net switching, data nets
+     - 18.02
+   * - flops, switching of their outputs
+     - 9.64
+   * - combinational cells, internal
+     - 8.70
+   * - leakage
+     - 0.04
+   * - total
+     - 379.50
+
+Flops
+~~~~~
+
+The 27,422 flops draw 174.9 mW, 125.4 mW of it at their clock pins. A scan flop (sg13g2_sdfrbpq_1) clocked at
+every edge draws 4.9 to 6.4 uW there, by its clock's slew, whatever its data does. The share of edges at which a flop is clocked comes
+from its clock pin's activity, and the share of those at which D equals Q from its Q pin (Q changes at
+most once an edge). The 93 clock gates of ``ppm_clock_gate`` serve the lanes (one a lane, open in the
+whole window), the correlator, the metric unit, the frame bus's three data stages, the first buffer
+of each evaluator (open at 0.4% of edges) and the search controller's 16 result entries (closed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops (Q0)
+     - Count
+     - Clocked share
+     - D = Q share of clocked edges
+     - Power (mW)
+   * - lane evaluators, plain
+     - 9,600
+     - 0.681
+     - 0.425
+     - 63.42
+   * - lane evaluators, with an enable
+     - 1,248
+     - 1.000
+     - 0.997
+     - 7.47
+   * - lane folds, plain
+     - 3,576
+     - 1.000
+     - 0.802
+     - 28.88
+   * - lane folds, with an enable
+     - 1,800
+     - 1.000
+     - 0.948
+     - 12.31
+   * - lane header matches, plain
+     - 2,388
+     - 1.000
+     - 0.859
+     - 17.82
+   * - lane header matches, with an enable
+     - 1,464
+     - 1.000
+     - 0.982
+     - 9.35
+   * - lane control and result registers
+     - 1,044
+     - 1.000
+     - 1.000
+     - 6.27
+   * - register file, with an enable
+     - 683
+     - 1.000
+     - 1.000
+     - 4.46
+   * - search controller, free clock
+     - 463
+     - 1.000
+     - 1.000
+     - 2.98
+   * - frame bus, gated
+     - 384
+     - 1.000
+     - 0.501
+     - 4.93
+
+The register groups with the most flop power, over the twelve lanes (Q0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Power (mW)
+     - Of it clock pins (mW)
+     - D = Q share
+   * - ``u_eval.delay_line``
+     - 3,072
+     - 28.82
+     - 15.44
+     - 0.590
+   * - ``u_header.match_count``
+     - 960
+     - 6.13
+     - 5.97
+     - 0.987
+   * - ``u_eval.prefix_v3``
+     - 528
+     - 5.89
+     - 2.57
+     - 0.437
+   * - ``u_eval.window_v4``
+     - 624
+     - 5.89
+     - 3.23
+     - 0.656
+   * - ``u_eval.diff_v2``
+     - 432
+     - 4.85
+     - 2.11
+     - 0.442
+   * - ``result`` (lane result register)
+     - 768
+     - 4.61
+     - 4.54
+     - 1.000
+   * - ``u_fold.bin_data_q``
+     - 576
+     - 4.34
+     - 3.47
+     - 0.868
+   * - ``u_fold.read_q``
+     - 384
+     - 4.08
+     - 1.93
+     - 0.591
+   * - ``u_eval.word_v1``
+     - 384
+     - 3.59
+     - 1.93
+     - 0.591
+
+An evaluator has a stream in progress at 60 of the window's 2,048 edges, yet 96.8% of its register
+toggles fall outside a stream, because ``word_v1`` takes the fold's read data in every cycle and the
+delay line and the stages behind it pass it on. The RTL dump of the window gives, for each
+evaluator, 2,502,012 toggles of the delay line outside a stream against 75,228 in one.
+
+SRAMs
+~~~~~
+
+The SRAMs' Liberty charges a scalar energy, rise only, on ``A_CLK`` and ``B_CLK`` for each state of
+the port's ``MEN``, ``REN`` and ``WEN`` (``when`` groups): 26.006 pJ for a read, 33.450 pJ for a write,
+37.728 pJ for both. Slew and load do not enter, and no data pin carries more than 0.12 pJ a toggle.
+The power engine weights each state by the product of the pins' duties, as if they were independent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM (Q0)
+     - Accesses per cycle, port A / port B
+     - Power each (mW)
+   * - ``u_lane[*].u_hist``, 12
+     - 0.996 reads / 0.996 writes
+     - 9.03
+   * - ``u_ebuf.u_mem_lo``, ``u_mem_hi``
+     - 0.800 reads / 0.800 writes
+     - 5.82
+   * - ``u_corr.u_tmpl0``
+     - 0.200 reads
+     - 0.78
+   * - ``u_corr.u_tmpl1``
+     - none
+     - 0.05
+
+Every lane read serves a fold or an evaluation. Of the 2,040 writes of a lane in the window, 2,032
+go to a word that the lane had written before, and 76 of those store the word that it already holds
+(four slot sums of 0), with 76 reads that serve only them. So at most 0.33 mW a lane could be saved by
+skipping such an access. The elastic buffer's wrapper drives ``MEN`` and ``REN`` (``WEN``) from one
+net, so the engine's product of duties charges 0.640 of its accesses where 0.800 are made. Its two
+SRAMs are 2.9 mW higher than the figure in fact.
+
+On copies of Q0's activity the lane SRAM moves only with the enables' duty and the clock's rate:
+3.90 mW at a duty of 0.5, 4.61 mW at half the clock rate, 0.18 mW with the clock stopped, and no
+change when the enables' toggles are removed. None of these gives T1's 1.0 mW (Measured figures), so
+that gap stays open.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` has 13 levels of buffers below the port. Its 4,919 cells present 27 pF of input
+pins and drive 76 pF of wire. Levels 11 to 13 hold 4,577 cells and
+49.6 mW. The leaves drive 8 sinks at most, the Liberty's fanout limit, so fewer leaf buffers would
+need a larger limit that the kit does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (Q0)
+     - Cells
+     - Gates among them
+     - Input pins (pF)
+     - Wires driven (pF)
+     - Power (mW)
+     - Sinks at this depth
+   * - 1 to 8
+     - 107
+     - 13
+     - 1.08
+     - 3.55
+     - 2.07
+     - 93 flops, 13 gates
+   * - 9
+     - 72
+     - 21
+     - 0.65
+     - 2.65
+     - 1.69
+     - 21 gates
+   * - 10
+     - 163
+     - 43
+     - 1.73
+     - 5.91
+     - 3.80
+     - 27 SRAM clock pins, 43 gates
+   * - 11
+     - 656
+     - 16
+     - 5.22
+     - 15.49
+     - 10.40
+     - 2 SRAM clock pins, 16 gates
+   * - 12
+     - 3,361
+     - 0
+     - 15.28
+     - 39.87
+     - 35.18
+     - 435 flops, 1 SRAM clock pin
+   * - 13
+     - 560
+     - 0
+     - 3.29
+     - 8.31
+     - 4.01
+     - 23,525 flops
+   * - 14
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,369 flops
+
+Glitches
+~~~~~~~~
+
+The activity comes from a simulation without cell delays, so glitches are not in any figure. We
+bound them from the netlist. Each combinational cell was given the set of its input arrival levels in
+unit delays from the flops, SRAMs and ports (6.5 distinct levels on average over 107,082 cells).
+One extra transition for each counted one on every cell with more than one level adds 14.7 mW, and
+the unit-delay bound, one transition a level, is 109 mW, 69% of it in the lanes. Both rest on
+pessimistic assumptions, and no timed simulation was run, so we take about 15 mW as the likely size.
+The measures of the recovery plan take most of their saving from registers that stop, so they also
+remove the glitches of the logic behind them.
 
 Current density
 ---------------
