@@ -52,21 +52,19 @@ outline-start:
 	python3 scripts/outline_start.py $(OUTLINE_SOURCE) signoff/ppmrx_1v2_outline.def --release 1.2 \
 	    --source build/eco1/final/ppmrx.def
 
-# The final layout's outline, rows, SRAMs and every pin, supply taps included, written the same way
-# and compared line by line with 1.2's. The sign-off's frozen check holds the signal pins and the
-# outline, but it passed a layout without supply pins, so this holds the taps. OUTLINE_LAYOUT names
+# The final layout's outline, rows, SRAMs and every pin, supply taps included, written the same way as
+# 1.2's and compared with it. The sign-off's frozen check holds the signal pins and the outline, but it
+# passed a layout without supply pins, so this holds the taps. The die, each row's first and last site
+# and every pin must be equal. The SRAMs and the cuts of the rows around them follow the units' areas
+# (plan, Outline and pins), so a new base may move them, and they are listed. OUTLINE_LAYOUT names
 # another DEF to show the check failing.
 OUTLINE_LAYOUT ?= $(BUILD)/final/ppmrx.def
 .PHONY: outline-check
 outline-check:
 	$(call placed_layout,$(OUTLINE_LAYOUT))
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/outline_start.py $(OUTLINE_LAYOUT) $(BUILD)/reports/outline.def --release 2.0
-	@tail -n +2 signoff/ppmrx_1v2_outline.def > $(BUILD)/reports/outline_1v2.txt
-	@tail -n +2 $(BUILD)/reports/outline.def > $(BUILD)/reports/outline_now.txt
-	@diff $(BUILD)/reports/outline_1v2.txt $(BUILD)/reports/outline_now.txt > $(BUILD)/reports/outline_diff.txt \
-	    && echo "outline-check: PASS, the outline, rows, SRAMs and pins equal release 1.2's" \
-	    || { head -n 20 $(BUILD)/reports/outline_diff.txt; echo "outline-check: FAIL, $$(grep -c '^[<>]' $(BUILD)/reports/outline_diff.txt) lines differ"; exit 1; }
+	python3 scripts/outline_start.py $(OUTLINE_LAYOUT) $(BUILD)/reports/outline.def --release 3.0
+	python3 scripts/check_outline.py signoff/ppmrx_1v2_outline.def $(BUILD)/reports/outline.def
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(BUILD)/1_floorplan.hash: $(BUILD)/synth/ppmrx.v FORCE

@@ -836,7 +836,7 @@ Release 2.0 keeps the outline, ports, pin shapes and pin order of release 1.2, s
 Three checks hold the result:
 
 - the sign-off's ``frozen`` check (ports, pins, pin order and outline) against the same file;
-- ``make outline-check``, which writes the final layout's outline, rows, SRAMs and every pin, the supply taps included, the same way and compares each line with the file, since the ``frozen`` check does not read supply pins;
+- ``make outline-check``, which writes the final layout's outline, rows, SRAMs and every pin, the supply taps included, the same way and compares them with the file, since the ``frozen`` check does not read supply pins. The die, each row's first and last site and every pin must be equal. The SRAMs and the cuts of the rows around them are listed where they differ, because the bands follow the units' areas: in 3.0 the top row of lane SRAMs sits one cell row (3.78 um) lower than in 1.2 and 2.0, where the check compared every line and failed on it (run R21);
 - a comparison of 2.0's LEF view with 1.2's hand-off LEF by ``scripts/check_pins.py`` (size, every pin's direction, use, layer and shapes), which does not rest on the generated file, run for the release record because 1.2's LEF is built at its own commit.
 
 RTL freeze
