@@ -5,16 +5,71 @@ Every 150 MHz cycle it takes 16 photon-count bins from the front end, searches t
 The terminal's 128-bit frame bus passes through it in exactly three cycles.
 It is one flat level, `ppmrx`, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs.
 
-![Routed layout of release 2.1 (run R20); the 15 spare-cell islands are framed in cyan and the nine spares that 2.1 uses are marked in magenta](doc/layout.png)
+![Routed base layout of release 3.0 (run R21); the 15 spare-cell islands are framed in cyan](doc/layout.png)
 
-The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply in `doc/power.rst`.
+The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply and the peak power's causes in `doc/power.rst`. The tools and the step that each runs are in `tools/README.rst`.
+
+## Release 3.0, part one
+
+Release 3.0 is the next base layout: every layer new, with the outline, ports, pin shapes, pin order and supply taps of release 1.2, and its purpose is lower power at the peak workload.
+This first part puts 2.1's function into `rtl/`, `tb/` and the model as ordinary RTL (`STATUS[14]` as a flop of the register file, `REVISION` = 0x0000_3000 from the eight tie pairs, the spare islands whole again), fixes the register read cut by `rst_n`, signs off a base layout of it as a trial, takes its peak power apart by cause, and costs a recovery plan on routed trials (`doc/plan.rst`, Power recovery; `doc/power.rst`, Peak power by cause).
+The power measures themselves are not in `rtl/`; their RTL is kept as the trial patches in `runs/q0_q4` for the part that takes them.
+2.1's ECO stage (`eco/`, its scripts and `signoff/ppmrx_2v1.toml`) has left the tree, since its patches no longer apply.
+
+**State: the 3.0 base is signed off as a trial by run R21 on commit 259c01c** (`make signoff` in a fresh clone with an empty HOME and build folder, 54 min 37 s, `runs/r21_base30.rst`): SIGNOFF PASS with `--record` (30 checks passed; `record` not applicable, since the run wrote 3.0's figures to `runs/signoff.csv`), and every check of our own passed but `make outline-check`, whose line-by-line comparison failed on moved SRAMs and now compares the chip-facing frame (below).
+`--release` is for the part that releases 3.0.
+Figures below are R21's unless a row names another run.
+
+| Target | Required | 3.0 base (R21) | 2.1 (R20) | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 30 checks (with `--record`) | SIGNOFF PASS with `--release`, 31 checks | met |
+| Setup, func | 0 at 6.666 ns | +0.336 slow, +1.640 typical, +2.219 fast | +0.197, +1.602, +2.133 | met |
+| Setup, shift | 0 at 40 ns | +2.572, +4.186, +5.073 | +0.837, +3.131, +4.375 | met |
+| Hold, both modes | 0 | +0.360 slow, +0.209 typical, +0.114 fast | +0.344, +0.213, +0.120 | met |
+| Outline and pins | those of 1.2 | `frozen` (ports, pins, pin order, outline) and `make outline-check` pass | the same | met |
+| Cells | within 230,000 | 144,398 placed with spares; 113,072 synthesized | 144,574 | met |
+| Spare islands | the plan's table, whole | 15 islands, none used (`make spare-report`) | 9 used, 1,069 left | met |
+| `STATUS[14]`, `REVISION` | 2.1's `STATUS[14]` in RTL; 0x0000_3000; each tie-low net on one gate | bench (16 items) and gate simulation (24 items) pass; `make spare-report` finds the eight tie pairs as 2.0 had them | 0x0000_2001 | met |
+| Read cut by `rst_n` | never data that the reset cleared | `REVISION` 0x0000_3000 at every cut edge; `CORR` 0x0000_031C or 0x0000_021C, never 0 (bench `resets`; 2.1's RTL returns 0 at edges 10 to 19) | returns 0 (defect) | met |
+| Equivalence | netlist = RTL | sign-off `equiv` and `rtl`, `make equiv` | | met |
+| Power | | 379.50 mW (SRAMs 120.88, clock 57.15, flops 174.91) at the workload's peak, typical corner | 376.55 mW | |
+| Power recovery | aim at most 320 mW, every target met | 318.09 mW on routed trial Q4 with measures E1a, G2 and G3, each proved; E1b (a further 45.0 mW) out for want of a proof (`doc/plan.rst`, Power recovery) | | plan met on a trial; the measures are for the next part |
+| Static IR drop | 2% per rail at 1.25 x peak | VDD 0.904% at the peak, 1.130% at 1.25 x; VSS 0.810%, 1.013% (`doc/supply_results.rst`) | VDD 1.112%, VSS 1.064% | met |
+| Current density | under 70% of the LEF limit at 1.25 x peak | worst VDD Metal1 rail 86.9% of that share; one VSS tab joint 108% on its tab, 58% on the rail, by our own check | worst Metal1 63.6% | met by our own check, sign-off's current files under `tool:` |
+| Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns | clk spread 0.288 ns at the slow corner on the extraction (0.138 ns at the tree stage); lane SRAMs 0.474 to 0.558 ns ahead (met) | 0.276 ns; 0.259 ns | skew open, in `signoff/pending` |
+| Coverage, mutants | 90%; 85% and 70% | 99.50 / 98.90%; 26 of 30 and 18 of 20 | 99.50 / 98.90%; 26 of 30 and 18 of 20 | met |
+| DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
+
+The bench that the power work will be judged with is held at this part's end: `tb/`, the cases of `tests/cases/` with their generator (`model/gen_cases.py` and what it imports), and the `[power]` keys `workload`, `from_ns` and `to_ns`. `python3 scripts/bench_hashes.py` prints their sha256, and `runs/r21_base30.rst` records them.
+
+| Release | Commit | How it is built | State |
+|---|---|---|---|
+| 1.0 | b3e3cb0 | `make gds` at that commit | signed off (R15) |
+| 1.1 | 5eb02d2 | `make signoff` at that commit | signed off (R17, R18) |
+| 1.2 | 02dcae4 | `make signoff` at that commit | signed off (R18) |
+| 2.0 | 7b965e3 | `make signoff` at that commit | signed off (R19, again in R20) |
+| 2.1 | 3cae38f | `make signoff` at that commit: 2.0, then the metal-only ECO of its `eco/` on 2.0's final DEF | signed off (R20) |
+| 3.0 base | this tree | `make signoff`: the flow from RTL with the spare stage, the sign-off, every own check, the supply report and the power breakdown | trial signed off (R21); not released |
+
+Open for 3.0 part one:
+
+- E1b, the evaluator's `word_v1` and delay line on stream words, would save a further 45.0 mW (trial Q2, 283.02 mW with E1 and G2), but neither the equivalence checker (three runs, up to 2,199 s) nor an open model checker's PDR (50 minutes) finished its proof, so it stays out of 3.0 (`runs/q0_q4_power_trials.rst`).
+- The SRAM gap that the power document left untraced (1.0 against 9.0 mW a lane SRAM on a layout without a clock tree) is still not traced: the SRAMs' Liberty charges a scalar energy a clock edge, so slew cannot cause it, and no change of R20's activity reproduced it; the trial's files are gone (`doc/power.rst`, Peak power by cause).
+- Glitches are in no power figure; a bound from the netlist puts them near 15 mW, and no timed simulation was run. The elastic buffer's SRAMs read 2.9 mW low, because the power engine takes their enable pins as independent.
+- A read cut by `rst_n` gets the first access's word or the repeated access's, whichever completes before the `reg_clk` edge that takes the acknowledge; the bench checks one of the two and never 0, at one `reg_clk` phase only (`tb/README.rst`, Weaknesses of 3.0).
+- A loss after `LOCK_LOSSES` stops at 0xFFFF is checked in the register-file unit bench only: 65,535 losses do not fit the bench's budget, and the bench may not reach inside `dut` (`tests/checks/record.rst`, `sat_no_set`).
+- The draw over all modules keeps no margin (26 of 30, bar 26), on the base and on Q4's RTL; the same four changes survive as in 2.0 and 2.1, with no test or proof.
+- The final layout spreads `clk` over 0.288 ns at the slow corner against the plan's 0.2 ns (`signoff/pending`); the lane SRAMs' lead, pending for 2.0 and 2.1, is met on 3.0 (0.474 to 0.558 ns).
+- `tool:` the sign-off's current files still give rail current to pin tabs (tried again on 3.0's layout); `make current-density` stands in.
+- `make outline-check` compared rows and SRAMs line by line and failed in R21, since 3.0's bands follow the units' areas; it now holds the die, the core rows' frame and every pin, and lists the SRAMs, and was rerun on R21's layout only, not in a whole `make signoff`.
+- Not made for 3.0: hand-off views, `views-check` and `pins-check`, the picture's comparison with a routed top, the kit's extra DRC and density rules, dynamic IR drop.
 
 ## Release 2.1
 
 Release 2.1 adds `STATUS[14]`, lock lost (sticky), and sets `REVISION` to 0x0000_2001, by a change of wires and vias alone on release 2.0's final layout (`doc/plan.rst`, Sticky lock-lost bit; `doc/interface.rst`, Lock losses).
 Nine spare cells of the register file's island are connected and one revision tie pair swaps its outputs. No cell is added, removed, moved or resized.
 Only the new wiring is routed: the wires that served a leaving pin alone are removed, each joining pin is routed as a branch to the nearest kept wire of its net on Metal1 to Metal3, and every other wire stays. 27 nets change (26 count as rerouted), and the masks of Metal1, Via1, Metal2, Via2 and Metal3 change, five of thirteen.
-The RTL, bench and model changes are patches in `eco/`; `rtl/`, `tb/` and the flow's scripts build 2.0, and `make signoff` builds 2.0 first and then 2.1 (`eco/eco.mk`).
+The RTL, bench and model changes were patches in `eco/` at commit 3cae38f, where `make signoff` builds 2.0 first and then 2.1 (`eco/eco.mk`); from 3.0 they are in `rtl/`, `tb/` and the model.
 
 **State: 2.1 is signed off and released by run R20 on commit 3cae38f.** R20 is `make signoff` in a fresh clone with an empty HOME and an empty build folder: 2.0 from RTL with `--release` (SIGNOFF PASS, 31 passed), then the ECO and 2.1 with `--release` (SIGNOFF PASS, 31 passed), and every check of our own on 2.1's layout, in 98 min 23 s (`runs/r20_release.rst`).
 Figures below are R20's unless a row names another run. The tree's head differs from 3cae38f only in documents and in where one router option is written (`tools/tools.mk`), and `make` at the head rebuilds R20's final DEF of 2.0 (sha256 98a5eca22113) and of 2.1 (sha256 d898bbb208ac) exactly.
@@ -115,19 +170,21 @@ Our own checks, each seen to fail on a bad input:
 
 | Command | Checks | Last result |
 |---|---|---|
-| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R19) |
-| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction | passes with the two final-layout misses that `signoff/pending` lists (R19) |
-| `make outline-check` | the final layout's outline, rows, SRAMs and every pin, supply taps included, against 1.2's | passes (R19) |
-| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes (R19) |
-| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes (R19) |
-| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R19 |
-| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.841 ns (`fb_rst_n`, slow) (R19) |
-| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R19) |
-| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R19) |
-| `make equiv` | the final netlist equals the RTL with scan held off | passes (R19) |
-| `make views-check` | the hand-off views read back against the final layout and flat timing | passes, views of W10, whose final DEF is R19's |
-| `make pins-check` | the LEF view against 1.2's hand-off LEF | passes on the views of W10 (R19's final DEF) against 1.2's LEF of R18 |
-| `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | mutant 31 proved (3 s, in CI); 10, 20, 28, 93 and 97 gave no answer in 900 s each |
+| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R21) |
+| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction | passes with the final-layout skew that `signoff/pending` lists (R21) |
+| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes on R21's layout (the line-by-line version of R21 failed on the SRAMs, above) |
+| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes (R21) |
+| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes (R21) |
+| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R21 |
+| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes (R21) |
+| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +2.575 ns (`fb_rst_n`, slow) (R21) |
+| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R21) |
+| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R21) |
+| `make equiv` | the final netlist equals the RTL with scan held off | passes (R21) |
+| `make views-check` | the hand-off views read back against the final layout and flat timing | not run on 3.0; passed on 2.1's views (R20) |
+| `make pins-check` | the LEF view against 1.2's hand-off LEF | not run on 3.0; passed on 2.1's views (R20) |
+| `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | 31 and 101 proved in CI; 10, 20, 28, 93 and 97 gave no answer in 900 s each |
+| `make measure-equiv` | each power measure of `tests/measures` equals 3.0's RTL from reset with scan held off | measures 1 to 4 proved (2 min 55 s); 90, a beat one cycle late, not equivalent |
 
 ## Building
 
@@ -139,10 +196,10 @@ The sign-off command is needed too.
 |---|---|
 | `make place` | synthesis, floorplan from 1.2's outline, scan swap, power grid, spare islands, placement with repair, floorplan check |
 | `make gds` | clock tree, global route, detailed route, two rounds of repair on the routed layout, final DEF and netlist, GDS |
-| `make signoff` | `make gds`, the whole sign-off, then every check and report of our own; outside CI |
-| `make metal-eco` | release 2.1: the patched copy (`make metal-eco-src`, which also writes its cases), the ECO on 2.0's final DEF, its splice and final session (`eco/eco.mk`) |
-| `make metal-eco-signoff` | 2.1's sign-off with `--release`, every check of our own on its layout, its views, supply report and picture; `make signoff` runs it after 2.0's |
-| `python3 scripts/eco_bench_patch.py tree DIR` / `write DIR` | the 2.1 sources for editing, and `eco/bench.patch` rebuilt from them when `tb/` moves |
+| `make signoff` | `make gds`, the whole sign-off (`SIGNOFF_BARS=--release` for a release, `--record` to write `runs/signoff.csv`), then every check and report of our own, the supply report and the power breakdown; outside CI |
+| `make power-breakdown` | the peak power taken apart from a sign-off folder (`POWER_SIGNOFF`) and the RTL dump of `make activity` |
+| `make measure-equiv` | proves the power measures of `tests/measures` equal to the RTL (`MEASURES=90` shows the wrong one failing) |
+| `python3 scripts/bench_hashes.py` | the sha256 of the files that hold the power work's bench |
 | `make views` | GDS, LEF, Liberty at three corners and two modes, netlist, SPEF and SDC for chip integration |
 | `make views-check` | reads the views back as an integrator would |
 | `make pins-check REFERENCE_LEF=...` | the LEF view against 1.2's hand-off LEF |
@@ -154,9 +211,19 @@ The sign-off command is needed too.
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through the routed repair, clock, route, outline and spare checks, equivalence, proved mutants, both simulations, flow tests, constraint checks, early sign-off, the register-file unit bench, and the model and script tests |
 
 CI runs `bash .ci/run`, which installs what it uses and calls `make ci` (`runs/README.rst`).
-Releases 1.1 and 1.2 build from their commits in a clone of their own: `git checkout 5eb02d2` (or `02dcae4`) and `make signoff`.
+Releases 1.1 to 2.1 build from their commits in a clone of their own: `git checkout 5eb02d2` (or `02dcae4`, `7b965e3`, `3cae38f`) and `make signoff`.
 
 ## Closed and open
+
+Closed in release 3.0, part one (figures from R21 and the trials Q0 to Q4):
+
+- 2.1's function in `rtl/` as ordinary RTL, `REVISION` 0x0000_3000 from the eight tie pairs, the spare islands whole; 2.1's ECO stage left the tree, and 2.0 and 2.1 build at their commits
+- the read cut by `rst_n` answered by one of its accesses, never 0; the plan and interface state the outcome, and 2.0's and 2.1's rows stay as their defects
+- 2.1's final bench in `tb/`, the cut-read sweep and the sticky-bit clear with bits 7:4 at the top level, 31 changed RTL copies in `tests/checks`, coverage and mutants passed, the bench run in the team's simulator; the bench held for the power work by its hashes
+- the base layout signed off as a trial (SIGNOFF PASS, 30 checks, R21), every check of our own passing but the clock skew that `signoff/pending` lists; `runs/signoff.csv` recorded on 3.0
+- the peak power taken apart by unit, class, flop group, SRAM port and clock-tree level, each table adding up to the run's power (`doc/power.rst`, Peak power by cause); `make activity` mended (its assertions judged the unreset start)
+- the recovery plan costed on routed trials: E1a, G2 and G3, proved with scan held off, give 318.09 mW on trial Q4, 15.5% below 2.1, with every checked target met (`doc/plan.rst`, Power recovery)
+- the review of the plan (L1 to L5, `doc/design_review.rst`)
 
 Closed in release 2.1 (figures from R20):
 
@@ -180,11 +247,11 @@ Closed in release 2.0 (figures from R19):
 - the design reviews of the 2.0 plan (R12 to R16) and of its new sections (V1 to V11), each with its fix and test (`doc/design_review.rst`)
 - the sign-off's current files, tried again on signoff 1.6d and 2.0's layout: they still give rail current to pin tabs (146.8 uA from the 0.26 um tab of an or2 at (932.6, 45.1) um into the VDD rail, 0.806 of the budget on the tab's width), so the `tool:` row stays
 
-Open:
+Open (for 3.0 the list under Release 3.0, part one, comes first):
 
 - `tool:` the sign-off's current files give rail current to pin tabs; they stay listed in `signoff/pending`, and our own check stands in
-- the plan's clock skew of 0.2 ns holds at the tree stage (0.131 ns) but not on the final layout's extraction (0.276 ns at the slow corner), and one lane SRAM is clocked 0.259 ns ahead where the plan asks for 0.3 to 0.7 ns. The spread does not grow after the tree stage on its estimates; it shows only on the routed wires, because the router takes trunks of the tree round the SRAM rows and through the column gaps. Non-default rules on none, every or the root level, a shorter buffer distance and a balance of the routed tree with delay buffers were tried, and none held 0.2 ns on 2.0's layout (`runs/w1_w10_release2_trials.rst`); both items stand in `signoff/pending`. The sign-off's own clocks check passes
-- four mutant changes survive with no test and no proof, the same in the draws of 2.0 and 2.1 (2.0's 11, 20, 28, 97; 2.1's 12, 21, 30, 97): the equivalence checker gave no answer and the bench shows none (`tb/README.rst`, Survivors of 2.0 and 2.1). `running` of lane 3 (93) is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting; 31 and 101 are proved in CI
-- a register read cut by `rst_n` after its access edge and before its acknowledge may return 0 (2.0 and 2.1, seen in a probe of the bench, not checked by it; `doc/interface.rst`, Requests that meet)
+- the plan's clock skew of 0.2 ns holds at the tree stage (0.131 ns) but not on the final layout's extraction (0.276 ns at the slow corner), and one lane SRAM is clocked 0.259 ns ahead where the plan asks for 0.3 to 0.7 ns. The spread does not grow after the tree stage on its estimates; it shows only on the routed wires, because the router takes trunks of the tree round the SRAM rows and through the column gaps. Non-default rules on none, every or the root level, a shorter buffer distance and a balance of the routed tree with delay buffers were tried, and none held 0.2 ns on 2.0's layout (`runs/w1_w10_release2_trials.rst`); both items stand in `signoff/pending`. The sign-off's own clocks check passes. On 3.0's base the spread is 0.288 ns and the lane SRAMs' lead is met (R21)
+- four mutant changes survive with no test and no proof, the same in the draws of 2.0, 2.1 and 3.0 (2.0's 11, 20, 28, 97; 2.1's 12, 21, 30, 97; 3.0's 11, 20, 28, 97): the equivalence checker gave no answer and the bench shows none (`tb/README.rst`, Survivors of 2.0 and 2.1). `running` of lane 3 (93) is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting; 31 and 101 are proved in CI
+- a register read cut by `rst_n` after its access edge and before its acknowledge may return 0 in 2.0 and 2.1 (`doc/interface.rst`, Requests that meet); fixed in 3.0
 - the sign-off's rtl check rests 16 of its 86,705 compare points (`u_slot.carry_count[3]` and more) on 20,000 random cycles; `make equiv` proves the final netlist equal to the RTL with scan held off
 - not made: the kit's extra DRC rules and density rules; signal-wire current density; dynamic IR drop; a routed top for the views
