@@ -43,7 +43,7 @@ Against 2.1
      - 2,922,890
      - 2,913,510
    * - spare islands
-     - 15, whole: 156 flops, 744 gates, 172 buffers, 6 delay cells, 1,078 ties; none used
+     - 15, whole: 156 flops, 750 gates, 172 buffers, 1,078 ties; none used; the eight revision tie pairs checked, field 0x00
      - the same, 9 cells used by the ECO, 1,069 left
    * - power (mW)
      - 379.50

@@ -29,7 +29,7 @@ Figures below are R21's unless a row names another run.
 | Outline and pins | those of 1.2 | `frozen` (ports, pins, pin order, outline) and `make outline-check` pass | the same | met |
 | Cells | within 230,000 | 144,398 placed with spares; 113,072 synthesized | 144,574 | met |
 | Spare islands | the plan's table, whole | 15 islands, none used (`make spare-report`) | 9 used, 1,069 left | met |
-| `STATUS[14]`, `REVISION` | 2.1's `STATUS[14]` in RTL; 0x0000_3000; each tie-low net on one gate | bench (16 items) and gate simulation (24 items) pass; `make spare-report` finds the eight tie pairs as 2.0 had them | 0x0000_2001 | met |
+| `STATUS[14]`, `REVISION` | 2.1's `STATUS[14]` in RTL; 0x0000_3000; each tie-low net on one gate | bench (16 items) and gate simulation (24 items) pass; `make spare-report` checks the eight tie pairs, metal field 0x00 | 0x0000_2001 | met |
 | Read cut by `rst_n` | never data that the reset cleared | `REVISION` 0x0000_3000 at every cut edge; `CORR` 0x0000_031C or 0x0000_021C, never 0 (bench `resets`; 2.1's RTL returns 0 at edges 10 to 19) | returns 0 (defect) | met |
 | Equivalence | netlist = RTL | sign-off `equiv` and `rtl`, `make equiv` | | met |
 | Power | | 379.50 mW (SRAMs 120.88, clock 57.15, flops 174.91) at the workload's peak, typical corner | 376.55 mW | |
