@@ -1,5 +1,5 @@
-R21: base layout of 3.0, trial sign-off
-=======================================
+R21 and R22: base layout of 3.0, trial sign-off
+===============================================
 
 R21 is ``make signoff SIGNOFF_BARS=--record SUPPLY_RUN=R21 POWER_RUN=R21`` in a fresh clone of commit
 259c01c, with an empty HOME and an empty build folder. It builds 3.0's base from the RTL with the spare
@@ -157,3 +157,17 @@ Bench held for the power work
      workload = "test=workload"
      from_ns = "power_start_ns"
      to_ns = "power_end_ns"
+
+R22
+---
+
+R22 is ``make signoff SUPPLY_RUN=R22 POWER_RUN=R22`` in a fresh clone of commit 23a28a7, which adds
+to R21's commit the outline check that holds 1.2's frame, 3.0's figures in ``runs/signoff.csv`` and
+R21's records. Its final DEF is R21's (sha256 8177e9570560)::
+
+   SIGNOFF PASS ppmrx: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` now passes (20 of 20 items) against the figures that R21 wrote. ``make signoff`` exited 0 after 52 min 12 s:
+every check of our own passed, ``make outline-check`` among them (472 pins, 520 rows' frames and the
+die equal to 1.2's; the four SRAMs of lanes 8 to 11 listed as moved), and the supply report and the
+power breakdown gave R21's figures.

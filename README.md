@@ -16,13 +16,13 @@ This first part puts 2.1's function into `rtl/`, `tb/` and the model as ordinary
 The power measures themselves are not in `rtl/`; their RTL is kept as the trial patches in `runs/q0_q4` for the part that takes them.
 2.1's ECO stage (`eco/`, its scripts and `signoff/ppmrx_2v1.toml`) has left the tree, since its patches no longer apply.
 
-**State: the 3.0 base is signed off as a trial by run R21 on commit 259c01c** (`make signoff` in a fresh clone with an empty HOME and build folder, 54 min 37 s, `runs/r21_base30.rst`): SIGNOFF PASS with `--record` (30 checks passed; `record` not applicable, since the run wrote 3.0's figures to `runs/signoff.csv`), and every check of our own passed but `make outline-check`, whose line-by-line comparison failed on moved SRAMs and now compares the chip-facing frame (below).
+**State: the 3.0 base is signed off as a trial by run R22 on commit 23a28a7** (`make signoff` in a fresh clone with an empty HOME and build folder, exit 0 in 52 min 12 s, `runs/r21_base30.rst`): SIGNOFF PASS, 31 checks with `record` against 3.0's figures, and every check of our own passed. R21, on commit 259c01c, wrote those figures with `--record` (SIGNOFF PASS, 30 checks) and failed only `make outline-check`, whose line-by-line comparison found the moved lane SRAMs; the check now compares the chip-facing frame (below). Both built the same final DEF (sha256 8177e9570560).
 `--release` is for the part that releases 3.0.
 Figures below are R21's unless a row names another run.
 
 | Target | Required | 3.0 base (R21) | 2.1 (R20) | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 30 checks (with `--record`) | SIGNOFF PASS with `--release`, 31 checks | met |
+| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 31 checks (R22) | SIGNOFF PASS with `--release`, 31 checks | met |
 | Setup, func | 0 at 6.666 ns | +0.336 slow, +1.640 typical, +2.219 fast | +0.197, +1.602, +2.133 | met |
 | Setup, shift | 0 at 40 ns | +2.572, +4.186, +5.073 | +0.837, +3.131, +4.375 | met |
 | Hold, both modes | 0 | +0.360 slow, +0.209 typical, +0.114 fast | +0.344, +0.213, +0.120 | met |
@@ -49,7 +49,7 @@ The bench that the power work will be judged with is held at this part's end: `t
 | 1.2 | 02dcae4 | `make signoff` at that commit | signed off (R18) |
 | 2.0 | 7b965e3 | `make signoff` at that commit | signed off (R19, again in R20) |
 | 2.1 | 3cae38f | `make signoff` at that commit: 2.0, then the metal-only ECO of its `eco/` on 2.0's final DEF | signed off (R20) |
-| 3.0 base | this tree | `make signoff`: the flow from RTL with the spare stage, the sign-off, every own check, the supply report and the power breakdown | trial signed off (R21); not released |
+| 3.0 base | this tree | `make signoff`: the flow from RTL with the spare stage, the sign-off, every own check, the supply report and the power breakdown | trial signed off (R21, R22); not released |
 
 Open for 3.0 part one:
 
@@ -61,7 +61,7 @@ Open for 3.0 part one:
 - The draw over all modules keeps no margin (26 of 30, bar 26), on the base and on Q4's RTL; the same four changes survive as in 2.0 and 2.1, with no test or proof.
 - The final layout spreads `clk` over 0.288 ns at the slow corner against the plan's 0.2 ns (`signoff/pending`); the lane SRAMs' lead, pending for 2.0 and 2.1, is met on 3.0 (0.474 to 0.558 ns).
 - `tool:` the sign-off's current files still give rail current to pin tabs (tried again on 3.0's layout); `make current-density` stands in.
-- `make outline-check` compared rows and SRAMs line by line and failed in R21, since 3.0's bands follow the units' areas; it now holds the die, the core rows' frame and every pin, and lists the SRAMs, and was rerun on R21's layout only, not in a whole `make signoff`.
+- `make outline-check` compared rows and SRAMs line by line and failed in R21, since 3.0's bands follow the units' areas; it now holds the die, the core rows' frame and every pin, and lists the SRAMs (passed in R22).
 - Not made for 3.0: hand-off views, `views-check` and `pins-check`, the picture's comparison with a routed top, the kit's extra DRC and density rules, dynamic IR drop.
 
 ## Release 2.1
@@ -172,7 +172,7 @@ Our own checks, each seen to fail on a bad input:
 |---|---|---|
 | `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R21) |
 | `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction | passes with the final-layout skew that `signoff/pending` lists (R21) |
-| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes on R21's layout (the line-by-line version of R21 failed on the SRAMs, above) |
+| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R22; the line-by-line version failed in R21 on the SRAMs, above) |
 | `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes (R21) |
 | `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes (R21) |
 | `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R21 |
@@ -220,7 +220,7 @@ Closed in release 3.0, part one (figures from R21 and the trials Q0 to Q4):
 - 2.1's function in `rtl/` as ordinary RTL, `REVISION` 0x0000_3000 from the eight tie pairs, the spare islands whole; 2.1's ECO stage left the tree, and 2.0 and 2.1 build at their commits
 - the read cut by `rst_n` answered by one of its accesses, never 0; the plan and interface state the outcome, and 2.0's and 2.1's rows stay as their defects
 - 2.1's final bench in `tb/`, the cut-read sweep and the sticky-bit clear with bits 7:4 at the top level, 31 changed RTL copies in `tests/checks`, coverage and mutants passed, the bench run in the team's simulator; the bench held for the power work by its hashes
-- the base layout signed off as a trial (SIGNOFF PASS, 30 checks, R21), every check of our own passing but the clock skew that `signoff/pending` lists; `runs/signoff.csv` recorded on 3.0
+- the base layout signed off as a trial (SIGNOFF PASS, 31 checks with `record`, R22), every check of our own passing, with the clock skew that `signoff/pending` lists; `runs/signoff.csv` recorded on 3.0 (R21)
 - the peak power taken apart by unit, class, flop group, SRAM port and clock-tree level, each table adding up to the run's power (`doc/power.rst`, Peak power by cause); `make activity` mended (its assertions judged the unreset start)
 - the recovery plan costed on routed trials: E1a, G2 and G3, proved with scan held off, give 318.09 mW on trial Q4, 15.5% below 2.1, with every checked target met (`doc/plan.rst`, Power recovery)
 - the review of the plan (L1 to L5, `doc/design_review.rst`)
