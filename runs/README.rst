@@ -554,7 +554,7 @@ Area is the cell area after placement, macros excluded. P1 to P16 did not route 
 CI
 --
 
-``make ci`` runs its steps in order and stops at the first failure. On a fresh clone of commit 326a510 (3.0's base, with the power measures' proofs and the outline check that holds 1.2's frame) with an empty HOME, ``bash .ci/run`` exited 0 after 17 min 37 s, beside the sign-off runs R21 and R22; the equivalence of the routed netlist, the proved mutants and the power measures took 3 min 32 s of it. Later commits change only records and documents.
+``make ci`` runs its steps in order and stops at the first failure. On a fresh clone of commit 326a510 (3.0's base, with the power measures' proofs and the outline check that holds 1.2's frame) with an empty HOME, ``bash .ci/run`` exited 0 after 17 min 37 s, beside the sign-off runs R21 and R22; the equivalence of the routed netlist, the proved mutants and the power measures took 3 min 32 s of it. On 8ae824c, which adds R21's and R22's records, the picture, supply results and ``runs/signoff.csv``, it exited 0 after 16 min 54 s. Later commits change only this log.
  On a fresh clone of commit
 3cae38f (release 2.1) with an empty HOME, ``bash .ci/run`` exited 0 after 21 min 55 s, beside the
 release run R20; the steps of 2.1 (the ECO through the splice, its route check, spare report,
