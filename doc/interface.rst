@@ -2,7 +2,7 @@ LINZ-PPMRX interface
 ====================
 
 This document is the specification of what is seen at the ports and registers of ``ppmrx``, releases 2.0, 2.1 and 3.0.
-Release 2.0 keeps the ports and registers of release 1.2 and adds the read-only ``REVISION`` register. Release 2.1 adds ``STATUS[14]`` and sets the metal field of ``REVISION``. Release 3.0 is a new base layout with the function of 2.1, its own ``REVISION`` and a fix of the register read cut by ``rst_n`` (Releases).
+Release 2.0 keeps the ports and registers of release 1.2 and adds the read-only ``REVISION`` register. Release 2.1 adds ``STATUS[14]`` and sets the metal field of ``REVISION``. Release 3.0 is a new base layout with the function of 2.1, its own ``REVISION`` and three fixes (Releases).
 The units behind them are described in the plan (``doc/plan.rst``).
 Every number that a testbench needs is given here or in the plan, once.
 
@@ -20,7 +20,7 @@ Clocks and resets
      - Main clock, 150 MHz (6.666 ns). Every port except the register port is timed on its rising edge.
    * - ``rst_n``
      - in
-     - Receiver reset, active low. Asserted asynchronously, released through a two-flop synchronizer on ``clk``. Resets the ``clk`` domain except the frame bus.
+     - Receiver reset, active low. Asserted asynchronously, released through a two-flop synchronizer on ``clk``. Resets the ``clk`` domain except the frame bus and the register port.
    * - ``fb_rst_n``
      - in
      - Frame-bus reset, active low. Asserted asynchronously, released through its own synchronizer on ``clk``. Resets the frame-bus valid bits only.
@@ -29,7 +29,7 @@ Clocks and resets
      - Register-port clock, 20 MHz (50 ns), asynchronous to ``clk``.
    * - ``reg_rst_n``
      - in
-     - Register-port reset, active low. Asserted asynchronously, released through a synchronizer on ``reg_clk``. Resets the request and acknowledge flops of the ``reg_clk`` domain.
+     - Register-port reset, active low. Resets both sides of the register port. The ``reg_clk`` side is reset asynchronously and released through a synchronizer on ``reg_clk``. The ``clk`` side enters and leaves reset at the second ``clk`` edge after the pin changes.
 
 Minimum reset lengths:
 
@@ -47,15 +47,15 @@ Minimum reset lengths:
      - the release synchronizer and the 3 frame-bus valid stages
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (200 ns)
-     - the release synchronizer and the request flop; the ``clk`` side then drops its acknowledge within 3 ``clk`` cycles of seeing the request fall
+     - the release synchronizer, the request flop and the port's ``clk`` side
 
 A reset longer than its minimum behaves the same. The three resets may be asserted in any order and overlap.
 
 What each reset does alone:
 
-- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port's hold registers: the configuration returns to its reset values, ``LOCK_LOSSES`` and ``STATUS[14]`` are cleared, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. A register request that is pending while ``rst_n`` is asserted is not acknowledged until the reset ends; it is then performed once, on the reset register file.
+- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port: the configuration returns to its reset values, ``LOCK_LOSSES`` and ``STATUS[14]`` are cleared, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. The port keeps its handshake across the reset and starts no access while the register file is in reset, so a request that the reset cuts is performed once and acknowledged once (Requests that meet).
 - ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running, and ``LOCK_LOSSES`` and ``STATUS[14]`` keep their values.
-- ``reg_rst_n`` clears the request and acknowledge flops on the ``reg_clk`` side and drops ``reg_ack``. A request whose level had already reached the ``clk`` side is completed there exactly as requested, because the address, write data and write enable are held in registers that have no reset and cannot be loaded again until the ``clk`` side has dropped its acknowledge. A request that had not reached it is not performed. The receiver keeps running with its configuration, the ``LOCK_LOSSES`` count and ``STATUS[14]`` unchanged, so the first read after the reset returns them.
+- ``reg_rst_n`` clears both sides of the register port and drops ``reg_ack``. An access whose access edge is the second ``clk`` edge after ``reg_rst_n`` is asserted, or earlier, is completed exactly as requested and not acknowledged. A request that has not reached its access edge by then is not performed. The receiver keeps running with its configuration, the ``LOCK_LOSSES`` count and ``STATUS[14]`` unchanged, so the first read after the reset returns them.
 
 No port accepts a transfer while the logic behind it is in reset: bins are ignored and ``dec_valid`` is low during ``rst_n``, ``fb_in_valid`` is ignored during ``fb_rst_n``, and ``reg_req`` is ignored during ``reg_rst_n``. The first cycle after a reset ends may carry a transfer.
 
@@ -159,7 +159,7 @@ All inputs are sampled and all outputs are driven by registers, except ``scan_ou
 Register handshake
 ------------------
 
-The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. The ``clk`` side copies address, write enable and write data into its own registers in the cycle the request level arrives, and performs the access in the next cycle; a read returns the value the register holds then.
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. The ``clk`` side copies address, write enable and write data into its own registers in the cycle the request level arrives, and performs the access in the next cycle; a read returns the value the register holds then. The acknowledge leaves the ``clk`` side two cycles after the access completes, and ``reg_ack`` stays high until ``reg_req`` falls.
 
 The rising edge of ``clk`` that ends the access cycle is the access edge. A read returns the value that the register held just before its access edge, and a write changes the register at its access edge. The rules below that relate the reads of two registers, or a read and an event, are given in access edges.
 
@@ -205,7 +205,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - ``CORR``
      - RW
      - 0x0000_031C
-     - [5:0] marker match threshold (of 32), [9:8] miss limit minus 1.
+     - [5:0] marker match threshold (of 32), [9:8] miss limit minus 1. Lock is lost at a marker miss that makes the run of consecutive misses reach or pass the limit.
    * - 0x006
      - ``SEARCH``
      - W
@@ -285,7 +285,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - ``RES[h·4 + j]``
      - RO
      - 0
-     - Result h of the last search: j = 0 guard energy [12:0]; j = 1 data energy [15:0]; j = 2 phase [7:0] and periods folded [31:16]; j = 3 header score [4:0], hypothesis [11:8], valid [16].
+     - Result h of the last completed search, kept until the next search is done and changed at the same access edge as ``BEST`` and ``BEST_OFFSET``: j = 0 guard energy [12:0]; j = 1 data energy [15:0]; j = 2 phase [7:0] and periods folded [31:16]; j = 3 header score [4:0], hypothesis [11:8], valid [16].
    * - 0x400 to 0x4FF
      - ``TMPL0``
      - RW
@@ -347,15 +347,19 @@ Requests that meet
    * - Template access while ``RX_EN`` is set
      - Refused: a write is dropped, a read returns 0, and ``STATUS[5]`` is set. The correlator is not disturbed.
    * - Register access during ``rst_n``
-     - Not acknowledged until the reset ends, then performed once.
-   * - Register write whose access edge has passed when ``rst_n`` is asserted, with its acknowledge not yet at the host
-     - Performed again when the reset ends, and acknowledged then. The reset has undone the first access, so the write acts once, from the release: a ``SEARCH`` starts one search after the reset and ``STATUS[6]`` stays clear, and a ``STATUS_CLR`` finds its bits already cleared by the reset (``STATUS[14]`` reads 0 afterwards, and the next loss sets it).
-   * - Register write whose acknowledge has reached the host when ``rst_n`` is asserted
-     - Not performed again. The reset undoes it, as it undoes every access made before it, so no search runs after the reset. The acknowledge may arrive while ``rst_n`` is still asserted.
-   * - Register read whose access edge has passed when ``rst_n`` is asserted, with its acknowledge not yet at the host
-     - From release 3.0, answered with the register's value at one of the read's accesses, never with read data that the reset cleared. The read is performed again when the reset ends, as a cut write is. The host takes the first acknowledge that reaches it, with the word of the last access completed by then: the first access's (the value before the reset) when that acknowledge reaches the host before the access made again completes, and otherwise the value after the reset. In 2.0 and 2.1 this is an open defect (below): the read may return 0.
+     - Not started until the reset ends, then performed once and acknowledged.
+   * - Register write, other than to a template SRAM, with ``rst_n`` asserted after its access edge
+     - Stands and is acknowledged, also while ``rst_n`` is still asserted. The reset undoes it as it undoes every earlier write, and it is not performed again: ``CORR`` reads its reset value and no search runs after the reset.
+   * - Register write, other than to a template SRAM, with ``rst_n`` asserted before its access edge
+     - Performed once after the release, on the reset register file, and acknowledged then: a ``SEARCH`` starts one search after the reset with ``STATUS[6]`` clear, and ``CORR`` reads the written value.
+   * - Register read with ``rst_n`` asserted after the ``clk`` edge that follows its access edge
+     - Answered with the register's value at its access edge, the value before the reset.
+   * - Register read with ``rst_n`` asserted before that edge
+     - Performed once after the release and answered with the value then, on the reset register file.
+   * - Template access with ``rst_n`` asserted before the ``clk`` edge that completes it
+     - Performed again after the release and acknowledged then. A template write performed again writes the same word, since the template SRAMs are not reset.
    * - Register access during ``reg_rst_n``
-     - Ignored. A request cut by ``reg_rst_n`` is either completed as requested or not performed.
+     - Ignored. A request cut by ``reg_rst_n`` is either completed as requested or not performed (Clocks and resets).
    * - ``SEARCH`` written while a search is busy
      - Ignored, and ``STATUS[6]`` is set. The running search is not disturbed.
    * - ``MODE`` written while a switch is pending
@@ -386,31 +390,9 @@ Requests that meet
 
 In these rows "afterwards" means at every later access edge until the next loss is counted.
 
-Firmware never sees a write act twice, because ``rst_n`` clears every register that a write changes, the
-template SRAMs aside, and a template write performed again writes the same word. A write made shortly
-before a reset may be undone by it, as before. In simulation (the 2.1 testbench's ``SEARCH`` sweep) a
-reset first seen 1 to 19 ``clk`` edges after the access edge of a ``SEARCH`` write gave one search after
-the release, and one seen 20 edges or later gave none, the boundary depending on the phase of ``reg_clk``.
+The outcome of an access cut by ``rst_n`` is set by where ``rst_n`` falls against the ``clk`` edges named in these rows, and a reset that falls at such an edge may give either outcome. It does not depend on the reset's length or on when the host takes ``reg_ack`` and drops ``reg_req``, and the host sees one ``reg_ack`` for each request.
 
-A register read cut the same way is a defect of releases 2.0 and 2.1. In a probe copy of the 2.1
-testbench, a ``REVISION`` read whose access edge came 10 to 19 ``clk`` edges before ``rst_n`` was first
-seen was acknowledged after the release with data 0 in place of 0x0000_2001. The host takes the
-acknowledge of the first access, which had entered its synchronizer before the reset, together with the
-read data that the reset had cleared. Firmware for 2.0 and 2.1 that reads a register around an ``rst_n``
-it asserts itself must wait for the acknowledge before asserting ``rst_n``, or read again after the
-release. The RTL of 2.0 stays as released.
-
-Release 3.0 keeps the read data of the ``clk`` side out of ``rst_n``. An acknowledge that the reset
-cuts after it has entered the ``reg_clk`` synchronizer then carries a word that an access of the read
-produced: its own, or that of the access made again after the release if that one has completed by
-the ``reg_clk`` edge that takes it. Which of the two answers a read gets depends on where ``rst_n``
-falls against the edges of ``reg_clk`` and on how long it is asserted, so firmware that must have the
-value after the reset reads again after the release, as before. The testbench sweeps ``rst_n`` over
-every ``clk`` edge from the access edge of a ``REVISION`` read and of a read of ``CORR`` written with
-0x0000_021C to the acknowledge, in its ``resets`` run: ``REVISION`` reads 0x0000_3000 at every edge,
-and ``CORR`` reads 0x0000_031C when cut 1 to 9 edges after its access edge and 0x0000_021C from
-10 edges on, at the phase of ``reg_clk`` that the bench uses. 2.1's RTL returns 0 for cuts at 10 to
-19 edges.
+In releases 2.0 and 2.1 ``rst_n`` also resets the ``clk`` side of the register port, an open defect of those releases. A cut access is then performed again after the release whenever the request level is still high, so the outcome depends on the reset's length and on the host's timing: a write can act again after its acknowledge, ``reg_ack`` can fall while ``reg_req`` is high, and a cut read can return 0. Firmware for them waits for each ``reg_ack`` and drops ``reg_req`` before it asserts ``rst_n``.
 
 Releases
 --------
@@ -431,6 +413,6 @@ Releases
    * - 2.1
      - ``STATUS[14]``, lock lost (sticky), and ``REVISION`` = 0x0000_2001. The ports and every other register are those of 2.0.
    * - 3.0
-     - ``REVISION`` = 0x0000_3000, and a register read cut by ``rst_n`` never returns read data that the reset cleared (Requests that meet). ``STATUS[14]`` and the ports and every other register are those of 2.1.
+     - ``REVISION`` = 0x0000_3000. The register port keeps its handshake across ``rst_n``, ``RES`` keeps the last search's results until the next search is done, and a miss limit written below the misses already counted unlocks at the next miss (Requests that meet, Register map). In 2.0 and 2.1 these three are open defects. ``STATUS[14]`` and the ports and every other register are those of 2.1.
 
 ``ID`` reads 0x5050_4D52 in every release. Firmware tells 2.0 and later from the releases before it by ``REVISION``, which reads 0 in 1.0 to 1.2. It cannot tell 1.1 from 1.2, since neither has ``REVISION`` and both read 0 at ``LOCK_LOSSES`` until a loss is counted.

@@ -75,13 +75,13 @@ A lane that has evaluated its current hypothesis before keeps that phase φ. In 
 Search controller
 ~~~~~~~~~~~~~~~~~
 
-A ``SEARCH`` write starts a search: the next dwell start (i mod 64 = 0, at least one cycle after the request reaches ``clk``) begins its first dwell. Lanes that were dwelling continuously abandon their current dwell. After the last dwell of the search is evaluated, the results are gathered over a pipelined result bus into ``RES`` and ranked:
+A ``SEARCH`` write starts a search: the next dwell start (i mod 64 = 0, at least one cycle after the request reaches ``clk``) begins its first dwell. Lanes that were dwelling continuously abandon their current dwell. After each dwell the lanes' results are gathered over a pipelined result bus into a working copy (16 entries of 58 bits), and after the last dwell they are ranked:
 
 - Result a beats result b if E_a·G_b > E_b·G_a; on equality the lower index wins. A result with E = 0 never wins; if every E is 0, ``STATUS[9]`` is set and ``BEST`` is 0.
 - The candidates are the hypotheses whose M·W equals the best's, because those share period and guard in bins and fold alike. They are ordered by header score, highest first, then by index. There are at most four.
 - ``BEST_OFFSET`` is φ·W of the best, the bin offset at which its symbols start in the global frame. It applies to every candidate.
 
-Then ``STATUS[1]`` is set. With ``ACQ_EN`` set the lanes go on dwelling; otherwise they stop, clock-gated, after the search.
+Then ``STATUS[1]`` is set, and ``RES``, ``BEST`` and ``BEST_OFFSET`` take the new values at the same edge: ``RES`` is read from a copy of the working entries taken at that edge (928 flops behind one clock gate), so it holds the last completed search's results while the next search runs. With ``ACQ_EN`` set the lanes go on dwelling; otherwise they stop, clock-gated, after the search.
 
 Acquisition operating point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ Fine correlator
 The correlator decides each symbol as the peak of its M data slots (lowest slot on a tie) once slot M − 1 completes. The sync marker is 32 symbols long. Template SRAM 0 holds orders 16 and 32, SRAM 1 orders 64 and 128; the word at symbol value v of the order is a 32-bit mask whose bit j is set when marker symbol j equals v. The correlator reads one word a symbol and keeps 32 match counters: after a symbol with mask m, c[j] ← c[j−1] + m[j] (c[−1] = 0). c[31] is the match count of a marker ending with that symbol.
 
 - Unlocked: c[31] ≥ the ``CORR`` threshold locks. The marker's first symbol is symbol 0 of a codeword, and the next codeword starts ``CW_LEN`` symbols after it.
-- Locked: at symbol 31 of every codeword c[31] is checked; a miss counts, a match clears the count, and the miss limit unlocks. The correlator registers lock low five edges after the last data slot of symbol 31 left the slot former, and in the cycle before it tells the metric unit that lock is being lost.
+- Locked: at symbol 31 of every codeword c[31] is checked; a miss counts, a match clears the count, and a miss that makes the count reach or pass the miss limit unlocks, also when ``CORR`` has lowered the limit during the run. The correlator registers lock low five edges after the last data slot of symbol 31 left the slot former, and in the cycle before it tells the metric unit that lock is being lost.
 - The correlator predicts the codeword boundary ahead of the pipeline and gives the slot former the symbol count, so the slot former tags the first slot of each codeword.
 
 From release 1.2 the correlator also marks each lock loss for the register file. A pulse flop on the free-running ``clk``, outside the correlator's clock gate, is loaded from the signal that warns the metric unit, so it is high for the first cycle with lock low. That signal is held off while the correlator clears, so lock that ends with ``RX_EN`` cleared, a restart or a reset gives no pulse, and a switch at a codeword boundary gives none because lock holds.
@@ -227,7 +227,7 @@ The ``reg_clk`` side registers the request and passes it to ``clk`` as a level t
 
 The register file holds ``LOCK_LOSSES``, from release 1.2, a 16-bit counter on ``clk`` that saturates at 0xFFFF and is reset by the synchronized ``rst_n`` only. It counts the correlator's pulse at the edge after the pulse rises, so a loss reaches a read one cycle after ``STATUS[2]`` falls. A write loads the counter with the pulse rather than with 0, so a loss in the cycle of the write is counted after the clear. The count is read through a fourth registered part of the read multiplexer (16 flops), ORed with the other three in the answering cycle, so that the register part's paths stay as they were. The LINZ-PPMRX interface gives the outcome at the ports under Lock losses and Requests that meet.
 
-From release 3.0 the ``clk`` side's read-data register (``u_regport.u_core.core_rdata``, 32 flops) has no reset. It loads only in the cycle that raises the acknowledge, so the word that the host takes is always the answer of one of the request's accesses. With the reset on it, an ``rst_n`` that cut an acknowledge already on its way through the ``reg_clk`` synchronizer cleared the word behind it, and the host read 0 (the LINZ-PPMRX interface, Requests that meet). ``core_ack`` keeps its reset, so the clk side performs the held request again after the release, as for a cut write, and the host's ``acked`` flag lets only the first acknowledge through. That acknowledge may carry the word of the access made again, when that access completes before the ``reg_clk`` edge that takes it.
+From release 3.0 the ``clk`` side of the port is reset by ``reg_rst_n`` alone, taken into ``clk`` through two flops for assertion and release (``u_port_clk_rst_sync``), so that its access strobe never changes between ``clk`` edges. ``rst_n`` clears the register file at any moment and leaves the port's handshake as it was. The port learns of it through ``regs_up``, a flop on the register file's reset, and a two-flop synchronizer (``regs_ready``). It starts no access while ``regs_ready`` is low, and it raises ``core_ack`` only two cycles after an access completes, once ``regs_ready`` shows that the file was out of reset at the completing edge. An access that the reset may have cut is started again after the release. The read word ``core_rdata`` has no reset. It loads as an access completes, before ``core_ack`` rises, and holds while ``core_ack`` is high, which is the qualified crossing into ``reg_clk``. The outcomes at the ports are in the LINZ-PPMRX interface, Requests that meet.
 
 ``REVISION`` (release 2.0) is a constant of the register part. Its base field is set in the RTL, and its eight metal bits come from ``ppm_metal_tie`` wrappers in the top (Metal revision). Each bit reaches one gate of the register part's multiplexer, so the read path of the register part is that of a plain constant.
 

@@ -371,7 +371,7 @@ module ppm_correlator (
     assign mask_use = mask_valid & (flush_count == 3'd0);
 
     // High in the cycle before lock falls, so that the metric unit can drop what follows symbol 31.
-    assign lock_drop = ~clear & mask_use & locked & check_due & ~marker_hit & (misses == corr_miss_limit);
+    assign lock_drop = ~clear & mask_use & locked & check_due & ~marker_hit & (misses >= corr_miss_limit);
 
     // A lock loss as the register file counts it, one cycle after lock fell, on the free clock as the
     // register file is.
@@ -441,7 +441,7 @@ module ppm_correlator (
             if (mask_use && locked && check_due) begin
                 if (marker_hit) begin
                     misses <= '0;
-                end else if (misses == corr_miss_limit) begin
+                end else if (misses >= corr_miss_limit) begin
                     locked <= 1'b0;
                     cw_valid <= 1'b0;
                 end else begin

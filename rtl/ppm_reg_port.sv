@@ -9,7 +9,8 @@ module ppm_reg_port (
     output logic        reg_ack,
     output logic [31:0] reg_rdata,
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        rst_n,            // reg_rst_n, synchronized into clk
+    input  logic        regs_rst_n,       // reset of the register file
     output logic        access_valid,
     output logic        access_we,
     output logic [11:0] access_addr,
@@ -45,6 +46,7 @@ module ppm_reg_port (
     ppm_reg_port_core u_core (
         .clk          (clk),
         .rst_n        (rst_n),
+        .regs_rst_n   (regs_rst_n),
         .request      (request),
         .hold_we      (hold_we),
         .hold_addr    (hold_addr),

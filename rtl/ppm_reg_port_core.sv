@@ -1,7 +1,8 @@
 // Register port, clk side: request synchronizer, field capture and access sequencing.
 module ppm_reg_port_core (
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        rst_n,            // reg_rst_n, synchronized into clk
+    input  logic        regs_rst_n,       // reset of the register file
     input  logic        request,          // from the reg_clk side
     input  logic        hold_we,          // held on the reg_clk side
     input  logic [11:0] hold_addr,
@@ -16,12 +17,17 @@ module ppm_reg_port_core (
     input  logic [31:0] access_rdata
 );
 
-    logic request_sync;
-    logic captured;                       // fields of this request are in clk registers
-    logic capture;
-    logic pending;                        // captured, access not yet started
-    logic busy;                           // access started, not yet done
-    logic cut;                            // request fell while busy
+    logic       request_sync;
+    logic       regs_up;                  // register file out of reset
+    logic       regs_ready;               // regs_up, synchronized
+    logic       captured;                 // fields of this request are in clk registers
+    logic       capture;
+    logic       pending;                  // captured, access not yet started
+    logic       busy;                     // access started, not yet done
+    logic       cut;                      // request fell while busy
+    logic       finish;
+    logic [1:0] confirm;                  // done, waiting for regs_ready
+    logic       rearm;
 
     ppm_sync #(
         .WIDTH (1)
@@ -30,6 +36,29 @@ module ppm_reg_port_core (
         .rst_n    (rst_n),
         .async_in (request),
         .sync_out (request_sync)
+    );
+
+    // REGISTER FILE STATE
+    // rst_n clears the register file at any moment, and this side keeps its
+    // handshake across it. regs_up falls with the file's reset and reaches the
+    // sequencer through two flops, so an access is acknowledged only after
+    // regs_ready shows the file out of reset two edges past the access. An
+    // access that the reset may have cut is performed again after the release.
+    always_ff @(posedge clk or negedge regs_rst_n) begin
+        if (!regs_rst_n) begin
+            regs_up <= 1'b0;
+        end else begin
+            regs_up <= 1'b1;
+        end
+    end
+
+    ppm_sync #(
+        .WIDTH (1)
+    ) u_regs_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .async_in (regs_up),
+        .sync_out (regs_ready)
     );
 
     // FIELD CAPTURE
@@ -59,13 +88,21 @@ module ppm_reg_port_core (
     end
 
     // ACCESS
-    assign access_valid = pending && request_sync && !core_ack && !busy;
+    assign access_valid = pending && request_sync && regs_ready && !core_ack && !busy && (confirm == 2'd0);
+    assign finish       = request_sync && access_done && (access_valid || !cut);
+    assign rearm        = !regs_ready && (busy || (confirm != 2'd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
             busy    <= 1'b0;
             cut     <= 1'b0;
+            confirm <= '0;
+        end else if (rearm) begin
+            pending <= request_sync;
+            busy    <= 1'b0;
+            cut     <= 1'b0;
+            confirm <= '0;
         end else begin
             if (!request_sync || access_valid) begin
                 pending <= 1'b0;
@@ -84,6 +121,9 @@ module ppm_reg_port_core (
             end else if (busy && !request_sync) begin
                 cut <= 1'b1;
             end
+
+            confirm[0] <= finish;
+            confirm[1] <= confirm[0] && request_sync;
         end
     end
 
@@ -95,17 +135,16 @@ module ppm_reg_port_core (
             core_ack <= 1'b0;
         end else if (!request_sync) begin
             core_ack <= 1'b0;
-        end else if (access_done && (access_valid || !cut)) begin
+        end else if (confirm[1] && regs_ready) begin
             core_ack <= 1'b1;
         end
     end
 
     // Read data
-    // No reset: an acknowledge that rst_n cuts may already be in the reg_clk
-    // synchronizer, and the host then takes this word with it. Cleared, it
-    // would hand the host a 0 in place of the register's value.
+    // No reset: the word is loaded before the acknowledge rises, held while it
+    // is high and read only under it.
     always_ff @(posedge clk) begin
-        if (request_sync && access_done && (access_valid || !cut)) begin
+        if (finish) begin
             core_rdata <= access_rdata;
         end
     end

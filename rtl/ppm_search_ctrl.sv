@@ -308,23 +308,6 @@ module ppm_search_ctrl #(
         assign res_header[h]  = header_q;
     end
 
-    // RES READ
-    logic [3:0] read_hyp;
-
-    assign read_hyp = res_addr[5:2];
-
-    always_comb begin
-        res_rdata = '0;
-        if (res_valid[read_hyp]) begin
-            case (res_addr[1:0])
-                2'd0:    res_rdata = {19'd0, res_guard[read_hyp]};
-                2'd1:    res_rdata = {16'd0, res_data[read_hyp]};
-                2'd2:    res_rdata = {res_periods[read_hyp], 8'd0, res_phase[read_hyp]};
-                default: res_rdata = {15'd0, 1'b1, 4'd0, read_hyp, 3'd0, res_header[read_hyp]};
-            endcase
-        end
-    end
-
     // RANKING
     // Result a beats b when E_a * G_b > E_b * G_a. Both products are formed
     // serially, one bit of G per cycle, so no wide multiplier sits in one cycle.
@@ -492,6 +475,66 @@ module ppm_search_ctrl #(
         end
     end
 
+    // RES COPY
+    // The host reads a copy taken as the search is published, so RES keeps the
+    // last search's results while the next one gathers and ranks its own.
+    logic        publish;
+    logic        copy_clk;
+    logic [15:0] shown_valid;
+    logic [12:0] shown_guard   [16];
+    logic [15:0] shown_data    [16];
+    logic [7:0]  shown_phase   [16];
+    logic [15:0] shown_periods [16];
+    logic [4:0]  shown_header  [16];
+
+    assign publish = (rank_state == RANK_PUBLISH);
+
+    ppm_clock_gate u_copy_gate (
+        .clk       (clk),
+        .enable    (publish),
+        .test_mode (test_mode),
+        .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shown_valid <= '0;
+            for (int h = 0; h < 16; h++) begin
+                shown_guard[h]   <= '0;
+                shown_data[h]    <= '0;
+                shown_phase[h]   <= '0;
+                shown_periods[h] <= '0;
+                shown_header[h]  <= '0;
+            end
+        end else begin
+            shown_valid <= res_valid;
+            for (int h = 0; h < 16; h++) begin
+                shown_guard[h]   <= res_guard[h];
+                shown_data[h]    <= res_data[h];
+                shown_phase[h]   <= res_phase[h];
+                shown_periods[h] <= res_periods[h];
+                shown_header[h]  <= res_header[h];
+            end
+        end
+    end
+
+    // RES READ
+    logic [3:0] read_hyp;
+
+    assign read_hyp = res_addr[5:2];
+
+    always_comb begin
+        res_rdata = '0;
+        if (shown_valid[read_hyp]) begin
+            case (res_addr[1:0])
+                2'd0:    res_rdata = {19'd0, shown_guard[read_hyp]};
+                2'd1:    res_rdata = {16'd0, shown_data[read_hyp]};
+                2'd2:    res_rdata = {shown_periods[read_hyp], 8'd0, shown_phase[read_hyp]};
+                default: res_rdata = {15'd0, 1'b1, 4'd0, read_hyp, 3'd0, shown_header[read_hyp]};
+            endcase
+        end
+    end
+
     // STATUS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -521,7 +564,7 @@ module ppm_search_ctrl #(
                 search_busy <= 1'b1;
                 search_done <= 1'b0;
             end
-            if (rank_state == RANK_PUBLISH) begin
+            if (publish) begin
                 search_busy <= 1'b0;
                 search_done <= 1'b1;
                 cand_valid  <= 1'b1;

@@ -39,6 +39,7 @@ module ppmrx #(
     logic core_rst_n;
     logic fbus_rst_n;
     logic port_rst_n;
+    logic port_clk_rst_n;
 
     ppm_reset_sync u_rst_sync (
         .clk         (clk),
@@ -59,6 +60,17 @@ module ppmrx #(
         .rst_n_async (reg_rst_n),
         .test_mode   (test_mode),
         .rst_n_sync  (port_rst_n)
+    );
+
+    // The clk side of the register port leaves and enters reset on clk edges,
+    // so its access strobe never changes between edges of the register file.
+    ppm_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_port_clk_rst_sync (
+        .clk         (clk),
+        .rst_n_async (reg_rst_n),
+        .test_mode   (test_mode),
+        .rst_n_sync  (port_clk_rst_n)
     );
 
     // Scan chains are stitched after placement.
@@ -161,7 +173,8 @@ module ppmrx #(
         .reg_ack      (reg_ack),
         .reg_rdata    (reg_rdata),
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (port_clk_rst_n),
+        .regs_rst_n   (core_rst_n),
         .access_valid (access_valid),
         .access_we    (access_we),
         .access_addr  (access_addr),
