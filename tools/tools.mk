@@ -9,6 +9,9 @@ PNR := laypnr
 # The tree builder's skew bound, an option of this tool only; without it the registers' spread was
 # 196 ps in place of 139 ps and the tree took 6,094 cells in place of 4,431.
 export CTS_OPTIONS := -max_skew 0.15
+# The routing stage's hook that gives the clock trunks of flow/groute.tcl their length bounds, with
+# this tool's own command for them.
+export CLOCK_ROUTE_HOOK := $(abspath tools/clock_routes.tcl)
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null
 
