@@ -28,6 +28,40 @@ foreach {layer adjustment} $routing_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK TRUNKS
+# The SRAM rows block Metal1 to Metal4, so a net of the tree whose loads lie in different bands
+# crosses a row in a column gap. Routed among the signals, such a net can be pushed round through
+# the centre channel, which the tree stage cannot foresee. Each clock net that spans more than
+# trunk_min_span gets a bound on its length near its span, and the router takes those nets first.
+set clock_route_limits {}
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span < $trunk_min_span} continue
+    dict set clock_route_limits [$net getName] [expr {round($trunk_length_factor * $span + $trunk_length_margin)}]
+}
+puts "Clock trunks: [dict size $clock_route_limits] nets get a bound on their length"
+source $::env(CLOCK_ROUTE_HOOK)
+
 # GLOBAL ROUTE
 file delete $report_dir/grt_congestion.rpt
 if {$groute_allow_congestion} {
