@@ -81,23 +81,47 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, type=Path, help="folder of cts_clocks.txt and cts_sram_clock.txt")
     parser.add_argument("--corners", nargs="+", help="corners the flow loads; default from flow/libraries.tcl")
-    parser.add_argument("--pending", type=Path, help="signoff/pending, whose rows NAME:ITEM excuse a miss")
+    parser.add_argument("--pending", type=Path, help="signoff/pending, whose rows NAME/ITEM FIGURE excuse a miss up to FIGURE")
     parser.add_argument("--name", default="check-clocks", help="NAME of the pending rows, the make target")
     args = parser.parse_args()
     failures = 0
     excused = 0
-    pending = set()
-    if args.pending:
-        for line in args.pending.read_text().splitlines():
-            words = line.split()
-            if words and not line.startswith("#"):
-                pending.add(words[0])
+    # A row of this check is "NAME/ITEM FIGURE UNIT reason". It excuses a miss of ITEM no worse than
+    # FIGURE, and fails once the item is met, so that no row outlives its miss.
+    pending = {}
+    try:
+        if args.pending:
+            for line in args.pending.read_text().splitlines():
+                words = line.split()
+                if not words or line.startswith("#") or not words[0].startswith(args.name + "/"):
+                    continue
+                if len(words) < 3 or words[2] != "ns":
+                    raise ValueError(f"{args.pending}: row {words[0]} gives no figure in ns")
+                try:
+                    pending[words[0][len(args.name) + 1:]] = float(words[1])
+                except ValueError:
+                    raise ValueError(f"{args.pending}: row {words[0]} gives no figure in ns") from None
+    except (OSError, ValueError) as error:
+        print(f"FAIL     {error}")
+        return 1
+    judged = set()
 
-    def judge(ok, text, item=None):
+    # figure is the measured value that a row bounds. The lane lead is a window and has none, so a
+    # row for it can excuse nothing.
+    def judge(ok, text, item=None, figure=None):
         nonlocal failures, excused
-        if not ok and item and f"{args.name}:{item}" in pending:
-            print("pending  " + text)
-            excused += 1
+        if item:
+            judged.add(item)
+        if item in pending:
+            if ok:
+                print(f"FAIL     {text}; met, but signoff/pending lists {args.name}/{item}")
+                failures += 1
+            elif figure is not None and round(figure, 3) <= pending[item]:
+                print(f"pending  {text}; signoff/pending lists it at {pending[item]:.3f} ns")
+                excused += 1
+            else:
+                print(f"FAIL     {text}; worse than the {pending[item]:.3f} ns that signoff/pending lists")
+                failures += 1
             return
         print(("ok       " if ok else "FAIL     ") + text)
         failures += 0 if ok else 1
@@ -119,10 +143,10 @@ def main():
                 if sinks == 0:
                     raise ValueError(f"cts_clocks.txt: no register of {clock} at the {corner} corner")
                 judge(high - low <= MAX_SKEW_NS, f"{clock} {corner}: skew {high - low:.3f} ns over {sinks} registers "
-                      f"(at most {MAX_SKEW_NS})", f"skew/{clock}/{corner}")
+                      f"(at most {MAX_SKEW_NS})", f"skew/{clock}/{corner}", high - low)
                 if clock == "clk" and corner in MAX_INSERTION_NS:
                     judge(mean <= MAX_INSERTION_NS[corner], f"{clock} {corner}: insertion delay {mean:.3f} ns "
-                          f"(at most {MAX_INSERTION_NS[corner]})", f"insertion/{clock}/{corner}")
+                          f"(at most {MAX_INSERTION_NS[corner]})", f"insertion/{clock}/{corner}", mean)
 
         # SRAM CLOCK PINS
         offsets = read_sram_offsets(args.reports / "cts_sram_clock.txt")
@@ -144,7 +168,10 @@ def main():
         for corner in corners:
             name, pin, latest = max(offsets[corner], key=lambda row: row[2])
             judge(latest <= MAX_SRAM_OFFSET_NS, f"latest SRAM clock, {corner}: {name}/{pin} {latest:+.3f} ns "
-                  f"(at most {MAX_SRAM_OFFSET_NS:+})", f"sram-late/{corner}")
+                  f"(at most {MAX_SRAM_OFFSET_NS:+})", f"sram-late/{corner}", latest)
+        for item in sorted(set(pending) - judged):
+            print(f"FAIL     signoff/pending lists {args.name}/{item}, which this check does not judge")
+            failures += 1
     except (OSError, ValueError) as error:
         print(f"FAIL     {error}")
         return 1
