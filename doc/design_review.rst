@@ -43,7 +43,7 @@ Runs named ``+test=...`` are runs of the top-level testbench (``tb/README.rst``)
    * - R6
      - A new mode never takes effect while unlocked, because the switch waits for a boundary that an unlocked correlator never flags.
      - high
-     - While unlocked a request applies on the next cycle and restarts the tracking path.
+     - While unlocked a request restarts the tracking path. With a the input cycle that the pins take at the access edge, the new framing counts bins from input cycle a + 5 and the correlator decides the symbols whose last data slot is in a + 7 or later.
      - ``+test=switch_unlocked``
    * - R7
      - ``rst_n`` drops the terminal's frame bus, which has no ready.

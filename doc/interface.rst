@@ -57,7 +57,7 @@ What each reset does alone:
 - ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running, and ``LOCK_LOSSES`` and ``STATUS[14]`` keep their values.
 - ``reg_rst_n`` clears both sides of the register port and drops ``reg_ack``. An access whose access edge is the second ``clk`` edge after ``reg_rst_n`` is asserted, or earlier, is completed exactly as requested and not acknowledged. A request that has not reached its access edge by then is not performed. The receiver keeps running with its configuration, the ``LOCK_LOSSES`` count and ``STATUS[14]`` unchanged, so the first read after the reset returns them.
 
-No port accepts a transfer while the logic behind it is in reset: bins are ignored and ``dec_valid`` is low during ``rst_n``, ``fb_in_valid`` is ignored during ``fb_rst_n``, and ``reg_req`` is ignored during ``reg_rst_n``. The first cycle after a reset ends may carry a transfer.
+No port accepts a transfer while the logic behind it is in reset: bins are ignored and ``dec_valid`` is low during ``rst_n``, ``fb_in_valid`` is ignored during ``fb_rst_n``, and ``reg_req`` is ignored during ``reg_rst_n``. The first cycle after a reset ends may carry a transfer. For ``rst_n`` and ``fb_rst_n`` that is the third ``clk`` edge after the pin rises, and the bins, ``fe_valid`` and ``fb_in_valid`` at the two edges before it are ignored. ``reg_req`` is taken from the fourth ``reg_clk`` edge after ``reg_rst_n`` rises.
 
 Ports
 -----
@@ -220,7 +220,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - ``STATUS``
      - RO
      - 0
-     - [0] search busy, [1] search done, [2] locked, [3] switch pending, [4] elastic-buffer overflow (sticky), [5] template access refused (sticky), [6] search command dropped (sticky), [7] auto mode failed (sticky), [8] auto mode locked, [9] no signal in the last search, [11:10] current order, [13:12] current width, [14] lock lost (sticky, from release 2.1; Lock losses).
+     - [0] search busy, [1] search done, [2] locked, [3] switch pending, [4] elastic-buffer overflow (sticky), [5] template access refused (sticky), [6] search command dropped (sticky), [7] auto mode failed (sticky), [8] auto mode locked (set when a trial locks, cleared by a ``MODE`` write and when a search completes with ``AUTO_MODE`` and ``RX_EN`` set, kept when lock is lost or ``RX_EN`` is cleared), [9] no signal in the last search, [11:10] current order, [13:12] current width, [14] lock lost (sticky, from release 2.1; Lock losses).
    * - 0x009
      - ``STATUS_CLR``
      - W
@@ -265,7 +265,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - ``CW_LEN[order]``
      - RW
      - 3812, 3056, 2552, 2192
-     - [11:0] codeword length in symbols, marker included. Values below 64 act as 64.
+     - [11:0] codeword length in symbols, marker included. Values below 64 act as 64. A write while locked takes effect at a codeword boundary, from the first codeword whose first slot's last bin the pins take at the edge before the access edge or later.
    * - 0x040 to 0x04F
      - ``COEF[hyp]``
      - RW
@@ -364,14 +364,18 @@ Requests that meet
      - Ignored, and ``STATUS[6]`` is set. The running search is not disturbed.
    * - ``MODE`` written while a switch is pending
      - The new request replaces the pending one, which is never applied.
-   * - ``MODE`` written while unlocked
-     - Applied from the next cycle. The slot former, correlator and metric unit restart and the timing loop is cleared.
+   * - ``MODE`` written while unlocked, or ``RX_EN`` raised by a ``CTRL`` write
+     - The slot former, correlator and metric unit restart in the mode of ``MODE`` and the timing loop is cleared. With a the input cycle that the pins take at the access edge, the new framing counts bins from input cycle a + 5, and the correlator decides the symbols whose last data slot is in input cycle a + 7 or later.
    * - ``MODE`` written while locked
-     - Pending until the next codeword boundary; the offset field is then ignored, because the new mode starts at the boundary.
+     - Pending until a codeword boundary; the offset field is then ignored, because the new mode starts at the boundary. The switch is made at a boundary whose first bin the pins take three or more ``clk`` edges after the access edge, and not at one whose first bin they take one edge after it or earlier. At two edges after, either can happen.
+   * - Switch still pending when a check at symbol 31 loses lock
+     - Applied as an unlocked ``MODE`` write at access edge d (Lock losses) would be, with the offset of ``MODE``. The pins take input cycle l + 6 at that edge, l being the input cycle of the last data slot of symbol 31, so the new framing counts bins from input cycle l + 11.
    * - Marker check at symbol 31 that reaches the miss limit of ``CORR``
      - Lock is lost, ``STATUS[2]`` clears and ``LOCK_LOSSES`` counts the loss (Lock losses). In every mode the codeword ends with symbol 31. The 8·M beats of its symbols 0 to 31 are delivered, and no beat of symbol 32 or later. The next beat is the first beat, with ``dec_first``, of the first codeword that starts after lock is found again.
    * - Search completes with ``AUTO_MODE`` set
-     - The mode controller tries the candidates in the order of ``BEST``, each as an unlocked mode request with ``BEST_OFFSET``, waiting ``LOCK_WAIT`` cycles for lock. It stops at the first that locks (``STATUS[8]``), or sets ``STATUS[7]`` when none does. A ``MODE`` write during the trial ends it.
+     - While ``RX_EN`` is set, the mode controller tries the candidates in the order of ``BEST``, each as an unlocked mode request with ``BEST_OFFSET``, waiting ``LOCK_WAIT`` cycles for lock. It stops at the first that locks (``STATUS[8]``), or sets ``STATUS[7]`` when none does. A ``MODE`` write during the trial ends it. With ``RX_EN`` clear no trial runs, and ``STATUS[7]`` and ``STATUS[8]`` are unchanged.
+   * - ``RX_EN`` cleared, or an auto-mode trial started, while beats are sent
+     - Lock falls, at the edge after the access edge when ``RX_EN`` is cleared. Beats whose last slot the pins took at the fourth edge before lock falls or later are dropped, as is a beat still waiting in the metric unit's queue after moves at W = 4. Earlier beats are delivered.
    * - ``dec_ready`` low
      - Beats wait in the elastic buffer (256 beats). When it is full a new beat is dropped, ``STATUS[4]`` is set and ``EBUF_DROPS`` counts it. Beats already buffered are never lost or reordered.
    * - ``COEF`` written while metrics flow

@@ -16,7 +16,7 @@ Terms
 - A symbol has N = 5M/4 slots: M data slots (0 to M − 1) followed by a guard of M/4 slots.
 - The symbol period is N·W bins, 80 to 5,120 bins, always 5·2^k with k from 4 to 10, so every period divides 5,120 bins (320 cycles).
 - Input cycle ``i`` numbers the cycles at the ``fe_*`` ports. Bin b of input cycle i is absolute bin 16i + b. A cycle with ``fe_valid`` low carries 16 zero bins.
-- The frame counter ``fc`` is i modulo 320. i = 0 is the first cycle with ``fe_valid`` high after ``rst_n`` is released, so every result that depends on the frame is set by the ports alone. Before that cycle the lanes and the tracking path are idle.
+- The frame counter ``fc`` is i modulo 320. i = 0 is the first cycle with ``fe_valid`` high after ``rst_n`` is released, so every result that depends on the frame is set by the ports alone. Before that cycle the lanes and the tracking path are idle. The lanes start with input cycle 0. When ``RX_EN`` is set before input cycle 0, the tracking path counts bins from input cycle 5 and decides the symbols whose last data slot is in input cycle 7 or later (Mode controller).
 - Every unit states positions in this global frame, so a phase from one unit is valid in any other and across dwells.
 
 Bin input and broadcast
@@ -75,7 +75,7 @@ A lane that has evaluated its current hypothesis before keeps that phase φ. In 
 Search controller
 ~~~~~~~~~~~~~~~~~
 
-A ``SEARCH`` write starts a search: the next dwell start (i mod 64 = 0, at least one cycle after the request reaches ``clk``) begins its first dwell. Lanes that were dwelling continuously abandon their current dwell. After each dwell the lanes' results are gathered over a pipelined result bus into a working copy (16 entries of 58 bits), and after the last dwell they are ranked:
+A ``SEARCH`` write starts a search: its first dwell begins with the first input cycle i with i mod 64 = 0 that the pins take at the edge before the write's access edge or later. Lanes that were dwelling continuously abandon their current dwell. After each dwell the lanes' results are gathered over a pipelined result bus into a working copy (16 entries of 58 bits), and after the last dwell they are ranked:
 
 - Result a beats result b if E_a·G_b > E_b·G_a; on equality the lower index wins. A result with E = 0 never wins; if every E is 0, ``STATUS[9]`` is set and ``BEST`` is 0.
 - The candidates are the hypotheses whose M·W equals the best's, because those share period and guard in bins and fold alike. They are ordered by header score, highest first, then by index. There are at most four.
@@ -180,7 +180,7 @@ The loop forms late-minus-early on every completed slot whose count is at least 
 - integ ← sat24(integ + E)
 - dec = +1 moves the boundary one bin later (sym_bin + 15), −1 one bin earlier (sym_bin + 17)
 
-Budget, counted in clock edges from the bins that complete an error: input register (edge 1), early-late sums (2), filter and phase accumulation (3), boundary decision (4), slot former on the new boundary (5). The bins of input cycle i therefore move the boundary for input cycle i + 4. ``LOOP_EN`` clear holds acc and integ at 0. A restart clears them; a switch at a codeword boundary keeps them, because they are kept in bins.
+Budget, counted in clock edges from the bins that complete an error: input register (edge 1), early-late sums (2), filter and phase accumulation (3), boundary decision (4), slot former on the new boundary (5). The bins of input cycle i therefore move the boundary for input cycle i + 4. ``LOOP_EN`` clear holds acc and integ at 0. A restart clears them; a switch at a codeword boundary keeps them, because they are kept in bins. A write that clears ``LOOP_EN`` still lets through the move from the bins of input cycle a − 3, a being the input cycle that the pins take at its access edge, and no later one.
 
 The boundary can move in every cycle. The decision is taken from the registered acc in every cycle, and a move takes only 2^T_SHIFT from it, so acc stays at or above 2^T_SHIFT for as long as the proportional and integral terms add at least that much a cycle, or for about acc / 2^T_SHIFT cycles after they stop. The five-edge budget delays the loop's view of a move but does not space the moves. In the bench's ``loop_limits`` case (run ``+test=drift``) the RTL moves the boundary in 540 consecutive cycles. Every unit behind the slot former must therefore take a move in every cycle.
 
@@ -213,7 +213,7 @@ A check that loses lock ends the codeword after its symbol 31, as the LINZ-PPMRX
 Mode controller
 ~~~~~~~~~~~~~~~
 
-While unlocked, a mode request takes effect on the next cycle: slot former, correlator and metric unit restart and the loop is cleared, and nothing is sent until lock. While locked, the request waits for the next codeword boundary; the new codeword starts in the new mode at that bin, the tag travels with its slots so each unit switches when the tag reaches it, and lock and loop state are kept. ``RX_EN`` rising applies ``MODE`` as an unlocked request. Auto mode tries the search candidates as stated in the interface.
+While unlocked, a mode request restarts the tracking path: slot former, correlator and metric unit restart and the loop is cleared, and nothing is sent until lock. ``RX_EN`` rising applies ``MODE`` as an unlocked request. The request passes the offset conversion first, so the new framing counts bins from input cycle a + 5, a being the input cycle that the pins take at the access edge of the ``MODE`` or ``CTRL`` write. The correlator, cleared by the restart, then ignores its decisions for five cycles, so it decides the symbols whose last data slot is in input cycle a + 7 or later. While locked, the request waits for the next codeword boundary; the new codeword starts in the new mode at that bin, the tag travels with its slots so each unit switches when the tag reaches it, and lock and loop state are kept. A switch still pending when lock is lost is applied as an unlocked request in the cycle after lock falls, as a write with its access edge at the fall would be. Auto mode tries the search candidates as stated in the interface.
 
 Elastic buffer and decoder link
 -------------------------------

@@ -15,8 +15,9 @@ def first_dwell_start(request_cycle):
 # hypotheses of its last dwell. ACQ_EN is sampled at every dwell start, so
 # clearing it lets the running dwell finish. A search cuts a continuous dwell
 # that has not ended by its first dwell start (Acquisition.run).
-# DWELL, MANUAL_HYP, LANE_HYP and HDR are sampled at each dwell start
-# (Acquisition.open_dwell).
+# DWELL and HDR are sampled at each dwell start (Acquisition.open_dwell),
+# MANUAL_HYP and LANE_HYP at the first dwell start of a search
+# (Acquisition.search_hyps).
 # Automatic hypotheses exist for 8 and 16 lanes only (assign_hypotheses).
 
 
