@@ -338,7 +338,7 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 ``make check-clocks`` holds to these both the tree stage's reports, on placement estimates, and the same tables taken from the final layout's extraction. The floorplan check holds the utilization.
 
-The tree is built and balanced at its own stage on wires estimated from the placement. The router then takes many of its trunks round the SRAM rows, which block Metal1 to Metal4, and through the 10 um column gaps, so that on the extracted wires the registers behind straight trunks (the register port's, at the west edge) arrive early and those behind detoured ones (the header table words of lane row 1, in the centre channel) late. On 1.1's layout the spread was 0.127 ns on the estimates of every stage after the tree and 0.332 ns on the routed wires' extraction; no step after the tree changes the tree. Building the tree with non-default rules on no level, on every level or on the root alone, with a shorter buffer distance, or on estimates by the extraction rules, gave 0.32 to 0.63 ns. A balance of the routed tree in the ECO stage, with delay buffers in front of early subtrees, took 1.1's spread to 0.195 ns, but on 2.0's layout it left 0.278 ns and cost setup and hold at the ports, so it is not in the flow. The skew on the final layout therefore stays open in ``signoff/pending`` (0.276 ns at the slow corner in R19), with the lead of one lane SRAM (``u_lane[10]``, 0.259 ns), whose tap is chosen at the tree stage on estimates.
+The tree is built and balanced at its own stage on wires estimated from the placement. The SRAM rows block Metal1 to Metal4, so a net of the tree whose loads lie in different bands crosses a row in the centre channel or in a 10 um column gap, and the gaps also carry the signals between bands. Routed among the signals, such a net can be pushed round through the centre channel at several times its span, and every lane behind it then arrives late (``runs/c1_c2_clock_trunks.rst``). The routing stage therefore bounds the length of every clock net that spans more than 150 um to 1.25 times its span plus 40 um, and the router takes those nets first (``flow/groute.tcl``). The spread on the extracted wires is still larger than at the tree stage (0.298 ns against 0.134 ns at the slow corner on 3.0), because some trunks still go round the rows. Non-default rules on no level, on every level or on the root alone, a shorter buffer distance, estimates by the extraction rules and a balance of the routed tree with delay buffers were tried on 1.1 and 2.0, and none held 0.2 ns, so the skew on the final layout stays open in ``signoff/pending`` with its figure. The lane SRAMs' lead holds on the final layout (0.484 to 0.580 ns).
 
 Spare cells
 -----------
