@@ -432,3 +432,68 @@ The plan for the first part of the power-recovery base (2.1's function and the c
      - medium
      - The sweep reads ``REVISION`` and ``CORR`` written 0x0000_021C (reset value 0x0000_031C), so that 2.1's answer, a read performed again and a read answered by the first access all differ.
      - the cut-read sweep in the bench, seen to fail on 2.1's RTL and passing on 3.0 (testbench notes, Release 3.0)
+
+Release 3.0 repairs
+-------------------
+
+The repairs of the register port across ``rst_n``, of ``RES`` during a search and of the lowered miss limit, and the length bounds of the clock trunks, were read against the requirements, the plan's Register port, Search controller and Clock tree sections, the interface's reset rules and Requests that meet, the changed RTL and the sign-off's crossing entries. Short simulations of the port alone with states deposited at an edge and with skewed reset leaves backed each case. These findings changed the design and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - M1
+     - ``busy`` and ``confirm[0]`` each took ``access_done``, which falls at once when ``rst_n`` clears the file. A reset at the completing edge could leave ``busy`` at 0 and ``confirm`` at 0 with the request unacknowledged, and the port waited for ever.
+     - high
+     - Every access not yet acknowledged is started again while ``regs_ready`` is low, whatever state the sequencer is in.
+     - the bench's cut sweeps; the port's unit bench
+   * - M2
+     - The acknowledge was judged on ``regs_up`` at the completing edge. With the reset reaching the file's answer register 0.5 ns before that edge and ``regs_up`` 0.5 ns after it, a template read was acknowledged with 0, an answer that neither outcome allows.
+     - medium
+     - The acknowledge waits three cycles and judges ``regs_up`` one edge after completion, and the interface's boundaries move one edge later. The reset tree must reach every flop within one ``clk`` period, which the layout's report gives.
+     - the bench's cut sweeps at the new boundaries; reset tree spread of the final layout (run record of R23)
+   * - M3
+     - A reset during a template write clears the template SRAM's select, write enable, address and data asynchronously, so a word of either SRAM can be written corrupt. The replay writes only the requested word. This also holds for 2.0 and 2.1.
+     - medium
+     - None in 3.0's RTL. The interface states that such a reset can leave a template word corrupt and that firmware writes the templates again after it.
+     - none
+   * - M4
+     - The port's ``clk`` side takes ``reg_rst_n`` on ``clk`` edges. With ``clk`` stopped through ``reg_rst_n``, a captured write was performed when ``clk`` resumed and the next read was answered with its word.
+     - medium
+     - The interface and the integration notes require ``clk`` to run while ``reg_rst_n`` is asserted.
+     - none; a requirement on the chip
+   * - M5
+     - The interface gave no first access edge after ``rst_n``, said that no access starts while the file is in reset (one can, for two edges), gave the ``reg_rst_n`` boundary as one edge, and left out a refused template access that is made again after the reset.
+     - low
+     - The rows give the sixth ``clk`` edge, the replay, a boundary with one free edge, and the refused access performed after the release.
+     - the bench's reset runs
+   * - M6
+     - No rule said which marker checks a ``CORR`` write meets.
+     - low
+     - The register map says that a write applies to the checks registered after its access edge.
+     - lowered-limit case of the bench
+   * - M7
+     - The plan counted the ``RES`` copy as 928 flops (it is 944 with the valid bits) and stated no cost for it or for the port's longer acknowledge.
+     - low
+     - The plan gives 944 flops and about 0.06 mm2, and the interface the acknowledge three cycles after the access completes.
+     - cell and area figures of R23
+   * - M8
+     - The length bound of a clock net did not define its span, and a net whose pins span a box needs more than 1.25 times its half perimeter, so some bounds cannot be met.
+     - medium
+     - The span is the half perimeter of the box round the pins. A net that cannot meet its bound is still routed first, and the check of the final clock tables judges the result.
+     - ``make check-clocks`` on the final layout
+   * - M9
+     - The plan's RTL freeze gave two reasons for 3.0's RTL and its opening described 2.0 and 2.1 only.
+     - low
+     - Both name 3.0's three repairs.
+     - none
+   * - M10
+     - The crossings through ``access_done`` into the port are reset-domain crossings, which the sign-off does not judge.
+     - low
+     - They are covered by the replay of M1 and M2 and tested in the bench, as the sign-off's notes ask.
+     - the bench's cut sweeps

@@ -344,9 +344,9 @@ minimum behaves the same.
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles
-     - clears the ``clk`` domain but the frame bus and the register port's hold registers; the
-       configuration returns to its reset values and ``dec_valid`` falls, while the frame bus keeps
-       running
+     - clears the ``clk`` domain but the frame bus and the register port; the configuration
+       returns to its reset values and ``dec_valid`` falls, while the frame bus keeps running; a
+       register request that it cuts is acknowledged once (from release 3.0)
    * - ``fb_rst_n``
      - ``clk``
      - 4 ``clk`` cycles
@@ -355,9 +355,9 @@ minimum behaves the same.
    * - ``reg_rst_n``
      - ``reg_clk``
      - 4 ``reg_clk`` cycles (200 ns)
-     - clears the request and acknowledge flops of the ``reg_clk`` side and drops ``reg_ack``; a
-       request that had reached the ``clk`` side completes, and the receiver keeps its
-       configuration
+     - clears both sides of the register port and drops ``reg_ack``; an access already made
+       completes, and the receiver keeps its configuration; from release 3.0 the ``clk`` side takes
+       it on ``clk`` edges, so ``clk`` must run while ``reg_rst_n`` is asserted
 
 No port accepts a transfer while the logic behind it is in reset, and the first cycle after a reset
 ends may carry one. The LINZ-PPMRX interface (Clocks and resets) gives the full rules.
@@ -486,10 +486,11 @@ Known misses
   masks of Metal1, Via1, Metal2, Via2 and Metal3 and leaves every base layer, Via3 and every layer
   above; its views were made and checked in run R20. The revision flip of the plan (Metal revision)
   was made for bit 0 only.
-- A register read cut by ``rst_n`` after its access edge and before its acknowledge may return 0 in
-  2.0 and 2.1 (LINZ-PPMRX interface, Requests that meet). Firmware that asserts ``rst_n`` itself must
-  wait for a pending read's acknowledge first, or read again after the release. Release 3.0 answers
-  such a read with the value of one of its accesses, before or after the reset.
+- In 2.0 and 2.1 ``rst_n`` also resets the ``clk`` side of the register port, so a request that it
+  cuts may act again after its acknowledge, ``reg_ack`` may fall while ``reg_req`` is high, and a
+  read may return 0 (LINZ-PPMRX interface, Requests that meet). Firmware for them waits for each
+  ``reg_ack`` and drops ``reg_req`` before it asserts ``rst_n``. Release 3.0 keeps the handshake
+  across ``rst_n`` and gives one outcome for each moment of the reset.
 - Release 3.0, a new base layout with the function of 2.1, ``REVISION`` 0x0000_3000 and that fix,
   is in work and has no hand-off views yet. Its first base layout keeps the outline, pins, pin order
   and taps of 1.2, so the chip's floorplan takes it unchanged, and its peak power is 379.5 mW before

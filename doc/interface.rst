@@ -47,15 +47,15 @@ Minimum reset lengths:
      - the release synchronizer and the 3 frame-bus valid stages
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (200 ns)
-     - the release synchronizer, the request flop and the port's ``clk`` side
+     - the release synchronizer, the request flop and the port's ``clk`` side, which takes the reset on ``clk`` edges, so ``clk`` must run during ``reg_rst_n``
 
 A reset longer than its minimum behaves the same. The three resets may be asserted in any order and overlap.
 
 What each reset does alone:
 
-- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port: the configuration returns to its reset values, ``LOCK_LOSSES`` and ``STATUS[14]`` are cleared, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. The port keeps its handshake across the reset and starts no access while the register file is in reset, so a request that the reset cuts is performed once and acknowledged once (Requests that meet).
+- ``rst_n`` clears every ``clk``-domain register but the frame bus and the register port: the configuration returns to its reset values, ``LOCK_LOSSES`` and ``STATUS[14]`` are cleared, lanes, search, tracking path and elastic buffer are emptied, ``dec_valid`` falls, and the frame counter restarts at the next valid bins. The frame bus keeps running, so no frame in flight is lost or changed. The port keeps its handshake across the reset and makes again, after the release, every access that the reset may have cut, so a request that the reset cuts is acknowledged once (Requests that meet).
 - ``fb_rst_n`` clears the three frame-bus valid bits, so ``fb_out_valid`` is low until new frames arrive. Frame data is never reset. Everything else keeps running, and ``LOCK_LOSSES`` and ``STATUS[14]`` keep their values.
-- ``reg_rst_n`` clears both sides of the register port and drops ``reg_ack``. An access whose access edge is the second ``clk`` edge after ``reg_rst_n`` is asserted, or earlier, is completed exactly as requested and not acknowledged. A request that has not reached its access edge by then is not performed. The receiver keeps running with its configuration, the ``LOCK_LOSSES`` count and ``STATUS[14]`` unchanged, so the first read after the reset returns them.
+- ``reg_rst_n`` clears both sides of the register port and drops ``reg_ack``. An access whose access edge is the first ``clk`` edge after ``reg_rst_n`` is asserted, or earlier, is completed exactly as requested, and one at the third edge or later is not performed; at the second edge either can happen. An access whose ``reg_ack`` has not risen by the assertion gets none. The receiver keeps running with its configuration, the ``LOCK_LOSSES`` count and ``STATUS[14]`` unchanged, so the first read after the reset returns them.
 
 No port accepts a transfer while the logic behind it is in reset: bins are ignored and ``dec_valid`` is low during ``rst_n``, ``fb_in_valid`` is ignored during ``fb_rst_n``, and ``reg_req`` is ignored during ``reg_rst_n``. The first cycle after a reset ends may carry a transfer. For ``rst_n`` and ``fb_rst_n`` that is the third ``clk`` edge after the pin rises, and the bins, ``fe_valid`` and ``fb_in_valid`` at the two edges before it are ignored. ``reg_req`` is taken from the fourth ``reg_clk`` edge after ``reg_rst_n`` rises.
 
@@ -159,7 +159,7 @@ All inputs are sampled and all outputs are driven by registers, except ``scan_ou
 Register handshake
 ------------------
 
-The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. The ``clk`` side copies address, write enable and write data into its own registers in the cycle the request level arrives, and performs the access in the next cycle; a read returns the value the register holds then. The acknowledge leaves the ``clk`` side two cycles after the access completes, and ``reg_ack`` stays high until ``reg_req`` falls.
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again until ``reg_ack`` is low. A request is registered on ``reg_clk``, passed to ``clk`` as a level through a two-flop synchronizer, and the acknowledge returns the same way. The ``clk`` side copies address, write enable and write data into its own registers in the cycle the request level arrives, and performs the access in the next cycle; a read returns the value the register holds then. The acknowledge leaves the ``clk`` side three cycles after the access completes, and ``reg_ack`` stays high until ``reg_req`` falls.
 
 The rising edge of ``clk`` that ends the access cycle is the access edge. A read returns the value that the register held just before its access edge, and a write changes the register at its access edge. The rules below that relate the reads of two registers, or a read and an event, are given in access edges.
 
@@ -205,7 +205,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0, and writes t
      - ``CORR``
      - RW
      - 0x0000_031C
-     - [5:0] marker match threshold (of 32), [9:8] miss limit minus 1. Lock is lost at a marker miss that makes the run of consecutive misses reach or pass the limit.
+     - [5:0] marker match threshold (of 32), [9:8] miss limit minus 1. Lock is lost at a marker miss that makes the run of consecutive misses reach or pass the limit. A write applies to the marker checks registered after its access edge.
    * - 0x006
      - ``SEARCH``
      - W
@@ -347,17 +347,17 @@ Requests that meet
    * - Template access while ``RX_EN`` is set
      - Refused: a write is dropped, a read returns 0, and ``STATUS[5]`` is set. The correlator is not disturbed.
    * - Register access during ``rst_n``
-     - Not started until the reset ends, then performed once and acknowledged.
-   * - Register write, other than to a template SRAM, with ``rst_n`` asserted after its access edge
+     - Performed after the reset and acknowledged then. The first access edge after the release is the sixth ``clk`` edge after ``rst_n`` rises.
+   * - Register write, other than to a template SRAM, with ``rst_n`` asserted after the ``clk`` edge that follows its access edge
      - Stands and is acknowledged, also while ``rst_n`` is still asserted. The reset undoes it as it undoes every earlier write, and it is not performed again: ``CORR`` reads its reset value and no search runs after the reset.
-   * - Register write, other than to a template SRAM, with ``rst_n`` asserted before its access edge
-     - Performed once after the release, on the reset register file, and acknowledged then: a ``SEARCH`` starts one search after the reset with ``STATUS[6]`` clear, and ``CORR`` reads the written value.
-   * - Register read with ``rst_n`` asserted after the ``clk`` edge that follows its access edge
+   * - Register write, other than to a template SRAM, with ``rst_n`` asserted before that edge
+     - Performed again after the release, on the reset register file, and acknowledged then, so it acts once, from the release: a ``SEARCH`` starts one search after the reset with ``STATUS[6]`` clear, and ``CORR`` reads the written value.
+   * - Register read with ``rst_n`` asserted after the second ``clk`` edge after its access edge
      - Answered with the register's value at its access edge, the value before the reset.
    * - Register read with ``rst_n`` asserted before that edge
-     - Performed once after the release and answered with the value then, on the reset register file.
-   * - Template access with ``rst_n`` asserted before the ``clk`` edge that completes it
-     - Performed again after the release and acknowledged then. A template write performed again writes the same word, since the template SRAMs are not reset.
+     - Performed again after the release and answered with the value then, on the reset register file.
+   * - Template access with ``rst_n`` asserted before the ``clk`` edge that follows the edge that completes it
+     - Performed again after the release and acknowledged then. ``RX_EN`` is then clear, so an access that was refused with ``RX_EN`` set is performed. The template SRAMs are not reset, but a reset asserted while a template write is in progress can leave a word of either SRAM corrupt, so firmware writes the templates again after such a reset.
    * - Register access during ``reg_rst_n``
      - Ignored. A request cut by ``reg_rst_n`` is either completed as requested or not performed (Clocks and resets).
    * - ``SEARCH`` written while a search is busy
@@ -394,7 +394,7 @@ Requests that meet
 
 In these rows "afterwards" means at every later access edge until the next loss is counted.
 
-The outcome of an access cut by ``rst_n`` is set by where ``rst_n`` falls against the ``clk`` edges named in these rows, and a reset that falls at such an edge may give either outcome. It does not depend on the reset's length or on when the host takes ``reg_ack`` and drops ``reg_req``, and the host sees one ``reg_ack`` for each request.
+The outcome of an access cut by ``rst_n`` is set by where ``rst_n`` falls against the ``clk`` edges named in these rows, and a reset that falls at such an edge may give either outcome. The edges count at the register file, whose reset tree reaches every flop within one ``clk`` period. It does not depend on the reset's length or on when the host takes ``reg_ack`` and drops ``reg_req``, and the host sees one ``reg_ack`` for each request.
 
 In releases 2.0 and 2.1 ``rst_n`` also resets the ``clk`` side of the register port, an open defect of those releases. A cut access is then performed again after the release whenever the request level is still high, so the outcome depends on the reset's length and on the host's timing: a write can act again after its acknowledge, ``reg_ack`` can fall while ``reg_req`` is high, and a cut read can return 0. Firmware for them waits for each ``reg_ack`` and drops ``reg_req`` before it asserts ``rst_n``.
 

@@ -7,7 +7,7 @@ It searches the PPM order and slot width, locks slot phase and codeword boundary
 The terminal's 128-bit frame bus passes through it.
 It is one flat level, ``ppmrx``, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs (the requirements plan 16 lanes and 20 SRAMs; Sizes gives the count).
 This plan is the specification; ports and registers are in ``doc/interface.rst``.
-It describes release 2.0, a new base layout with the outline, ports and pins of release 1.2. Its RTL holds the lock-loss counter (``LOCK_LOSSES``) that 1.2 added as a functional ECO, a ``REVISION`` register, and islands of spare cells for later changes in metal alone. Release 2.1 adds a sticky lock-lost bit and metal revision 1 to 2.0's layout by a change of wires and vias alone (Sticky lock-lost bit, Releases).
+It describes release 2.0, a new base layout with the outline, ports and pins of release 1.2. Its RTL holds the lock-loss counter (``LOCK_LOSSES``) that 1.2 added as a functional ECO, a ``REVISION`` register, and islands of spare cells for later changes in metal alone. Release 2.1 adds a sticky lock-lost bit and metal revision 1 to 2.0's layout by a change of wires and vias alone (Sticky lock-lost bit, Releases). Release 3.0 is a new base layout with 2.1's function in its RTL and three repairs of the register port, ``RES`` and the miss limit (RTL freeze).
 
 Terms
 -----
@@ -75,13 +75,13 @@ A lane that has evaluated its current hypothesis before keeps that phase φ. In 
 Search controller
 ~~~~~~~~~~~~~~~~~
 
-A ``SEARCH`` write starts a search: its first dwell begins with the first input cycle i with i mod 64 = 0 that the pins take at the edge before the write's access edge or later. Lanes that were dwelling continuously abandon their current dwell. After each dwell the lanes' results are gathered over a pipelined result bus into a working copy (16 entries of 58 bits), and after the last dwell they are ranked:
+A ``SEARCH`` write starts a search: its first dwell begins with the first input cycle i with i mod 64 = 0 that the pins take at the edge before the write's access edge or later. Lanes that were dwelling continuously abandon their current dwell. After each dwell the lanes' results are gathered over a pipelined result bus into a working copy (16 entries of 58 bits and a valid bit), and after the last dwell they are ranked:
 
 - Result a beats result b if E_a·G_b > E_b·G_a; on equality the lower index wins. A result with E = 0 never wins; if every E is 0, ``STATUS[9]`` is set and ``BEST`` is 0.
 - The candidates are the hypotheses whose M·W equals the best's, because those share period and guard in bins and fold alike. They are ordered by header score, highest first, then by index. There are at most four.
 - ``BEST_OFFSET`` is φ·W of the best, the bin offset at which its symbols start in the global frame. It applies to every candidate.
 
-Then ``STATUS[1]`` is set, and ``RES``, ``BEST`` and ``BEST_OFFSET`` take the new values at the same edge: ``RES`` is read from a copy of the working entries taken at that edge (928 flops behind one clock gate), so it holds the last completed search's results while the next search runs. With ``ACQ_EN`` set the lanes go on dwelling; otherwise they stop, clock-gated, after the search.
+Then ``STATUS[1]`` is set, and ``RES``, ``BEST`` and ``BEST_OFFSET`` take the new values at the same edge: ``RES`` is read from a copy of the working entries taken at that edge (944 flops behind one clock gate, about 0.06 mm2), so it holds the last completed search's results while the next search runs. With ``ACQ_EN`` set the lanes go on dwelling; otherwise they stop, clock-gated, after the search.
 
 Acquisition operating point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +227,7 @@ The ``reg_clk`` side registers the request and passes it to ``clk`` as a level t
 
 The register file holds ``LOCK_LOSSES``, from release 1.2, a 16-bit counter on ``clk`` that saturates at 0xFFFF and is reset by the synchronized ``rst_n`` only. It counts the correlator's pulse at the edge after the pulse rises, so a loss reaches a read one cycle after ``STATUS[2]`` falls. A write loads the counter with the pulse rather than with 0, so a loss in the cycle of the write is counted after the clear. The count is read through a fourth registered part of the read multiplexer (16 flops), ORed with the other three in the answering cycle, so that the register part's paths stay as they were. The LINZ-PPMRX interface gives the outcome at the ports under Lock losses and Requests that meet.
 
-From release 3.0 the ``clk`` side of the port is reset by ``reg_rst_n`` alone, taken into ``clk`` through two flops for assertion and release (``u_port_clk_rst_sync``), so that its access strobe never changes between ``clk`` edges. ``rst_n`` clears the register file at any moment and leaves the port's handshake as it was. The port learns of it through ``regs_up``, a flop on the register file's reset, and a two-flop synchronizer (``regs_ready``). It starts no access while ``regs_ready`` is low, and it raises ``core_ack`` only two cycles after an access completes, once ``regs_ready`` shows that the file was out of reset at the completing edge. An access that the reset may have cut is started again after the release. The read word ``core_rdata`` has no reset. It loads as an access completes, before ``core_ack`` rises, and holds while ``core_ack`` is high, which is the qualified crossing into ``reg_clk``. The outcomes at the ports are in the LINZ-PPMRX interface, Requests that meet.
+From release 3.0 the ``clk`` side of the port is reset by ``reg_rst_n`` alone, taken into ``clk`` through two flops for assertion and release (``u_port_clk_rst_sync``), so that its access strobe never changes between ``clk`` edges. ``rst_n`` clears the register file at any moment and leaves the port's handshake as it was. The port learns of it through ``regs_up``, a flop on the register file's reset, and a two-flop synchronizer (``regs_ready``). It starts no access while ``regs_ready`` is low, and it raises ``core_ack`` only three cycles after an access completes, once ``regs_ready`` shows that ``regs_up`` was still high one edge after the completing edge. That edge of slack covers the spread of the reset tree, which reaches its 27,799 reset pins within 1.41 ns of each other at the slow corner (R23's layout, timed on the release), well inside one ``clk`` period. Every access not yet acknowledged when ``regs_ready`` falls is started again after the release, whatever state the reset left it in, so a flop of the sequencer that takes ``access_done`` as it falls cannot stop the port. The read word ``core_rdata`` has no reset. It loads as an access completes, before ``core_ack`` rises, and holds while ``core_ack`` is high, which is the qualified crossing into ``reg_clk``. The outcomes at the ports are in the LINZ-PPMRX interface, Requests that meet.
 
 ``REVISION`` (release 2.0) is a constant of the register part. Its base field is set in the RTL, and its eight metal bits come from ``ppm_metal_tie`` wrappers in the top (Metal revision). Each bit reaches one gate of the register part's multiplexer, so the read path of the register part is that of a plain constant.
 
@@ -338,7 +338,7 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 ``make check-clocks`` holds to these both the tree stage's reports, on placement estimates, and the same tables taken from the final layout's extraction. The floorplan check holds the utilization.
 
-The tree is built and balanced at its own stage on wires estimated from the placement. The SRAM rows block Metal1 to Metal4, so a net of the tree whose loads lie in different bands crosses a row in the centre channel or in a 10 um column gap, and the gaps also carry the signals between bands. Routed among the signals, such a net can be pushed round through the centre channel at several times its span, and every lane behind it then arrives late (``runs/c1_c2_clock_trunks.rst``). The routing stage therefore bounds the length of every clock net that spans more than 150 um to 1.25 times its span plus 40 um, and the router takes those nets first (``flow/groute.tcl``). The spread on the extracted wires is still larger than at the tree stage (0.298 ns against 0.134 ns at the slow corner on 3.0), because some trunks still go round the rows. Non-default rules on no level, on every level or on the root alone, a shorter buffer distance, estimates by the extraction rules and a balance of the routed tree with delay buffers were tried on 1.1 and 2.0, and none held 0.2 ns, so the skew on the final layout stays open in ``signoff/pending`` with its figure. The lane SRAMs' lead holds on the final layout (0.484 to 0.580 ns).
+The tree is built and balanced at its own stage on wires estimated from the placement. The SRAM rows block Metal1 to Metal4, so a net of the tree whose loads lie in different bands crosses a row in the centre channel or in a 10 um column gap, and the gaps also carry the signals between bands. Routed among the signals, such a net can be pushed round through the centre channel at several times its span, and every lane behind it then arrives late (``runs/c1_c2_clock_trunks.rst``). The routing stage therefore bounds the length of every clock net whose span, the width plus the height of the box round its pins, is more than 150 um to 1.25 times that span plus 40 um, and the router takes those nets first (``flow/groute.tcl``). A net that cannot meet its bound is still routed first and kept as short as the router can. The spread on the extracted wires is still larger than at the tree stage (0.389 ns against 0.144 ns at the slow corner on 3.0, run R23), because some trunks still go round the rows. Non-default rules on no level, on every level or on the root alone, a shorter buffer distance, estimates by the extraction rules and a balance of the routed tree with delay buffers were tried on 1.1 and 2.0, and none held 0.2 ns, so the skew on the final layout stays open in ``signoff/pending`` with its figure. The lane SRAMs' lead holds on the final layout (0.326 to 0.567 ns).
 
 Spare cells
 -----------
@@ -848,10 +848,12 @@ The RTL of release 1.1 was frozen at commit f41e2f2. Release 2.0 changes the RTL
 - ``REVISION``, because firmware could not tell 1.1 from 1.2 (R18's record, Telling releases apart);
 - the spare-cell islands, because 1.1 had none.
 
-Release 3.0 changes the RTL for two reasons:
+Release 3.0 changes the RTL for these reasons:
 
 - release 2.1's function, ``STATUS[14]``, which 2.1 held as a patch and built in metal on spare cells, is now in ``rtl/`` with 2.1's behaviour, and ``REVISION`` reads 0x0000_3000;
-- the register read cut by ``rst_n``, an open defect of 2.0 and 2.1 (the LINZ-PPMRX interface, Requests that meet).
+- the register port across ``rst_n``: in 2.0 and 2.1 a cut access could act again after its acknowledge, ``reg_ack`` could fall while ``reg_req`` was high, and a cut read could return 0 or a mix of two words (the LINZ-PPMRX interface, Requests that meet);
+- ``RES``, which 2.0 and 2.1 cleared when a search started;
+- the miss limit, which 2.0 and 2.1 did not reach when ``CORR`` lowered it below the misses already counted.
 
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 

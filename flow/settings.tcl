@@ -103,7 +103,7 @@ set sram_tap_span 300.0         ;# longest wire of a tap buffer, um
 set groute_allow_congestion 1   ;# overflow that is left goes to detailed routing, which closes it
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10           ;# percent below the antenna ratios
-set trunk_min_span 150.0        ;# um; clock nets wider and taller than this in sum get a length bound
+set trunk_min_span 150.0        ;# um; clock nets whose pins span more than this, width plus height, get a length bound
 set trunk_length_factor 1.25    ;# bound against the net's span
 set trunk_length_margin 40.0    ;# um added to the bound, for the ways into the pins
 

@@ -26,7 +26,7 @@ module ppm_reg_port_core (
     logic       busy;                     // access started, not yet done
     logic       cut;                      // request fell while busy
     logic       finish;
-    logic [1:0] confirm;                  // done, waiting for regs_ready
+    logic [2:0] confirm;                  // done, waiting for regs_ready
     logic       rearm;
 
     ppm_sync #(
@@ -41,9 +41,11 @@ module ppm_reg_port_core (
     // REGISTER FILE STATE
     // rst_n clears the register file at any moment, and this side keeps its
     // handshake across it. regs_up falls with the file's reset and reaches the
-    // sequencer through two flops, so an access is acknowledged only after
-    // regs_ready shows the file out of reset two edges past the access. An
-    // access that the reset may have cut is performed again after the release.
+    // sequencer through two flops. An access is acknowledged three cycles after
+    // it completes, once regs_ready shows that regs_up was still high one edge
+    // after completion, which covers the spread of the reset tree. Any access
+    // not yet acknowledged when regs_ready falls is started again after the
+    // release, whatever state the reset left it in.
     always_ff @(posedge clk or negedge regs_rst_n) begin
         if (!regs_rst_n) begin
             regs_up <= 1'b0;
@@ -88,9 +90,9 @@ module ppm_reg_port_core (
     end
 
     // ACCESS
-    assign access_valid = pending && request_sync && regs_ready && !core_ack && !busy && (confirm == 2'd0);
+    assign access_valid = pending && request_sync && regs_ready && !core_ack && !busy && (confirm == 3'd0);
     assign finish       = request_sync && access_done && (access_valid || !cut);
-    assign rearm        = !regs_ready && (busy || (confirm != 2'd0));
+    assign rearm        = !regs_ready && !core_ack;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,6 +126,7 @@ module ppm_reg_port_core (
 
             confirm[0] <= finish;
             confirm[1] <= confirm[0] && request_sync;
+            confirm[2] <= confirm[1] && request_sync;
         end
     end
 
@@ -135,7 +138,7 @@ module ppm_reg_port_core (
             core_ack <= 1'b0;
         end else if (!request_sync) begin
             core_ack <= 1'b0;
-        end else if (confirm[1] && regs_ready) begin
+        end else if (confirm[2] && regs_ready) begin
             core_ack <= 1'b1;
         end
     end
