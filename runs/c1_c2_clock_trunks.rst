@@ -1,5 +1,5 @@
-C1 and C2: clock trunks round the SRAM rows
-===========================================
+C1 to C3: clock trunks round the SRAM rows
+==========================================
 
 C1 is the first layout of the repaired RTL (commit f2f14ae, ``make final`` at 8 threads).
 It routed clean and met timing on the flow's extraction, but the clock check of the final layout failed three limits:
@@ -45,3 +45,26 @@ The global route came out the same, overflow and clock timing included, but the 
 C1's layout passed the sign-off's ``slack``, ``clocks`` and ``electrical`` checks all the same (``signoff run --only slack,clocks,electrical`` in its own folder: setup +0.102 ns, hold +0.078 ns).
 On C2's routed layout the tool's own balance of a routed tree (``repair_clock_tree -max_skew 0.15``, rerouting and extracting) undid its only round, so the spread stayed 0.298 ns.
 C2's final DEF (sha256 d68f76fc7b24) is the one that ``make final`` builds from commit 70fe90f on, and the 0.298 ns stays open in ``signoff/pending`` against the plan's 0.2 ns.
+
+C3 is the layout of the port's final repair (commit 78e0e60: replay of every unacknowledged access and a three-stage confirmation), with the bounds of C2.
+Its placement differs, and so does the tree's spread on the final extraction: 0.389 ns at the slow corner, with lane 0's registers earliest (mean 2.003 ns) and the working ``RES`` entries of the search controller latest (up to 2.337 ns), and no net taken round as in C1.
+The sign-off's ``crossings``, ``slack``, ``clocks`` and ``electrical`` checks passed on it (setup +0.092 ns, hold +0.084 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final layout, slow corner unless named
+     - C3
+   * - clk spread, slow / fast (ns)
+     - 0.389 / 0.104
+   * - clk insertion delay, slow / fast (ns)
+     - 2.084 / 0.852
+   * - lane SRAMs ahead of the lane registers (ns)
+     - 0.326 to 0.567
+   * - clk setup / hold wns on the flow's extraction (ns)
+     - +0.159 / +0.134
+   * - final DEF sha256
+     - deeeaa9f376e
+
+The spread of the same flow on four placements of 3.0 (0.288 ns in R21, 0.559, 0.298 and 0.389 ns here) shows that it follows the placement, through the trunks that cross the SRAM rows; ``signoff/pending`` gives C3's figure, which R23 signs off.
+
