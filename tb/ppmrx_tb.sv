@@ -145,6 +145,35 @@ module ppmrx_tb;
     rdata_before = reg_rdata;
   end
 
+  // ACKNOWLEDGE OF EACH REQUEST
+  // reg_ack rises once for each request and stays high until reg_req falls, whatever rst_n does.
+  // reg_ack changes at a reg_clk edge, so it is judged against reg_req as taken at that edge.
+  // reg_rst_n ends a request without an answer.
+  logic req_taken = 1'b0;
+  logic ack_taken_level = 1'b0;
+  int   acks_of_request = 0;
+  bit   port_reset_seen = 1'b0;
+
+  always @(negedge reg_rst_n) port_reset_seen = 1'b1;
+
+  always @(posedge reg_clk) begin
+    if (armed && reg_rst_n && !port_reset_seen) begin
+      if (ack_taken_level && reg_ack === 1'b0 && req_taken)
+        fail("reg_ack fell while reg_req was high");
+      if (!ack_taken_level && reg_ack === 1'b1) begin
+        acks_of_request++;
+        if (acks_of_request > 1)
+          fail($sformatf("reg_ack rose %0d times for one request", acks_of_request));
+      end
+    end
+    if ((reg_req === 1'b1 && !req_taken) || port_reset_seen)
+      acks_of_request = 0;
+    req_taken = reg_req === 1'b1;
+    ack_taken_level = reg_ack === 1'b1 && reg_rst_n;
+    if (reg_rst_n)
+      port_reset_seen = 1'b0;
+  end
+
   // RESETS
   // Pins are driven at the falling clock edge. The two-flop release synchronizer makes the
   // cycle after the second rising edge the first one that may carry a transfer.
@@ -186,6 +215,7 @@ module ppmrx_tb;
 
   longint      last_ack_cycle = 0;
   realtime     last_raise_time = 0;
+  realtime     last_take_time = 0;
   realtime     last_ack_time = 0;
   realtime     last_drop_time = 0;
   bit          host_busy = 1'b0;
@@ -198,8 +228,12 @@ module ppmrx_tb;
   // from the bench at a rising edge.
   // With launch set, the rising edge that takes the request is held back to a quarter period
   // before clk edge number launch, so that the access edge is a fixed number of edges after it.
+  // With hold set, reg_req stays high for that many reg_clk cycles after reg_ack is taken.
+  event        ack_taken;
+
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit done, input longint launch = -1);
+                            output logic [31:0] rdata, output bit done, input longint launch = -1,
+                            input int hold = 0);
     int wait_count;
     longint start_cycle = clk_cycle;
     done = 1'b0;
@@ -221,8 +255,9 @@ module ppmrx_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     last_raise_time = $realtime;
+    @(posedge reg_clk);
+    last_take_time = $realtime;
     if (launch >= 0) begin
-      @(posedge reg_clk);
       if (clk_cycle != launch - 1)
         fail($sformatf("request of 0x%03h taken after clk edge %0d, expected %0d", addr, clk_cycle, launch - 1));
     end
@@ -248,6 +283,14 @@ module ppmrx_tb;
     rdata = reg_rdata;
     if (write && reg_rdata !== 32'h0)
       fail($sformatf("reg_rdata %08h after a write of 0x%03h, expected 0", reg_rdata, addr));
+    -> ack_taken;
+    repeat (hold) begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        host_busy = 1'b0;
+        return;
+      end
+    end
     reg_req = 1'b0;
     last_drop_time = $realtime;
 
@@ -1009,8 +1052,9 @@ module ppmrx_tb;
     sweep_port_reset_template(1'b1);
     sweep_port_reset_template(1'b0);
     read_pending_in_reset();
-    search_cut_by_reset();
-    reads_cut_by_reset();
+    cuts_by_reset();
+    first_access_after_reset();
+    writes_held_over_reset();
 
     // rst_n around lock losses
     fbus_mode = FBUS_RANDOM;
@@ -1098,7 +1142,11 @@ module ppmrx_tb;
       reg_check(list[k], reset_value(list[k]), '1, what);
   endtask
 
-  // rst_n of minimum length swept across a write of DWELL, one main-clock period at a time.
+  // rst_n of minimum length swept across a write of DWELL, one main-clock period at a time. The
+  // access edge is the third clk edge after the first one that follows the reg_clk edge taking the
+  // request, and the write's outcome turns on the edge after it. A reset asserted less than three
+  // clk periods after that reg_clk edge comes before that edge, and one asserted more than five
+  // periods after comes after it.
   task automatic sweep_receiver_reset();
     logic [31:0] data;
     bit done;
@@ -1109,7 +1157,7 @@ module ppmrx_tb;
       logic [31:0] value = 32'h0000_2000 + 32'(step) * 64;
       realtime assert_time;
       realtime release_time;
-      realtime drop_time;
+      realtime take_time;
       fork
         reg_access(1'b1, ADDR_DWELL, value, data, done);
         begin
@@ -1123,17 +1171,18 @@ module ppmrx_tb;
           release_time = $realtime;
         end
       join
-      drop_time = last_drop_time;
+      take_time = last_take_time;
       if (!done)
         fail($sformatf("reset sweep step %0d: write not completed", step));
       reg_read(ADDR_DWELL, data);
       points++;
-      if (drop_time < assert_time) begin
+      if (assert_time > take_time + 5 * period_ns) begin
         if (data !== reset_value(ADDR_DWELL))
-          fail($sformatf("reset sweep step %0d: write acknowledged before rst_n survived it (%08h)", step, data));
-      end else if (drop_time > release_time + 4 * period_ns) begin
+          fail($sformatf("reset sweep step %0d: write before rst_n survived it or was performed again (%08h)", step,
+                         data));
+      end else if (assert_time < take_time + 3 * period_ns) begin
         if (data !== value)
-          fail($sformatf("reset sweep step %0d: request pending over rst_n not performed (DWELL %08h, expected %08h)",
+          fail($sformatf("reset sweep step %0d: request cut before the edge after its access edge not performed (DWELL %08h, expected %08h)",
                          step, data, value));
       end else begin
         both++;
@@ -1143,7 +1192,7 @@ module ppmrx_tb;
       reg_check(ADDR_MODE, 32'h0, '1, $sformatf("reset sweep step %0d", step));
       reg_check(ADDR_LOCK_WAIT, reset_value(ADDR_LOCK_WAIT), '1, $sformatf("reset sweep step %0d", step));
     end
-    $display("receiver reset swept over %0d points of a write, %0d of them on the acknowledge edge", points, both);
+    $display("receiver reset swept over %0d points of a write, %0d of them near its access edge", points, both);
   endtask
 
   // reg_rst_n of minimum length swept across a write, then a write in the first cycle after.
@@ -1294,16 +1343,36 @@ module ppmrx_tb;
   endtask
 
   // REQUESTS CUT BY RST_N
-  // rst_n of minimum length first seen 1 to CUT_EDGES edges after the access edge of a request, so
-  // that it meets the request before and after its acknowledge reaches the host. The clk side
-  // performs a request again after rst_n while the host still holds it.
-  localparam int CUT_EDGES = 24;
+  // rst_n falls half a clk period before clk edge access edge + after, so that edge is the first to
+  // see it and no reset falls at an edge. The interface's rows then give one outcome for each cut:
+  // a write stands when the reset comes after the edge that follows its access edge and is
+  // performed again after the release when it comes before, and a read returns the value before
+  // the reset when the reset comes after the second edge after its access edge and the reset value
+  // otherwise. The outcome must not depend on the reset's length, so every sweep runs with the
+  // minimum length and with 40 cycles. A cut template write may leave some template word corrupt,
+  // so only the requested word is judged, which holds the written value whether the write stands
+  // or is performed again.
+  localparam int CUT_FIRST = -3;
+  localparam int CUT_LAST = 26;
+  localparam int CUT_LONG = 40;
+  localparam logic [31:0] CUT_CORR = 32'h0000_021C;
+  localparam logic [31:0] CUT_LOCK_WAIT = 32'h0001_2345;
+  localparam logic [11:0] CUT_TEMPLATE = 12'h4A5;
+
+  localparam int CUT_CORR_WRITE = 0;
+  localparam int CUT_SEARCH_WRITE = 1;
+  localparam int CUT_LOCK_WAIT_READ = 2;
+  localparam int CUT_CORR_READ = 3;
+  localparam int CUT_REVISION_READ = 4;
+  localparam int CUT_TEMPLATE_WRITE = 5;
+  localparam int CUT_TEMPLATE_READ = 6;
 
   realtime cut_assert_time = 0;
   realtime cut_release_time = 0;
 
   task automatic access_cut_by_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                                     input int after, output logic [31:0] rdata, output bit done);
+                                     input int after, input int length, output logic [31:0] rdata,
+                                     output bit done);
     longint launch = clk_cycle + 20;
     longint reset_edge = launch + ACCESS_EDGES + after;
     fork
@@ -1316,118 +1385,254 @@ module ppmrx_tb;
                          reset_edge - 1));
         rst_n = 1'b0;
         cut_assert_time = $realtime;
-        repeat (4) @(negedge clk);
+        repeat (length) @(negedge clk);
         rst_n = 1'b1;
         cut_release_time = $realtime;
       end
     join
   endtask
 
-  function automatic string cut_acknowledged();
-    if (last_ack_time < cut_assert_time)
-      return "before rst_n";
-    if (last_ack_time < cut_release_time)
-      return "during rst_n";
-    return "after the release";
+  function automatic string cut_name(input int kind);
+    case (kind)
+      CUT_CORR_WRITE:     return "CORR write";
+      CUT_SEARCH_WRITE:   return "SEARCH write";
+      CUT_LOCK_WAIT_READ: return "LOCK_WAIT read";
+      CUT_CORR_READ:      return "CORR read";
+      CUT_REVISION_READ:  return "REVISION read";
+      CUT_TEMPLATE_WRITE: return "template write";
+      default:            return "template read";
+    endcase
   endfunction
 
-  // SEARCH CUT BY RST_N
-  // A write acknowledged after the release has started a search after it, and one acknowledged before
-  // the release has not. No SEARCH may be dropped as a second one.
-  task automatic search_cut_by_reset();
+  function automatic logic [31:0] template_value(input int after);
+    return 32'hC0DE_0100 + 32'(after + 64);
+  endfunction
+
+  // Outcome letters: w written value, r reset value, b value before the reset, s one search running
+  // after the release, n no search, x anything else, a no acknowledge
+  function automatic byte cut_expected(input int kind, input int after);
+    case (kind)
+      CUT_CORR_WRITE:     return after <= 1 ? "w" : "r";
+      CUT_SEARCH_WRITE:   return after <= 1 ? "s" : "n";
+      CUT_LOCK_WAIT_READ,
+      CUT_CORR_READ:      return after <= 2 ? "r" : "b";
+      CUT_REVISION_READ:  return "b";
+      default:            return "w";
+    endcase
+  endfunction
+
+  task automatic cut_once(input int kind, input int after, input int length, output byte outcome);
     logic [31:0] data;
     bit done;
-    int running = 0;
-    int acknowledged_after = 0;
-    for (int after = 1; after <= CUT_EDGES; after++) begin
-      realtime ack_time;
-      string acknowledged;
-      access_cut_by_reset(1'b1, ADDR_SEARCH, 32'h1, after, data, done);
-      if (!done) begin
-        fail($sformatf("SEARCH cut by rst_n %0d edges after its access edge: not completed", after));
-        continue;
+    case (kind)
+      CUT_CORR_WRITE:
+        access_cut_by_reset(1'b1, ADDR_CORR, CUT_CORR, after, length, data, done);
+      CUT_SEARCH_WRITE:
+        access_cut_by_reset(1'b1, ADDR_SEARCH, 32'h1, after, length, data, done);
+      CUT_LOCK_WAIT_READ: begin
+        reg_write(ADDR_LOCK_WAIT, CUT_LOCK_WAIT);
+        access_cut_by_reset(1'b0, ADDR_LOCK_WAIT, '0, after, length, data, done);
       end
-      ack_time = last_ack_time;
-      acknowledged = cut_acknowledged();
-      if (ack_time >= cut_release_time)
-        acknowledged_after++;
-      reg_read(ADDR_STATUS, data);
-      $display("SEARCH cut by rst_n %0d edges after its access edge: acknowledged %s, search %s", after,
-               acknowledged, data[ST_BUSY] ? "running" : "not running");
-      if (data[ST_BUSY])
-        running++;
-      if (data[ST_BUSY] != (ack_time >= cut_release_time))
-        fail($sformatf("SEARCH cut by rst_n %0d edges after its access edge: acknowledged %s, search %s", after,
-                       acknowledged, data[ST_BUSY] ? "running" : "not running"));
-      if (data[ST_DROPPED])
-        fail($sformatf("SEARCH cut by rst_n %0d edges after its access edge: STATUS[6] set", after));
+      CUT_CORR_READ: begin
+        reg_write(ADDR_CORR, CUT_CORR);
+        access_cut_by_reset(1'b0, ADDR_CORR, '0, after, length, data, done);
+      end
+      CUT_REVISION_READ:
+        access_cut_by_reset(1'b0, ADDR_REVISION, '0, after, length, data, done);
+      CUT_TEMPLATE_WRITE:
+        access_cut_by_reset(1'b1, CUT_TEMPLATE, template_value(after), after, length, data, done);
+      default: begin
+        reg_write(CUT_TEMPLATE, template_value(after));
+        access_cut_by_reset(1'b0, CUT_TEMPLATE, '0, after, length, data, done);
+      end
+    endcase
+    if (!done) begin
+      outcome = "a";
+      return;
     end
-    $display("SEARCH cut by rst_n: acknowledged after the release for %0d of %0d edges, search running after %0d",
-             acknowledged_after, CUT_EDGES, running);
-    if (acknowledged_after == 0 || acknowledged_after == CUT_EDGES)
-      fail("SEARCH cut by rst_n: the sweep did not reach both sides of the acknowledge");
+
+    outcome = "x";
+    case (kind)
+      CUT_CORR_WRITE: begin
+        reg_read(ADDR_CORR, data);
+        if (data === CUT_CORR)
+          outcome = "w";
+        else if (data === reset_value(ADDR_CORR))
+          outcome = "r";
+      end
+      CUT_SEARCH_WRITE: begin
+        reg_read(ADDR_STATUS, data);
+        if (data[ST_DROPPED] || data[ST_DONE])
+          outcome = "x";
+        else
+          outcome = data[ST_BUSY] ? "s" : "n";
+      end
+      CUT_LOCK_WAIT_READ:
+        if (data === CUT_LOCK_WAIT)
+          outcome = "b";
+        else if (data === reset_value(ADDR_LOCK_WAIT))
+          outcome = "r";
+      CUT_CORR_READ:
+        if (data === CUT_CORR)
+          outcome = "b";
+        else if (data === reset_value(ADDR_CORR))
+          outcome = "r";
+      CUT_REVISION_READ:
+        if (data === reset_value(ADDR_REVISION))
+          outcome = "b";
+      CUT_TEMPLATE_WRITE: begin
+        reg_read(CUT_TEMPLATE, data);
+        if (data === template_value(after))
+          outcome = "w";
+      end
+      default:
+        if (data === template_value(after))
+          outcome = "w";
+    endcase
   endtask
 
-  // READS CUT BY RST_N
-  // The host is answered with the word of the first access if that access's acknowledge had entered
-  // its synchronizer before the reset, else with the word of the access performed again from the
-  // release. Neither may be read data that the reset cleared.
-  localparam logic [31:0] CUT_CORR = 32'h0000_021C;
+  // One sweep over the cut edges. The outcomes are printed as a row of letters from CUT_FIRST on.
+  task automatic cut_sweep(input int kind, input int first, input int last, input int length, output string row);
+    row = "";
+    for (int after = first; after <= last; after++) begin
+      byte outcome;
+      cut_once(kind, after, length, outcome);
+      row = {row, $sformatf("%c", outcome)};
+      if (outcome != cut_expected(kind, after))
+        fail($sformatf("%s cut by rst_n of %0d cycles %0d edges after its access edge: outcome %s, expected %s",
+                       cut_name(kind), length, after, $sformatf("%c", outcome), $sformatf("%c", cut_expected(kind, after))));
+    end
+    $display("%s cut by rst_n of %0d cycles at edges %0d to %0d after its access edge: %s", cut_name(kind), length,
+             first, last, row);
+  endtask
 
-  task automatic reads_cut_by_reset();
+  task automatic cuts_by_reset();
+    string short_row;
+    string long_row;
+    int kinds [] = '{CUT_CORR_WRITE, CUT_SEARCH_WRITE, CUT_LOCK_WAIT_READ};
+    foreach (kinds[k]) begin
+      cut_sweep(kinds[k], CUT_FIRST, CUT_LAST, 4, short_row);
+      cut_sweep(kinds[k], CUT_FIRST, CUT_LAST, CUT_LONG, long_row);
+      if (short_row != long_row)
+        fail($sformatf("%s cut by rst_n: outcomes differ with the reset's length, %s for 4 cycles and %s for %0d",
+                       cut_name(kinds[k]), short_row, long_row, CUT_LONG));
+    end
+    cut_sweep(CUT_CORR_READ, CUT_FIRST, CUT_LAST, 4, short_row);
+    cut_sweep(CUT_REVISION_READ, CUT_FIRST, CUT_LAST, 4, short_row);
+
+    // Template accesses take several cycles and are performed again when cut before they complete
+    reg_write(ADDR_CTRL, 32'h0);
+    cut_sweep(CUT_TEMPLATE_WRITE, -1, 12, 4, short_row);
+    cut_sweep(CUT_TEMPLATE_READ, -1, 12, 4, short_row);
+  endtask
+
+  // FIRST ACCESS AFTER RST_N
+  // A CORR write raised during a long rst_n has its access edge at the sixth clk edge after the
+  // release, edge 6. A second rst_n of minimum length, first seen at edge after, then cuts it. By
+  // the write rows it is performed again when after is 7 or less and stands, so CORR reads its
+  // reset value, from 8 on. The outcome letters pin the access edge from the ports alone.
+  localparam int FIRST_ACCESS_EDGE = 6;
+
+  task automatic first_access_after_reset();
+    string row = "";
+    for (int after = FIRST_ACCESS_EDGE - 2; after <= FIRST_ACCESS_EDGE + 4; after++) begin
+      logic [31:0] data;
+      bit done;
+      byte outcome;
+      byte expected = after <= FIRST_ACCESS_EDGE + 1 ? "w" : "r";
+      fork
+        reg_access(1'b1, ADDR_CORR, CUT_CORR, data, done);
+        begin
+          longint release_cycle;
+          @(negedge clk);
+          rst_n = 1'b0;
+          wait (reg_req === 1'b1);
+          repeat (24) @(negedge clk);
+          rst_n = 1'b1;
+          release_cycle = clk_cycle;
+          while (clk_cycle < release_cycle + after - 1)
+            @(negedge clk);
+          rst_n = 1'b0;
+          repeat (4) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      outcome = "a";
+      if (done) begin
+        reg_read(ADDR_CORR, data);
+        outcome = data === CUT_CORR ? "w" : data === reset_value(ADDR_CORR) ? "r" : "x";
+      end
+      row = {row, $sformatf("%c", outcome)};
+      if (outcome != expected)
+        fail($sformatf("CORR write pending over rst_n, cut by rst_n first seen at clk edge %0d after the release: outcome %s, expected %s",
+                       after, $sformatf("%c", outcome), $sformatf("%c", expected)));
+    end
+    $display("CORR write pending over rst_n, cut at clk edges %0d to %0d after the release: %s", FIRST_ACCESS_EDGE - 2,
+             FIRST_ACCESS_EDGE + 4, row);
+  endtask
+
+  // WRITES ACKNOWLEDGED BEFORE RST_N
+  // The host takes reg_ack and holds reg_req for hold more reg_clk cycles. rst_n of minimum length
+  // falls at the cut-th falling clk edge after the host's edge, on to a reg_clk period after reg_req
+  // falls. The write stands and the reset undoes it: CORR reads its reset value and no search runs.
+  // reg_ack must stay high until reg_req falls, which the host's acknowledge check judges.
+  task automatic held_write_cut(input bit search, input int hold, input int cut, output byte outcome);
     logic [31:0] data;
-    logic [31:0] previous;
-    bit have_previous = 1'b0;
     bit done;
-    int changes = 0;
-    int reset_count = 0;
-    int written_count = 0;
-    int written_from = 0;
-
-    // REVISION at every cut edge
-    for (int after = 1; after <= CUT_EDGES; after++) begin
-      access_cut_by_reset(1'b0, ADDR_REVISION, '0, after, data, done);
-      $display("REVISION read cut by rst_n %0d edges after its access edge: acknowledged %s, %08h", after,
-               cut_acknowledged(), data);
-      if (!done)
-        fail($sformatf("REVISION read cut by rst_n %0d edges after its access edge: not completed", after));
-      else if (data !== reset_value(ADDR_REVISION))
-        fail($sformatf("REVISION read cut by rst_n %0d edges after its access edge: expected %08h, got %08h", after,
-                       reset_value(ADDR_REVISION), data));
-    end
-
-    // CORR written first, so the reset value and the written value tell the two accesses apart
-    for (int after = 1; after <= CUT_EDGES; after++) begin
-      reg_write(ADDR_CORR, CUT_CORR);
-      access_cut_by_reset(1'b0, ADDR_CORR, '0, after, data, done);
-      $display("CORR read cut by rst_n %0d edges after its access edge: acknowledged %s, %08h", after,
-               cut_acknowledged(), data);
-      if (!done) begin
-        fail($sformatf("CORR read cut by rst_n %0d edges after its access edge: not completed", after));
-        continue;
+    fork
+      reg_access(1'b1, search ? ADDR_SEARCH : ADDR_CORR, search ? 32'h1 : CUT_CORR, data, done, -1, hold);
+      begin
+        @(ack_taken);
+        repeat (cut) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
       end
-      if (data === reset_value(ADDR_CORR))
-        reset_count++;
-      else if (data === CUT_CORR)
-        written_count++;
-      else
-        fail($sformatf("CORR read cut by rst_n %0d edges after its access edge: expected %08h or %08h, got %08h", after,
-                       reset_value(ADDR_CORR), CUT_CORR, data));
-      if (have_previous && data !== previous) begin
-        changes++;
-        if (written_from == 0 && data === CUT_CORR)
-          written_from = after;
-        if (changes > 1 || previous !== reset_value(ADDR_CORR))
-          fail($sformatf("CORR read cut by rst_n %0d edges after its access edge: %08h after %08h, a second boundary or one the wrong way",
-                         after, data, previous));
-      end
-      previous = data;
-      have_previous = 1'b1;
+    join
+    if (!done) begin
+      outcome = "a";
+      return;
     end
-    $display("CORR read cut by rst_n: reset value at %0d edges, written value at %0d, from edge %0d on", reset_count,
-             written_count, written_from);
-    if (reset_count == 0 || written_count == 0)
-      fail("CORR read cut by rst_n: the sweep did not reach both outcomes");
+    outcome = "x";
+    if (search) begin
+      reg_read(ADDR_STATUS, data);
+      if (!data[ST_DROPPED] && !data[ST_DONE])
+        outcome = data[ST_BUSY] ? "s" : "n";
+    end else begin
+      reg_read(ADDR_CORR, data);
+      if (data === CUT_CORR)
+        outcome = "w";
+      else if (data === reset_value(ADDR_CORR))
+        outcome = "r";
+    end
+  endtask
+
+  task automatic writes_held_over_reset();
+    int again = 0;
+    int cuts = 0;
+    int holds [] = '{1, 2, 3, 6};
+    for (int search = 0; search < 2; search++) begin
+      foreach (holds[h]) begin
+        string row = "";
+        int last = (holds[h] + 1) * 15 / 2 + 1;
+        int step = holds[h] > 3 ? 4 : 1;
+        for (int cut = 1; cut <= last; cut += step) begin
+          byte outcome;
+          held_write_cut(search != 0, holds[h], cut, outcome);
+          row = {row, $sformatf("%c", outcome)};
+          cuts++;
+          if (outcome != (search != 0 ? "n" : "r")) begin
+            again++;
+            fail($sformatf("%s held %0d reg_clk cycles after reg_ack, rst_n at the %0d-th falling clk edge after: outcome %s, expected %s",
+                           search != 0 ? "SEARCH write" : "CORR write", holds[h], cut, $sformatf("%c", outcome),
+                           search != 0 ? "n" : "r"));
+          end
+        end
+        $display("%s held %0d reg_clk cycles after reg_ack, rst_n at falling clk edges 1 to %0d after (step %0d): %s",
+                 search != 0 ? "SEARCH write" : "CORR write", holds[h], last, step, row);
+      end
+    end
+    $display("writes acknowledged before rst_n: %0d cuts, %0d of them acted again or failed", cuts, again);
   endtask
 
   // STICKY BITS CLEARED WITH STATUS[14]
@@ -1456,6 +1661,207 @@ module ppmrx_tb;
     reg_check(ADDR_STATUS, 32'h40F0, 32'h40F4, "STATUS[14] and [7:4] before STATUS_CLR 0x40F0");
     reg_write(ADDR_STATUS_CLR, 32'h40F0);
     reg_check(ADDR_STATUS, 32'h0, 32'h40F0, "STATUS[14] and [7:4] after STATUS_CLR 0x40F0");
+  endtask
+
+  // RES KEPT DURING A SEARCH
+  // Two searches at 12 or 16 lanes on bins of a fixed hash, with other bins for the second. While
+  // the second runs, every RES word, BEST and BEST_OFFSET must read as after the first. Reads are
+  // taken in rounds that end with a STATUS read, and the words must change from the first search's
+  // values to the second's at one point, after the STATUS read that last shows the search busy and
+  // before the one that first shows it done. The words read after that are the second's.
+  function automatic logic [47:0] hashed_bins(input int n, input int pattern);
+    logic [63:0] x = 64'(n) * 64'h9E37_79B9_7F4A_7C15 + 64'(pattern + 1) * 64'hBF58_476D_1CE4_E5B9;
+    x = x ^ (x >> 31);
+    x = x * 64'h94D0_49BB_1331_11EB;
+    x = x ^ (x >> 29);
+    return x[47:0];
+  endfunction
+
+  task automatic read_results(output logic [31:0] words [66]);
+    for (int k = 0; k < 64; k++)
+      reg_read(ADDR_RES + 12'(k), words[k]);
+    reg_read(ADDR_BEST, words[64]);
+    reg_read(ADDR_BEST_OFFSET, words[65]);
+  endtask
+
+  function automatic logic [11:0] result_address(input int k);
+    return k < 64 ? ADDR_RES + 12'(k) : k == 64 ? ADDR_BEST : ADDR_BEST_OFFSET;
+  endfunction
+
+  task automatic results_kept_over_search();
+    logic [31:0] first [66];
+    logic [31:0] second [66];
+    int          read_index [$];
+    logic [31:0] read_data [$];
+    int          round_of [$];
+    logic [31:0] data;
+    bit          found;
+    bit          busy_read [64];
+    int          rounds = 0;
+    int          last_busy = -1;
+    int          first_done = -1;
+    int          next_word = 0;
+    int          changed = 0;
+    int          new_from = -1;
+    int          differ = 0;
+    longint      start;
+
+    for (int n = 0; n < 14000; n++)
+      bins_mem[n] = {1'b1, hashed_bins(n, 0)};
+    bin_count = 14000;
+    case_name = "results";
+    start_feeder();
+    reg_write(ADDR_DWELL, 32'd512);
+    reg_write(ADDR_SEARCH, 32'h1);
+    poll(ADDR_STATUS, 32'h2, 32'h3, 4000, "first search done", found);
+    read_results(first);
+    if (first[64] === 32'h0)
+      fail("RES kept over a search: the first search has no best");
+
+    // the second search folds other bins
+    for (int n = feed_pos + 8; n < bin_count; n++)
+      bins_mem[n] = {1'b1, hashed_bins(n, 1)};
+    reg_write(ADDR_DWELL, 32'd4096);
+    reg_write(ADDR_SEARCH, 32'h1);
+    start = clk_cycle;
+    foreach (busy_read[k])
+      busy_read[k] = 1'b0;
+    while (first_done < 0 && clk_cycle - start < 12000) begin
+      for (int k = 0; k < 4; k++) begin
+        reg_read(result_address(next_word), data);
+        read_index.push_back(next_word);
+        read_data.push_back(data);
+        round_of.push_back(rounds);
+        next_word = (next_word + 1) % 64;
+      end
+      for (int k = 64; k < 66; k++) begin
+        reg_read(result_address(k), data);
+        read_index.push_back(k);
+        read_data.push_back(data);
+        round_of.push_back(rounds);
+      end
+      reg_read(ADDR_STATUS, data);
+      if (data[ST_BUSY] && !data[ST_DONE])
+        last_busy = rounds;
+      else if (data[ST_DONE] && !data[ST_BUSY])
+        first_done = rounds;
+      else
+        fail($sformatf("RES kept over a search: STATUS %08h during the second search", data));
+      rounds++;
+    end
+    if (first_done < 0) begin
+      fail("RES kept over a search: the second search never finished");
+      return;
+    end
+    read_results(second);
+
+    foreach (read_index[r]) begin
+      int k = read_index[r];
+      bit is_first = read_data[r] === first[k];
+      bit is_second = read_data[r] === second[k];
+      if (round_of[r] <= last_busy && k < 64)
+        busy_read[k] = 1'b1;
+      if (!is_first && !is_second) begin
+        fail($sformatf("RES kept over a search: 0x%03h read %08h in round %0d, neither %08h of the first search nor %08h of the second",
+                       result_address(k), read_data[r], round_of[r], first[k], second[k]));
+        continue;
+      end
+      if (is_first && is_second)
+        continue;
+      if (round_of[r] <= last_busy && !is_first)
+        fail($sformatf("RES kept over a search: 0x%03h read %08h while the second search was busy (round %0d), expected %08h of the first",
+                       result_address(k), read_data[r], round_of[r], first[k]));
+      else if (round_of[r] > first_done && !is_second)
+        fail($sformatf("RES kept over a search: 0x%03h read %08h after the second search was done (round %0d), expected %08h",
+                       result_address(k), read_data[r], round_of[r], second[k]));
+      else if (is_second && new_from < 0)
+        new_from = r;
+      else if (is_first && new_from >= 0)
+        fail($sformatf("RES kept over a search: 0x%03h read %08h of the first search after 0x%03h read the second's",
+                       result_address(k), read_data[r], result_address(read_index[new_from])));
+    end
+    foreach (busy_read[k])
+      if (!busy_read[k])
+        fail($sformatf("RES kept over a search: RES[%0d] not read while the second search was busy", k));
+    for (int k = 0; k < 66; k++)
+      if (first[k] !== second[k])
+        differ++;
+    if (differ == 0)
+      fail("RES kept over a search: the two searches gave the same results, so the check cannot see a change");
+    $display("RES kept over a search: %0d reads in %0d rounds, busy to round %0d, done from round %0d, %0d of 66 words differ between the searches",
+             read_index.size(), rounds, last_busy, first_done, differ);
+    stop_feeder();
+  endtask
+
+  // MISS LIMIT LOWERED BELOW THE COUNT
+  // miss_unlock runs again up to its first read, after codeword 3. Its markers of codewords 2 and 3
+  // miss with a miss limit of 3, so one miss is counted when CORR is written with a limit of 1
+  // halfway between the checks of codewords 2 and 3. Lock must be lost at the check of codeword 3:
+  // STATUS[2] clears, LOCK_LOSSES and STATUS[14] show the loss, the 8·M beats of symbols 0 to 31 of
+  // codeword 3 are the expected ones and the next beat starts a codeword. The beats after the loss
+  // are outside the model's case and are not compared.
+  task automatic lowered_miss_limit();
+    int first_read = -1;
+    int second_read = -1;
+    int write_cycle;
+    int codeword_start = -1;
+    int beats_kept;
+    logic [31:0] corr;
+    bit found;
+
+    load_case("miss_unlock");
+    u_sink.clear();
+    if (!feed_held)
+      start_feeder();
+    for (int n = 0; n < cmd_count; n++)
+      if (cmds[n][159:152] == OP_READ && cmds[n][75:64] == ADDR_STATUS) begin
+        if (first_read < 0)
+          first_read = n;
+        else if (second_read < 0)
+          second_read = n;
+      end
+    if (second_read < 0) begin
+      fail("lowered miss limit: miss_unlock has no two STATUS reads");
+      return;
+    end
+    write_cycle = int'(cmds[first_read][127:96]) - (int'(cmds[second_read][127:96]) - int'(cmds[first_read][127:96])) / 2;
+    for (int n = 0; n < first_read; n++)
+      run_command(n);
+
+    wait_input_cycle(write_cycle, "lowered miss limit");
+    reg_read(ADDR_CORR, corr);
+    if (corr[9:8] != 2'd2)
+      fail($sformatf("lowered miss limit: CORR %08h before the write, expected a miss limit of 3", corr));
+    reg_write(ADDR_CORR, {corr[31:10], 2'd0, corr[7:0]});
+
+    // the codeword in delivery when the limit is lowered is the one whose check comes next
+    for (int k = 0; k <= u_sink.received_count && k < u_sink.expected_count; k++)
+      if (u_sink.expected[k][40])
+        codeword_start = k;
+    if (codeword_start < 0) begin
+      fail("lowered miss limit: no codeword delivered before the write");
+      return;
+    end
+    beats_kept = codeword_start + 8 * (16 << u_sink.expected[codeword_start][42:41]);
+    u_sink.expected_limit = beats_kept;
+    u_sink.open_from = u_sink.edge_count;
+
+    wait_input_cycle(int'(cmds[first_read][127:96]), "lowered miss limit");
+    reg_check(ADDR_STATUS, 32'h4800, 32'h7F0C, "lowered miss limit, STATUS after the next missed marker");
+    reg_check(ADDR_LOCK_LOSSES, 32'h1, '1, "lowered miss limit, LOCK_LOSSES after the next missed marker");
+
+    // the marker of codeword 4 matches, and lock is found again on it
+    wait_input_cycle(int'(cmds[second_read][127:96]) + (int'(cmds[second_read][127:96]) - int'(cmds[first_read][127:96])) / 2,
+                     "lowered miss limit");
+    if (u_sink.received_count <= beats_kept)
+      fail($sformatf("lowered miss limit: %0d beats received, none after the %0d up to symbol 31 of the codeword that lost lock",
+                     u_sink.received_count, beats_kept));
+    else if (!u_sink.received[beats_kept][40])
+      fail($sformatf("lowered miss limit: beat %0d after the lost lock does not start a codeword (%s)", beats_kept,
+                     u_sink.show(u_sink.received[beats_kept])));
+    $display("lowered miss limit: CORR written at input cycle %0d, %0d beats up to symbol 31 of the codeword that lost lock, %0d received",
+             write_cycle, beats_kept, u_sink.received_count);
+    stop_feeder();
   endtask
 
   // REGISTER TEST
@@ -1586,6 +1992,8 @@ module ppmrx_tb;
     reg_check(ADDR_STATUS, 32'h0, 32'h80, "STATUS[7] cleared");
     reg_write(ADDR_CTRL, 32'h0);
     stop_feeder();
+
+    results_kept_over_search();
   endtask
 
   // Writes of REVISION change no register of the map, the template words included.
@@ -1738,6 +2146,9 @@ module ppmrx_tb;
         receiver_reset(4);
         run_case("miss_unlock");
         sticky_clear_with_lost();
+        stop_feeder();
+        receiver_reset(4);
+        lowered_miss_limit();
       end
       "manual": begin
         run_case("manual");

@@ -10,6 +10,7 @@ module tb_reg_port;
     logic reg_rst_n = 1'b0;
     logic core_rst_n;
     logic port_rst_n;
+    logic port_clk_rst_n;
 
     always #3.333 clk = ~clk;
 
@@ -30,6 +31,16 @@ module tb_reg_port;
         .rst_n_async (reg_rst_n),
         .test_mode   (1'b0),
         .rst_n_sync  (port_rst_n)
+    );
+
+    // The port's clk side takes reg_rst_n through two clk flops, as in the top
+    ppm_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_port_clk_rst_sync (
+        .clk         (clk),
+        .rst_n_async (reg_rst_n),
+        .test_mode   (1'b0),
+        .rst_n_sync  (port_clk_rst_n)
     );
 
     // DUT
@@ -112,7 +123,8 @@ module tb_reg_port;
         .reg_ack      (reg_ack),
         .reg_rdata    (reg_rdata),
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (port_clk_rst_n),
+        .regs_rst_n   (core_rst_n),
         .access_valid (access_valid),
         .access_we    (access_we),
         .access_addr  (access_addr),
@@ -315,6 +327,32 @@ module tb_reg_port;
         end
         accesses++;
     endtask
+
+    // reg_ack stays high until reg_req falls. reg_ack changes at a reg_clk edge, so it is judged
+    // against reg_req as taken at that edge.
+    logic req_before = 1'b0;
+    logic ack_before = 1'b0;
+
+    always @(posedge reg_clk) begin
+        if (port_rst_n && ack_before && !reg_ack && req_before) begin
+            fail("reg_ack fell while reg_req was high");
+        end
+        req_before = reg_req;
+        ack_before = reg_ack && port_rst_n;
+    end
+
+    // ACCESS EDGE
+    // The first clk edge that ends a cycle with access_valid for watch_addr, with the register file
+    // out of reset. watch_addr is cleared to stop watching.
+    logic [11:0] watch_addr = '0;
+    logic        watching = 1'b0;
+    realtime     access_edge_time = 0;
+
+    always @(negedge clk) begin
+        if (watching && access_edge_time == 0 && access_valid && access_addr == watch_addr && core_rst_n) begin
+            access_edge_time = $realtime + 3.333;
+        end
+    end
 
     task automatic write_reg(input logic [11:0] addr, input logic [31:0] wdata);
         logic [31:0] rdata;
@@ -774,7 +812,7 @@ module tb_reg_port;
         // A request raised and dropped during reg_rst_n is ignored, and the
         // hold registers keep the last request
         writes_before = mode_writes;
-        hold_before = {access_we, access_addr, access_wdata};
+        hold_before = {u_regport.hold_we, u_regport.hold_addr, u_regport.hold_wdata};
         reg_rst_n = 1'b0;
         repeat (2) @(posedge reg_clk);
         #2;
@@ -787,7 +825,7 @@ module tb_reg_port;
         if (mode_writes != writes_before || reg_ack) begin
             fail("request during reg_rst_n was performed or acknowledged");
         end
-        if ({access_we, access_addr, access_wdata} !== hold_before) begin
+        if ({u_regport.hold_we, u_regport.hold_addr, u_regport.hold_wdata} !== hold_before) begin
             fail("hold registers loaded during reg_rst_n");
         end
         check_reg(12'h001, shadow[1]);
@@ -859,19 +897,123 @@ module tb_reg_port;
             end
         join
 
-        // rst_n swept across a MODE write: performed once on the reset file
+        // rst_n swept across a MODE write. The write stands when rst_n falls after the clk edge
+        // that follows its access edge and the reset then clears MODE, and it is performed again
+        // after the release when rst_n falls before. A reset in the cycle after the access edge
+        // clears the first pulse before the mode controller takes it, so the write pulses once.
         for (int step = 0; step < 60; step++) begin
+            realtime     assert_time;
+            logic [31:0] expected;
             mode_value = 17'(step * 1231 + 5);
+            writes_before = mode_writes;
+            access_edge_time = 0;
+            watch_addr = 12'h002;
+            watching = 1'b1;
             fork
                 write_reg(12'h002, {15'd0, mode_value});
                 begin
                     #(step * 4.7 + 1.0);
                     rst_n = 1'b0;
+                    assert_time = $realtime;
                     #(40.0);
                     rst_n = 1'b1;
                 end
             join
-            check_reg(12'h002, {15'd0, mode_value});
+            watching = 1'b0;
+            expected = (access_edge_time != 0 && access_edge_time + 6.666 < assert_time) ? 32'h0 : {15'd0, mode_value};
+            if (access_edge_time == 0 || (access_edge_time + 6.666 - assert_time > 0.5 || assert_time - access_edge_time - 6.666 > 0.5)) begin
+                check_reg(12'h002, expected);
+            end
+            if (mode_writes != writes_before + 1) begin
+                fail($sformatf("MODE write cut by rst_n %0.1f ns after its access edge pulsed %0d times",
+                               assert_time - access_edge_time, mode_writes - writes_before));
+            end
+        end
+
+        // rst_n swept across a LOCK_WAIT read. The read returns the value before the reset when
+        // rst_n falls after the second clk edge after its access edge, and the reset value when it
+        // falls before that edge.
+        performed = 0;
+        skipped = 0;
+        for (int step = 0; step < 60; step++) begin
+            realtime     assert_time;
+            logic [31:0] expected;
+            write_reg(12'h007, 32'h0001_2345);
+            access_edge_time = 0;
+            watch_addr = 12'h007;
+            watching = 1'b1;
+            fork
+                access(1'b0, 12'h007, 32'd0, rdata);
+                begin
+                    #(step * 4.7 + 1.0);
+                    rst_n = 1'b0;
+                    assert_time = $realtime;
+                    #(40.0);
+                    rst_n = 1'b1;
+                end
+            join
+            watching = 1'b0;
+            if (access_edge_time != 0 && assert_time > access_edge_time + 2 * 6.666) begin
+                expected = 32'h0001_2345;
+                performed++;
+            end else begin
+                expected = 32'h000C_0000;
+                skipped++;
+            end
+            if (access_edge_time == 0 || (access_edge_time + 2 * 6.666 - assert_time > 0.5 || assert_time - access_edge_time - 2 * 6.666 > 0.5)) begin
+                if (rdata !== expected) begin
+                    fail($sformatf("LOCK_WAIT read cut by rst_n %0.1f ns after its access edge returned %h, expected %h",
+                                   assert_time - access_edge_time, rdata, expected));
+                end
+            end
+        end
+        if (performed == 0 || skipped == 0) begin
+            fail($sformatf("read sweep did not reach both outcomes (%0d before the reset, %0d after)", performed, skipped));
+        end
+        $display("rst_n read sweep: %0d reads answered before the reset, %0d after", performed, skipped);
+
+        // A write whose reg_req is held after reg_ack keeps reg_ack high across rst_n and is not
+        // performed again
+        for (int hold = 1; hold <= 6; hold++) begin
+            for (int cut = 0; cut < 3; cut++) begin
+                int wait_cycles = 0;
+                writes_before = mode_writes;
+                @(posedge reg_clk);
+                #2;
+                reg_req = 1'b1; reg_we = 1'b1; reg_addr = 12'h002; reg_wdata = 32'h0000_1357;
+                do begin
+                    @(posedge reg_clk);
+                    wait_cycles++;
+                end while (!reg_ack && wait_cycles < 400);
+                if (!reg_ack) begin
+                    fail("no acknowledge for a held MODE write");
+                end
+                fork
+                    begin
+                        #(2.0 + cut * 17.0);
+                        rst_n = 1'b0;
+                        #(30.0);
+                        rst_n = 1'b1;
+                    end
+                    repeat (hold) begin
+                        @(posedge reg_clk);
+                        if (!reg_ack) begin
+                            fail($sformatf("reg_ack fell while a MODE write was held %0d cycles", hold));
+                        end
+                    end
+                join
+                #2 reg_req = 1'b0;
+                wait_cycles = 0;
+                while (reg_ack && wait_cycles < 400) begin
+                    @(posedge reg_clk);
+                    wait_cycles++;
+                end
+                repeat (4) @(posedge reg_clk);
+                if (mode_writes != writes_before + 1) begin
+                    fail($sformatf("held MODE write cut by rst_n pulsed %0d times", mode_writes - writes_before));
+                end
+                check_reg(12'h002, 32'h0);
+            end
         end
 
         if (errors == 0) begin
