@@ -491,10 +491,12 @@ Known misses
   read may return 0 (LINZ-PPMRX interface, Requests that meet). Firmware for them waits for each
   ``reg_ack`` and drops ``reg_req`` before it asserts ``rst_n``. Release 3.0 keeps the handshake
   across ``rst_n`` and gives one outcome for each moment of the reset.
-- Release 3.0, a new base layout with the function of 2.1, ``REVISION`` 0x0000_3000 and that fix,
-  is in work and has no hand-off views yet. Its first base layout keeps the outline, pins, pin order
-  and taps of 1.2, so the chip's floorplan takes it unchanged, and its peak power is 379.5 mW before
-  the power measures that the plan gives (Power recovery).
+- Release 3.0, a new base layout with the function of 2.1, ``REVISION`` 0x0000_3000 and the repairs
+  of the register port, ``RES`` and the miss limit, is in work and has no hand-off views yet. Its
+  base layout keeps the outline, pins, pin order and taps of 1.2, so the chip's floorplan takes it
+  unchanged, and its peak power is 380.9 mW (run R23) before the power measures that the plan gives
+  (Power recovery). A register access now takes three ``clk`` cycles more from its access to
+  ``reg_ack``.
 - The kit's extra DRC rules and the density rules were not run. IR drop is solved at the typical
   corner only, dynamic drop is not analysed, and the current density of signal wires is not
   checked.
