@@ -33,12 +33,16 @@ set channel [open $::env(CHECK_REPORT).setup]
 set setup_text [string trim [read $channel]]
 close $channel
 
-# The flow's mode leaves test_mode's own paths untimed, since both sign-off modes hold it constant,
-# so an endpoint that only test_mode reaches (a clock gate's SCE) has no constraint there. Such an
-# endpoint is listed and allowed, and only in that mode; any other unconstrained endpoint fails.
-if {$::env(PPMRX_SDC_MODE) eq "flow" && [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.\n(.*)$} $setup_text -> listed]} {
+# Two kinds of endpoint that check_setup lists as unconstrained are allowed. The flow's mode leaves
+# test_mode's own paths untimed, since both sign-off modes hold it constant, so an endpoint that only
+# test_mode reaches (a clock gate's SCE) is allowed in that mode. The first stage of a synchronizer
+# that takes a reset port on its data pin has no clocked start, and is allowed in every mode when
+# the reset ports' set_max_delay times its path. Any other unconstrained endpoint fails.
+set reset_ports {rst_n fb_rst_n reg_rst_n}
+if {[regexp {^Warning: There (?:are|is) [0-9]+ unconstrained endpoints?\.\n(.*)$} $setup_text -> listed]} {
     set others {}
-    set allowed 0
+    set allowed_test 0
+    set allowed_reset {}
     foreach name [split $listed \n] {
         set name [string trim $name]
         set pin [get_pins -quiet $name]
@@ -46,13 +50,29 @@ if {$::env(PPMRX_SDC_MODE) eq "flow" && [regexp {^Warning: There are [0-9]+ unco
         if {[llength $pin]} {
             set start_names [lsort -unique [lmap start [get_fanin -to $pin -startpoints_only] {get_full_name $start}]]
         }
-        if {$start_names eq {test_mode}} {
-            incr allowed
+        set bounded 0
+        set only_resets [expr {[llength $start_names] > 0}]
+        foreach start $start_names {
+            if {$start ni $reset_ports} {
+                set only_resets 0
+            }
+        }
+        if {$only_resets} {
+            with_output_to_variable text {report_checks -to $pin -path_delay max -digits 3}
+            set bounded [expr {[string match "*Path Group: path delay*" $text] && [regexp {max_delay} $text] && [regexp {slack \(MET\)} $text]}]
+        }
+        if {$::env(PPMRX_SDC_MODE) eq "flow" && $start_names eq {test_mode}} {
+            incr allowed_test
+        } elseif {$bounded} {
+            lappend allowed_reset $name
         } else {
             lappend others $name
         }
     }
-    puts $report "allowed: $allowed unconstrained endpoints that only test_mode reaches"
+    puts $report "allowed: $allowed_test unconstrained endpoints that only test_mode reaches"
+    foreach name $allowed_reset {
+        puts $report "allowed: $name, reached by reset ports only and timed by their set_max_delay"
+    }
     set setup_text [expr {[llength $others] ? "unconstrained endpoints:\n  [join $others "\n  "]" : ""}]
     set clean 1
 }
