@@ -23,7 +23,7 @@ GROUPS = [
     ("frame bus", ["u_fbus"]),
     ("elastic buffer", ["u_ebuf"]),
     ("bin input, registers, resets", ["u_bin", "u_regport", "u_regs", "u_rst_sync", "u_fb_rst_sync",
-                                      "u_reg_rst_sync"]),
+                                      "u_reg_rst_sync", "u_port_clk_rst_sync"]),
     ("spare cells and revision ties", ["u_spare_corr", "u_spare_metric", "u_spare_ebuf", "u_spare_fbus",
                                        "u_spare_port", "u_spare_regs", "u_spare_row[*]", "u_metal_revision[*]"]),
     ("top-level nets", ["(top)"]),

@@ -33,7 +33,7 @@ UNIT_NAMES = {
 GROUP_PATTERNS = [
     (re.compile(r"u_hdr_row\[\d+\]$"), "header rows"),
     (re.compile(r"u_result_row\[\d+\]$"), "result rows"),
-    (re.compile(r"u_(rst|fb_rst|reg_rst)_sync$"), "reset synchronizers"),
+    (re.compile(r"u_(rst|fb_rst|reg_rst|port_clk_rst)_sync$"), "reset synchronizers"),
     (re.compile(r"u_spare_"), "spare islands"),
     (re.compile(r"u_metal_revision\[\d+\]$"), "metal revision ties"),
 ]
