@@ -5,20 +5,75 @@ Every 150 MHz cycle it takes 16 photon-count bins from the front end, searches t
 The terminal's 128-bit frame bus passes through it in exactly three cycles.
 It is one flat level, `ppmrx`, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs.
 
-![Routed base layout of release 3.0 (run R21); the 15 spare-cell islands are framed in cyan](doc/layout.png)
+![Routed layout of release 3.0 with the repairs (run R23); the 15 spare-cell islands are framed in cyan](doc/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply and the peak power's causes in `doc/power.rst`. The tools and the step that each runs are in `tools/README.rst`.
+
+## Release 3.0, repairs
+
+This part repairs three faults of 3.0's RTL and signs off the base layout built from the repaired RTL:
+
+- The register port keeps its handshake across `rst_n`. Its `clk` side is reset by `reg_rst_n` alone (taken into `clk` through two flops), it sees the register file's reset through a synchronizer, acknowledges three cycles after an access completes and makes again every access that the reset may have cut. A cut access now has one outcome for each moment of the reset, whatever the reset's length or the host's timing, and `reg_ack` never falls while `reg_req` is high (`doc/interface.rst`, Requests that meet).
+- `RES` keeps the last completed search's results until the next search is done, read from a copy taken at search done (944 flops behind one clock gate).
+- A miss limit written below the misses already counted unlocks at the next missed marker.
+
+The layout flow gives every long clock net a length bound so that the router takes it first (`flow/groute.tcl`, with the hook in `tools/`); without it one trunk took 4.1 mm round the SRAM rows and the clock spread was 0.559 ns (`runs/c1_c2_clock_trunks.rst`).
+The clock check holds each pending row to its figure and fails on a row whose item is met (`runs/k1_k2_clock_check_rows.rst`).
+The specification states the restart latency, the start of framing and the outcomes that were left unsaid, each checked against the RTL by simulation, and the design review of the repairs is `doc/design_review.rst`, Release 3.0 repairs.
+The ECO stages of 1.2 and 2.1 are kept in `eco/`, outside the build and CI; each runs at its release commit (`eco/README.rst`).
+
+**State: 3.0 with the repairs is signed off as a trial by run R23 on commit fd3ce0b** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/r23_repairs30.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that layout C3 wrote with `--record`, and every check of our own passed, the clock check with the spread that `signoff/pending` lists at its figure. R23 built C3's final DEF (sha256 deeeaa9f376e). The later commits change the constraint check (below), documents and records. `--release` is for the part that releases 3.0. Figures below are R23's unless a row names another run.
+
+| Target | Required | 3.0 (R23) | 3.0 base (R21) | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 31 checks with `record` | SIGNOFF PASS, 31 checks (R22) | met |
+| Setup, func | 0 at 6.666 ns | +0.092 slow, +1.130 typical, +1.707 fast | +0.336, +1.640, +2.219 | met |
+| Setup, shift | 0 at 40 ns | +0.854, +3.066, +4.286 | +2.572, +4.186, +5.073 | met |
+| Hold, both modes | 0 | +0.332 slow, +0.215 typical, +0.084 fast | +0.360, +0.209, +0.114 | met |
+| Outline and pins | those of 1.2 | `frozen` and `make outline-check` pass | the same | met |
+| Cells | within 230,000 | 148,175 placed with spares; 114,109 synthesized | 144,398; 113,072 | met |
+| Cut by `rst_n` | one outcome per cut moment, one `reg_ack` per request | bench `resets`: cuts at 30 edges with `rst_n` of 4 and 40 cycles give the same outcomes as the rows; 168 held writes act once; the host's acknowledge check in every run (all fail on 0a6a31d) | the read sweep only | met |
+| `RES` over a search | the last completed search until done | bench `registers`: every `RES` word, `BEST` and `BEST_OFFSET` read during a second search (fail on 0a6a31d) | cleared at the start (defect) | met |
+| Lowered miss limit | lost at the first miss that reaches or passes it | bench `unlock` (fails on 0a6a31d) | not reached (defect) | met |
+| Equivalence | netlist = RTL | sign-off `equiv` and `rtl`, `make equiv` | the same | met |
+| Power | | 380.86 mW at the workload's peak, typical corner (SRAMs 120.88, clock 57.97) | 379.50 mW | |
+| Static IR drop | 2% per rail at 1.25 x peak | VDD 1.016% at the peak, 1.269% at 1.25 x; VSS 0.815%, 1.018% (`doc/supply_results.rst`) | VDD 1.130%, VSS 1.013% at 1.25 x | met |
+| Current density | under 70% of the LEF limit at 1.25 x peak | worst VSS Metal1 rail 77.8% of that share; one VDD tab joint 101% on its tab, 60% on the rail, by our own check | worst Metal1 rail 86.9% of the share | met by our own check, sign-off's current files under `tool:` |
+| Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns | clk spread 0.389 ns at the slow corner on the extraction (0.144 at the tree stage); lane SRAMs 0.326 to 0.567 ns ahead | 0.288 ns; 0.474 to 0.558 ns | skew open, in `signoff/pending` at 0.389 ns |
+| Coverage, mutants | 90%; 85% and 70% | 99.41 / 98.77%; 26 of 30 and 18 of 20, the six survivors of 2.0 to 3.0 and none in the new logic | 99.50 / 98.90%; 26 of 30 and 18 of 20 | met |
+| DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
+
+| Release | Commit | How it is built | State |
+|---|---|---|---|
+| 1.0 | b3e3cb0 | `make gds` at that commit | signed off (R15) |
+| 1.1 | 5eb02d2 | `make signoff` at that commit | signed off (R17, R18) |
+| 1.2 | 02dcae4 | `make signoff` at that commit: 1.1, then the ECO stage now kept in `eco/release_1v2` | signed off (R18) |
+| 2.0 | 7b965e3 | `make signoff` at that commit | signed off (R19, again in R20) |
+| 2.1 | 3cae38f | `make signoff` at that commit: 2.0, then the metal-only ECO now kept in `eco/release_2v1` | signed off (R20) |
+| 3.0 | this tree | `make signoff`: the flow from RTL with the spare stage, the sign-off, every own check, the supply report and the power breakdown | trial signed off (R23); not released |
+
+Open for 3.0:
+
+- The clock's spread on the final layout, 0.389 ns at the slow corner against the plan's 0.2 ns, stays in `signoff/pending` with its figure. It follows the placement (0.288, 0.559, 0.298 and 0.389 ns on four placements of 3.0), through trunks that cross the SRAM rows in the column gaps.
+- Setup at the slow corner has 0.092 ns left, on the frame bus's input `fb_in_data[2]` into its west register; on layout C2 the register read path through the result multiplexer had 0.011 ns, which the flow's own extraction read about 0.25 ns better than the sign-off. The flow and the sign-off read long wires that far apart, and no step of the flow allows for it.
+- A reset during a template write can leave a word of either template SRAM corrupt, also in 2.0 and 2.1 (design review M3); the interface tells firmware to write the templates again, and the RTL is not changed.
+- `clk` must run while `reg_rst_n` is asserted, since the port's `clk` side takes that reset on `clk` edges (design review M4); the integration notes carry it.
+- The model reads `HDR` at each dwell start, the RTL as each symbol is matched, so a bench case that writes `HDR` during a dwell would find them apart; none does.
+- Bench weaknesses: the cut sweeps run at one phase of `reg_clk`; the read word's stability at the host's `reg_clk` edge is a timing property that no zero-delay run shows; one lowered miss limit is run (3 to 1 at order 64); the first access after `rst_n` is judged by its outcome only; the `reg_rst_n` boundaries are not swept edge by edge (`tb/README.rst`).
+- Each bounded clock net's routed length is not reported against its bound.
+- The sign-off's current files still give rail current to pin tabs (`tool:` row, tried again on this layout); `make current-density` stands in.
+- Not made for 3.0: the hand-off views with `views-check` and `pins-check`, the picture's comparison with a routed top; not run: the kit's extra DRC and density rules, dynamic IR drop.
+- The items open from part one stand (below).
 
 ## Release 3.0, part one
 
 Release 3.0 is the next base layout: every layer new, with the outline, ports, pin shapes, pin order and supply taps of release 1.2, and its purpose is lower power at the peak workload.
 This first part puts 2.1's function into `rtl/`, `tb/` and the model as ordinary RTL (`STATUS[14]` as a flop of the register file, `REVISION` = 0x0000_3000 from the eight tie pairs, the spare islands whole again), fixes the register read cut by `rst_n`, signs off a base layout of it as a trial, takes its peak power apart by cause, and costs a recovery plan on routed trials (`doc/plan.rst`, Power recovery; `doc/power.rst`, Peak power by cause).
 The power measures themselves are not in `rtl/`; their RTL is kept as the trial patches in `runs/q0_q4` for the part that takes them.
-2.1's ECO stage (`eco/`, its scripts and `signoff/ppmrx_2v1.toml`) has left the tree, since its patches no longer apply.
+2.1's ECO stage left the build then, since its patches no longer apply; it is kept in `eco/release_2v1`.
 
 **State: the 3.0 base is signed off as a trial by run R22 on commit 23a28a7** (`make signoff` in a fresh clone with an empty HOME and build folder, exit 0 in 52 min 12 s, `runs/r21_base30.rst`): SIGNOFF PASS, 31 checks with `record` against 3.0's figures, and every check of our own passed. R21, on commit 259c01c, wrote those figures with `--record` (SIGNOFF PASS, 30 checks) and failed only `make outline-check`, whose line-by-line comparison found the moved lane SRAMs; the check now compares the chip-facing frame (below). Both built the same final DEF (sha256 8177e9570560).
-`--release` is for the part that releases 3.0.
-Figures below are R21's unless a row names another run.
+Figures below are R21's unless a row names another run; the repairs above supersede the base's layout and its rows on the cut read.
 
 | Target | Required | 3.0 base (R21) | 2.1 (R20) | State |
 |---|---|---|---|---|
@@ -40,29 +95,15 @@ Figures below are R21's unless a row names another run.
 | Coverage, mutants | 90%; 85% and 70% | 99.50 / 98.90%; 26 of 30 and 18 of 20 | 99.50 / 98.90%; 26 of 30 and 18 of 20 | met |
 | DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
 
-The bench that the power work will be judged with is held at this part's end: `tb/`, the cases of `tests/cases/` with their generator (`model/gen_cases.py` and what it imports), and the `[power]` keys `workload`, `from_ns` and `to_ns`. `python3 scripts/bench_hashes.py` prints their sha256, and `runs/r21_base30.rst` records them.
+The bench that the power work will be judged with is `tb/`, the cases of `tests/cases/` with their generator (`model/gen_cases.py` and what it imports), and the `[power]` keys `workload`, `from_ns` and `to_ns`. `python3 scripts/bench_hashes.py` prints their sha256. `runs/r21_base30.rst` records them at the end of part one, and `runs/r23_repairs30.rst` after the repairs, which changed `tb/` and a comment of the model; the cases and the power keys are unchanged.
 
-| Release | Commit | How it is built | State |
-|---|---|---|---|
-| 1.0 | b3e3cb0 | `make gds` at that commit | signed off (R15) |
-| 1.1 | 5eb02d2 | `make signoff` at that commit | signed off (R17, R18) |
-| 1.2 | 02dcae4 | `make signoff` at that commit | signed off (R18) |
-| 2.0 | 7b965e3 | `make signoff` at that commit | signed off (R19, again in R20) |
-| 2.1 | 3cae38f | `make signoff` at that commit: 2.0, then the metal-only ECO of its `eco/` on 2.0's final DEF | signed off (R20) |
-| 3.0 base | this tree | `make signoff`: the flow from RTL with the spare stage, the sign-off, every own check, the supply report and the power breakdown | trial signed off (R21, R22); not released |
-
-Open for 3.0 part one:
+Open from part one:
 
 - E1b, the evaluator's `word_v1` and delay line on stream words, would save a further 45.0 mW (trial Q2, 283.02 mW with E1 and G2), but neither the equivalence checker (three runs, up to 2,199 s) nor an open model checker's PDR (50 minutes) finished its proof, so it stays out of 3.0 (`runs/q0_q4_power_trials.rst`).
 - The SRAM gap that the power document left untraced (1.0 against 9.0 mW a lane SRAM on a layout without a clock tree) is still not traced: the SRAMs' Liberty charges a scalar energy a clock edge, so slew cannot cause it, and no change of R20's activity reproduced it; the trial's files are gone (`doc/power.rst`, Peak power by cause).
 - Glitches are in no power figure; a bound from the netlist puts them near 15 mW, and no timed simulation was run. The elastic buffer's SRAMs read 2.9 mW low, because the power engine takes their enable pins as independent.
-- A read cut by `rst_n` gets the first access's word or the repeated access's, whichever completes before the `reg_clk` edge that takes the acknowledge; the bench checks one of the two and never 0, at one `reg_clk` phase only (`tb/README.rst`, Weaknesses of 3.0).
 - A loss after `LOCK_LOSSES` stops at 0xFFFF is checked in the register-file unit bench only: 65,535 losses do not fit the bench's budget, and the bench may not reach inside `dut` (`tests/checks/record.rst`, `sat_no_set`).
 - The draw over all modules keeps no margin (26 of 30, bar 26), on the base and on Q4's RTL; the same four changes survive as in 2.0 and 2.1, with no test or proof.
-- The final layout spreads `clk` over 0.288 ns at the slow corner against the plan's 0.2 ns (`signoff/pending`); the lane SRAMs' lead, pending for 2.0 and 2.1, is met on 3.0 (0.474 to 0.558 ns).
-- `tool:` the sign-off's current files still give rail current to pin tabs (tried again on 3.0's layout); `make current-density` stands in.
-- `make outline-check` compared rows and SRAMs line by line and failed in R21, since 3.0's bands follow the units' areas; it now holds the die, the core rows' frame and every pin, and lists the SRAMs (passed in R22).
-- Not made for 3.0: hand-off views, `views-check` and `pins-check`, the picture's comparison with a routed top, the kit's extra DRC and density rules, dynamic IR drop.
 
 ## Release 2.1
 
@@ -170,17 +211,18 @@ Our own checks, each seen to fail on a bad input:
 
 | Command | Checks | Last result |
 |---|---|---|
-| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R21) |
-| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction | passes with the final-layout skew that `signoff/pending` lists (R21) |
-| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R22; the line-by-line version failed in R21 on the SRAMs, above) |
-| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes (R21) |
-| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes (R21) |
-| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R21 |
-| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes (R21) |
-| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +2.575 ns (`fb_rst_n`, slow) (R21) |
-| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R21) |
-| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R21) |
-| `make equiv` | the final netlist equals the RTL with scan held off | passes (R21) |
+| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R23) |
+| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction; a pending row excuses a miss up to its figure and fails once its item is met | passes: every limit met but the final layout's clk spread, 0.389 ns at the slow corner, which `signoff/pending` lists at 0.389 ns (R23) |
+| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R23) |
+| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R23) |
+| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VSS Metal1 rail 77.8% of the share (R23) |
+| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R23 |
+| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | POWER_BD (R23) |
+| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.854 ns (`reg_rst_n` to the port's `clk` side, slow) (R23) |
+| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R23) |
+| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R23) |
+| `make equiv` | the final netlist equals the RTL with scan held off | passes (R23) |
+| `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in the flow's mode and both sign-off modes; a synchronizer's first stage that only a reset port reaches is allowed when the reset's `set_max_delay` times it | passes (CI on a17f488; failed in CI on fd3ce0b on that endpoint, and fails on an SDC without the reset's bound) |
 | `make views-check` | the hand-off views read back against the final layout and flat timing | not run on 3.0; passed on 2.1's views (R20) |
 | `make pins-check` | the LEF view against 1.2's hand-off LEF | not run on 3.0; passed on 2.1's views (R20) |
 | `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | 31 and 101 proved in CI; 10, 20, 28, 93 and 97 gave no answer in 900 s each |
@@ -215,10 +257,21 @@ Releases 1.1 to 2.1 build from their commits in a clone of their own: `git check
 
 ## Closed and open
 
+Closed in release 3.0, repairs (figures from R23):
+
+- the register port keeps its handshake across `rst_n`: one outcome for each cut moment whatever the reset's length or the host's timing, no write acting again after its acknowledge, no `reg_ack` falling while `reg_req` is high, a cut read answered with one access's word; the interface states the outcomes by edge, and the crossing reason of `core_rdata` is true again
+- `RES` kept until a search is done, and a lowered miss limit reached at the next miss
+- tests of each in the bench, each seen failing on the RTL before the repair, and a changed RTL copy of each in `tests/checks`
+- the clock trunks' length bounds, which took the final clock spread of the first repaired layout from 0.559 to 0.298 ns
+- the clock check's pending rows held to their figures, and the lane-lead row removed, since 3.0 meets the lead
+- the specification's restart latency, start of framing, sampling of `MANUAL_HYP` and `LANE_HYP`, and the outcomes that were left unsaid
+- the design review of the repairs (M1 to M10, `doc/design_review.rst`)
+- the ECO stages of 1.2 and 2.1 back in the tree, outside the build and CI
+
 Closed in release 3.0, part one (figures from R21 and the trials Q0 to Q4):
 
 - 2.1's function in `rtl/` as ordinary RTL, `REVISION` 0x0000_3000 from the eight tie pairs, the spare islands whole; 2.1's ECO stage left the tree, and 2.0 and 2.1 build at their commits
-- the read cut by `rst_n` answered by one of its accesses, never 0; the plan and interface state the outcome, and 2.0's and 2.1's rows stay as their defects
+- the read cut by `rst_n` answered by one of its accesses, never 0 (now within the repairs above)
 - 2.1's final bench in `tb/`, the cut-read sweep and the sticky-bit clear with bits 7:4 at the top level, 31 changed RTL copies in `tests/checks`, coverage and mutants passed, the bench run in the team's simulator; the bench held for the power work by its hashes
 - the base layout signed off as a trial (SIGNOFF PASS, 31 checks with `record`, R22), every check of our own passing, with the clock skew that `signoff/pending` lists; `runs/signoff.csv` recorded on 3.0 (R21)
 - the peak power taken apart by unit, class, flop group, SRAM port and clock-tree level, each table adding up to the run's power (`doc/power.rst`, Peak power by cause); `make activity` mended (its assertions judged the unreset start)
@@ -247,11 +300,11 @@ Closed in release 2.0 (figures from R19):
 - the design reviews of the 2.0 plan (R12 to R16) and of its new sections (V1 to V11), each with its fix and test (`doc/design_review.rst`)
 - the sign-off's current files, tried again on signoff 1.6d and 2.0's layout: they still give rail current to pin tabs (146.8 uA from the 0.26 um tab of an or2 at (932.6, 45.1) um into the VDD rail, 0.806 of the budget on the tab's width), so the `tool:` row stays
 
-Open (for 3.0 the list under Release 3.0, part one, comes first):
+Open (for 3.0 the lists under Release 3.0 come first):
 
 - `tool:` the sign-off's current files give rail current to pin tabs; they stay listed in `signoff/pending`, and our own check stands in
-- the plan's clock skew of 0.2 ns holds at the tree stage (0.131 ns) but not on the final layout's extraction (0.276 ns at the slow corner), and one lane SRAM is clocked 0.259 ns ahead where the plan asks for 0.3 to 0.7 ns. The spread does not grow after the tree stage on its estimates; it shows only on the routed wires, because the router takes trunks of the tree round the SRAM rows and through the column gaps. Non-default rules on none, every or the root level, a shorter buffer distance and a balance of the routed tree with delay buffers were tried, and none held 0.2 ns on 2.0's layout (`runs/w1_w10_release2_trials.rst`); both items stand in `signoff/pending`. The sign-off's own clocks check passes. On 3.0's base the spread is 0.288 ns and the lane SRAMs' lead is met (R21)
-- four mutant changes survive with no test and no proof, the same in the draws of 2.0, 2.1 and 3.0 (2.0's 11, 20, 28, 97; 2.1's 12, 21, 30, 97; 3.0's 11, 20, 28, 97): the equivalence checker gave no answer and the bench shows none (`tb/README.rst`, Survivors of 2.0 and 2.1). `running` of lane 3 (93) is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting; 31 and 101 are proved in CI
-- a register read cut by `rst_n` after its access edge and before its acknowledge may return 0 in 2.0 and 2.1 (`doc/interface.rst`, Requests that meet); fixed in 3.0
-- the sign-off's rtl check rests 16 of its 86,705 compare points (`u_slot.carry_count[3]` and more) on 20,000 random cycles; `make equiv` proves the final netlist equal to the RTL with scan held off
+- the plan's clock skew of 0.2 ns holds at the tree stage (0.144 ns on 3.0) but not on the final layout's extraction (0.389 ns at the slow corner in R23), because the router takes trunks of the tree round the SRAM rows and through the column gaps; the length bounds of the trunks took the worst detour out, and the spread still follows the placement. Non-default rules on none, every or the root level, a shorter buffer distance, a balance of the routed tree with delay buffers (on 2.0's layout) and the router's own balance of a routed tree (on 3.0's C2) did not hold 0.2 ns (`runs/w1_w10_release2_trials.rst`, `runs/c1_c2_clock_trunks.rst`). The item stands in `signoff/pending` at its figure; the lane SRAMs' lead is met on 3.0, and the sign-off's own clocks check passes
+- four mutant changes survive with no test and no proof, the same in the draws of 2.0, 2.1 and 3.0 (2.0's 11, 20, 28, 97; 2.1's 12, 21, 30, 97; 3.0's 11, 20, 28, 99 in R23): the equivalence checker gave no answer and the bench shows none (`tb/README.rst`, Survivors of 2.0 and 2.1). `running` of lane 3 (93) is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting; 31 and 101 are proved in CI
+- in 2.0 and 2.1 `rst_n` resets the register port's `clk` side, so a cut access may act again after its acknowledge, `reg_ack` may fall while `reg_req` is high and a cut read may return 0; `RES` is cleared when a search starts, and a lowered miss limit is not reached (`doc/interface.rst`, Requests that meet, Releases); repaired in 3.0
+- the sign-off's rtl check rests 16 of its 89,564 compare points (`u_slot.carry_count[4]` and more) on 20,000 random cycles (R23); `make equiv` proves the final netlist equal to the RTL with scan held off
 - not made: the kit's extra DRC rules and density rules; signal-wire current density; dynamic IR drop; a routed top for the views
