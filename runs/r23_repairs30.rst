@@ -81,6 +81,10 @@ Own checks
     equiv: eqcheck exit 0, PASS
     scan-sim: PASS, 16 chains of 93 to 1886 flops shift exactly their length
     xprop-sim: PASS, 2288 clk edges and 306 reg_clk edges, no unknown control output
+    supply-report: PASS
+    activity: FAIL, units in no group: u_port_clk_rst_sync
+
+``make signoff`` therefore exited 1 in R23, at its last step: ``make activity``, which the power breakdown runs, puts every first-level unit into a group and fails on one it cannot place, and the new synchronizer had none. Commit 47081eb adds it to the reset synchronizers in ``scripts/activity.py`` and ``scripts/power_breakdown.py``. ``make power-breakdown`` in R23's clone with the fixed scripts then passed (``power-breakdown: PASS ... power_mw 380.863, units 380.859, classes 380.863, clock tree 5496 cells (57.974 mW)``), with the note that the clock network now has 94 clock gates, the one of the ``RES`` copy added. The script's count and its default label of the tables were brought up to date too.
 
 The spare report found the 15 islands whole (156 flops, 750 gates, 172 buffers, 1,078 ties, none used) and the metal field 0x00.
 ``make current-density`` gave the worst VSS Metal1 rail at 77.8% and the worst VDD Metal1 rail at 65.1% of the 70% share at 1.25 times the solved current. The sign-off's current files still give 184.5 uA to the tab joint of the clock buffer ``tree__4178__0_1315`` at (2361.3, 45.0) um, 101% on the tab's width and 60% on the rail's, so the ``tool:`` row of ``signoff/pending`` stays with this figure.

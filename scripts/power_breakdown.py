@@ -626,7 +626,7 @@ def main():
     parser.add_argument("--dump", type=Path, required=True,
                         help="RTL dump of the workload window (make activity's activity.vcd)")
     parser.add_argument("--session", type=Path, help="folder of an earlier second power session")
-    parser.add_argument("--run", default="R20", help="run name for the tables")
+    parser.add_argument("--run", default="this run", help="run name for the tables")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--openroad", default="openroad", help="the program that runs the second session")
     arguments = parser.parse_args()
@@ -846,8 +846,8 @@ def breakdown(arguments):
         gate_rows.append([gate, entry["count"], f"{clock * window_s / 2 / clock_edges:.4f}",
                           mw(sum(rows[gate][1:]))])
     gate_rows.sort(key=lambda row: (-row[1], row[0]))
-    if len(gates) != 93:
-        print(f"power-breakdown: note, {len(gates)} clock gates on the clock network, not 93")
+    if len(gates) != 94:
+        print(f"power-breakdown: note, {len(gates)} clock gates on the clock network, not 94")
     write_table(out, "clock_gates", f"Clock gates, their flops and enabled share ({run})",
                 ["Gate", "Flops", "Enabled share", "Power (mW)"], gate_rows, documents)
     top = sorted(groups.items(), key=lambda item: -item[1]["power"])[:20]

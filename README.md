@@ -217,7 +217,7 @@ Our own checks, each seen to fail on a bad input:
 | `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R23) |
 | `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VSS Metal1 rail 77.8% of the share (R23) |
 | `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R23 |
-| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | POWER_BD (R23) |
+| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 380.863 mW, units 380.859, classes 380.863, clock tree 5,496 cells and 57.97 mW (R23's build, rerun after the fix of its grouping, below) |
 | `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.854 ns (`reg_rst_n` to the port's `clk` side, slow) (R23) |
 | `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R23) |
 | `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R23) |
