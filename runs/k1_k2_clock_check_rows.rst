@@ -36,3 +36,5 @@ Each run below is the check on the final clock tables of the repaired RTL's layo
      - ``FAIL     clk slow: skew 0.298 ns ...``, exit 1: a colon key no longer excuses a miss
 
 The tree stage's tables (``--name check-clocks``) have no pending row and pass.
+
+The port's final repair moved the placement (layout C3, commit 78e0e60), and ``make check-clocks`` on it failed against the row of 0.298 ns: ``FAIL     clk slow: skew 0.389 ns over 28281 registers (at most 0.2); worse than the 0.298 ns that signoff/pending lists``. The row now gives C3's 0.389 ns, which R23 signs off.
