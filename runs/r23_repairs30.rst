@@ -1,5 +1,5 @@
-R23: sign-off of 3.0 with the repairs
-=====================================
+R23 and R24: sign-off of 3.0 with the repairs
+=============================================
 
 R23 is ``make signoff`` in a fresh clone of commit fd3ce0b with an empty HOME and an empty build folder.
 It built the layout of the repaired RTL from synthesis to GDS (final DEF sha256 deeeaa9f376e, the same as layout C3 of ``runs/c1_c2_clock_trunks.rst``), ran the whole sign-off, then every check of our own, the supply report and the power breakdown.
@@ -115,6 +115,13 @@ CI
 --
 
 CI on fd3ce0b failed at ``make check-constraints``: ``check_setup`` listed ``u_port_clk_rst_sync.stage1/D``, the first stage of the new synchronizer of ``reg_rst_n``, as an unconstrained endpoint, although the reset ports' ``set_max_delay`` times it (+5.2 ns). The check now allows such an endpoint when a met path-delay check covers it (commit a17f488), and fails on it again with the bound removed from the SDC.
+
+R24
+---
+
+R24 is ``make signoff`` in a fresh clone of commit 0ca4672, which adds the fixes of the power breakdown and the constraint check, documents and records, with an empty HOME and build folder, beside CI on the same commit.
+It built the same final DEF (sha256 deeeaa9f376e), gave ``SIGNOFF PASS ppmrx: 31 passed; not applicable: rebuilt, levels, faults`` with the same figures as R23, and every check of our own passed as in R23.
+The supply report wrote the same ``doc/supply_results.rst``, and ``power-breakdown: PASS, this run: power_mw 380.863, units 380.859, classes 380.863, clock tree 5496 cells (57.974 mW)``. ``make signoff`` exited 0 after 88 min 29 s.
 
 Not run
 -------

@@ -22,9 +22,9 @@ The clock check holds each pending row to its figure and fails on a row whose it
 The specification states the restart latency, the start of framing and the outcomes that were left unsaid, each checked against the RTL by simulation, and the design review of the repairs is `doc/design_review.rst`, Release 3.0 repairs.
 The ECO stages of 1.2 and 2.1 are kept in `eco/`, outside the build and CI; each runs at its release commit (`eco/README.rst`).
 
-**State: 3.0 with the repairs is signed off as a trial by run R23 on commit fd3ce0b** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/r23_repairs30.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that layout C3 wrote with `--record`, and every check of our own passed, the clock check with the spread that `signoff/pending` lists at its figure. R23 built C3's final DEF (sha256 deeeaa9f376e). The later commits change the constraint check (below), documents and records. `--release` is for the part that releases 3.0. Figures below are R23's unless a row names another run.
+**State: 3.0 with the repairs is signed off as a trial by run R24 on commit 0ca4672** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/r23_repairs30.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that layout C3 wrote with `--record`, and every check of our own passed, the clock check with the spread that `signoff/pending` lists at its figure (exit 0 in 88 min 29 s, beside CI). R23, the same run on fd3ce0b, also gave SIGNOFF PASS with 31 checks and passed every check of our own, but its `make signoff` exited 1 at the last step, where `make activity` found no group for the new reset synchronizer (fixed in 47081eb). Both built C3's final DEF (sha256 deeeaa9f376e). CI passed on 0ca4672 in 39 min 46 s, beside R24. Later commits change only documents and records. `--release` is for the part that releases 3.0. Figures below are R23's and R24's, which are equal, unless a row names another run.
 
-| Target | Required | 3.0 (R23) | 3.0 base (R21) | State |
+| Target | Required | 3.0 (R23, R24) | 3.0 base (R21) | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 31 checks with `record` | SIGNOFF PASS, 31 checks (R22) | met |
 | Setup, func | 0 at 6.666 ns | +0.092 slow, +1.130 typical, +1.707 fast | +0.336, +1.640, +2.219 | met |
@@ -217,7 +217,7 @@ Our own checks, each seen to fail on a bad input:
 | `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R23) |
 | `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VSS Metal1 rail 77.8% of the share (R23) |
 | `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R23 |
-| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 380.863 mW, units 380.859, classes 380.863, clock tree 5,496 cells and 57.97 mW (R23's build, rerun after the fix of its grouping, below) |
+| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 380.863 mW, units 380.859, classes 380.863, clock tree 5,496 cells and 57.97 mW (R24) |
 | `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.854 ns (`reg_rst_n` to the port's `clk` side, slow) (R23) |
 | `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R23) |
 | `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R23) |
