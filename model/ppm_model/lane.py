@@ -82,16 +82,37 @@ def symbol_peaks(bins, first_cycle, end_cycle, phase, hyp):
     return np.argmax(sums, axis=1).astype(np.int32)
 
 
+def symbol_last_cycles(first_cycle, end_cycle, phase, hyp):
+    """Input cycle of the last data slot of every symbol that symbol_peaks frames."""
+    first = BINS_PER_CYCLE * first_cycle
+    end = BINS_PER_CYCLE * end_cycle
+    data = hyp.M * hyp.W
+    start = first + (phase * hyp.W - first) % hyp.NW
+    if start + data > end:
+        return np.zeros(0, np.int64)
+    count = (end - data - start) // hyp.NW + 1
+    return (start + hyp.NW * np.arange(count) + data - 1) // BINS_PER_CYCLE
+
+
 def header_score(bins, dwell_start, dwell_length, phase, hyp, header_symbols):
+    """header_symbols is a list of 16 symbols, or a function from input cycle to that list."""
     if phase is None:
         return 0
     first, end = rules.header_window(dwell_start, dwell_length)
     peaks = symbol_peaks(bins, first, end, phase, hyp)
     if peaks.size < 16:
         return 0
-    windows = sliding_window_view(peaks, 16)
-    reference = np.asarray(header_symbols[:16], dtype=np.int32)
-    return int((windows == reference).sum(axis=1).max())
+    if not callable(header_symbols):
+        windows = sliding_window_view(peaks, 16)
+        reference = np.asarray(header_symbols[:16], dtype=np.int32)
+        return int((windows == reference).sum(axis=1).max())
+
+    # reference of each peak
+    cycles = symbol_last_cycles(first, end, phase, hyp)
+    reference = np.asarray([header_symbols(int(cycle))[:16] for cycle in cycles], dtype=np.int32)
+    matches = (peaks[:, None] == reference).astype(np.int32)
+    scores = sum(matches[j:peaks.size - 15 + j, j] for j in range(16))
+    return int(scores.max())
 
 
 class Lane:

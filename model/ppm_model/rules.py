@@ -15,9 +15,13 @@ def first_dwell_start(request_cycle):
 # hypotheses of its last dwell. ACQ_EN is sampled at every dwell start, so
 # clearing it lets the running dwell finish. A search cuts a continuous dwell
 # that has not ended by its first dwell start (Acquisition.run).
-# DWELL and HDR are sampled at each dwell start (Acquisition.open_dwell),
-# MANUAL_HYP and LANE_HYP at the first dwell start of a search
-# (Acquisition.search_hyps).
+# DWELL is sampled at each dwell start (Acquisition.open_dwell), MANUAL_HYP
+# and LANE_HYP at the first dwell start of a search (Acquisition.search_hyps).
+# HDR is compared with each peak as the peak is taken, so a write during a
+# dwell applies to that dwell's later peaks. The model takes the HDR words in
+# force at the input cycle of the symbol's last data slot; the design takes
+# them a few cycles later, so a write that close to a peak may fall either way
+# (header_score with a function of the input cycle).
 # Automatic hypotheses exist for 8 and 16 lanes only (assign_hypotheses).
 
 

@@ -139,7 +139,6 @@ class Acquisition:
 
     def open_dwell(self, start, hyps, kind, search=None, number=0):
         length = reg.effective_dwell(self.history.at(reg.DWELL, start))
-        hdr_words = [self.history.at(reg.HDR + k, start) for k in range(16)]
         dwell = Dwell(start, length, hyps, kind, search, number)
         for lane, hyp in zip(self.lanes, hyps):
             if hyp is None:
@@ -148,9 +147,19 @@ class Acquisition:
                 continue
             hypothesis = HYPOTHESES[hyp]
             dwell.header_phases.append(lane.start_dwell(hypothesis))
-            dwell.header_symbols.append(reg.hdr_symbols(hdr_words, hypothesis.order_code))
+            dwell.header_symbols.append(self.header_reference(hypothesis.order_code))
         self.dwells.append(dwell)
         return dwell
+
+    def header_reference(self, order_code):
+        addresses = [reg.HDR + 4 * order_code + k for k in range(4)]
+
+        def symbols(cycle):
+            words = [0] * 16
+            for k, address in enumerate(addresses):
+                words[4 * order_code + k] = self.history.at(address, cycle)
+            return reg.hdr_symbols(words, order_code)
+        return symbols
 
     def close_dwell(self, dwell):
         results = []

@@ -136,6 +136,26 @@ def test_header_counts_last_16_peaks():
     assert pm.header_score(bins, 64, 512, 7, hyp, hdr) == 15
 
 
+def test_header_written_during_dwell_applies_to_later_peaks():
+    hyp = Hypothesis(0, 0)
+    hdr = list(range(16))
+    higher = [symbol + 1 for symbol in hdr]
+    peaks = [5, 5, 5] + hdr + [9, 9]
+    bins = header_stream(hyp, peaks, 7, 1200)
+    last = pm.lane.symbol_last_cycles(64, 576, 7, hyp)
+    assert len(last) == len(pm.symbol_peaks(bins, 64, 576, 7, hyp))
+
+    # Written as header symbol 7 is taken, so symbols 0 to 6 match the old words and,
+    # one window later, symbols 7 to 15 match the new ones, nine in all.
+    written = int(last[3 + 7])
+
+    def reference(cycle):
+        return hdr if cycle < written else higher
+    assert pm.header_score(bins, 64, 512, 7, hyp, reference) == 9
+    assert pm.header_score(bins, 64, 512, 7, hyp, higher) == 15
+    assert pm.header_score(bins, 64, 512, 7, hyp, lambda cycle: hdr) == 16
+
+
 def test_header_lowest_position_on_tie():
     hyp = Hypothesis(0, 0)
     hdr = [3] * 16

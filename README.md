@@ -58,7 +58,6 @@ Open for 3.0:
 - Setup at the slow corner has 0.092 ns left, on the frame bus's input `fb_in_data[2]` into its west register; on layout C2 the register read path through the result multiplexer had 0.011 ns, which the flow's own extraction read about 0.25 ns better than the sign-off. The flow and the sign-off read long wires that far apart, and no step of the flow allows for it.
 - A reset during a template write can leave a word of either template SRAM corrupt, also in 2.0 and 2.1 (design review M3); the interface tells firmware to write the templates again, and the RTL is not changed.
 - `clk` must run while `reg_rst_n` is asserted, since the port's `clk` side takes that reset on `clk` edges (design review M4); the integration notes carry it.
-- The model reads `HDR` at each dwell start, the RTL as each symbol is matched, so a bench case that writes `HDR` during a dwell would find them apart; none does.
 - Bench weaknesses: the cut sweeps run at one phase of `reg_clk`; the read word's stability at the host's `reg_clk` edge is a timing property that no zero-delay run shows; one lowered miss limit is run (3 to 1 at order 64); the first access after `rst_n` is judged by its outcome only; the `reg_rst_n` boundaries are not swept edge by edge (`tb/README.rst`).
 - Each bounded clock net's routed length is not reported against its bound.
 - The sign-off's current files still give rail current to pin tabs (`tool:` row, tried again on this layout); `make current-density` stands in.
