@@ -460,8 +460,8 @@ The repairs of the register port across ``rst_n``, of ``RES`` during a search an
    * - M3
      - A reset during a template write clears the template SRAM's select, write enable, address and data asynchronously, so a word of either SRAM can be written corrupt. The replay writes only the requested word. This also holds for 2.0 and 2.1.
      - medium
-     - None in 3.0's RTL. The interface states that such a reset can leave a template word corrupt and that firmware writes the templates again after it.
-     - none
+     - Every flop that drives a template SRAM's clock gate, enable, write enable, address or data takes a reset asserted on ``clk`` edges (``u_sram_rst_sync``), so a cut write finishes with its own address and data (plan, Fine correlator).
+     - the template reset unit bench, with the reset skewed between the template flops, seen to fail on the earlier RTL (testbench notes)
    * - M4
      - The port's ``clk`` side takes ``reg_rst_n`` on ``clk`` edges. With ``clk`` stopped through ``reg_rst_n``, a captured write was performed when ``clk`` resumed and the next read was answered with its word.
      - medium

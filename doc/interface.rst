@@ -357,7 +357,7 @@ Requests that meet
    * - Register read with ``rst_n`` asserted before that edge
      - Performed again after the release and answered with the value then, on the reset register file.
    * - Template access with ``rst_n`` asserted before the ``clk`` edge that follows the edge that completes it
-     - Performed again after the release and acknowledged then. ``RX_EN`` is then clear, so an access that was refused with ``RX_EN`` set is performed. The template SRAMs are not reset, but a reset asserted while a template write is in progress can leave a word of either SRAM corrupt, so firmware writes the templates again after such a reset.
+     - Performed again after the release and acknowledged then. ``RX_EN`` is then clear, so an access that was refused with ``RX_EN`` set is performed. The template SRAMs are not reset. A reset during a template access changes no word but the one that a write addresses, which holds the written value once the access is acknowledged.
    * - Register access during ``reg_rst_n``
      - Ignored. A request cut by ``reg_rst_n`` is either completed as requested or not performed (Clocks and resets).
    * - ``SEARCH`` written while a search is busy

@@ -28,6 +28,21 @@ module ppm_correlator (
     output logic [12:0]     cw_next
 );
 
+    // TEMPLATE SRAM RESET
+    // The template SRAMs keep their words across rst_n, so every flop that
+    // drives their clock gate, enable, write enable, address or data takes a
+    // reset asserted on a clk edge, and their inputs change only after edges.
+    logic sram_rst_n;
+
+    ppm_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_sram_rst_sync (
+        .clk         (clk),
+        .rst_n_async (rst_n),
+        .test_mode   (test_mode),
+        .rst_n_sync  (sram_rst_n)
+    );
+
     // CLOCK GATE
     // Two extra edges after RX_EN falls let the gated logic clear itself.
     logic run_d1;
@@ -61,8 +76,8 @@ module ppm_correlator (
     logic [31:0] capture0;
     logic [31:0] capture1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge sram_rst_n) begin
+        if (!sram_rst_n) begin
             run_d1 <= 1'b0;
             run_d2 <= 1'b0;
             tmpl_state <= TMPL_IDLE;
@@ -70,21 +85,12 @@ module ppm_correlator (
             tmpl_sel_q <= 1'b0;
             tmpl_addr_q <= '0;
             tmpl_wdata_q <= '0;
-            tmpl_done <= 1'b0;
-            tmpl_refused <= 1'b0;
-            tmpl_rdata <= '0;
         end else begin
             run_d1 <= rx_en;
             run_d2 <= run_d1;
-            tmpl_done <= 1'b0;
-            tmpl_refused <= 1'b0;
             case (tmpl_state)
                 TMPL_IDLE: begin
-                    if (tmpl_req && rx_en) begin
-                        tmpl_done <= 1'b1;
-                        tmpl_refused <= 1'b1;
-                        tmpl_rdata <= '0;
-                    end else if (tmpl_req) begin
+                    if (tmpl_req && !rx_en) begin
                         tmpl_state <= TMPL_ACCESS;
                         tmpl_we_q <= tmpl_we;
                         tmpl_sel_q <= tmpl_sel;
@@ -100,16 +106,33 @@ module ppm_correlator (
                 end
                 default: begin
                     tmpl_state <= TMPL_IDLE;
-                    tmpl_done <= 1'b1;
-                    if (tmpl_we_q) begin
-                        tmpl_rdata <= '0;
-                    end else if (tmpl_sel_q) begin
-                        tmpl_rdata <= capture1;
-                    end else begin
-                        tmpl_rdata <= capture0;
-                    end
                 end
             endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tmpl_done <= 1'b0;
+            tmpl_refused <= 1'b0;
+            tmpl_rdata <= '0;
+        end else begin
+            tmpl_done <= 1'b0;
+            tmpl_refused <= 1'b0;
+            if (tmpl_state == TMPL_IDLE && tmpl_req && rx_en) begin
+                tmpl_done <= 1'b1;
+                tmpl_refused <= 1'b1;
+                tmpl_rdata <= '0;
+            end else if (tmpl_state == TMPL_DONE) begin
+                tmpl_done <= 1'b1;
+                if (tmpl_we_q) begin
+                    tmpl_rdata <= '0;
+                end else if (tmpl_sel_q) begin
+                    tmpl_rdata <= capture1;
+                end else begin
+                    tmpl_rdata <= capture0;
+                end
+            end
         end
     end
 
@@ -228,6 +251,24 @@ module ppm_correlator (
         cycle_valid = cycle_valid | pair_valid[2];
     end
 
+    // The template lookup's enable and address come from these three.
+    always_ff @(posedge gated_clk or negedge sram_rst_n) begin
+        if (!sram_rst_n) begin
+            decide_valid <= 1'b0;
+            decide_value <= '0;
+            decide_order <= '0;
+        end else begin
+            decide_valid <= pair_end & pair_decide & ~pair_clear & run;
+            decide_order <= pair_order;
+            // Slots before a restart count as zero, so the peak starts at slot 0 with 0.
+            if (later_wins(peak_valid | pair_clear, pair_clear ? 8'd0 : peak_count, cycle_valid, cycle_count)) begin
+                decide_value <= cycle_slot;
+            end else begin
+                decide_value <= pair_clear ? 7'd0 : peak_slot;
+            end
+        end
+    end
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_seq <= '0;
@@ -235,22 +276,11 @@ module ppm_correlator (
             peak_count <= '0;
             peak_slot <= '0;
             peak_valid <= 1'b0;
-            decide_valid <= 1'b0;
-            decide_value <= '0;
-            decide_order <= '0;
             decide_seq <= '0;
         end else begin
             pair_seq <= (slot_restart ? 13'd0 : seq) + {12'd0, symbol_start};
             pair_decide <= symbol_end;
-            decide_valid <= pair_end & pair_decide & ~pair_clear & run;
-            decide_order <= pair_order;
             decide_seq <= pair_seq;
-            // Slots before a restart count as zero, so the peak starts at slot 0 with 0.
-            if (later_wins(peak_valid | pair_clear, pair_clear ? 8'd0 : peak_count, cycle_valid, cycle_count)) begin
-                decide_value <= cycle_slot;
-            end else begin
-                decide_value <= pair_clear ? 7'd0 : peak_slot;
-            end
             if (pair_end) begin
                 peak_valid <= 1'b0;
             end else if (pair_clear) begin
@@ -291,6 +321,14 @@ module ppm_correlator (
             sram_addr = tmpl_addr_q;
             sram_enable[0] = ~tmpl_sel_q;
             sram_enable[1] = tmpl_sel_q;
+        end
+    end
+
+    // An SRAM is enabled only while flops that change at clk edges hold the
+    // gate open, so RX_EN cleared by rst_n between edges cannot cut its clock.
+    always_ff @(posedge clk) begin
+        if (sram_rst_n & ~test_mode) begin
+            assert (~|sram_enable | run_d1 | run_d2 | (tmpl_state != TMPL_IDLE));
         end
     end
 

@@ -11,6 +11,8 @@ here=$root/tests/unit/periphery
 kit=(-DFUNCTIONAL
      "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
      "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
      "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 
 declare -A sources
@@ -18,10 +20,11 @@ sources[tb_frame_bus]="ppm_frame_bus.sv ppm_clock_gate.sv ppm_reset_sync.sv"
 sources[tb_bin_input]="ppm_bin_input.sv"
 sources[tb_ebuf]="ppm_ebuf.sv ppm_sram_2p.sv"
 sources[tb_reg_port]="ppm_reg_port.sv ppm_reg_port_host.sv ppm_reg_port_core.sv ppm_reg_file.sv ppm_hdr_row.sv ppm_clock_gate.sv ppm_sync.sv ppm_reset_sync.sv"
+sources[tb_template_reset]="ppm_correlator.sv ppm_sram_1p.sv ppm_clock_gate.sv ppm_reset_sync.sv"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(tb_frame_bus tb_bin_input tb_ebuf tb_reg_port)
+    tests=(tb_frame_bus tb_bin_input tb_ebuf tb_reg_port tb_template_reset)
 fi
 
 failed=0

@@ -56,7 +56,6 @@ Open for 3.0:
 
 - The clock's spread on the final layout, 0.389 ns at the slow corner against the plan's 0.2 ns, stays in `signoff/pending` with its figure. It follows the placement (0.288, 0.559, 0.298 and 0.389 ns on four placements of 3.0), through trunks that cross the SRAM rows in the column gaps.
 - Setup at the slow corner has 0.092 ns left, on the frame bus's input `fb_in_data[2]` into its west register; on layout C2 the register read path through the result multiplexer had 0.011 ns, which the flow's own extraction read about 0.25 ns better than the sign-off. The flow and the sign-off read long wires that far apart, and no step of the flow allows for it.
-- A reset during a template write can leave a word of either template SRAM corrupt, also in 2.0 and 2.1 (design review M3); the interface tells firmware to write the templates again, and the RTL is not changed.
 - `clk` must run while `reg_rst_n` is asserted, since the port's `clk` side takes that reset on `clk` edges (design review M4); the integration notes carry it.
 - Bench weaknesses: the cut sweeps run at one phase of `reg_clk`; the read word's stability at the host's `reg_clk` edge is a timing property that no zero-delay run shows; one lowered miss limit is run (3 to 1 at order 64); the first access after `rst_n` is judged by its outcome only; the `reg_rst_n` boundaries are not swept edge by edge (`tb/README.rst`).
 - Each bounded clock net's routed length is not reported against its bound.
@@ -249,7 +248,7 @@ The sign-off command is needed too.
 | `make signoff-early` | `signoff run --early` on the placed DEF |
 | `make picture` | `doc/layout.png` from the final DEF, with the spare islands framed |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through the routed repair, clock, route, outline and spare checks, equivalence, proved mutants, both simulations, flow tests, constraint checks, early sign-off, the register-file unit bench, and the model and script tests |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through the routed repair, clock, route, outline and spare checks, equivalence, proved mutants, both simulations, flow tests, constraint checks, early sign-off, the register-file and template unit benches, and the model and script tests |
 
 CI runs `bash .ci/run`, which installs what it uses and calls `make ci` (`runs/README.rst`).
 Releases 1.1 to 2.1 build from their commits in a clone of their own: `git checkout 5eb02d2` (or `02dcae4`, `7b965e3`, `3cae38f`) and `make signoff`.
