@@ -11,7 +11,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC))
 export PPMRX_SDC_MODE := flow
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl flow/parasitics.tcl tools/tools.mk Makefile
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl flow/parasitics.tcl tools/tools.mk $(CLOCK_ROUTE_HOOK) Makefile
 
 .PHONY: all synth floorplan place clean-place FORCE
 .DELETE_ON_ERROR:
@@ -113,10 +113,11 @@ clean-place:
 
 # CLOCK TREE, ROUTING AND FINAL LAYOUT
 # Each stage starts from the database of the one before it.
-.PHONY: cts groute droute eco route final gds
+.PHONY: cts groute droute clock-eco eco route final gds
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_grt.odb
 droute: $(BUILD)/7_route.odb
+clock-eco: $(BUILD)/7_clock2.odb
 eco: $(BUILD)/8_eco2.odb
 route: droute
 final: $(BUILD)/final/ppmrx.def $(BUILD)/final/ppmrx.v
@@ -166,7 +167,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
 $(BUILD)/5_cts.def: $(BUILD)/5_cts.odb
 
 $(BUILD)/6_grt.hash: $(BUILD)/5_cts.odb FORCE
-	$(call input_hash,$@,$(BUILD)/5_cts.odb $(SDC) flow/groute.tcl $(FLOW_COMMON))
+	$(call input_hash,$@,$(BUILD)/5_cts.odb $(SDC) flow/groute.tcl flow/route_bounds.tcl $(FLOW_COMMON))
 
 $(BUILD)/6_grt.odb: $(BUILD)/6_grt.hash
 	$(call pnr_run,flow/groute.tcl,$(BUILD)/logs/6_grt.log)
@@ -181,19 +182,34 @@ $(BUILD)/7_route.odb: $(BUILD)/7_route.hash
 
 $(BUILD)/7_route.def: $(BUILD)/7_route.odb
 
+# The routed tree is balanced on its own extraction, twice, because the first round's new routes
+# move the arrivals again.
+CLOCK_ECO_INPUTS := $(SDC) flow/clock_eco.tcl flow/route_bounds.tcl $(FLOW_COMMON)
+$(BUILD)/7_clock.hash: $(BUILD)/7_route.odb FORCE
+	$(call input_hash,$@,$(BUILD)/7_route.odb $(CLOCK_ECO_INPUTS),$(THREADS))
+
+$(BUILD)/7_clock.odb: $(BUILD)/7_clock.hash
+	$(call pnr_run,flow/clock_eco.tcl,$(BUILD)/logs/7_clock.log)
+
+$(BUILD)/7_clock2.hash: $(BUILD)/7_clock.odb FORCE
+	$(call input_hash,$@,$(BUILD)/7_clock.odb $(CLOCK_ECO_INPUTS),$(THREADS))
+
+$(BUILD)/7_clock2.odb: $(BUILD)/7_clock2.hash
+	CLOCK_ECO_FROM=7_clock CLOCK_ECO_TO=7_clock2 $(call pnr_run,flow/clock_eco.tcl,$(BUILD)/logs/7_clock2.log)
+
 # The last violations are repaired on the routed layout, with the changed nets routed again.
-$(BUILD)/8_eco.hash: $(BUILD)/7_route.odb FORCE
-	$(call input_hash,$@,$(BUILD)/7_route.odb $(SDC) flow/eco.tcl $(FLOW_COMMON),$(THREADS))
+$(BUILD)/8_eco.hash: $(BUILD)/7_clock2.odb FORCE
+	$(call input_hash,$@,$(BUILD)/7_clock2.odb $(SDC) flow/eco.tcl flow/route_bounds.tcl $(FLOW_COMMON),$(THREADS))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
-	$(call pnr_run,flow/eco.tcl,$(BUILD)/logs/8_eco.log)
+	ECO_FROM=7_clock2 $(call pnr_run,flow/eco.tcl,$(BUILD)/logs/8_eco.log)
 
 $(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
 
 # A second round on the first one's routes: a net that the first round buffered and rerouted can take
 # a long way round an SRAM row, which only its extraction shows (trial W7, reg_rdata[5]).
 $(BUILD)/8_eco2.hash: $(BUILD)/8_eco.odb FORCE
-	$(call input_hash,$@,$(BUILD)/8_eco.odb $(SDC) flow/eco.tcl $(FLOW_COMMON),$(THREADS))
+	$(call input_hash,$@,$(BUILD)/8_eco.odb $(SDC) flow/eco.tcl flow/route_bounds.tcl $(FLOW_COMMON),$(THREADS))
 
 $(BUILD)/8_eco2.odb: $(BUILD)/8_eco2.hash
 	ECO_FROM=8_eco ECO_TO=8_eco2 $(call pnr_run,flow/eco.tcl,$(BUILD)/logs/8_eco2.log)

@@ -155,6 +155,18 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: [dict size $touched] nets changed, $rerouted of them lose their wires"
+
+# A rerouted net that spans far keeps near its span, as the clock trunks do, so that it cannot take
+# the long way round an SRAM row: a write-data net of the register file went 3.5 mm round one and
+# missed setup by 0.49 ns on the first layout with the balanced clock tree.
+source $flow_dir/route_bounds.tcl
+set rerouted_nets {}
+foreach name [dict keys $touched] {
+    lappend rerouted_nets [$block findNet $name]
+}
+set route_length_limits [route_length_bounds $rerouted_nets SIGNAL]
+puts "ECO: [dict size $route_length_limits] rerouted nets get a bound on their length"
+source $::env(CLOCK_ROUTE_HOOK)
 global_route -end_incremental
 global_connect
 

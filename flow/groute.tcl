@@ -33,33 +33,9 @@ foreach {layer adjustment} $routing_layer_adjustments {
 # crosses a row in a column gap. Routed among the signals, such a net can be pushed round through
 # the centre channel, which the tree stage cannot foresee. Each clock net that spans more than
 # trunk_min_span gets a bound on its length near its span, and the router takes those nets first.
-set clock_route_limits {}
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {[llength $xs] < 2} continue
-    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {$span < $trunk_min_span} continue
-    dict set clock_route_limits [$net getName] [expr {round($trunk_length_factor * $span + $trunk_length_margin)}]
-}
-puts "Clock trunks: [dict size $clock_route_limits] nets get a bound on their length"
+source $flow_dir/route_bounds.tcl
+set route_length_limits [route_length_bounds [$block getNets]]
+puts "Clock trunks: [dict size $route_length_limits] nets get a bound on their length"
 source $::env(CLOCK_ROUTE_HOOK)
 
 # GLOBAL ROUTE

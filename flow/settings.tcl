@@ -112,4 +112,14 @@ set data_max_slew 0.8           ;# ns, held by repair from global routing on, fa
 set wire_cap_scale {slow 1.12 fast 0.88}   ;# the sign-off's reading of the nominal extraction at each corner
 set eco_setup_margin 0.3        ;# ns, for the routes that the ECO changes, which it times on estimates
 set droute_end_iter 64
+
+# CLOCK BALANCE ON THE ROUTED TREE
+set clock_eco_target 0.15       ;# ns, a margin under the plan's 0.2 for the routes that change
+set clock_eco_moves 60          ;# sizes changed at most
+set clock_eco_window 0.02       ;# ns; a driver is sized for registers this near the earliest or latest
+set clock_eco_margin 0.05       ;# ns; and only when none of its registers is this near the other end
+set clock_eco_max_slew 0.3      ;# ns at every load of a sized driver
+set clock_eco_lead_low 0.31     ;# ns; lane SRAM lead kept inside the plan's 0.3 to 0.7
+set clock_eco_lead_high 0.69
+set clock_eco_sram_lead -0.04   ;# ns; no SRAM clocked after the lane registers' mean by more
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, they break M1.b
