@@ -188,7 +188,8 @@ puts [format "clock ECO: routed spread %.3f ns (%.3f to %.3f), lane SRAM lead %.
 # A driver whose registers are all later than the earliest by the margin is made stronger, and one
 # whose registers are all earlier than the latest by the margin is made weaker, one size at a time.
 # A change stands when the spread shrinks, or stays while the driver's own end moves, when every load
-# of the driver keeps its slew under the limit and when the SRAMs keep their lead. Only the registers
+# of the driver keeps its slew under the limit, or no worse than before, and when the SRAMs keep
+# their lead. Only the registers
 # below the driver's grandparent are timed again after a change, and all of them every tenth one.
 set sizes(sg13g2_buf) {1 2 4 8 16}
 set sizes(sg13g2_inv) {1 2 4 8 16}
@@ -265,6 +266,7 @@ for {set move 0} {$move < $clock_eco_moves} {incr move} {
             lappend saved $name $arrival($name)
         }
         lassign [range_of $below($owner)] first last
+        set slew_before [load_slew $owner]
         replace_cell [sta_cell $owner] $to
         refresh $scope
         lassign [extremes] new_low new_high
@@ -276,7 +278,8 @@ for {set move 0} {$move < $clock_eco_moves} {incr move} {
         # Where two trees share an end, the first one moved leaves the spread as it was.
         set gain [expr {$to eq [next_master $master 1] ? $last - $new_last : $new_first - $first}]
         if {($new_spread < $spread - 0.001 || ($new_spread <= $spread + 0.0005 && $gain >= 0.003))
-                && $slew <= $clock_eco_max_slew && $lead_low >= $lead_floor && $lead_high <= $lead_ceiling
+                && $slew <= max($clock_eco_max_slew, $slew_before)
+                && $lead_low >= $lead_floor && $lead_high <= $lead_ceiling
                 && $lead_least >= $lead_least_floor} {
             lappend changes [list $owner $master $to [expr {$new_high - $new_low}]]
             puts [format "clock ECO: %s %s -> %s, spread %.3f ns" $owner $master $to [expr {$new_high - $new_low}]]

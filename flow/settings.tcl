@@ -118,7 +118,7 @@ set clock_eco_target 0.15       ;# ns, a margin under the plan's 0.2 for the rou
 set clock_eco_moves 60          ;# sizes changed at most
 set clock_eco_window 0.02       ;# ns; a driver is sized for registers this near the earliest or latest
 set clock_eco_margin 0.05       ;# ns; and only when none of its registers is this near the other end
-set clock_eco_max_slew 0.3      ;# ns at every load of a sized driver
+set clock_eco_max_slew 0.2      ;# ns at the slow corner at every load of a sized driver, 0.125 typical (0.15 allowed)
 set clock_eco_lead_low 0.31     ;# ns; lane SRAM lead kept inside the plan's 0.3 to 0.7
 set clock_eco_lead_high 0.69
 set clock_eco_sram_lead -0.04   ;# ns; no SRAM clocked after the lane registers' mean by more
