@@ -1,0 +1,156 @@
+T1 to T4: the template reset repair and the balance of the routed clock tree
+============================================================================
+
+T1 to T4 are ``make final`` at 8 threads on the RTL of commit a4a5664, whose correlator takes the reset
+of every flop that drives a template SRAM on ``clk`` edges. T1 runs the flow of 4ed9192 unchanged. T2
+adds the two rounds of clock balance on the routed tree (``flow/clock_eco.tcl``), T3 also bounds the
+nets that the routed repair routes again (commit 2d4700f), and T4 holds the sized drivers' slew to
+what the sign-off allows on clock pins. R25 is ``make signoff`` in a fresh clone.
+
+Cause of the spread
+-------------------
+
+On layout C3 (the layout of R23 and R24) every ``clk`` register was timed at the slow corner twice,
+on the tree stage's placement estimates and on the final extraction, and the two were compared group
+by group. The tree stage had balanced the groups to within 0.07 ns of each other. The final wires moved
+whole regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers (C3, slow corner)
+     - Mean at the tree stage (ns)
+     - Mean on the final extraction (ns)
+     - Change (ns)
+   * - ``u_lane[0]`` (x 367 um)
+     - 2.173
+     - 2.003
+     - -0.170
+   * - ``u_lane[4]`` (x 368 um)
+     - 2.182
+     - 2.018
+     - -0.164
+   * - ``u_metric`` (x 654 um)
+     - 2.158
+     - 2.015
+     - -0.143
+   * - ``u_lane[2]`` (x 2123 um)
+     - 2.163
+     - 2.129
+     - -0.034
+   * - ``u_search.g_res[12]``, 58 flops behind one gate
+     - 2.233
+     - 2.252, latest 2.337
+     - +0.019
+   * - ``u_search.g_res[0]``
+     - 2.176
+     - 2.211, latest 2.247
+     - +0.035
+
+The path to a lane 0 register showed the western trunks (1,138, 1,206 and 861 um) 0.09 ns faster than
+estimated above the lane's gate. Below the gate of ``RES`` entry 12, whose flops spread over half a
+millimetre, three nets of 515, 418 and 521 um driven by an ``inv_4`` and two ``buf_8`` came out
+0.17 ns slower. The trunks did not go round the SRAM rows, so no length bound would have helped. The
+estimates of the global route were no better: they put every register 0.30 ns late on average, with a
+spread of 0.66 ns. Only the routed layout's own extraction shows the spread, so the tree is balanced
+there.
+
+The sizing stage was tried first on C3's routed database. One round took the spread on the routed
+extraction from 0.382 to 0.276 ns with 12 cells sized, but after the sized cells' nets were routed
+again it read 0.327 ns: the rerouted ``clknet_2_0_0_u_search__0014_`` came out 24 um longer with 25%
+more capacitance, and the latest register 0.05 ns later than the estimate with the old wires. The
+flow therefore runs two rounds, the second on the first round's routes, and routes the changed
+clock nets with the trunks' bounds.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction unless named)
+     - T1
+     - T2
+     - T3
+     - T4
+   * - clk spread on the final layout, slow / fast (ns)
+     - 0.208 / 0.103
+     - 0.153 / 0.094
+     - 0.150 / 0.093
+     - 0.172 / 0.097
+   * - spread on the routed tree: before sizing, after round 1, after round 2 (ns)
+     - 0.212, no sizing
+     - 0.212, 0.179, 0.151
+     - 0.212, 0.179, 0.151
+     - 0.212, 0.171, 0.170
+   * - cells sized in round 1 and round 2
+     - none
+     - 60, 60
+     - 60, 60
+     - 60, 60
+   * - largest clock-pin slew, slow (ns)
+     - not read
+     - not read
+     - 0.254 (0.159 typical in the sign-off)
+     - 0.196
+   * - lane SRAMs ahead of the lane registers, slow (ns)
+     - 0.458 to 0.573
+     - 0.480 to 0.605
+     - 0.480 to 0.605
+     - 0.480 to 0.604
+   * - clk setup, slow, after the second repair round (ns)
+     - +0.260
+     - -0.487 (11 ends)
+     - +0.274
+     - +0.254
+   * - hold, fast (ns)
+     - +0.136
+     - +0.137
+     - +0.137
+     - +0.131
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - final DEF sha256
+     - 38f0bcd39bfc
+     - not kept
+     - b00876eae9b1
+     - 597d75d404d4
+
+T1 already met the 0.288 ns that the earlier figure of 3.0 allowed, but not the plan's 0.2 ns. In T2
+the second round of the routed repair, which starts from the first round's routes and reroutes the 120
+nets that it changes, took the write data of register 11 from the register port to ``u_regs`` on a
+net of 0.595 pF (about 3.5 mm, driven by a ``buf_2``):
+
+.. code-block:: text
+
+    1    0.595    1.870    1.175    4.170 ^ load_slew41661/X (sg13g2_buf_2)
+                                             net37984 (net)
+    ...
+                                    -0.487   slack (VIOLATED)
+
+before that round the worst end had been -0.049 ns. T3 gives every net that the repair routes again,
+and spans more than 150 um, the bound of a clock trunk (1,379 nets in the first round, 56 in the
+second), and the same round ends at +0.274 ns.
+
+Sign-off
+--------
+
+The whole sign-off of T3's layout (``signoff run signoff/ppmrx.toml --record``, in a folder of its own,
+41 min) passed 29 checks and failed ``clocks``:
+
+.. code-block:: text
+
+    FAIL  clocks       14 of 16 items passed, 1257 s
+            fail slew/func/typ_1p20V_25C: 158.94 ps (at most 150), u_lane[4].u_logic.u_fold.read_q[4]$_DFF_PN0_/CLK; 8 of 28376 pins over
+    SIGNOFF FAIL ppmrx (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+The sizing had taken a leaf of lane 4 down to a ``buf_1``, within its slew limit of 0.3 ns at the slow
+corner, which the flow times, but 159 ps at the typical corner, which the sign-off holds to 150 ps on
+clock pins. The same pins read 0.254 ns at the slow corner, 1.6 times the typical figure. T4 lowers the
+limit to 0.2 ns at the slow corner and lets a change stand when its loads get no slower than they were.
+Its largest clock-pin slew is 0.196 ns at the slow corner, and the spread ends at 0.172 ns. Setup was
++0.147 ns and hold +0.102 ns in that sign-off of T3, whose ``clock_skew_ns`` figure, with the derates
+and over the corners, read 0.217 ns (0.373 ns in R24).
