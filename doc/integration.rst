@@ -491,11 +491,14 @@ Known misses
   read may return 0 (LINZ-PPMRX interface, Requests that meet). Firmware for them waits for each
   ``reg_ack`` and drops ``reg_req`` before it asserts ``rst_n``. Release 3.0 keeps the handshake
   across ``rst_n`` and gives one outcome for each moment of the reset.
+- In 2.0 and 2.1 a reset during a template write can write another word of either template SRAM.
+  Firmware for them writes the templates again after such a reset. Release 3.0 changes no template
+  word but the one that the write addresses.
 - Release 3.0, a new base layout with the function of 2.1, ``REVISION`` 0x0000_3000 and the repairs
-  of the register port, ``RES`` and the miss limit, is in work and has no hand-off views yet. Its
-  base layout keeps the outline, pins, pin order and taps of 1.2, so the chip's floorplan takes it
-  unchanged, and its peak power is 380.9 mW (run R23) before the power measures that the plan gives
-  (Power recovery). A register access now takes three ``clk`` cycles more from its access to
+  of the register port, ``RES``, the miss limit and the template writes, is in work and has no
+  hand-off views yet. Its base layout keeps the outline, pins, pin order and taps of 1.2, so the
+  chip's floorplan takes it unchanged, and its peak power is 377.9 mW (layout T4) before the power
+  measures that the plan gives (Power recovery). A register access now takes three ``clk`` cycles more from its access to
   ``reg_ack``.
 - The kit's extra DRC rules and the density rules were not run. IR drop is solved at the typical
   corner only, dynamic drop is not analysed, and the current density of signal wires is not

@@ -417,6 +417,6 @@ Releases
    * - 2.1
      - ``STATUS[14]``, lock lost (sticky), and ``REVISION`` = 0x0000_2001. The ports and every other register are those of 2.0.
    * - 3.0
-     - ``REVISION`` = 0x0000_3000. The register port keeps its handshake across ``rst_n``, ``RES`` keeps the last search's results until the next search is done, and a miss limit written below the misses already counted unlocks at the next miss (Requests that meet, Register map). In 2.0 and 2.1 these three are open defects. ``STATUS[14]`` and the ports and every other register are those of 2.1.
+     - ``REVISION`` = 0x0000_3000. The register port keeps its handshake across ``rst_n``, ``RES`` keeps the last search's results until the next search is done, a miss limit written below the misses already counted unlocks at the next miss, and a reset during a template access changes no template word but the one that a write addresses (Requests that meet, Register map). In 2.0 and 2.1 these four are open defects. ``STATUS[14]`` and the ports and every other register are those of 2.1.
 
 ``ID`` reads 0x5050_4D52 in every release. Firmware tells 2.0 and later from the releases before it by ``REVISION``, which reads 0 in 1.0 to 1.2. It cannot tell 1.1 from 1.2, since neither has ``REVISION`` and both read 0 at ``LOCK_LOSSES`` until a loss is counted.

@@ -5,9 +5,53 @@ Every 150 MHz cycle it takes 16 photon-count bins from the front end, searches t
 The terminal's 128-bit frame bus passes through it in exactly three cycles.
 It is one flat level, `ppmrx`, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs.
 
-![Routed layout of release 3.0 with the repairs (run R23); the 15 spare-cell islands are framed in cyan](doc/layout.png)
+![Routed layout of release 3.0 with the template reset repair and the balanced clock tree (run R25); the 15 spare-cell islands are framed in cyan](doc/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply and the peak power's causes in `doc/power.rst`. The tools and the step that each runs are in `tools/README.rst`.
+
+## Release 3.0, template reset and clock balance
+
+This part repairs the template SRAM writes that `rst_n` could cut, and brings the clock spread of the final layout within the plan:
+
+- Every flop that drives a template SRAM's clock gate, enable, write enable, address or data (56 flops) takes `rst_n` through two flops of `clk` that assert and release it on `clk` edges (`u_sram_rst_sync`), so a reset during a template access changes no template word but the one that a write addresses (`doc/interface.rst`, Requests that meet; `doc/plan.rst`, Fine correlator). The unit bench `tb_template_reset` skews the reset between the template flops, judges all four words at 84 reset points and runs in CI; it fails on the earlier correlator (`tests/checks/template_reset_async.patch`). The firmware rule to write the templates again is gone.
+- The routed clock tree is balanced on its own extraction: two rounds size buffers and inverters of the tree after the detailed route (`flow/clock_eco.tcl`), and the routed repair bounds the length of every long net that it routes again (`flow/route_bounds.tcl`, with the hook in `tools/`). The cause, the trials and the sign-off that found a clock-pin slew over 150 ps are in `runs/t1_t4_template_clock.rst`.
+- The model reads `HDR` as the design uses it: each peak is compared with the words in force when it is taken (`model/README.rst`, Readings of the specification).
+
+**State: the layout of commit 92574d2 is T4 (final DEF sha256 597d75d404d4).** Its sign-off with `--record` of the layout's checks passed slack, clocks, electrical and the other layout checks (`runs/signoff.csv`), and the functional checks passed on the same RTL (bench, coverage 99.42 / 98.78%, mutants 26 of 30 and 17 of 20). R25, `make signoff` in a fresh clone of 92574d2, is the run that signs it off as a whole; its result is given below. CI passed on d12a219, the flow before the slew limit, in 32 min 4 s.
+
+| Target | Required | 3.0 (T4) | 3.0 with the repairs (R23, R24) | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | R25 below | SIGNOFF PASS, 31 checks with `record` | see R25 |
+| Setup, func | 0 at 6.666 ns | +0.010 slow, +1.656 typical, +2.160 fast | +0.092, +1.130, +1.707 | met, with 10 ps at slow |
+| Setup, shift | 0 at 40 ns | +0.410, +2.844, +4.169 | +0.854, +3.066, +4.286 | met |
+| Hold, both modes | 0 | +0.377 slow, +0.207 typical, +0.114 fast | +0.332, +0.215, +0.084 | met |
+| Cells | within 230,000 | 149,426 placed with spares; 114,007 synthesized | 148,175; 114,109 | met |
+| Template words over `rst_n` | only the written word may change | unit bench: 84 reset points, 1 ns skew between the template flops, all four words kept (fails on the earlier correlator, 0x400 read 0) | a word of either SRAM could be written (defect) | met |
+| Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns, clock-pin slew 150 ps typical | clk spread 0.172 ns slow, 0.097 fast (0.208 without the balance; 0.134 at the tree stage); lane SRAMs 0.480 to 0.604 ns ahead; slew 124 ps | 0.389 ns (pending); 0.326 to 0.567 ns | met |
+| Power | | 377.89 mW at the workload's peak, typical corner (SRAMs 120.89, clock 54.29) | 380.86 mW | |
+| Coverage, mutants | 90%; 85% and 70% | 99.42 / 98.78%; 26 of 30 and 17 of 20 (survivors 11, 20, 28, 31, 93, 99 and 103) | 99.41 / 98.77%; 26 of 30 and 18 of 20 | met |
+
+| Release | Commit | How it is built | State |
+|---|---|---|---|
+| 1.0 | b3e3cb0 | `make gds` at that commit | signed off (R15) |
+| 1.1 | 5eb02d2 | `make signoff` at that commit | signed off (R17, R18) |
+| 1.2 | 02dcae4 | `make signoff` at that commit: 1.1, then the ECO stage now kept in `eco/release_1v2` | signed off (R18) |
+| 2.0 | 7b965e3 | `make signoff` at that commit | signed off (R19, again in R20) |
+| 2.1 | 3cae38f | `make signoff` at that commit: 2.0, then the metal-only ECO now kept in `eco/release_2v1` | signed off (R20) |
+| 3.0 | this tree | `make signoff`: the flow from RTL with the spare stage and the clock balance, the sign-off, every own check, the supply report and the power breakdown | trial: see R25; not released |
+
+Open for 3.0:
+
+- Setup at the slow corner has 0.010 ns left (T4), on a path of 5.5 ns from the bin input's `lane_fc[2]` across the die to the fold stage of lane 8, where the flow's own extraction reads +0.254 ns. The flow and the sign-off read long wires about 0.25 ns apart (0.092 ns in R23 and 0.011 ns on layout C2 were the same kind of path), and no step of the flow allows for it.
+- The sign-off's own `clock_skew_ns`, taken with the derates over the corners, reads 0.220 ns on T4 (0.373 ns in R24); it is a figure, not a limit, and the plan's skew is judged by `make check-clocks` as the plan defines it.
+- `clk` must run while `reg_rst_n` is asserted, since the port's `clk` side takes that reset on `clk` edges (design review M4); the integration notes carry it.
+- Bench weaknesses: the cut sweeps run at one phase of `reg_clk`; the read word's stability at the host's `reg_clk` edge is a timing property that no zero-delay run shows; one lowered miss limit is run (3 to 1 at order 64); the first access after `rst_n` is judged by its outcome only; the `reg_rst_n` boundaries are not swept edge by edge (`tb/README.rst`).
+- The template unit bench skews only the fall of `rst_n`, by 1 ns at two points of each cycle, reads only the four words that it writes, and runs the kit's zero-delay SRAM model; on the repaired correlator the reset changes none of the skewed flops at once, so its three groups run alike there (`tb/README.rst`, Template words over a skewed reset).
+- The control draw of the mutants keeps 17 of 20 (bar 14): `updated` not reset in lane 6 (103), proved equivalent in earlier draws, gave no answer this time; none of the seven survivors is in the new logic.
+- No report gives each bounded net's routed length against its bound, for the clock trunks or for the nets that the clock balance and the routed repair route again.
+- The sign-off's current files still give rail current to pin tabs (`tool:` row); `make current-density` stands in.
+- Not made for 3.0: the hand-off views with `views-check` and `pins-check`, the picture's comparison with a routed top; not run: the kit's extra DRC and density rules, dynamic IR drop.
+- The items open from part one stand (below).
 
 ## Release 3.0, repairs
 
@@ -22,7 +66,7 @@ The clock check holds each pending row to its figure and fails on a row whose it
 The specification states the restart latency, the start of framing and the outcomes that were left unsaid, each checked against the RTL by simulation, and the design review of the repairs is `doc/design_review.rst`, Release 3.0 repairs.
 The ECO stages of 1.2 and 2.1 are kept in `eco/`, outside the build and CI; each runs at its release commit (`eco/README.rst`).
 
-**State: 3.0 with the repairs is signed off as a trial by run R24 on commit 0ca4672** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/r23_repairs30.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that layout C3 wrote with `--record`, and every check of our own passed, the clock check with the spread that `signoff/pending` lists at its figure (exit 0 in 88 min 29 s, beside CI). R23, the same run on fd3ce0b, also gave SIGNOFF PASS with 31 checks and passed every check of our own, but its `make signoff` exited 1 at the last step, where `make activity` found no group for the new reset synchronizer (fixed in 47081eb). Both built C3's final DEF (sha256 deeeaa9f376e). CI passed on 0ca4672 in 39 min 46 s, beside R24. Later commits change only documents and records. `--release` is for the part that releases 3.0. Figures below are R23's and R24's, which are equal, unless a row names another run.
+**State: 3.0 with the repairs is signed off as a trial by run R24 on commit 0ca4672** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/r23_repairs30.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that layout C3 wrote with `--record`, and every check of our own passed, the clock check with the spread that `signoff/pending` lists at its figure (exit 0 in 88 min 29 s, beside CI). R23, the same run on fd3ce0b, also gave SIGNOFF PASS with 31 checks and passed every check of our own, but its `make signoff` exited 1 at the last step, where `make activity` found no group for the new reset synchronizer (fixed in 47081eb). Both built C3's final DEF (sha256 deeeaa9f376e). CI passed on 0ca4672 in 39 min 46 s, beside R24. Figures below are R23's and R24's, which are equal, unless a row names another run; the part above supersedes them.
 
 | Target | Required | 3.0 (R23, R24) | 3.0 base (R21) | State |
 |---|---|---|---|---|
@@ -42,26 +86,6 @@ The ECO stages of 1.2 and 2.1 are kept in `eco/`, outside the build and CI; each
 | Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns | clk spread 0.389 ns at the slow corner on the extraction (0.144 at the tree stage); lane SRAMs 0.326 to 0.567 ns ahead | 0.288 ns; 0.474 to 0.558 ns | skew open, in `signoff/pending` at 0.389 ns |
 | Coverage, mutants | 90%; 85% and 70% | 99.41 / 98.77%; 26 of 30 and 18 of 20, the six survivors of 2.0 to 3.0 and none in the new logic | 99.50 / 98.90%; 26 of 30 and 18 of 20 | met |
 | DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
-
-| Release | Commit | How it is built | State |
-|---|---|---|---|
-| 1.0 | b3e3cb0 | `make gds` at that commit | signed off (R15) |
-| 1.1 | 5eb02d2 | `make signoff` at that commit | signed off (R17, R18) |
-| 1.2 | 02dcae4 | `make signoff` at that commit: 1.1, then the ECO stage now kept in `eco/release_1v2` | signed off (R18) |
-| 2.0 | 7b965e3 | `make signoff` at that commit | signed off (R19, again in R20) |
-| 2.1 | 3cae38f | `make signoff` at that commit: 2.0, then the metal-only ECO now kept in `eco/release_2v1` | signed off (R20) |
-| 3.0 | this tree | `make signoff`: the flow from RTL with the spare stage, the sign-off, every own check, the supply report and the power breakdown | trial signed off (R23); not released |
-
-Open for 3.0:
-
-- The clock's spread on the final layout, 0.389 ns at the slow corner against the plan's 0.2 ns, stays in `signoff/pending` with its figure. It follows the placement (0.288, 0.559, 0.298 and 0.389 ns on four placements of 3.0), through trunks that cross the SRAM rows in the column gaps.
-- Setup at the slow corner has 0.092 ns left, on the frame bus's input `fb_in_data[2]` into its west register; on layout C2 the register read path through the result multiplexer had 0.011 ns, which the flow's own extraction read about 0.25 ns better than the sign-off. The flow and the sign-off read long wires that far apart, and no step of the flow allows for it.
-- `clk` must run while `reg_rst_n` is asserted, since the port's `clk` side takes that reset on `clk` edges (design review M4); the integration notes carry it.
-- Bench weaknesses: the cut sweeps run at one phase of `reg_clk`; the read word's stability at the host's `reg_clk` edge is a timing property that no zero-delay run shows; one lowered miss limit is run (3 to 1 at order 64); the first access after `rst_n` is judged by its outcome only; the `reg_rst_n` boundaries are not swept edge by edge (`tb/README.rst`).
-- Each bounded clock net's routed length is not reported against its bound.
-- The sign-off's current files still give rail current to pin tabs (`tool:` row, tried again on this layout); `make current-density` stands in.
-- Not made for 3.0: the hand-off views with `views-check` and `pins-check`, the picture's comparison with a routed top; not run: the kit's extra DRC and density rules, dynamic IR drop.
-- The items open from part one stand (below).
 
 ## Release 3.0, part one
 
@@ -255,6 +279,13 @@ Releases 1.1 to 2.1 build from their commits in a clone of their own: `git check
 
 ## Closed and open
 
+Closed in release 3.0, template reset and clock balance (figures from T4):
+
+- the template SRAMs' inputs change only at `clk` edges across `rst_n`, so a cut template write changes no other word; the unit bench that shows it runs in CI and fails on the earlier correlator; the interface states the outcome and no longer asks firmware to write the templates again
+- the clock spread of the final layout within the plan's 0.2 ns (0.172 ns slow, 0.097 fast), by two rounds of sizing on the routed tree's extraction; the pending row is gone
+- the routed repair's rerouted nets bounded in length, as the clock trunks are
+- the model's reading of `HDR`, now compared with each peak as it is taken
+
 Closed in release 3.0, repairs (figures from R23):
 
 - the register port keeps its handshake across `rst_n`: one outcome for each cut moment whatever the reset's length or the host's timing, no write acting again after its acknowledge, no `reg_ack` falling while `reg_req` is high, a cut read answered with one access's word; the interface states the outcomes by edge, and the crossing reason of `core_rdata` is true again
@@ -301,8 +332,7 @@ Closed in release 2.0 (figures from R19):
 Open (for 3.0 the lists under Release 3.0 come first):
 
 - `tool:` the sign-off's current files give rail current to pin tabs; they stay listed in `signoff/pending`, and our own check stands in
-- the plan's clock skew of 0.2 ns holds at the tree stage (0.144 ns on 3.0) but not on the final layout's extraction (0.389 ns at the slow corner in R23), because the router takes trunks of the tree round the SRAM rows and through the column gaps; the length bounds of the trunks took the worst detour out, and the spread still follows the placement. Non-default rules on none, every or the root level, a shorter buffer distance, a balance of the routed tree with delay buffers (on 2.0's layout) and the router's own balance of a routed tree (on 3.0's C2) did not hold 0.2 ns (`runs/w1_w10_release2_trials.rst`, `runs/c1_c2_clock_trunks.rst`). The item stands in `signoff/pending` at its figure; the lane SRAMs' lead is met on 3.0, and the sign-off's own clocks check passes
-- four mutant changes survive with no test and no proof, the same in the draws of 2.0, 2.1 and 3.0 (2.0's 11, 20, 28, 97; 2.1's 12, 21, 30, 97; 3.0's 11, 20, 28, 99 in R23): the equivalence checker gave no answer and the bench shows none (`tb/README.rst`, Survivors of 2.0 and 2.1). `running` of lane 3 (93) is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting; 31 and 101 are proved in CI
-- in 2.0 and 2.1 `rst_n` resets the register port's `clk` side, so a cut access may act again after its acknowledge, `reg_ack` may fall while `reg_req` is high and a cut read may return 0; `RES` is cleared when a search starts, and a lowered miss limit is not reached (`doc/interface.rst`, Requests that meet, Releases); repaired in 3.0
+- four mutant changes survive with no test and no proof, the same in the draws of 2.0, 2.1 and 3.0 (2.0's 11, 20, 28, 97; 2.1's 12, 21, 30, 97; 3.0's 11, 20, 28, 99 in R23 and in the functional run on a4a5664): the equivalence checker gave no answer and the bench shows none (`tb/README.rst`, Survivors of 2.0 and 2.1). `running` of lane 3 (93) is proved only with a 3-tick reset, outside `make mutant-equiv`'s setting; 31 and 101 are proved in CI
+- in 2.0 and 2.1 `rst_n` resets the register port's `clk` side, so a cut access may act again after its acknowledge, `reg_ack` may fall while `reg_req` is high and a cut read may return 0; `RES` is cleared when a search starts, a lowered miss limit is not reached, and a reset during a template write can write another template word (`doc/interface.rst`, Requests that meet, Releases); repaired in 3.0
 - the sign-off's rtl check rests 16 of its 89,564 compare points (`u_slot.carry_count[4]` and more) on 20,000 random cycles (R23); `make equiv` proves the final netlist equal to the RTL with scan held off
 - not made: the kit's extra DRC rules and density rules; signal-wire current density; dynamic IR drop; a routed top for the views
