@@ -1349,9 +1349,9 @@ module ppmrx_tb;
   // performed again after the release when it comes before, and a read returns the value before
   // the reset when the reset comes after the second edge after its access edge and the reset value
   // otherwise. The outcome must not depend on the reset's length, so every sweep runs with the
-  // minimum length and with 40 cycles. A cut template write may leave some template word corrupt,
-  // so only the requested word is judged, which holds the written value whether the write stands
-  // or is performed again.
+  // minimum length and with 40 cycles. Of the template words only the requested one is judged here,
+  // which holds the written value whether the write stands or is performed again; the template unit
+  // bench judges the others under a skewed reset.
   localparam int CUT_FIRST = -3;
   localparam int CUT_LAST = 26;
   localparam int CUT_LONG = 40;
