@@ -154,3 +154,17 @@ limit to 0.2 ns at the slow corner and lets a change stand when its loads get no
 Its largest clock-pin slew is 0.196 ns at the slow corner, and the spread ends at 0.172 ns. Setup was
 +0.147 ns and hold +0.102 ns in that sign-off of T3, whose ``clock_skew_ns`` figure, with the derates
 and over the corners, read 0.217 ns (0.373 ns in R24).
+
+Bench files
+-----------
+
+The files that the power work will be judged with changed again: the model's header score takes
+``HDR`` per peak (3ca1d39) and a comment of the cut sweep in ``tb/ppmrx_tb.sv`` (17aa913). The cases
+regenerate unchanged and the power keys are the same (``python3 scripts/bench_hashes.py`` at 17aa913):
+
+.. code-block:: text
+
+    testbench: 5 files, sha256 of the list b953a52330e5f8a202e2f62f6019f20e606dd96241aeed3f108f752a60e20b01
+    generator: 12 files, sha256 of the list c4866a4232407ff80832c330a65027f935dfd6a8f0c4454d22abf3873e8b2056
+    cases: 116 files, sha256 of the list 0093097b9f8ba13914e664a160dc5dfa750239a2ede075929618b36331adb6b9
+    power keys: sha256 f14387b0cc49110cbc21cd3391c0f46f1a48451de4e6229b3143473cff4a4600

@@ -117,7 +117,7 @@ Figures below are R21's unless a row names another run; the repairs above supers
 | Coverage, mutants | 90%; 85% and 70% | 99.50 / 98.90%; 26 of 30 and 18 of 20 | 99.50 / 98.90%; 26 of 30 and 18 of 20 | met |
 | DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
 
-The bench that the power work will be judged with is `tb/`, the cases of `tests/cases/` with their generator (`model/gen_cases.py` and what it imports), and the `[power]` keys `workload`, `from_ns` and `to_ns`. `python3 scripts/bench_hashes.py` prints their sha256. `runs/r21_base30.rst` records them at the end of part one, and `runs/r23_repairs30.rst` after the repairs, which changed `tb/` and a comment of the model; the cases and the power keys are unchanged.
+The bench that the power work will be judged with is `tb/`, the cases of `tests/cases/` with their generator (`model/gen_cases.py` and what it imports), and the `[power]` keys `workload`, `from_ns` and `to_ns`. `python3 scripts/bench_hashes.py` prints their sha256. `runs/r21_base30.rst` records them at the end of part one, `runs/r23_repairs30.rst` after the repairs, which changed `tb/` and a comment of the model, and `runs/t1_t4_template_clock.rst` after the model's reading of `HDR` and a comment of the bench; the cases and the power keys are unchanged.
 
 Open from part one:
 
