@@ -342,7 +342,7 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 The tree is built and balanced at its own stage on wires estimated from the placement. The SRAM rows block Metal1 to Metal4, so a net of the tree whose loads lie in different bands crosses a row in the centre channel or in a 10 um column gap, and the gaps also carry the signals between bands. Routed among the signals, such a net can be pushed round through the centre channel at several times its span, and every lane behind it then arrives late (``runs/c1_c2_clock_trunks.rst``). The routing stage therefore bounds the length of every clock net whose span, the width plus the height of the box round its pins, is more than 150 um to 1.25 times that span plus 40 um, and the router takes those nets first (``flow/groute.tcl``). A net that cannot meet its bound is still routed first and kept as short as the router can.
 
-Even with the bounds, the routed tree differs from the estimate branch by branch. The western trunks come out faster than estimated and the gated trees of the ``RES`` entries, whose 58 flops each spread over half a millimetre, slower, by up to 0.17 ns either way, so the spread on the extracted wires was 0.389 ns against 0.144 ns at the tree stage (run R23). Two rounds of sizing on the routed tree's own extraction therefore follow the detailed route (``flow/clock_eco.tcl``, stages ``7_clock`` and ``7_clock2``). A buffer or inverter of the tree is made one size stronger when all its registers are at least 0.05 ns later than the earliest and some are within 0.02 ns of the latest, and one size weaker in the mirror case. A change is kept when the spread shrinks, or holds while the driver's own end moves, every load keeps its slew under 0.2 ns at the slow corner (about 0.125 ns typical, where the sign-off allows 0.15 ns on clock pins) or no worse than before, and the SRAMs keep their lead. Sized cells are legalized, and their nets are routed again with the same bounds. The second round takes up what the first round's new routes moved. The routed repair that follows bounds every net that it routes again in the same way, because one such net once went 3.5 mm round an SRAM row (``runs/t1_t4_template_clock.rst``). On the layout of run R25 the spread is 0.172 ns at the slow corner and 0.097 ns at the fast one, against 0.208 ns without the sizing, and the lane SRAMs lead by 0.480 to 0.604 ns.
+Even with the bounds, the routed tree differs from the estimate branch by branch. The western trunks come out faster than estimated and the gated trees of the ``RES`` entries, whose 58 flops each spread over half a millimetre, slower, by up to 0.17 ns either way, so the spread on the extracted wires was 0.389 ns against 0.144 ns at the tree stage (run R23). Two rounds of sizing on the routed tree's own extraction therefore follow the detailed route (``flow/clock_eco.tcl``, stages ``7_clock`` and ``7_clock2``). A buffer or inverter of the tree is made one size stronger when all its registers are at least 0.05 ns later than the earliest and some are within 0.02 ns of the latest, and one size weaker in the mirror case. A change is kept when the spread shrinks, or holds while the driver's own end moves, every load keeps its slew under 0.2 ns at the slow corner (about 0.125 ns typical, where the sign-off allows 0.15 ns on clock pins) or no worse than before, and the SRAMs keep their lead. Sized cells are legalized, and their nets are routed again with the same bounds. The second round takes up what the first round's new routes moved. The routed repair that follows bounds every net that it routes again in the same way, because one such net once went 3.5 mm round an SRAM row (``runs/t1_t4_template_clock.rst``). On the layout of run R25 the spread is 0.172 ns at the slow corner and 0.096 ns at the fast one, against 0.208 ns without the sizing, and the lane SRAMs lead by 0.480 to 0.604 ns.
 
 Spare cells
 -----------

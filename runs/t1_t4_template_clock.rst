@@ -77,7 +77,7 @@ Runs
      - 0.208 / 0.103
      - 0.153 / 0.094
      - 0.150 / 0.093
-     - 0.172 / 0.097
+     - 0.172 / 0.096
    * - spread on the routed tree: before sizing, after round 1, after round 2 (ns)
      - 0.212, no sizing
      - 0.212, 0.179, 0.151
@@ -168,3 +168,46 @@ regenerate unchanged and the power keys are the same (``python3 scripts/bench_ha
     generator: 12 files, sha256 of the list c4866a4232407ff80832c330a65027f935dfd6a8f0c4454d22abf3873e8b2056
     cases: 116 files, sha256 of the list 0093097b9f8ba13914e664a160dc5dfa750239a2ede075929618b36331adb6b9
     power keys: sha256 f14387b0cc49110cbc21cd3391c0f46f1a48451de4e6229b3143473cff4a4600
+
+R25
+---
+
+R25 is ``make signoff`` in a fresh clone of commit 92574d2 with an empty HOME and an empty build
+folder. It built T4's layout from synthesis to GDS (final DEF sha256 597d75d404d4), ran the whole
+sign-off, then every check of our own, the supply report and the power breakdown, and exited 0 after
+67 min 31 s, beside CI.
+
+.. code-block:: text
+
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ppmrx: 31 passed; not applicable: rebuilt, levels, faults
+    check_clocks: PASS
+    ok       clk slow: skew 0.172 ns over 28283 registers (at most 0.2)
+    ok       clk fast: skew 0.096 ns over 28283 registers (at most 0.2)
+    ok       lane SRAM clocks, slow: -0.604 to -0.480 ns against the lane registers (within -0.7 to -0.3)
+    check_route: PASS
+    outline-check: PASS, the die, the core rows and every pin, supply taps included, equal release 1.2's
+    spare_report: PASS
+    PASS current density
+    equiv: eqcheck exit 0, PASS
+    scan-sim: PASS, 16 chains of 93 to 1886 flops shift exactly their length
+    xprop-sim: PASS, 2288 clk edges and 306 reg_clk edges, no unknown control output
+    supply-report: VDD drop 10.82 mV at the peak, 1.127% at 1.25 times (at most 2%)
+    supply-report: VSS drop 9.76 mV at the peak, 1.017% at 1.25 times (at most 2%)
+    power-breakdown: PASS, this run: power_mw 377.894, units 377.884, classes 377.894, clock tree 5067 cells (54.291 mW)
+
+``record`` compared R25's figures with those that T4 wrote with ``--record`` (commit 92574d2); the
+bench's figures there are those of R23's record. Setup at the slow corner is +0.010 ns, on a path of
+5.5 ns from ``u_bin.lane_fc[2]`` across the die to ``u_lane[8].u_logic.u_fold.hyp_q[1]``, which the
+flow's own extraction reads at +0.254 ns. The mutant draw caught 26 of 30 and 17 of 20: the survivors
+are 11, 20, 28 and 31 over all modules and 93, 99 and 103 in control, and 103 (``updated`` not reset
+in lane 6) was proved equivalent in earlier draws. The bypass report's worst end is +0.408 ns
+(``reg_rst_n``, slow). The reset tree of ``rst_n`` reaches its 27,743 pins within 1.77 ns at the slow
+corner on T4's extraction (earliest early to latest late arrival from ``u_rst_sync.stage2``; 1.46 ns
+the same way on C3).
+
+CI on a fresh clone of 92574d2 exited 0 after 36 min 34 s, beside R25, and on d12a219, the flow of T3,
+after 32 min 4 s.

@@ -17,19 +17,24 @@ This part repairs the template SRAM writes that `rst_n` could cut, and brings th
 - The routed clock tree is balanced on its own extraction: two rounds size buffers and inverters of the tree after the detailed route (`flow/clock_eco.tcl`), and the routed repair bounds the length of every long net that it routes again (`flow/route_bounds.tcl`, with the hook in `tools/`). The cause, the trials and the sign-off that found a clock-pin slew over 150 ps are in `runs/t1_t4_template_clock.rst`.
 - The model reads `HDR` as the design uses it: each peak is compared with the words in force when it is taken (`model/README.rst`, Readings of the specification).
 
-**State: the layout of commit 92574d2 is T4 (final DEF sha256 597d75d404d4).** Its sign-off with `--record` of the layout's checks passed slack, clocks, electrical and the other layout checks (`runs/signoff.csv`), and the functional checks passed on the same RTL (bench, coverage 99.42 / 98.78%, mutants 26 of 30 and 17 of 20). R25, `make signoff` in a fresh clone of 92574d2, is the run that signs it off as a whole; its result is given below. CI passed on d12a219, the flow before the slew limit, in 32 min 4 s.
+**State: 3.0 with the template repair and the balanced clock tree is signed off as a trial by run R25 on commit 92574d2** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/t1_t4_template_clock.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that T4 wrote with `--record`, every check of our own passed, the clock check with every limit met and no clock row pending, and the supply report and the power breakdown passed (exit 0 in 67 min 31 s). R25 built T4's final DEF (sha256 597d75d404d4). CI passed on 92574d2 in 36 min 34 s, beside R25. Later commits change documents, records and one comment of the bench. `--release` is for the part that releases 3.0. Figures are R25's unless a row names another run.
 
-| Target | Required | 3.0 (T4) | 3.0 with the repairs (R23, R24) | State |
+| Target | Required | 3.0 (R25) | 3.0 with the repairs (R23, R24) | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | R25 below | SIGNOFF PASS, 31 checks with `record` | see R25 |
+| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 31 checks with `record` | SIGNOFF PASS, 31 checks with `record` | met |
 | Setup, func | 0 at 6.666 ns | +0.010 slow, +1.656 typical, +2.160 fast | +0.092, +1.130, +1.707 | met, with 10 ps at slow |
 | Setup, shift | 0 at 40 ns | +0.410, +2.844, +4.169 | +0.854, +3.066, +4.286 | met |
 | Hold, both modes | 0 | +0.377 slow, +0.207 typical, +0.114 fast | +0.332, +0.215, +0.084 | met |
+| Outline and pins | those of 1.2 | `frozen` and `make outline-check` pass | the same | met |
 | Cells | within 230,000 | 149,426 placed with spares; 114,007 synthesized | 148,175; 114,109 | met |
 | Template words over `rst_n` | only the written word may change | unit bench: 84 reset points, 1 ns skew between the template flops, all four words kept (fails on the earlier correlator, 0x400 read 0) | a word of either SRAM could be written (defect) | met |
-| Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns, clock-pin slew 150 ps typical | clk spread 0.172 ns slow, 0.097 fast (0.208 without the balance; 0.134 at the tree stage); lane SRAMs 0.480 to 0.604 ns ahead; slew 124 ps | 0.389 ns (pending); 0.326 to 0.567 ns | met |
+| Equivalence | netlist = RTL | sign-off `equiv` and `rtl`, `make equiv` | the same | met |
+| Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns; clock-pin slew 150 ps typical | clk spread 0.172 ns slow, 0.096 fast (0.208 without the balance, T1; 0.134 at the tree stage); lane SRAMs 0.480 to 0.604 ns ahead; slew 124 ps | 0.389 ns (pending); 0.326 to 0.567 ns; 58 ps | met |
 | Power | | 377.89 mW at the workload's peak, typical corner (SRAMs 120.89, clock 54.29) | 380.86 mW | |
+| Static IR drop | 2% per rail at 1.25 x peak | VDD 0.90% at the peak, 1.127% at 1.25 x; VSS 1.017% at 1.25 x (`doc/supply_results.rst`) | VDD 1.269%, VSS 1.018% at 1.25 x | met |
+| Current density | under 70% of the LEF limit at 1.25 x peak | worst VDD Metal1 rail 74.3% of that share; no tab joint over on its tab or on the rail (worst 91.7% on its tab, 54.2% on the rail), by our own check | worst VSS Metal1 rail 77.8%; one joint 101% on its tab | met by our own check, sign-off's current files under `tool:` |
 | Coverage, mutants | 90%; 85% and 70% | 99.42 / 98.78%; 26 of 30 and 17 of 20 (survivors 11, 20, 28, 31, 93, 99 and 103) | 99.41 / 98.77%; 26 of 30 and 18 of 20 | met |
+| DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
 
 | Release | Commit | How it is built | State |
 |---|---|---|---|
@@ -233,18 +238,18 @@ Our own checks, each seen to fail on a bad input:
 
 | Command | Checks | Last result |
 |---|---|---|
-| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R23) |
-| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction; a pending row excuses a miss up to its figure and fails once its item is met | passes: every limit met but the final layout's clk spread, 0.389 ns at the slow corner, which `signoff/pending` lists at 0.389 ns (R23) |
-| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R23) |
-| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R23) |
-| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VSS Metal1 rail 77.8% of the share (R23) |
-| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R23 |
-| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 380.863 mW, units 380.859, classes 380.863, clock tree 5,496 cells and 57.97 mW (R24) |
-| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.854 ns (`reg_rst_n` to the port's `clk` side, slow) (R23) |
-| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R23) |
-| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R23) |
-| `make equiv` | the final netlist equals the RTL with scan held off | passes (R23) |
-| `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in the flow's mode and both sign-off modes; a synchronizer's first stage that only a reset port reaches is allowed when the reset's `set_max_delay` times it | passes (CI on a17f488; failed in CI on fd3ce0b on that endpoint, and fails on an SDC without the reset's bound) |
+| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R25) |
+| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction; a pending row excuses a miss up to its figure and fails once its item is met | passes: every limit met on the tree stage and on the final layout, clk spread 0.172 ns slow, no row pending (R25); failed on T2's layout with the row of 0.389 ns kept, as a met item |
+| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R25) |
+| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R25) |
+| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VDD Metal1 rail 74.3% of the share, no tab joint over (R25) |
+| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R25 |
+| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 377.894 mW, units 377.884, classes 377.894, clock tree 5,067 cells and 54.29 mW (R25) |
+| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.408 ns (`reg_rst_n` to the port's `clk` side, slow) (R25) |
+| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R25) |
+| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R25) |
+| `make equiv` | the final netlist equals the RTL with scan held off | passes (R25) |
+| `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in the flow's mode and both sign-off modes; a synchronizer's first stage that only a reset port reaches is allowed when the reset's `set_max_delay` times it | passes (CI on 92574d2; failed in CI on fd3ce0b on that endpoint, and fails on an SDC without the reset's bound) |
 | `make views-check` | the hand-off views read back against the final layout and flat timing | not run on 3.0; passed on 2.1's views (R20) |
 | `make pins-check` | the LEF view against 1.2's hand-off LEF | not run on 3.0; passed on 2.1's views (R20) |
 | `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | 31 and 101 proved in CI; 10, 20, 28, 93 and 97 gave no answer in 900 s each |
@@ -282,7 +287,7 @@ Releases 1.1 to 2.1 build from their commits in a clone of their own: `git check
 Closed in release 3.0, template reset and clock balance (figures from T4):
 
 - the template SRAMs' inputs change only at `clk` edges across `rst_n`, so a cut template write changes no other word; the unit bench that shows it runs in CI and fails on the earlier correlator; the interface states the outcome and no longer asks firmware to write the templates again
-- the clock spread of the final layout within the plan's 0.2 ns (0.172 ns slow, 0.097 fast), by two rounds of sizing on the routed tree's extraction; the pending row is gone
+- the clock spread of the final layout within the plan's 0.2 ns (0.172 ns slow, 0.096 fast), by two rounds of sizing on the routed tree's extraction; the pending row is gone
 - the routed repair's rerouted nets bounded in length, as the clock trunks are
 - the model's reading of `HDR`, now compared with each peak as it is taken
 
