@@ -155,6 +155,17 @@ Its largest clock-pin slew is 0.196 ns at the slow corner, and the spread ends a
 +0.147 ns and hold +0.102 ns in that sign-off of T3, whose ``clock_skew_ns`` figure, with the derates
 and over the corners, read 0.217 ns (0.373 ns in R24).
 
+Gate assertion
+--------------
+
+The correlator asserts that a template SRAM is enabled only while ``run_d1``, ``run_d2`` or the template
+state machine holds its clock gate open, since ``RX_EN`` alone can fall between edges. On a copy whose
+lookup enable is tied high (``assign lookup = 1'b1 & ...``) the template unit bench stopped at once:
+
+.. code-block:: text
+
+    [43000] %Error: ppm_correlator.sv:331: Assertion failed in tb_template_reset.dut: 'assert' failed.
+
 Bench files
 -----------
 

@@ -54,7 +54,7 @@ Open for 3.0:
 - The template unit bench skews only the fall of `rst_n`, by 1 ns at two points of each cycle, reads only the four words that it writes, and runs the kit's zero-delay SRAM model; on the repaired correlator the reset changes none of the skewed flops at once, so its three groups run alike there (`tb/README.rst`, Template words over a skewed reset).
 - The control draw of the mutants keeps 17 of 20 (bar 14): `updated` not reset in lane 6 (103), proved equivalent in earlier draws, gave no answer this time; none of the seven survivors is in the new logic.
 - No report gives each bounded net's routed length against its bound, for the clock trunks or for the nets that the clock balance and the routed repair route again.
-- The sign-off's current files still give rail current to pin tabs (`tool:` row); `make current-density` stands in.
+- The sign-off's current files still give rail current to pin tabs (`tool:` row, tried again on R25's layout, where no joint is over); `make current-density` stands in.
 - Not made for 3.0: the hand-off views with `views-check` and `pins-check`, the picture's comparison with a routed top; not run: the kit's extra DRC and density rules, dynamic IR drop.
 - The items open from part one stand (below).
 
