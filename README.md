@@ -47,8 +47,8 @@ This part repairs the template SRAM writes that `rst_n` could cut, and brings th
 
 Open for 3.0:
 
-- Setup at the slow corner has 0.010 ns left (T4), on a path of 5.5 ns from the bin input's `lane_fc[2]` across the die to the fold stage of lane 8, where the flow's own extraction reads +0.254 ns. The flow and the sign-off read long wires about 0.25 ns apart (0.092 ns in R23 and 0.011 ns on layout C2 were the same kind of path), and no step of the flow allows for it.
-- The sign-off's own `clock_skew_ns`, taken with the derates over the corners, reads 0.220 ns on T4 (0.373 ns in R24); it is a figure, not a limit, and the plan's skew is judged by `make check-clocks` as the plan defines it.
+- Setup at the slow corner has 0.010 ns left (R25), on a path of 5.5 ns from the bin input's `lane_fc[2]` across the die to the fold stage of lane 8, where the flow's own extraction reads +0.254 ns. The flow and the sign-off read long wires about 0.25 ns apart (0.092 ns in R23 and 0.011 ns on layout C2 were the same kind of path), and no step of the flow allows for it.
+- The sign-off's own `clock_skew_ns`, taken with the derates over the corners, reads 0.220 ns in R25 (0.373 ns in R24); it is a figure, not a limit, and the plan's skew is judged by `make check-clocks` as the plan defines it.
 - `clk` must run while `reg_rst_n` is asserted, since the port's `clk` side takes that reset on `clk` edges (design review M4); the integration notes carry it.
 - Bench weaknesses: the cut sweeps run at one phase of `reg_clk`; the read word's stability at the host's `reg_clk` edge is a timing property that no zero-delay run shows; one lowered miss limit is run (3 to 1 at order 64); the first access after `rst_n` is judged by its outcome only; the `reg_rst_n` boundaries are not swept edge by edge (`tb/README.rst`).
 - The template unit bench skews only the fall of `rst_n`, by 1 ns at two points of each cycle, reads only the four words that it writes, and runs the kit's zero-delay SRAM model; on the repaired correlator the reset changes none of the skewed flops at once, so its three groups run alike there (`tb/README.rst`, Template words over a skewed reset).
