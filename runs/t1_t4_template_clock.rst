@@ -203,14 +203,13 @@ sign-off, then every check of our own, the supply report and the power breakdown
     outline-check: PASS, the die, the core rows and every pin, supply taps included, equal release 1.2's
     spare_report: PASS
     PASS current density
-    equiv: eqcheck exit 0, PASS
     scan-sim: PASS, 16 chains of 93 to 1886 flops shift exactly their length
     xprop-sim: PASS, 2288 clk edges and 306 reg_clk edges, no unknown control output
     supply-report: VDD drop 10.82 mV at the peak, 1.127% at 1.25 times (at most 2%)
     supply-report: VSS drop 9.76 mV at the peak, 1.017% at 1.25 times (at most 2%)
     power-breakdown: PASS, this run: power_mw 377.894, units 377.884, classes 377.894, clock tree 5067 cells (54.291 mW)
 
-``record`` compared R25's figures with those that T4 wrote with ``--record`` (commit 92574d2); the
+``make equiv`` proved the final netlist equal to the RTL with scan held off. ``record`` compared R25's figures with those that T4 wrote with ``--record`` (commit 92574d2); the
 bench's figures there are those of R23's record. Setup at the slow corner is +0.010 ns, on a path of
 5.5 ns from ``u_bin.lane_fc[2]`` across the die to ``u_lane[8].u_logic.u_fold.hyp_q[1]``, which the
 flow's own extraction reads at +0.254 ns. The mutant draw caught 26 of 30 and 17 of 20: the survivors
