@@ -17,7 +17,7 @@ This part repairs the template SRAM writes that `rst_n` could cut, and brings th
 - The routed clock tree is balanced on its own extraction: two rounds size buffers and inverters of the tree after the detailed route (`flow/clock_eco.tcl`), and the routed repair bounds the length of every long net that it routes again (`flow/route_bounds.tcl`, with the hook in `tools/`). The cause, the trials and the sign-off that found a clock-pin slew over 150 ps are in `runs/t1_t4_template_clock.rst`.
 - The model reads `HDR` as the design uses it: each peak is compared with the words in force when it is taken (`model/README.rst`, Readings of the specification).
 
-**State: 3.0 with the template repair and the balanced clock tree is signed off as a trial by run R25 on commit 92574d2** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/t1_t4_template_clock.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that T4 wrote with `--record`, every check of our own passed, the clock check with every limit met and no clock row pending, and the supply report and the power breakdown passed (exit 0 in 67 min 31 s). R25 built T4's final DEF (sha256 597d75d404d4). CI passed on 92574d2 in 36 min 34 s, beside R25. Later commits change documents, records and one comment of the bench. `--release` is for the part that releases 3.0. Figures are R25's unless a row names another run.
+**State: 3.0 with the template repair and the balanced clock tree is signed off as a trial by run R25 on commit 92574d2** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/t1_t4_template_clock.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that T4 wrote with `--record`, every check of our own passed, the clock check with every limit met and no clock row pending, and the supply report and the power breakdown passed (exit 0 in 67 min 31 s). R25 built T4's final DEF (sha256 597d75d404d4). CI passed on 92574d2 in 36 min 34 s, beside R25, and on bfd384a, which adds documents, records and one comment of the bench, in 25 min 31 s. Later commits change only records. `--release` is for the part that releases 3.0. Figures are R25's unless a row names another run.
 
 | Target | Required | 3.0 (R25) | 3.0 with the repairs (R23, R24) | State |
 |---|---|---|---|---|
