@@ -21,6 +21,7 @@ module ppm_correlator (
     output logic            tmpl_done,
     output logic [31:0]     tmpl_rdata,
     output logic            tmpl_refused,
+    output logic            sram_rst_n,       // template path reset, also to the register file's request flops
     output logic            locked,
     output logic            lock_drop,
     output logic            lock_lost,
@@ -29,11 +30,18 @@ module ppm_correlator (
 );
 
     // TEMPLATE SRAM RESET
-    // The template SRAMs keep their words across rst_n, so every flop that
-    // drives their clock gate, enable, write enable, address or data takes a
-    // reset asserted on a clk edge, and their inputs change only after edges.
-    logic sram_rst_n;
-
+    // The template SRAMs keep their words across rst_n. sram_rst_n asserts and
+    // releases on clk edges. It resets every flop that drives an SRAM's enable,
+    // write enable, address or data, and every flop that those sample: the
+    // register file's request flops, the pair and peak stages of the decision.
+    // A value that rst_n changes between edges E0 and E1 can be taken at E1 by
+    // the sampled flops and at E2 by the driving ones; sram_rst_n clears both
+    // right after E2, so no such value is at an SRAM input at an edge.
+    // The driving flops also read RX_EN, which rst_n clears between edges:
+    // the state machine sees a request only while RX_EN is clear (the register
+    // file refuses one while it is set, and no write sets it before the access
+    // ends), and run_d1 only adds to a gate that run_d2 or the state machine
+    // holds open whenever an SRAM is enabled (the assertion below).
     ppm_reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_sram_rst_sync (
@@ -188,6 +196,14 @@ module ppm_correlator (
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             seq <= '0;
+        end else begin
+            seq <= (slot_restart ? 13'd0 : seq) + {12'd0, symbol_start};
+        end
+    end
+
+    // The decision's enable and address come from these (TEMPLATE SRAM RESET).
+    always_ff @(posedge gated_clk or negedge sram_rst_n) begin
+        if (!sram_rst_n) begin
             pair_valid <= '0;
             pair_count <= '0;
             pair_slot <= '0;
@@ -195,7 +211,6 @@ module ppm_correlator (
             pair_order <= '0;
             pair_clear <= 1'b0;
         end else begin
-            seq <= (slot_restart ? 13'd0 : seq) + {12'd0, symbol_start};
             pair_clear <= clear;
             pair_end <= symbol_end & run;
             pair_order <= lane_order;
@@ -258,7 +273,9 @@ module ppm_correlator (
             decide_value <= '0;
             decide_order <= '0;
         end else begin
-            decide_valid <= pair_end & pair_decide & ~pair_clear & run;
+            // pair_end holds run of the edge before; once RX_EN has fallen the lookup
+            // is made, and read_valid drops its word.
+            decide_valid <= pair_end & pair_decide & ~pair_clear;
             decide_order <= pair_order;
             // Slots before a restart count as zero, so the peak starts at slot 0 with 0.
             if (later_wins(peak_valid | pair_clear, pair_clear ? 8'd0 : peak_count, cycle_valid, cycle_count)) begin
@@ -272,15 +289,21 @@ module ppm_correlator (
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_seq <= '0;
+            decide_seq <= '0;
+        end else begin
+            pair_seq <= (slot_restart ? 13'd0 : seq) + {12'd0, symbol_start};
+            decide_seq <= pair_seq;
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge sram_rst_n) begin
+        if (!sram_rst_n) begin
             pair_decide <= 1'b0;
             peak_count <= '0;
             peak_slot <= '0;
             peak_valid <= 1'b0;
-            decide_seq <= '0;
         end else begin
-            pair_seq <= (slot_restart ? 13'd0 : seq) + {12'd0, symbol_start};
             pair_decide <= symbol_end;
-            decide_seq <= pair_seq;
             if (pair_end) begin
                 peak_valid <= 1'b0;
             end else if (pair_clear) begin
@@ -326,8 +349,9 @@ module ppm_correlator (
 
     // An SRAM is enabled only while flops that change at clk edges hold the
     // gate open, so RX_EN cleared by rst_n between edges cannot cut its clock.
+    // Judged in every cycle in which neither reset is asserted.
     always_ff @(posedge clk) begin
-        if (sram_rst_n & ~test_mode) begin
+        if (rst_n & sram_rst_n & ~test_mode) begin
             assert (~|sram_enable | run_d1 | run_d2 | (tmpl_state != TMPL_IDLE));
         end
     end

@@ -2,6 +2,7 @@
 module ppm_reg_file (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          sram_rst_n,       // template path reset, asserted and released on clk edges
 
     // Access from the register port
     input  logic          access_valid,
@@ -252,10 +253,12 @@ module ppm_reg_file (
     end
 
     // TEMPLATE ACCESS
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The request flops feed the correlator's template state machine, which
+    // drives the template SRAMs, so they take the correlator's template path
+    // reset, which asserts and releases on clk edges (LINZ-PPMRX plan, Fine correlator).
+    always_ff @(posedge clk or negedge sram_rst_n) begin
+        if (!sram_rst_n) begin
             tmpl_req   <= 1'b0;
-            tmpl_busy  <= 1'b0;
             tmpl_we    <= 1'b0;
             tmpl_sel   <= 1'b0;
             tmpl_addr  <= '0;
@@ -263,14 +266,21 @@ module ppm_reg_file (
         end else begin
             tmpl_req <= access_valid && tmpl_hit && !rx_en;
             if (access_valid && tmpl_hit && !rx_en) begin
-                tmpl_busy  <= 1'b1;
                 tmpl_we    <= access_we;
                 tmpl_sel   <= access_addr[8];
                 tmpl_addr  <= access_addr[7:0];
                 tmpl_wdata <= access_wdata;
-            end else if (tmpl_done) begin
-                tmpl_busy <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tmpl_busy <= 1'b0;
+        end else if (access_valid && tmpl_hit && !rx_en) begin
+            tmpl_busy <= 1'b1;
+        end else if (tmpl_done) begin
+            tmpl_busy <= 1'b0;
         end
     end
 

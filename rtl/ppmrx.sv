@@ -141,6 +141,7 @@ module ppmrx #(
     logic         tmpl_done;
     logic [31:0]  tmpl_rdata;
     logic         tmpl_refused;
+    logic         tmpl_rst_n;        // template path reset, from the correlator
 
     logic         search_busy;
     logic         search_done;
@@ -186,6 +187,7 @@ module ppmrx #(
     ppm_reg_file u_regs (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .sram_rst_n      (tmpl_rst_n),
         .access_valid    (access_valid),
         .access_we       (access_we),
         .access_addr     (access_addr),
@@ -522,6 +524,7 @@ module ppmrx #(
         .tmpl_done       (tmpl_done),
         .tmpl_rdata      (tmpl_rdata),
         .tmpl_refused    (tmpl_refused),
+        .sram_rst_n      (tmpl_rst_n),
         .locked          (locked),
         .lock_drop       (lock_drop),
         .lock_lost       (lock_lost),
