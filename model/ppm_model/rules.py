@@ -19,9 +19,10 @@ def first_dwell_start(request_cycle):
 # and LANE_HYP at the first dwell start of a search (Acquisition.search_hyps).
 # HDR is compared with each peak as the peak is taken, so a write during a
 # dwell applies to that dwell's later peaks. The model takes the HDR words in
-# force at the input cycle of the symbol's last data slot; the design takes
-# them a few cycles later, so a write that close to a peak may fall either way
-# (header_score with a function of the input cycle).
+# force at the input cycle of the symbol's last data slot (header_score with a
+# function of the input cycle). The design uses each write whose access edge
+# is at most 10 clk edges after the edge at which the pins take that slot, at
+# every slot width, so a write in those 10 cycles may fall either way.
 # Automatic hypotheses exist for 8 and 16 lanes only (assign_hypotheses).
 
 
