@@ -416,8 +416,8 @@ ci:
 	$(MAKE) check-constraints
 	@echo "ci: early sign-off at $$(date +%T)"
 	$(MAKE) signoff-early
-	@echo "ci: register-file and template unit benches at $$(date +%T)"
-	BUILD_DIR=$(BUILD_DIR)/unit bash tests/unit/periphery/run.sh tb_reg_port tb_template_reset
+	@echo "ci: register-file, template and reset-start unit benches at $$(date +%T)"
+	BUILD_DIR=$(BUILD_DIR)/unit bash tests/unit/periphery/run.sh tb_reg_port tb_template_reset tb_reset_start
 	@echo "ci: model and script tests at $$(date +%T)"
 	python3 -m pytest -q model/tests tests/power
 	@echo "ci: done at $$(date +%T)"

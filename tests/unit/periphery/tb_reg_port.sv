@@ -43,6 +43,18 @@ module tb_reg_port;
         .rst_n_sync  (port_clk_rst_n)
     );
 
+    // Template path reset of the request flops, from the correlator in the top
+    logic tmpl_rst_n;
+
+    ppm_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_tmpl_rst_sync (
+        .clk         (clk),
+        .rst_n_async (core_rst_n),
+        .test_mode   (1'b0),
+        .rst_n_sync  (tmpl_rst_n)
+    );
+
     // DUT
     logic         reg_req = 1'b0;
     logic         reg_we = 1'b0;
@@ -152,6 +164,7 @@ module tb_reg_port;
     ppm_reg_file u_regs (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .sram_rst_n      (tmpl_rst_n),
         .access_valid    (access_valid),
         .access_we       (access_we),
         .access_addr     (access_addr),
