@@ -16,6 +16,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source $flow_dir/parasitics.tcl
+set_via_resistance
 set block [ord::get_db_block]
 
 # EXTRACTION

@@ -22,8 +22,20 @@ proc scale_spef {input_file output_file scale} {
     close $output
 }
 
+# VIA RESISTANCE
+# The platform's wire values give each via a tenth of the technology LEF's resistance, and the
+# extraction takes its via values from there. Long routed nets then read about half the sign-off's
+# resistance, so every stage sets the LEF's values back after the platform's file.
+proc set_via_resistance {} {
+    global via_resistance
+    dict for {layer ohms} $via_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+}
+
 proc read_corner_parasitics {spef} {
     global platform_dir wire_cap_scale
+    set_via_resistance
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     dict for {corner scale} $wire_cap_scale {

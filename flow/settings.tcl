@@ -110,6 +110,7 @@ set trunk_length_margin 40.0    ;# um added to the bound, for the ways into the 
 # DETAILED ROUTING
 set data_max_slew 0.8           ;# ns, held by repair from global routing on, far inside Liberty's limits
 set wire_cap_scale {slow 1.12 fast 0.88}   ;# the sign-off's reading of the nominal extraction at each corner
+set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohms a cut, the technology LEF's
 set eco_setup_margin 0.3        ;# ns, for the routes that the ECO changes, which it times on estimates
 set droute_end_iter 64
 

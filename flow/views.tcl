@@ -25,6 +25,7 @@ if {$kind eq "spef"} {
     source $flow_dir/parasitics.tcl
     set corner [view_corner]
     read_db $layout_db
+    set_via_resistance
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $view_dir/ppmrx_$corner.nominal.spef
     scale_spef $view_dir/ppmrx_$corner.nominal.spef $view_dir/ppmrx_$corner.spef [view_cap_scale $corner]
