@@ -12,7 +12,6 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source $flow_dir/parasitics.tcl
 scale_corner_estimates $platform_dir/setRC.tcl
-set_via_resistance
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

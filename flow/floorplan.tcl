@@ -15,8 +15,6 @@ read_verilog $build_dir/synth/ppmrx.v
 link_design ppmrx
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-source $flow_dir/parasitics.tcl
-set_via_resistance
 set_dont_use $dont_use_cells
 
 # Synthesis buffers were chosen before the cells had places; the repair after placement buffers anew.

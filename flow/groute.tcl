@@ -12,7 +12,6 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source $flow_dir/parasitics.tcl
 scale_corner_estimates $platform_dir/setRC.tcl
-set_via_resistance
 set_dont_use $dont_use_cells
 group_path -name sram_read -from [get_cells *u_macro]
 group_path -name inputs -from [all_inputs -no_clocks]

@@ -25,7 +25,9 @@ proc scale_spef {input_file output_file scale} {
 # VIA RESISTANCE
 # The platform's wire values give each via a tenth of the technology LEF's resistance, and the
 # extraction takes its via values from there. Long routed nets then read about half the sign-off's
-# resistance, so every stage sets the LEF's values back after the platform's file.
+# resistance, so every extraction, and the stages that change routed wires, set the LEF's values
+# back. The stages before detailed routing keep the platform's values, which their estimates were
+# fitted to.
 proc set_via_resistance {} {
     global via_resistance
     dict for {layer ohms} $via_resistance {
