@@ -117,7 +117,7 @@ clean-place:
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_grt.odb
 droute: $(BUILD)/7_route.odb
-clock-eco: $(BUILD)/7_clock2.odb
+clock-eco: $(BUILD)/7_clock3.odb
 eco: $(BUILD)/8_eco2.odb
 route: droute
 final: $(BUILD)/final/ppmrx.def $(BUILD)/final/ppmrx.v
@@ -182,7 +182,7 @@ $(BUILD)/7_route.odb: $(BUILD)/7_route.hash
 
 $(BUILD)/7_route.def: $(BUILD)/7_route.odb
 
-# The routed tree is balanced on its own extraction, twice, because the first round's new routes
+# The routed tree is balanced on its own extraction, three times, because each round's new routes
 # move the arrivals again.
 CLOCK_ECO_INPUTS := $(SDC) flow/clock_eco.tcl flow/route_bounds.tcl $(FLOW_COMMON)
 $(BUILD)/7_clock.hash: $(BUILD)/7_route.odb FORCE
@@ -197,12 +197,18 @@ $(BUILD)/7_clock2.hash: $(BUILD)/7_clock.odb FORCE
 $(BUILD)/7_clock2.odb: $(BUILD)/7_clock2.hash
 	CLOCK_ECO_FROM=7_clock CLOCK_ECO_TO=7_clock2 $(call pnr_run,flow/clock_eco.tcl,$(BUILD)/logs/7_clock2.log)
 
+$(BUILD)/7_clock3.hash: $(BUILD)/7_clock2.odb FORCE
+	$(call input_hash,$@,$(BUILD)/7_clock2.odb $(CLOCK_ECO_INPUTS),$(THREADS))
+
+$(BUILD)/7_clock3.odb: $(BUILD)/7_clock3.hash
+	CLOCK_ECO_FROM=7_clock2 CLOCK_ECO_TO=7_clock3 $(call pnr_run,flow/clock_eco.tcl,$(BUILD)/logs/7_clock3.log)
+
 # The last violations are repaired on the routed layout, with the changed nets routed again.
-$(BUILD)/8_eco.hash: $(BUILD)/7_clock2.odb FORCE
-	$(call input_hash,$@,$(BUILD)/7_clock2.odb $(SDC) flow/eco.tcl flow/route_bounds.tcl $(FLOW_COMMON),$(THREADS))
+$(BUILD)/8_eco.hash: $(BUILD)/7_clock3.odb FORCE
+	$(call input_hash,$@,$(BUILD)/7_clock3.odb $(SDC) flow/eco.tcl flow/route_bounds.tcl $(FLOW_COMMON),$(THREADS))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
-	ECO_FROM=7_clock2 $(call pnr_run,flow/eco.tcl,$(BUILD)/logs/8_eco.log)
+	ECO_FROM=7_clock3 $(call pnr_run,flow/eco.tcl,$(BUILD)/logs/8_eco.log)
 
 $(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
 

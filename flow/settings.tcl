@@ -116,7 +116,7 @@ set droute_end_iter 64
 
 # CLOCK BALANCE ON THE ROUTED TREE
 set clock_eco_target 0.15       ;# ns, a margin under the plan's 0.2 for the routes that change
-set clock_eco_moves 60          ;# sizes changed at most
+set clock_eco_moves 150         ;# sizes changed at most in a round
 set clock_eco_window 0.02       ;# ns; a driver is sized for registers this near the earliest or latest
 set clock_eco_margin 0.05       ;# ns; and only when none of its registers is this near the other end
 set clock_eco_max_slew 0.2      ;# ns at the slow corner at every load of a sized driver, 0.125 typical (0.15 allowed)
