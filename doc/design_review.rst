@@ -458,10 +458,10 @@ The repairs of the register port across ``rst_n``, of ``RES`` during a search an
      - The acknowledge waits three cycles and judges ``regs_up`` one edge after completion, and the interface's boundaries move one edge later. The reset tree must reach every flop within one ``clk`` period, which the layout's report gives.
      - the bench's cut sweeps at the new boundaries; reset tree spread of the final layout (run record of R23)
    * - M3
-     - A reset during a template write clears the template SRAM's select, write enable, address and data asynchronously, so a word of either SRAM can be written corrupt. The replay writes only the requested word. This also holds for 2.0 and 2.1.
+     - A reset during a template write clears the template request's select, write enable, address and data asynchronously, in the correlator and in the register file's request flops that the correlator samples, so a word of either SRAM can be written corrupt. The replay writes only the requested word. This also holds for 2.0 and 2.1.
      - medium
-     - Every flop that drives a template SRAM's clock gate, enable, write enable, address or data takes a reset asserted on ``clk`` edges (``u_sram_rst_sync``), so a cut write finishes with its own address and data (plan, Fine correlator).
-     - the template reset unit bench, with the reset skewed between the template flops, seen to fail on the earlier RTL (testbench notes)
+     - Every flop that drives a template SRAM's enable, write enable, address or data, and every flop that those sample (the register file's request flops, the decision's pair and peak stages), takes a reset asserted on ``clk`` edges (``u_sram_rst_sync``), so a cut write finishes with its own address and data (plan, Fine correlator).
+     - the template reset unit bench, with the reset skewed between the register file's request flops and between the correlator's template flops, seen to fail on the earlier RTL; the random-start reset bench for the gate assertion (testbench notes)
    * - M4
      - The port's ``clk`` side takes ``reg_rst_n`` on ``clk`` edges. With ``clk`` stopped through ``reg_rst_n``, a captured write was performed when ``clk`` resumed and the next read was answered with its word.
      - medium

@@ -193,7 +193,9 @@ The correlator decides each symbol as the peak of its M data slots (lowest slot 
 - Locked: at symbol 31 of every codeword c[31] is checked; a miss counts, a match clears the count, and a miss that makes the count reach or pass the miss limit unlocks, also when ``CORR`` has lowered the limit during the run. The correlator registers lock low five edges after the last data slot of symbol 31 left the slot former, and in the cycle before it tells the metric unit that lock is being lost.
 - The correlator predicts the codeword boundary ahead of the pipeline and gives the slot former the symbol count, so the slot former tags the first slot of each codeword.
 
-The template SRAMs keep their words across ``rst_n``, so their inputs must never change between ``clk`` edges. The flops that drive the SRAMs' clock gate, enable, write enable, address and data (the template state machine and its held request, the two ``RX_EN`` delay flops and the lookup's valid, value and order, 56 flops) are reset through ``u_sram_rst_sync``, two flops of ``clk`` that take both the assertion and the release of ``rst_n`` on ``clk`` edges. A reset that cuts a template write lets the write finish with its own address and data, and the register port performs the access again after the release. The state machine can run for two edges into the reset, and its done pulse, which ``rst_n`` clears at once, is lost and not needed. ``RX_EN`` itself is cleared between edges and also opens the gate, but an SRAM is enabled only while a delay flop or the state machine holds the gate open, which an assertion in the correlator checks in every simulation that runs assertions (the unit benches, and the team's simulator). The lane SRAMs and the elastic buffer's SRAMs need no such care, because no word written before a reset is read after it: a lane evaluates only a half filled since its first dwell start, and the buffer's pointers restart empty.
+The template SRAMs keep their words across ``rst_n``, so no value that ``rst_n`` changes between ``clk`` edges may be at their inputs at a clock edge. ``u_sram_rst_sync``, two flops of ``clk`` that take both the assertion and the release of ``rst_n`` on ``clk`` edges, resets two levels of flops, 168 in all. The first drives the SRAMs' enable, write enable, address and data: the template state machine and its held request, the two ``RX_EN`` delay flops, and the lookup's valid, value and order. The second is every flop that the first samples: the register file's template request flops and the decision's pair and peak stages. A value that ``rst_n`` changes between edges E0 and E1 can be taken by the second level at E1 and by the first at E2, and the common reset clears both just after E2, before the SRAMs' next edge. A request that the first level takes at E1 or earlier was formed before the reset began, so a reset that cuts a template write lets the write finish with its own address and data, and the register port performs the access again after the release. The state machine can run for two edges into the reset, and its done pulse, which ``rst_n`` clears at once, is lost and not needed.
+
+``RX_EN`` is cleared between edges and reaches the first level directly, through the state machine and the first delay flop. The state machine reads it only with a request, and the register file raises a request only while ``RX_EN`` is clear, which no write can change before the access ends. ``RX_EN`` and the first delay flop also open the clock gate, but an SRAM is enabled only while a delay flop or the state machine holds the gate open, and a lookup only once the second delay flop is set. An assertion in the correlator checks the first of these in every cycle in which neither ``rst_n`` nor the template reset is asserted, in every simulation that runs assertions (the unit benches, and the team's simulator). The lookup's enable does not take ``RX_EN`` itself, so one lookup follows the fall of ``RX_EN``, and its word is dropped. The lane SRAMs and the elastic buffer's SRAMs need no such care, because no word written before a reset is read after it: a lane evaluates only a half filled since its first dwell start, and the buffer's pointers restart empty.
 
 From release 1.2 the correlator also marks each lock loss for the register file. A pulse flop on the free-running ``clk``, outside the correlator's clock gate, is loaded from the signal that warns the metric unit, so it is high for the first cycle with lock low. That signal is held off while the correlator clears, so lock that ends with ``RX_EN`` cleared, a restart or a reset gives no pulse, and a switch at a codeword boundary gives none because lock holds.
 
