@@ -231,7 +231,7 @@ The ``reg_clk`` side registers the request and passes it to ``clk`` as a level t
 
 The register file holds ``LOCK_LOSSES``, from release 1.2, a 16-bit counter on ``clk`` that saturates at 0xFFFF and is reset by the synchronized ``rst_n`` only. It counts the correlator's pulse at the edge after the pulse rises, so a loss reaches a read one cycle after ``STATUS[2]`` falls. A write loads the counter with the pulse rather than with 0, so a loss in the cycle of the write is counted after the clear. The count is read through a fourth registered part of the read multiplexer (16 flops), ORed with the other three in the answering cycle, so that the register part's paths stay as they were. The LINZ-PPMRX interface gives the outcome at the ports under Lock losses and Requests that meet.
 
-From release 3.0 the ``clk`` side of the port is reset by ``reg_rst_n`` alone, taken into ``clk`` through two flops for assertion and release (``u_port_clk_rst_sync``), so that its access strobe never changes between ``clk`` edges. ``rst_n`` clears the register file at any moment and leaves the port's handshake as it was. The port learns of it through ``regs_up``, a flop on the register file's reset, and a two-flop synchronizer (``regs_ready``). It starts no access while ``regs_ready`` is low, and it raises ``core_ack`` only three cycles after an access completes, once ``regs_ready`` shows that ``regs_up`` was still high one edge after the completing edge. That edge of slack covers the spread of the reset tree, which reaches its 27,743 reset pins within 1.77 ns of each other at the slow corner (the layout of run R25, from the earliest early to the latest late arrival on the flow's extraction), well inside one ``clk`` period. Every access not yet acknowledged when ``regs_ready`` falls is started again after the release, whatever state the reset left it in, so a flop of the sequencer that takes ``access_done`` as it falls cannot stop the port. The read word ``core_rdata`` has no reset. It loads as an access completes, before ``core_ack`` rises, and holds while ``core_ack`` is high, which is the qualified crossing into ``reg_clk``. The outcomes at the ports are in the LINZ-PPMRX interface, Requests that meet.
+From release 3.0 the ``clk`` side of the port is reset by ``reg_rst_n`` alone, taken into ``clk`` through two flops for assertion and release (``u_port_clk_rst_sync``), so that its access strobe never changes between ``clk`` edges. ``rst_n`` clears the register file at any moment and leaves the port's handshake as it was. The port learns of it through ``regs_up``, a flop on the register file's reset, and a two-flop synchronizer (``regs_ready``). It starts no access while ``regs_ready`` is low, and it raises ``core_ack`` only three cycles after an access completes, once ``regs_ready`` shows that ``regs_up`` was still high one edge after the completing edge. That edge of slack covers the spread of the reset tree, which reaches its 27,631 reset pins within 1.10 ns of each other at the slow corner (the layout of run R26, from the earliest early to the latest late arrival on the flow's extraction, with scan held off), well inside one ``clk`` period. Every access not yet acknowledged when ``regs_ready`` falls is started again after the release, whatever state the reset left it in, so a flop of the sequencer that takes ``access_done`` as it falls cannot stop the port. The read word ``core_rdata`` has no reset. It loads as an access completes, before ``core_ack`` rises, and holds while ``core_ack`` is high, which is the qualified crossing into ``reg_clk``. The outcomes at the ports are in the LINZ-PPMRX interface, Requests that meet.
 
 ``REVISION`` (release 2.0) is a constant of the register part. Its base field is set in the RTL, and its eight metal bits come from ``ppm_metal_tie`` wrappers in the top (Metal revision). Each bit reaches one gate of the register part's multiplexer, so the read path of the register part is that of a plain constant.
 
@@ -344,7 +344,7 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 The tree is built and balanced at its own stage on wires estimated from the placement. The SRAM rows block Metal1 to Metal4, so a net of the tree whose loads lie in different bands crosses a row in the centre channel or in a 10 um column gap, and the gaps also carry the signals between bands. Routed among the signals, such a net can be pushed round through the centre channel at several times its span, and every lane behind it then arrives late (``runs/c1_c2_clock_trunks.rst``). The routing stage therefore bounds the length of every clock net whose span, the width plus the height of the box round its pins, is more than 150 um to 1.25 times that span plus 40 um, and the router takes those nets first (``flow/groute.tcl``). A net that cannot meet its bound is still routed first and kept as short as the router can.
 
-Even with the bounds, the routed tree differs from the estimate branch by branch. The western trunks come out faster than estimated and the gated trees of the ``RES`` entries, whose 58 flops each spread over half a millimetre, slower, by up to 0.17 ns either way, so the spread on the extracted wires was 0.389 ns against 0.144 ns at the tree stage (run R23). Two rounds of sizing on the routed tree's own extraction therefore follow the detailed route (``flow/clock_eco.tcl``, stages ``7_clock`` and ``7_clock2``). A buffer or inverter of the tree is made one size stronger when all its registers are at least 0.05 ns later than the earliest and some are within 0.02 ns of the latest, and one size weaker in the mirror case. A change is kept when the spread shrinks, or holds while the driver's own end moves, every load keeps its slew under 0.2 ns at the slow corner (about 0.125 ns typical, where the sign-off allows 0.15 ns on clock pins) or no worse than before, and the SRAMs keep their lead. Sized cells are legalized, and their nets are routed again with the same bounds. The second round takes up what the first round's new routes moved. The routed repair that follows bounds every net that it routes again in the same way, because one such net once went 3.5 mm round an SRAM row (``runs/t1_t4_template_clock.rst``). On the layout of run R25 the spread is 0.172 ns at the slow corner and 0.096 ns at the fast one, against 0.208 ns without the sizing, and the lane SRAMs lead by 0.480 to 0.604 ns.
+Even with the bounds, the routed tree differs from the estimate branch by branch. The western trunks come out faster than estimated and the gated trees of the ``RES`` entries, whose 58 flops each spread over half a millimetre, slower, by up to 0.17 ns either way, so the spread on the extracted wires was 0.389 ns against 0.144 ns at the tree stage (run R23). Three rounds of sizing on the routed tree's own extraction therefore follow the detailed route (``flow/clock_eco.tcl``, stages ``7_clock``, ``7_clock2`` and ``7_clock3``), each of up to 150 changes. A buffer or inverter of the tree is made one size stronger when all its registers are at least 0.05 ns later than the earliest and some are within 0.02 ns of the latest, and one size weaker in the mirror case. A change is kept when the spread shrinks, or holds while the driver's own end moves, every load keeps its slew under 0.2 ns at the slow corner (about 0.125 ns typical, where the sign-off allows 0.15 ns on clock pins) or no worse than before, and the SRAMs keep their lead. Sized cells are legalized, and their nets are routed again with the same bounds. Each round takes up what the previous round's new routes moved. The routed repair that follows bounds every net that it routes again in the same way, because one such net once went 3.5 mm round an SRAM row (``runs/t1_t4_template_clock.rst``). Every extraction after the detailed route takes the technology LEF's via resistance, as the sign-off does (``flow/parasitics.tcl``). Read so, on the layout of run R26 the routed tree spreads 0.534 ns, the three rounds bring it to 0.187 ns, and the routed repair moves it to 0.207 ns at the slow corner and 0.173 ns at the fast one, 7 ps over this section's 0.2 ns, which ``signoff/pending`` lists; the lane SRAMs lead by 0.460 to 0.697 ns.
 
 Spare cells
 -----------

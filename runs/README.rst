@@ -656,6 +656,16 @@ Area is the cell area after placement, macros excluded. P1 to P16 did not route 
      - 0 router, 0 DRC
      - 3.04
      - not read
+   * - R26
+     - 8675e26, 3.0 with the template request reset
+     - GDS, full sign-off from a clean checkout, every own check
+     - 0.12
+     - 0
+     - 0.12
+     - 4,065
+     - 0 router, 0 DRC
+     - 3.04
+     - 149,946
 
 - P1 and P2 compare unit guides for the north and south bands (:doc:`p2_edge_regions`).
 - P3 is the first placement of the full RTL at 16 lanes, whose die missed 7 mm2 (:doc:`p3_first_rtl`).
@@ -678,7 +688,7 @@ Area is the cell area after placement, macros excluded. P1 to P16 did not route 
 - M1 to M5 are the first trials of release 2.1's metal-only ECO, which routed the changed nets whole (:doc:`m1_m5_release21_trials`). M6 routes only the new branches and M7 is its full sign-off, cut short (:doc:`m6_m7_release21_branches`). R20 is the clean-checkout build and sign-off of releases 2.0 and 2.1 at commit 3cae38f (:doc:`r20_release`); its 2.1 layout is M6's (final DEF sha256 d898bbb208ac), and its row gives 2.1.
 - Q0 to Q4 are the first base layout of release 3.0 and the routed trials of its power measures (:doc:`q0_q4_power_trials`); Q1 to Q3 ran the sign-off's power check alone and have no row. R21 and R22 are the clean-checkout builds and trial sign-offs of 3.0's base (:doc:`r21_base30`); R21 recorded 3.0's figures and R22, with the outline check that holds 1.2's frame, passed every check. Their final DEF is Q0's (sha256 8177e9570560).
 - T1 to T4 are the layouts of the template reset repair, T2 on with the balance of the routed clock tree (:doc:`t1_t4_template_clock`). R25 is the clean-checkout build and sign-off of their last state.
-- L1 to L5 are the layouts of the template request reset, L2 on with the technology LEF's via resistance in the flow's extraction (:doc:`l1_l5_template_request`). L2 and L3 were stopped in their ECO rounds and have no row; their readings are in the record. WNS and hold of L1 and L4 are the sign-off's slack check, of L5 its full run. R26 is the clean-checkout build and sign-off of L5's state.
+- L1 to L5 are the layouts of the template request reset, L2 on with the technology LEF's via resistance in the flow's extraction (:doc:`l1_l5_template_request`). L2 and L3 were stopped in their ECO rounds and have no row; their readings are in the record. WNS and hold of L1 and L4 are the sign-off's slack check, of L5 its full run. R26 is the clean-checkout build and sign-off of L5's state. X1, a fourth clock round run by hand on R26's routed database and stopped, has no row.
 - C1 to C3 are the layouts of the repaired RTL of 3.0, with the clock trunks' length bounds from C2 (:doc:`c1_c2_clock_trunks`). K0 to K5 are runs of the clock check against changed pending rows on C2's layout and have no row (:doc:`k1_k2_clock_check_rows`). R23 and R24 are the clean-checkout builds and sign-offs of 3.0 with the repairs, R24 after the fixes of the power breakdown (:doc:`r23_repairs30`); their final DEF is C3's (sha256 deeeaa9f376e).
 - W1 to W10 are trials of the base layout of release 2.0, and C1 to C7 probes of the clock tree on 1.1's databases (:doc:`w1_w10_release2_trials`). Rows are given for the trials whose sign-off decided something; slack and hold are the sign-off's but where marked, and cells are the placed count with spares, without fill.
 
@@ -688,7 +698,7 @@ CI
 --
 
 ``make ci`` runs its steps in order and stops at the first failure. On a fresh clone of commit 326a510 (3.0's base, with the power measures' proofs and the outline check that holds 1.2's frame) with an empty HOME, ``bash .ci/run`` exited 0 after 17 min 37 s, beside the sign-off runs R21 and R22; the equivalence of the routed netlist, the proved mutants and the power measures took 3 min 32 s of it. On 8ae824c, which adds R21's and R22's records, the picture, supply results and ``runs/signoff.csv``, it exited 0 after 16 min 54 s.
-On fd3ce0b (3.0 with the repairs) it failed after 33 min 32 s, beside R23, at ``make check-constraints``, which listed the first stage of the new ``reg_rst_n`` synchronizer as an unconstrained endpoint (``runs/r23_repairs30.rst``). On a17f488, with the check that allows it under the reset's bound, it exited 0 after 31 min 7 s, beside R23. On 0ca4672, with the power breakdown's fixes, it exited 0 after 39 min 46 s, beside R24. On d12a219 (the template repair and the clock balance of T3) it exited 0 after 32 min 4 s, beside T3's sign-off, and on 92574d2 after 36 min 34 s, beside R25. A run on 5fc6e4a stopped at ``7_clock2`` when the disk filled and is not counted; on bfd384a, which adds records, documents and one comment of the bench, it exited 0 after 25 min 31 s.
+On fd3ce0b (3.0 with the repairs) it failed after 33 min 32 s, beside R23, at ``make check-constraints``, which listed the first stage of the new ``reg_rst_n`` synchronizer as an unconstrained endpoint (``runs/r23_repairs30.rst``). On a17f488, with the check that allows it under the reset's bound, it exited 0 after 31 min 7 s, beside R23. On 0ca4672, with the power breakdown's fixes, it exited 0 after 39 min 46 s, beside R24. On d12a219 (the template repair and the clock balance of T3) it exited 0 after 32 min 4 s, beside T3's sign-off, and on 92574d2 after 36 min 34 s, beside R25. A run on 5fc6e4a stopped at ``7_clock2`` when the disk filled and is not counted; on bfd384a, which adds records, documents and one comment of the bench, it exited 0 after 25 min 31 s. On 1e8d831 (the flow of L5) it exited 0 after 53 min 27 s, beside the full sign-off of L5 and a first R26 that the machine's restart cut off, and built L5's final DEF; on 8675e26 after 45 min 17 s, beside R26.
  On a fresh clone of commit
 3cae38f (release 2.1) with an empty HOME, ``bash .ci/run`` exited 0 after 21 min 55 s, beside the
 release run R20; the steps of 2.1 (the ECO through the splice, its route check, spare report,

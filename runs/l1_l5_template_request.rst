@@ -96,9 +96,78 @@ sized further within the slew bound of 0.2 ns and the SRAM lead bounds, and the 
    ok       clk fast: skew 0.173 ns over 28283 registers (at most 0.2)
    ok       lane SRAM clocks, slow: -0.697 to -0.460 ns against the lane registers (within -0.7 to -0.3)
 
-The miss stays in ``signoff/pending`` at its figure. Not tried: delay cells on the early branches, a
-clock round after the ECO, or the tree stage's estimates with the LEF's vias, which L2 and L3 showed
-to cost setup before routing.
+The miss stays in ``signoff/pending`` at its figure.
+
+R26: the clean-checkout sign-off
+--------------------------------
+
+R26 is ``make signoff`` in a fresh clone of commit 8675e26 with an empty HOME and build folder, at 8
+threads. It exited 0 after 74 min 15 s, 25 min of it the flow, and built L5's final DEF (sha256
+82919f45b6bc); commit 8675e26 differs from L5's flow only in records and documents. CI on the same
+commit ran beside it. Excerpts of its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS ppmrx: 31 passed; not applicable: rebuilt, levels, faults
+   check_clocks: PASS
+   pending  clk slow: skew 0.207 ns over 28283 registers (at most 0.2); signoff/pending lists it at 0.207 ns
+   check_clocks: PASS, 1 limits missed that signoff/pending lists
+   ok       eco_groups.txt             clk            wns    0.199 tns      0.000 ends 0
+   ok       eco_hold_groups.txt        clk            wns    0.127 tns      0.000 ends 0
+   check_route: PASS
+   outline-check: PASS, the die, the core rows and every pin, supply taps included, equal release 1.2's
+   spare_report: PASS
+   VDD     124212                2                 0
+   VSS     129156                0                 0
+   PASS current density
+   rst_n      slow        0.977        0       none u_corr.tmpl_addr_q[7]$_DFFE_PN0P_/RESET_B
+   equiv: eqcheck exit 0, PASS
+   scan-sim: PASS, 16 chains of 93 to 1886 flops shift exactly their length (build/ppmrx/final/ppmrx.v, sha256 43cbf18d)
+   xprop-sim: PASS, 2288 clk edges and 306 reg_clk edges, no unknown control output (RTL sha256 6bead217)
+   supply-report: VDD drop 11.43 mV at the peak, 1.190% at 1.25 times (at most 2%)
+   supply-report: VSS drop 9.65 mV at the peak, 1.005% at 1.25 times (at most 2%)
+   power-breakdown: PASS, this run: power_mw 380.830, units 380.818, classes 380.830, clock tree 5382 cells (56.742 mW)
+
+``record`` compared all 20 recorded figures with those that L5's full sign-off wrote with ``--record``.
+Setup is +0.121, +1.333 and +1.909 ns in ``func`` mode at the slow, typical and fast corners, and
++0.979, +3.169 and +4.376 ns in ``shift`` mode, where the slow end is ``rst_n`` through the test-mode
+bypass into the reset of ``u_corr.tmpl_addr_q[7]``, as the bypass report shows. Hold is +0.333,
++0.212 and +0.125 ns. The sign-off's own clock figures are a skew of 0.206 ns, a port skew of
+0.088 ns and a clock-pin slew of 126 ps. Power is 380.83 mW (SRAMs 120.90 mW, clock 56.74 mW), and the
+drop at 1.25 times is 1.190% on VDD and 1.005% on VSS. The current check's worst VDD Metal1 rail is at
+79.7% of the share; judged on the rail's cross-section no tab joint is over (worst 82.5%,
+``u_regs.coef_q[37]``), and two are over on their tab's width (worst 129.2%, ``u_regs._4914_``),
+which is the ``tool:`` row's case. Coverage is 99.42% of lines and 98.79% of branches, and the mutant
+draw caught 26 of 30 and 17 of 20, with the survivors of L5: 11, 20, 28 and 31 over all modules, 93, 99
+and 103 in control. The spare report found all 15 islands in place, none used, metal field 0x00.
+
+The reset tree of ``rst_n`` reaches its 27,631 pins within 1.10 ns at the slow corner, from the
+earliest early to the latest late arrival from ``u_rst_sync.stage2`` with scan held off, on the flow's
+last extraction (a scratch timing session on R26's ``8_eco2``). R25's layout counted 27,743, which is
+112 more, the number of flops that this part moved to the template path reset.
+
+X1: a clock round after the ECO
+-------------------------------
+
+X1 ran ``flow/clock_eco.tcl``, unchanged, once more on R26's ``8_eco2`` database (the layout of L5),
+by hand at 8 threads, to see whether a round after the ECO takes back what the ECO moved. It read the
+spread at 0.207 ns (2.390 to 2.597 ns), and after 117 of its 150 sizes at 0.204 ns, no longer
+shrinking; it was stopped before routing and not kept. Each end is held by many leaves: the 80 latest
+registers hang on seven leaf buffers under lane 3's gated tree of ``u_eval.u_first_gate`` and four of
+``__4164``, the 80 earliest on ten leaves of lane 11's gated tree ``__4166`` and one other. Sizing
+one leaf at a time moves an end only once all of them have moved.
+
+Where the ECO moves the spread was read register by register, on the extractions of ``7_clock3`` and
+``8_eco2`` (scratch timing sessions, slow corner): the median register moved +0.005 ns, and 1% of
+them +0.059 ns or more (up to +0.081 ns, on leaves of the register port, away from either end). The
+40 latest registers moved +0.025 to +0.028 ns. Traced stage by stage for one of lane 3's, all of it
+lies on the trunk from ``clkbuf_4_5_0_clk`` to ``clkbuf_5_7__f_clk`` and the net below it, whose
+wires read 16 ps and 10 ps slower, while no cell on that path changed; of all clock buffers the ECO
+moved one (``clkbuf_leaf_17__4166_``, by 1.9 um). The ECO adds 3,500 hold buffers and routes 2,208
+signal nets again, so the trunks' neighbours change.
+
+Not tried: delay cells on the early branches, sizing that moves a whole gated tree at its root, or
+the tree stage's estimates with the LEF's vias, which L2 and L3 showed to cost setup before routing.
 
 Run times at 8 threads: L1 13 min, L4 13.5 min, L5 29.6 min (each clock round of 150 sizes about
-8 min).
+8 min); in R26 the flow took 25 min.

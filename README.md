@@ -18,28 +18,29 @@ This part finishes the template SRAM repair and makes the flow read routed wires
 - The flow's extraction took a tenth of the technology LEF's via resistance from the platform's wire values, so long routed nets read half the sign-off's resistance. Every extraction, and the stages that route wires again, now take the LEF's values (`flow/parasitics.tcl`), and the flow's last reading came within 6 ps of the sign-off's on layout L4. Read that way, the routed clock tree spreads 0.534 ns; three rounds of driver sizing bring the final layout to 0.207 ns, 7 ps over the plan's 0.2 ns, which `signoff/pending` lists (`runs/l1_l5_template_request.rst`).
 - The model readings give the largest delay with which the design uses an `HDR` write: 10 input cycles after the pins take a symbol's last data slot, at every slot width (`model/README.rst`).
 
-**State: signed off as a trial by the full sign-off of layout L5 with `--record` (SIGNOFF PASS, 30 checks, run `so42_rec` on commit 1e8d831's flow) and by run R26, `make signoff` in a fresh clone of e8638b9 (R26 in progress at this commit).** CI passed on 1e8d831 in 53 min 27 s, beside the record run and R26, and built the same final DEF. `--release` is for the part that releases 3.0. Figures are L5's, which R26 rebuilt (final DEF sha256 82919f45b6bc), unless a row names another run.
+**State: signed off as a trial by run R26 on commit 8675e26** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/l1_l5_template_request.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that the full sign-off of layout L5 wrote with `--record`, every check of our own passed, the clock check with the one row that `signoff/pending` lists, and the supply report and the power breakdown passed (exit 0 in 74 min 15 s). R26 built L5's final DEF (sha256 82919f45b6bc). CI passed on 1e8d831 in 53 min 27 s and on 8675e26 in 45 min 17 s, beside R26; later commits change only documents and records. `--release` is for the part that releases 3.0. Figures are R26's unless a row names another run.
 
-| Target | Required | 3.0 (L5, R26) | 3.0 before this part (R25) | State |
+| Target | Required | 3.0 (R26) | 3.0 before this part (R25) | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `record` | met |
+| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 31 checks with `record` | SIGNOFF PASS, 31 checks with `record` | met |
 | Setup, func | 0 at 6.666 ns | +0.121 slow (an input path; +0.199 on register paths by the flow), +1.333 typical, +1.909 fast | +0.010, +1.656, +2.160 | met |
-| Setup, shift | 0 at 40 ns | +2.464, +4.194, +5.153 | +0.410, +2.844, +4.169 | met |
+| Setup, shift | 0 at 40 ns | +0.979 slow (`rst_n` through the test-mode bypass to the template address flops), +3.169 typical, +4.376 fast | +0.410, +2.844, +4.169 | met |
 | Hold, both modes | 0 | +0.333 slow, +0.212 typical, +0.125 fast | +0.377, +0.207, +0.114 | met |
-| Cells | within 230,000 | 107,380 by the sign-off's count without buffers and ties; 113,941 synthesized | 114,007 synthesized | met |
+| Cells | within 230,000 | 107,383 by the sign-off's count without buffers and ties; 113,941 synthesized; 149,946 placed | 114,007 synthesized | met |
 | Template words over `rst_n` | only the written word may change | unit bench: 320 reset points, 1 ns skew between the register file's request flops and between the correlator's flops, all four words kept (fails on the RTL before this part, 0x400 read 0) | a reset that met a template request could write 0 at address 0 (defect) | met |
 | Assertions over a reset from a random start | no assertion fails | 2,000 random starts of the top, none fails (12 fail on the RTL before this part) | the SRAM gate assertion failed during such a reset (defect) | met |
 | Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns; clock-pin slew 150 ps typical | clk spread 0.207 ns slow, 0.173 fast, read with the LEF's via resistance; lane SRAMs 0.460 to 0.697 ns ahead; slew 126 ps | 0.172 ns with the platform's via values (0.268 ns on L1 with the LEF's) | spread pending at 0.207 ns |
-| Power | | 380.83 mW at the workload's peak, typical corner | 377.89 mW | |
-| Static IR drop | 2% per rail at 1.25 x peak | VDD 0.952%, VSS 0.804% at the peak (sign-off) | VDD 0.90% at the peak | met |
+| Power | | 380.83 mW at the workload's peak, typical corner (SRAMs 120.90, clock 56.74) | 377.89 mW | |
+| Static IR drop | 2% per rail at 1.25 x peak | VDD 1.190%, VSS 1.005% at 1.25 x (`make supply-report`); VDD 0.952% at the peak (sign-off) | VDD 1.127%, VSS 1.017% at 1.25 x | met |
 | Coverage, mutants | 90%; 85% and 70% | 99.42 / 98.79%; 26 of 30 and 17 of 20 | 99.42 / 98.78%; 26 of 30 and 17 of 20 | met |
 | DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
 
 Open for this part:
 
-- The final clk spread is 0.207 ns at the slow corner against the plan's 0.2 ns (`signoff/pending`). The sizing rounds stop gaining where the extreme registers' drivers reach the slew and SRAM lead bounds, and the ECO after them moves the spread by 0.02 ns. Delay cells on the early branches and a clock round after the ECO were not tried.
+- The final clk spread is 0.207 ns at the slow corner against the plan's 0.2 ns (`signoff/pending`). The sizing rounds stop gaining where the extreme registers' drivers reach the slew and SRAM lead bounds, and the ECO after them moves the spread by 0.02 ns, on trunk wires whose neighbours it changes. A fourth round on the final layout (run X1) stalled at 0.204 ns, since each end is held by seven to ten leaf buffers that one size at a time cannot move together; it was not kept. Delay cells on the early branches and sizing a gated tree at its root were not tried.
 - Every earlier clock figure in this README was read with the platform's via values, a tenth of the LEF's, and is optimistic: R25's layout, built the same way as L1, would read about 0.27 ns.
-- The flow takes 30 min at 8 threads, from 13, because each clock round now sizes up to 150 drivers.
+- The flow takes 25 to 30 min at 8 threads, from 13, because each clock round now sizes up to 150 drivers.
+- The sign-off's current files still give rail current to pin tabs (`tool:` row, tried again on R26's layout, where two joints are over on their tab's width and none on the rail); `make current-density` stands in.
 - The template bench uses the kit's zero-delay SRAM model, in which a read changes no word, so no test shows a fault of the lookup path, whose pair and peak stages moved to the template path reset by reasoning alone; no flop has a setup window in it. The random-start bench runs the design idle, with the three resets together, and only 6 of 1,000 seeds hit the start state that fails on the earlier RTL (`tb/README.rst`).
 - One lookup follows a fall of `RX_EN`, whose word the correlator drops; it costs one SRAM read.
 - The items open for 3.0 below stand, but the setup margin and the flow's gap to the sign-off, which this part closes.
@@ -78,7 +79,7 @@ This part repairs the template SRAM writes that `rst_n` could cut, and brings th
 | 1.2 | 02dcae4 | `make signoff` at that commit: 1.1, then the ECO stage now kept in `eco/release_1v2` | signed off (R18) |
 | 2.0 | 7b965e3 | `make signoff` at that commit | signed off (R19, again in R20) |
 | 2.1 | 3cae38f | `make signoff` at that commit: 2.0, then the metal-only ECO now kept in `eco/release_2v1` | signed off (R20) |
-| 3.0 | this tree | `make signoff`: the flow from RTL with the spare stage and the clock balance, the sign-off, every own check, the supply report and the power breakdown | trial: see R25; not released |
+| 3.0 | this tree | `make signoff`: the flow from RTL with the spare stage and the clock balance, the sign-off, every own check, the supply report and the power breakdown | trial: see R26; not released |
 
 Open for 3.0:
 
@@ -273,18 +274,18 @@ Our own checks, each seen to fail on a bad input:
 
 | Command | Checks | Last result |
 |---|---|---|
-| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R25) |
-| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction; a pending row excuses a miss up to its figure and fails once its item is met | passes: every limit met on the tree stage and on the final layout, clk spread 0.172 ns slow, no row pending (R25); failed on T2's layout with the row of 0.389 ns kept, as a met item |
-| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R25) |
-| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R25) |
-| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VDD Metal1 rail 74.3% of the share, no tab joint over (R25) |
-| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R25 |
-| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 377.894 mW, units 377.884, classes 377.894, clock tree 5,067 cells and 54.29 mW (R25) |
-| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.408 ns (`reg_rst_n` to the port's `clk` side, slow) (R25) |
-| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R25) |
-| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R25) |
-| `make equiv` | the final netlist equals the RTL with scan held off | passes (R25) |
-| `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in the flow's mode and both sign-off modes; a synchronizer's first stage that only a reset port reaches is allowed when the reset's `set_max_delay` times it | passes (CI on 92574d2; failed in CI on fd3ce0b on that endpoint, and fails on an SDC without the reset's bound) |
+| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R26) |
+| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction; a pending row excuses a miss up to its figure and fails once its item is met | passes with the one row that `signoff/pending` lists: clk spread 0.207 ns slow on the final layout, every other limit met on the tree stage and the final layout (R26); failed on T2's layout with the row of 0.389 ns kept, as a met item |
+| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R26) |
+| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R26) |
+| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VDD Metal1 rail 79.7% of the share; tab joints on the rail's cross-section at most 82.5%, two over on their tab's width (129.2%, `u_regs._4914_`) (R26) |
+| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R26 |
+| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 380.830 mW, units 380.818, classes 380.830, clock tree 5,382 cells and 56.74 mW (R26) |
+| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.977 ns (`rst_n` to the template address flops, slow) (R26) |
+| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R26) |
+| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R26) |
+| `make equiv` | the final netlist equals the RTL with scan held off | passes (R26) |
+| `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in the flow's mode and both sign-off modes; a synchronizer's first stage that only a reset port reaches is allowed when the reset's `set_max_delay` times it | passes (CI on 8675e26; failed in CI on fd3ce0b on that endpoint, and fails on an SDC without the reset's bound) |
 | `make views-check` | the hand-off views read back against the final layout and flat timing | not run on 3.0; passed on 2.1's views (R20) |
 | `make pins-check` | the LEF view against 1.2's hand-off LEF | not run on 3.0; passed on 2.1's views (R20) |
 | `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | 31 and 101 proved in CI; 10, 20, 28, 93 and 97 gave no answer in 900 s each |
@@ -319,10 +320,17 @@ Releases 1.1 to 2.1 build from their commits in a clone of their own: `git check
 
 ## Closed and open
 
+Closed in release 3.0, template request reset (figures from R26):
+
+- a reset that meets a template request changes no template word but the one that the write addresses: the register file's template request flops and the decision's pair and peak stages are on the template path reset with the flops that drive the SRAMs; the unit bench skews the reset inside the register file and inside the correlator, runs in CI and fails on the earlier RTL
+- the SRAM gate assertion judged only while neither `rst_n` nor the template path reset is asserted; the random-start reset bench runs in CI and fails on the earlier RTL
+- the flow's extraction after detailed routing with the technology LEF's via resistance, as the sign-off's: the two read setup within 6 ps on layout L4, and the setup margin at the slow corner is +0.121 ns (0.010 ns in R25)
+- the model readings' delay for `HDR` writes: 10 input cycles after the pins take a symbol's last data slot, at every slot width
+
 Closed in release 3.0, template reset and clock balance (figures from T4):
 
 - the template SRAMs' inputs change only at `clk` edges across `rst_n`, so a cut template write changes no other word; the unit bench that shows it runs in CI and fails on the earlier correlator; the interface states the outcome and no longer asks firmware to write the templates again
-- the clock spread of the final layout within the plan's 0.2 ns (0.172 ns slow, 0.096 fast), by two rounds of sizing on the routed tree's extraction; the pending row is gone
+- the clock spread of the final layout within the plan's 0.2 ns (0.172 ns slow, 0.096 fast), by two rounds of sizing on the routed tree's extraction, as read with the platform's via values; read with the LEF's, as from the template request reset on, the final layout spreads 0.207 ns and the row is pending again
 - the routed repair's rerouted nets bounded in length, as the clock trunks are
 - the model's reading of `HDR`, now compared with each peak as it is taken
 
