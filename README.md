@@ -18,7 +18,7 @@ This part finishes the template SRAM repair and makes the flow read routed wires
 - The flow's extraction took a tenth of the technology LEF's via resistance from the platform's wire values, so long routed nets read half the sign-off's resistance. Every extraction, and the stages that route wires again, now take the LEF's values (`flow/parasitics.tcl`), and the flow's last reading came within 6 ps of the sign-off's on layout L4. Read that way, the routed clock tree spreads 0.534 ns; three rounds of driver sizing bring the final layout to 0.207 ns, 7 ps over the plan's 0.2 ns, which `signoff/pending` lists (`runs/l1_l5_template_request.rst`).
 - The model readings give the largest delay with which the design uses an `HDR` write: 10 input cycles after the pins take a symbol's last data slot, at every slot width (`model/README.rst`).
 
-**State: signed off as a trial by run R26 on commit 8675e26** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/l1_l5_template_request.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that the full sign-off of layout L5 wrote with `--record`, every check of our own passed, the clock check with the one row that `signoff/pending` lists, and the supply report and the power breakdown passed (exit 0 in 74 min 15 s). R26 built L5's final DEF (sha256 82919f45b6bc). CI passed on 1e8d831 in 53 min 27 s and on 8675e26 in 45 min 17 s, beside R26; later commits change only documents and records. `--release` is for the part that releases 3.0. Figures are R26's unless a row names another run.
+**State: signed off as a trial by run R26 on commit 8675e26** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/l1_l5_template_request.rst`): SIGNOFF PASS, 31 checks with `record` against the figures that the full sign-off of layout L5 wrote with `--record`, every check of our own passed, the clock check with the one row that `signoff/pending` lists, and the supply report and the power breakdown passed (exit 0 in 74 min 15 s). R26 built L5's final DEF (sha256 82919f45b6bc). CI passed on 1e8d831 in 53 min 27 s, on 8675e26 in 45 min 17 s, beside R26, and on 716efaa, which adds R26's records and documents, in 38 min 48 s; later commits change only records. `--release` is for the part that releases 3.0. Figures are R26's unless a row names another run.
 
 | Target | Required | 3.0 (R26) | 3.0 before this part (R25) | State |
 |---|---|---|---|---|
