@@ -86,8 +86,11 @@ Supply
 ------
 
 The block takes one supply, VDD and VSS at 1.2 V, at ten tap pins of 20 x 20 um on TopMetal2. Each
-tap lies on a tap strap of the block's own grid along the north or south edge. The VSS straps lie
-24 um further in than the VDD straps. A second VSS strap of 18 um runs above the south pair, and
+tap lies on a tap strap of the block's own grid along the north or south edge, on a patch of its net
+of the pin's size. The VSS straps lie 24 um further in than the VDD straps. The straps are 19 um
+wide and 5 um apart, as the kit's rule TM2.bR asks beside a wide line over a long run, so each pin
+reaches 0.5 um past its strap on either side, and the two pins of a pair face each other 4 um apart
+over their 20 um, as in release 1.2. A second VSS strap of 18 um runs above the south pair, and
 a second VDD strap of 28 um above the first regular VDD strap, from release 1.1 on.
 
 .. list-table::
@@ -100,19 +103,19 @@ a second VDD strap of 28 um above the first regular VDD strap, from release 1.1 
    * - VDD, north
      - 1956.94
      - 36.08 to 3146.08
-     - 20
+     - 19
    * - VSS, north
      - 1932.94
      - 86.08 to 3196.08
-     - 20
+     - 19
    * - VDD, south
      - 11.34
      - 36.08 to 3146.08
-     - 20
+     - 19
    * - VSS, south
      - 35.34
      - 86.08 to 3196.08
-     - 20
+     - 19
    * - VSS, south, second strap
      - 60.34
      - 86.08 to 3196.08

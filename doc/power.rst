@@ -35,8 +35,12 @@ The grid is built by ``flow/pdn.tcl`` from the power-grid settings of ``flow/set
      - 10
      - 100
    * - TopMetal2
-     - one VDD and one VSS tap strap along the north edge and one of each along the south edge, 4 um apart
-     - 20
+     - one VDD and one VSS tap strap along the north edge and one of each along the south edge, 5 um apart
+     - 19
+     -
+   * - TopMetal2
+     - a patch under each tap pin, of the pin's size, joining it to its tap strap
+     - 20 x 20
      -
    * - TopMetal2
      - a second VSS strap above the south pair
@@ -47,11 +51,17 @@ The TopMetal1 straps reach the rails through stacked vias at every crossing, and
 straps, tap straps included, reach the TopMetal1 straps. The regular TopMetal2 straps stop short of
 the north tap pair.
 
-The south pair covers the core up to 34 um above its edge, and the first regular TopMetal2 strap
+The tap pins are those of release 1.2's outline: 20 um across, and 4 um apart in a pair. The kit's
+rule TM2.bR asks 5 um beside a TopMetal2 line over 5 um wide along a run of more than 50 um, so the
+two straps of a pair, drawn as one set, are 5 um apart and 19 um wide, each centred on its pins
+(``tap_pin_width``, ``tap_pin_spacing`` and ``tap_strap_spacing``). Each pin lies on a patch of its
+net of the pin's size, which reaches 0.5 um past its strap on either side. The two patches of a pair
+face each other 4 um apart over the pin's 20 um only, which rule TM2.b (2 um) allows.
+
+The south pair's pins reach 34 um above the core's edge, and the first regular TopMetal2 strap
 starts 64 um above it. The second VSS strap fills the 30 um between them but for 6 um on each side
 (``edge_strap_gap``), which leaves 18 um. It cannot come closer, because the grid generator leaves
-out a long wide TopMetal2 strap within 5 um of another. The pair's own 4 um gap stands only because
-the pair is drawn as one set. Two taps feed the whole south edge, and the drop along its VSS tap
+out a long wide TopMetal2 strap within 5 um of another. Two taps feed the whole south edge, and the drop along its VSS tap
 strap drives part of their current through the Metal1 rails of the bottom rows, which are joined to
 every TopMetal1 strap that they cross. The second strap carries part of that current along the edge
 and so lowers the drop. The VDD tap strap lies on the core edge, with no room for a second strap.
@@ -724,7 +734,7 @@ current balance at those nodes cannot be checked from the files. R5's rows were 
 
 The taps are far from the limit. The busiest tap strap would carry its current at 1.25 times on
 4.8 um of TopMetal2, and its TopVia2 array on 4 cuts. A wider tap strap would not help the Metal1
-rows, so we propose no change to ``tap_strap_width`` (20 um) or ``tap_strap_spacing`` (4 um). If the
+rows, so we proposed no change to the tap straps, then 20 um wide and 4 um apart. If the
 rail currents prove real, the lever is the feed of the rails (``top1_strap_pitch``), not the taps.
 
 The check was seen to fail on a bad input. On T1's currents with the TopMetal2 limit lowered from 16

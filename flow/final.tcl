@@ -11,7 +11,7 @@ read_db $build_dir/8_eco2.odb
 # bottom rows' Metal1 rails, as the second VSS strap does for VSS. It lies on TopMetal2 above every
 # signal layer, so it is added after routing and leaves the routed layout as it is. Built with the rest
 # of the grid, it moved five cells in the clock tree's repair and cost 6 ps of setup (trial G3).
-set tap_pair [expr {2 * $tap_strap_width + $tap_strap_spacing}]
+set tap_pair [expr {2 * $tap_pin_width + $tap_pin_spacing}]
 set edge_zone [expr {$tap_pair + $top2_strap_pitch / 4}]
 set vdd_low [expr {$edge_zone + $top2_strap_width / 2 + $edge_strap_gap}]
 set vdd_high [expr {$edge_zone + $top2_strap_pitch / 2 - $top2_strap_width / 2 - $edge_strap_gap}]

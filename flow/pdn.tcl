@@ -20,10 +20,16 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
-set tap_pair [expr {2 * $tap_strap_width + $tap_strap_spacing}]
+# A tap pair is two pins, VDD and VSS, across the two wide TopMetal2 straps along its edge. The pins
+# are those of release 1.2's outline, 20 um across and 4 um apart. The kit wants 5 um beside a
+# TopMetal2 line over 5 um wide along a run over 50 um (rule TM2.bR), so each strap is centred on its
+# pins and is 1 um narrower than they are, and a patch of the pin's size joins each pin to its strap.
+# Two patches face each other 4 um apart over the pin's 20 um only.
+set tap_pair [expr {2 * $tap_pin_width + $tap_pin_spacing}]
+set tap_strap_width [expr {$tap_pin_width + $tap_pin_spacing - $tap_strap_spacing}]
 set edge_zone [expr {$tap_pair + $top2_strap_pitch / 4}]
-# Regular TopMetal2 sets stop short of the north tap pair, whose lower strap is centred at core_height - tap_pair.
-set top2_limit [expr {$core_height - $tap_pair - $tap_strap_width / 2 - $top2_strap_width / 2 - $tap_strap_spacing}]
+# Regular TopMetal2 sets stop short of the north tap pair, whose lower pins are centred at core_height - tap_pair.
+set top2_limit [expr {$core_height - $tap_pair - $tap_pin_width / 2 - $top2_strap_width / 2 - $tap_pin_spacing}]
 set top2_count [expr {int(floor(($top2_limit - $edge_zone - $top2_strap_pitch / 2) / $top2_strap_pitch)) + 1}]
 
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
@@ -63,14 +69,15 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top1_strap_width -pitch 
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top2_strap_width -pitch $top2_strap_pitch \
     -offset $edge_zone -number_of_straps $top2_count
 
-# Wide TopMetal2 pairs along the north and south edges carry the taps' current into the TopMetal1 straps.
+# Wide TopMetal2 pairs along the north and south edges carry the taps' current into the TopMetal1
+# straps. The straps of a pair are one set, centred where the pins of release 1.2 are.
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tap_strap_width -spacing $tap_strap_spacing \
     -pitch [expr {2 * $tap_pair}] -offset 0 -number_of_straps 1 -starts_with POWER
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tap_strap_width -spacing $tap_strap_spacing \
     -pitch [expr {2 * $tap_pair}] -offset [expr {$core_height - $tap_pair}] -number_of_straps 1 -starts_with GROUND
 # A second VSS strap above the south pair lowers the drop along the edge, which drives tap current
 # sideways through the bottom rows' Metal1 rails. The grid generator drops it within 5 um of another strap.
-set second_low [expr {$tap_pair - $tap_strap_width / 2 + $edge_strap_gap}]
+set second_low [expr {$tap_pair - $tap_pin_width / 2 + $edge_strap_gap}]
 set second_high [expr {$edge_zone - $top2_strap_width / 2 - $edge_strap_gap}]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width [expr {$second_high - $second_low}] \
     -pitch [expr {2 * $tap_pair}] -offset [expr {($second_low + $second_high) / 2}] -number_of_straps 1 -nets VSS
@@ -110,8 +117,12 @@ proc edge_strap {net_name side} {
 }
 
 proc add_tap {net_name x side} {
-    global block dbu top2 tap_length
+    global block dbu top2 tap_length tap_pin_width
     lassign [edge_strap $net_name $side] y_low y_high
+    # The pin is centred on its strap and is wider than it.
+    set centre_y [expr {($y_low + $y_high) / 2}]
+    set y_low [expr {$centre_y - round($tap_pin_width / 2 * $dbu)}]
+    set y_high [expr {$centre_y + round($tap_pin_width / 2 * $dbu)}]
     set net [$block findNet $net_name]
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
@@ -126,6 +137,9 @@ proc add_tap {net_name x side} {
     set centre [expr {round($x * $dbu / 10.0) * 10}]
     odb::dbBox_create $pin $top2 [expr {$centre - $half}] $y_low [expr {$centre + $half}] $y_high
     $pin setPlacementStatus FIRM
+    # The patch under the pin: the net's metal over the whole pin.
+    set patch [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $patch $top2 [expr {$centre - $half}] $y_low [expr {$centre + $half}] $y_high STRIPE
 }
 
 set core_x0 [expr {[$core xMin] / double($dbu)}]

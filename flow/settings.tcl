@@ -56,8 +56,9 @@ set top1_strap_pitch 100.0
 set top1_edge_clearance 3.0     ;# least gap from a TopMetal1 strap to a macro's side edge
 set top2_strap_width 10.0
 set top2_strap_pitch 100.0
-set tap_strap_width 20.0        ;# the TopMetal2 pairs along the north and south edges that hold the taps
-set tap_strap_spacing 4.0
+set tap_pin_width 20.0          ;# each tap's pin across its edge strap, as the outline of release 1.2 has it
+set tap_pin_spacing 4.0         ;# between the VDD and VSS pins of a tap pair, as that outline has it
+set tap_strap_spacing 5.0       ;# between the VDD and VSS edge straps of a pair (kit rule TM2.bR)
 set tap_length 20.0             ;# each tap's pin, along its strap
 set edge_strap_gap 6.0          ;# beside the second south VSS strap
 set tap_points_north {0.25 0.50 0.75}
