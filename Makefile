@@ -3,6 +3,8 @@ BUILD ?= build/$(DESIGN)
 THREADS := 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/ppmrx_func.sdc
+# KLayout's Python: the machine names it in PYTHON_EXE, and python3 has the klayout module too.
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
@@ -344,6 +346,18 @@ current-density:
 	    --lef $(DENSITY_LEF_DIR)/sg13g2_tech.lef $(addprefix --cell-lef ,$(DENSITY_CELL_LEFS)) \
 	    --top 10 --joints $(DENSITY_JOINTS)
 
+# SPACE BESIDE WIDE LINES
+# The kit's rule TM2.bR: 5 um beside a TopMetal2 line over 5 um wide along a run of over 50 um. The
+# kit's deck, as installed, reports no marker of it on a layout that breaks it, and the sign-off's drc
+# passed such a layout, so scripts/check_wide_space.py checks it on the final GDS. WIDE_SPACE_GDS names
+# another GDS to show the check failing.
+WIDE_SPACE_GDS ?= $(BUILD)/final/ppmrx.gds
+.PHONY: wide-space
+wide-space:
+	$(call placed_layout,$(WIDE_SPACE_GDS))
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/check_wide_space.py --gds $(WIDE_SPACE_GDS) --top $(DESIGN) --report $(BUILD)/reports/wide_space.txt
+
 # RESET BYPASS SLACK
 # Each reset port's worst ends in shift mode, where test_mode takes the resets past their
 # synchronizers, read from the sign-off's layout and parasitics one corner a session.
@@ -367,7 +381,7 @@ bypass-report:
 # on the layout. A trial runs without the release bars, and the release run sets SIGNOFF_BARS to
 # --release. It runs outside CI, and every check runs even after one fails, so that one run shows
 # them all. The supply results in doc/ are written last.
-SIGNOFF_CHECKS := check-clocks check-route outline-check spare-report current-density bypass-report equiv scan-sim xprop-sim
+SIGNOFF_CHECKS := check-clocks check-route outline-check spare-report wide-space current-density bypass-report equiv scan-sim xprop-sim
 SIGNOFF_BARS ?=
 .PHONY: signoff
 signoff:
@@ -409,6 +423,9 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) outline-check
 	$(MAKE) spare-report
+	@echo "ci: GDS and the space beside wide lines at $$(date +%T)"
+	$(MAKE) gds
+	$(MAKE) wide-space
 	@echo "ci: equivalence of the routed netlist, the proved mutants and the power measures at $$(date +%T)"
 	$(MAKE) equiv
 	$(MAKE) mutant-equiv
