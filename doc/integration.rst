@@ -485,9 +485,9 @@ Known misses
   extraction, over the plan's 0.2 ns, and ``u_lane[10]``'s SRAM is clocked 0.259 ns ahead of the lane
   registers, under the plan's 0.3 ns. The sign-off's clocks check passes, with a skew of 0.315 ns and a
   slew of 66 ps, and its setup and hold checks pass at every corner. Release 3.0's final layout
-  leads the lane SRAMs by 0.460 ns or more and spreads ``clk`` over 0.207 ns at the slow corner,
-  read with the technology LEF's via resistance as the sign-off reads it, 7 ps over the plan's
-  0.2 ns (``signoff/pending``; run R26). Those figures of 2.0 and 2.1 were read with a tenth of
+  leads the lane SRAMs by 0.475 ns or more and spreads ``clk`` over 0.185 ns at the slow corner,
+  read with the technology LEF's via resistance as the sign-off reads it, within the plan's 0.2 ns
+  (run R27). Those figures of 2.0 and 2.1 were read with a tenth of
   that via resistance and are optimistic in the same way.
 - Release 2.1 is the first metal-only change on 2.0 (plan, Sticky lock-lost bit). It changes the
   masks of Metal1, Via1, Metal2, Via2 and Metal3 and leaves every base layer, Via3 and every layer

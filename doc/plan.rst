@@ -344,7 +344,7 @@ Skew is the spread of the clock arrival over the registers of one clock at one c
 
 The tree is built and balanced at its own stage on wires estimated from the placement. The SRAM rows block Metal1 to Metal4, so a net of the tree whose loads lie in different bands crosses a row in the centre channel or in a 10 um column gap, and the gaps also carry the signals between bands. Routed among the signals, such a net can be pushed round through the centre channel at several times its span, and every lane behind it then arrives late (``runs/c1_c2_clock_trunks.rst``). The routing stage therefore bounds the length of every clock net whose span, the width plus the height of the box round its pins, is more than 150 um to 1.25 times that span plus 40 um, and the router takes those nets first (``flow/groute.tcl``). A net that cannot meet its bound is still routed first and kept as short as the router can.
 
-Even with the bounds, the routed tree differs from the estimate branch by branch. The western trunks come out faster than estimated and the gated trees of the ``RES`` entries, whose 58 flops each spread over half a millimetre, slower, by up to 0.17 ns either way, so the spread on the extracted wires was 0.389 ns against 0.144 ns at the tree stage (run R23). Three rounds of sizing on the routed tree's own extraction therefore follow the detailed route (``flow/clock_eco.tcl``, stages ``7_clock``, ``7_clock2`` and ``7_clock3``), each of up to 150 changes. A buffer or inverter of the tree is made one size stronger when all its registers are at least 0.05 ns later than the earliest and some are within 0.02 ns of the latest, and one size weaker in the mirror case. A change is kept when the spread shrinks, or holds while the driver's own end moves, every load keeps its slew under 0.2 ns at the slow corner (about 0.125 ns typical, where the sign-off allows 0.15 ns on clock pins) or no worse than before, and the SRAMs keep their lead. Sized cells are legalized, and their nets are routed again with the same bounds. Each round takes up what the previous round's new routes moved. The routed repair that follows bounds every net that it routes again in the same way, because one such net once went 3.5 mm round an SRAM row (``runs/t1_t4_template_clock.rst``). Every extraction after the detailed route takes the technology LEF's via resistance, as the sign-off does (``flow/parasitics.tcl``). Read so, on the layout of run R26 the routed tree spreads 0.534 ns, the three rounds bring it to 0.187 ns, and the routed repair moves it to 0.207 ns at the slow corner and 0.173 ns at the fast one, 7 ps over this section's 0.2 ns, which ``signoff/pending`` lists; the lane SRAMs lead by 0.460 to 0.697 ns.
+Even with the bounds, the routed tree differs from the estimate branch by branch. The western trunks come out faster than estimated and the gated trees of the ``RES`` entries, whose 58 flops each spread over half a millimetre, slower, by up to 0.17 ns either way, so the spread on the extracted wires was 0.389 ns against 0.144 ns at the tree stage (run R23). Three rounds of sizing on the routed tree's own extraction therefore follow the detailed route (``flow/clock_eco.tcl``, stages ``7_clock``, ``7_clock2`` and ``7_clock3``), each of up to 150 changes. A buffer or inverter of the tree is made one size stronger when all its registers are at least 0.05 ns later than the earliest and some are within 0.02 ns of the latest, and one size weaker in the mirror case. A change is kept when the spread shrinks, or holds while the driver's own end moves, every load keeps its slew under 0.2 ns at the slow corner (about 0.125 ns typical, where the sign-off allows 0.15 ns on clock pins) or no worse than before, and the SRAMs keep their lead. Sized cells are legalized, and their nets are routed again with the same bounds. Each round takes up what the previous round's new routes moved. The routed repair that follows bounds every net that it routes again in the same way, because one such net once went 3.5 mm round an SRAM row (``runs/t1_t4_template_clock.rst``). Every extraction after the detailed route takes the technology LEF's via resistance, as the sign-off does (``flow/parasitics.tcl``). Read so, on the layout of run R27 the routed tree spreads 0.534 ns, the three rounds bring it to 0.184 ns, and the routed repair moves it to 0.185 ns at the slow corner and 0.158 ns at the fast one, within this section's 0.2 ns; the lane SRAMs lead by 0.475 to 0.691 ns. That margin rests on choices among candidates of equal spread: the layout of run R26, whose second round sized one other leaf buffer, read 0.207 ns.
 
 Spare cells
 -----------

@@ -5,9 +5,45 @@ Every 150 MHz cycle it takes 16 photon-count bins from the front end, searches t
 The terminal's 128-bit frame bus passes through it in exactly three cycles.
 It is one flat level, `ppmrx`, in IHP SG13G2, with 12 hypothesis lanes and 16 SRAMs.
 
-![Routed layout of release 3.0 with the template request reset (layout L5, rebuilt by run R26); the 15 spare-cell islands are framed in cyan](doc/layout.png)
+![Routed layout of release 3.0 with the tap straps 5 um apart (layout L6, built by run R27); the 15 spare-cell islands are framed in cyan](doc/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the notes for chip integration in `doc/integration.rst`, the review findings in `doc/design_review.rst`, and the supply and the peak power's causes in `doc/power.rst`. The tools and the step that each runs are in `tools/README.rst`.
+
+## Release 3.0, TopMetal2 tap straps
+
+This part mends a break of the kit's rule TM2.bR that the sign-off's drc does not show:
+
+- The VDD and VSS tap straps along the north and south edges were 20 um wide and 4 um apart over 3,060 um, where the rule asks 5 um beside a TopMetal2 line wider than 5 um along a run of more than 50 um (`ppmrx:drc:rule/TM2.bR`, 2 markers on R26's layout, at (1616.08, 23.34) and (1616.08, 1944.94)). Each strap is now 19 um wide and centred on its pins, so the pair stands 5 um apart; the tap pins keep release 1.2's boxes, each on a patch of its net of the pin's size (`doc/power.rst`, Grid; `doc/integration.rst`, Supply).
+- `make wide-space` checks the rule on the final GDS, in CI and in `make signoff`. The kit's deck as installed runs the rule but reports no marker on R26's layout, and the sign-off's drc passed it; the check finds both markers there and none on L6 (`runs/l6_tap_straps.rst`).
+- The grid change moves one choice of the second clock round, and the final `clk` spread reads 0.185 ns at the slow corner, within the plan's 0.2 ns, so `signoff/pending` has no clock row. That margin rests on ties between equal candidates: L5, one size apart in that round, read 0.207 ns.
+
+**State: signed off as a trial by run R27 on commit 3133ccf** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/l6_tap_straps.rst`): SIGNOFF PASS, 31 checks with `record` against L5's figures, every check of our own passed, the clock check with every limit met and no row pending, and the supply report and the power breakdown passed (exit 0 in 80 min 47 s). R27 built L6's final DEF (sha256 eed7fef49575). CI passed on 3133ccf in 43 min 6 s, beside R27, with the same final DEF. Figures are R27's unless a row names another run.
+
+| Target | Required | 3.0 (R27) | 3.0 before this part (R26) | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS (a trial; `--release` for the release) | SIGNOFF PASS, 31 checks with `record` | SIGNOFF PASS, 31 checks with `record` | met |
+| Space beside wide TopMetal2 lines (kit rule TM2.bR) | 5 um beside a line over 5 um wide, run over 50 um | 0 markers (`make wide-space`) | 2 markers, 4 um apart over 3,060 um (`make wide-space` on R26's GDS; the sign-off's drc passed) | met |
+| Setup, func | 0 at 6.666 ns | +0.199 slow (`dec_ready` into the elastic buffer), +1.371 typical, +2.064 fast | +0.121, +1.333, +1.909 | met |
+| Setup, shift | 0 at 40 ns | +0.983 slow (`rst_n` through the test-mode bypass), +3.171 typical, +4.378 fast | +0.979, +3.169, +4.376 | met |
+| Hold, both modes | 0 | +0.342 slow, +0.212 typical, +0.125 fast | +0.333, +0.212, +0.125 | met |
+| Outline and pins | those of 1.2 | `frozen` and `make outline-check` pass, supply taps included | the same | met |
+| Cells | within 230,000 | 107,383 by the sign-off's count; 113,941 synthesized; 149,919 placed | 107,383; 113,941; 149,946 | met |
+| Clock tree, final layout | plan's skew 0.2 ns, SRAM lead 0.3 to 0.7 ns; clock-pin slew 150 ps typical | clk spread 0.185 ns slow, 0.158 fast; lane SRAMs 0.475 to 0.691 ns ahead; slew 126 ps | 0.207 ns slow (pending), 0.173 fast; 0.460 to 0.697 ns; 126 ps | met |
+| Power | | 380.73 mW at the workload's peak, typical corner (SRAMs 120.90, clock 56.72) | 380.83 mW | |
+| Static IR drop | 2% per rail at 1.25 x peak | VDD 1.238%, VSS 1.051% at 1.25 x (`make supply-report`); VDD 0.990% at the peak (sign-off) | VDD 1.190%, VSS 1.005% | met |
+| Current density | under 70% of the LEF limit at 1.25 x peak | worst VDD Metal1 rail 81.6% of that share; no tab joint over on the rail (worst 87.0%), three over on their tab's width (worst 134.6%, `u_regs._4914_`); tap straps at most 25% (our own check) | 79.7%; worst 82.5% on the rail, two over on the tab (129.2%) | met by our own check, sign-off's current files under `tool:` |
+| Coverage, mutants | 90%; 85% and 70% | 99.42 / 98.79%; 26 of 30 and 17 of 20 | the same | met |
+| DRC, LVS, routing | clean | 0 router violations, DRC clean (main rules), LVS clean | clean | met |
+
+Known issues: none from this part; `ppmrx:drc:rule/TM2.bR` is closed on L6 by `make wide-space`, which stands in for the kit's deck on this rule.
+
+Open for this part:
+
+- The kit's deck, as installed, reports no TM2.bR marker where the rule is broken, and the sign-off's drc runs that deck, so only `make wide-space` holds the rule. It covers TM2.bR alone; the kit's other rules stand on the sign-off's drc.
+- The final clk spread meets the plan by 15 ps on a choice among equal candidates of the clock rounds, and the flow holds no margin for it.
+- The tap straps are 1 um narrower than before, and the drop at 1.25 times rose from 1.190% to 1.238% on VDD and from 1.005% to 1.051% on VSS; the busiest tap strap is at 25% of its current share.
+- The items open for 3.0 below stand, but the clock spread, which this part closes, and the flow's gap to the sign-off, which the part below closed.
+- Not run in this part: `make views-check` and `make pins-check`, the kit's extra DRC rules and its density rules.
 
 ## Release 3.0, template request reset
 
@@ -274,18 +310,19 @@ Our own checks, each seen to fail on a bad input:
 
 | Command | Checks | Last result |
 |---|---|---|
-| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R26) |
-| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction; a pending row excuses a miss up to its figure and fails once its item is met | passes with the one row that `signoff/pending` lists: clk spread 0.207 ns slow on the final layout, every other limit met on the tree stage and the final layout (R26); failed on T2's layout with the row of 0.389 ns kept, as a met item |
-| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R26) |
-| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R26) |
-| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VDD Metal1 rail 79.7% of the share; tab joints on the rail's cross-section at most 82.5%, two over on their tab's width (129.2%, `u_regs._4914_`) (R26) |
-| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R26 |
-| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 380.830 mW, units 380.818, classes 380.830, clock tree 5,382 cells and 56.74 mW (R26) |
-| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.977 ns (`rst_n` to the template address flops, slow) (R26) |
-| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R26) |
-| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R26) |
-| `make equiv` | the final netlist equals the RTL with scan held off | passes (R26) |
-| `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in the flow's mode and both sign-off modes; a synchronizer's first stage that only a reset port reaches is allowed when the reset's `set_max_delay` times it | passes (CI on 8675e26; failed in CI on fd3ce0b on that endpoint, and fails on an SDC without the reset's bound) |
+| `make check-route` | no router violation, no antenna net, no negative slack by the flow's own extraction unless pending | passes (R27) |
+| `make check-clocks` | skew, insertion delay and SRAM clock lead as the plan defines them, on the tree stage's estimates and on the final layout's extraction; a pending row excuses a miss up to its figure and fails once its item is met | passes with no row pending: clk spread 0.148 ns slow at the tree stage and 0.185 ns on the final layout (R27); failed on T2's layout with the row of 0.389 ns kept, as a met item, and on L6's in the working tree with R26's row of 0.207 ns kept |
+| `make wide-space` | the kit's rule TM2.bR on the final GDS: 5 um beside a TopMetal2 line over 5 um wide along a run of over 50 um, with the kit's values | passes: 0 markers (R27, CI on 3133ccf); fails on R26's GDS with 2 markers; `tests/flow` has seven cases |
+| `make outline-check` | the die, the core rows' frame and every pin, supply taps included, against 1.2's; moved SRAMs listed | passes (R27) |
+| `make spare-report` | every island of the plan's table in place, inputs tied, outputs open, flops clocked and stitched, revision ties in place | passes: 15 islands, none used, metal field 0x00 (R27) |
+| `make current-density` | every supply segment and via at 1.25 x the sign-off's current against 70% of the LEF limit, tab joints on the rail's cross-section and listed apart | passes: worst VDD Metal1 rail 81.6% of the share; tab joints on the rail's cross-section at most 87.0%, three over on their tab's width (134.6%, `u_regs._4914_`) (R27) |
+| `make supply-report` | drop per rail and current density by layer at 1.25 x, tap currents, drop map (`doc/supply_results.rst`, `doc/ir_map.png`) | written from R27 |
+| `make power-breakdown` | the sign-off's peak power by unit, class, flop group, SRAM port and clock-tree level, each table adding up to `power_mw` within 1% | passes: 380.726 mW, units 380.722, classes 380.726, clock tree 5,382 cells and 56.72 mW (R27) |
+| `make bypass-report` | each reset port's worst shift-mode ends at every corner | all positive, worst +0.981 ns (`rst_n` to the template address flops, slow) (R27) |
+| `make scan-sim` | each of the 16 chains shifts two patterns through exactly its length in the final netlist | passes (R27) |
+| `make xprop-sim` | four-state RTL run: no control output unknown after reset | passes (R27) |
+| `make equiv` | the final netlist equals the RTL with scan held off | passes (R27) |
+| `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in the flow's mode and both sign-off modes; a synchronizer's first stage that only a reset port reaches is allowed when the reset's `set_max_delay` times it | passes (CI on 3133ccf; failed in CI on fd3ce0b on that endpoint, and fails on an SDC without the reset's bound) |
 | `make views-check` | the hand-off views read back against the final layout and flat timing | not run on 3.0; passed on 2.1's views (R20) |
 | `make pins-check` | the LEF view against 1.2's hand-off LEF | not run on 3.0; passed on 2.1's views (R20) |
 | `make mutant-equiv` | each surviving mutant listed as proved in `tests/mutants` equals the released RTL from reset | 31 and 101 proved in CI; 10, 20, 28, 93 and 97 gave no answer in 900 s each |
@@ -310,10 +347,11 @@ The sign-off command is needed too.
 | `make pins-check REFERENCE_LEF=...` | the LEF view against 1.2's hand-off LEF |
 | `make activity` | toggle rates and SRAM accesses of the peak workload |
 | `make check-constraints` | no empty query, unconstrained endpoint or loop, every supply pin connected, in every mode |
+| `make wide-space` | the kit's rule TM2.bR on the final GDS (`WIDE_SPACE_GDS` names another) |
 | `make signoff-early` | `signoff run --early` on the placed DEF |
 | `make picture` | `doc/layout.png` from the final DEF, with the spare islands framed |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through the routed repair, clock, route, outline and spare checks, equivalence, proved mutants, both simulations, flow tests, constraint checks, early sign-off, the register-file, template and random-start reset unit benches, and the model and script tests |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through the routed repair, clock, route, outline and spare checks, the GDS and the space beside wide lines, equivalence, proved mutants, both simulations, flow tests, constraint checks, early sign-off, the register-file, template and random-start reset unit benches, and the model and script tests |
 
 CI runs `bash .ci/run`, which installs what it uses and calls `make ci` (`runs/README.rst`).
 Releases 1.1 to 2.1 build from their commits in a clone of their own: `git checkout 5eb02d2` (or `02dcae4`, `7b965e3`, `3cae38f`) and `make signoff`.
