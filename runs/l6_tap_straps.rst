@@ -124,7 +124,17 @@ Metal1 rail is at 81.6% of the share; judged on the rail's cross-section no tab 
 branches, and the mutant draw caught 26 of 30 and 17 of 20. Cells: 107,383 by the sign-off's count,
 113,941 synthesized, 149,919 placed.
 
-The sign-off's drc ran 590 rules of the kit's deck and passed, as it had on R26's layout.
+The sign-off's drc ran 590 rules of the kit's deck and passed, as it had on R26's layout. Its rtl
+check rests 17 of 89,570 compare points on 20,000 random cycles (16 in R26); ``make equiv`` proves the
+final netlist equal to the RTL with scan held off.
+
+L6's figures in ``runs/signoff.csv``
+-----------------------------------
+
+A full sign-off with ``--record`` on R27's clone and layout (``signoff run signoff/ppmrx.toml --record
+--out build/signoff_record``, started after R27's own run had ended) gave SIGNOFF PASS with 30 checks,
+``record`` not compared, and wrote L6's figures over L5's: setup +0.199 ns, hold +0.125 ns, power
+380.73 mW, cell area 3.0415 mm2 and 10.83 m of wire, the other 13 figures as before.
 
 Not run in this part: ``make views-check`` and ``make pins-check``, the kit's extra DRC rules and
 its density rules.

@@ -4,19 +4,19 @@ ppmrx,bench_move_edges,5
 ppmrx,bench_power_end_ns,188318
 ppmrx,bench_power_start_ns,174666
 ppmrx,bench_search_cycles,16780
-ppmrx,cell_area_um2,3.0419e+06
+ppmrx,cell_area_um2,3.04151e+06
 ppmrx,core_area_um2,6.31288e+06
 ppmrx,die_area_um2,6.4258e+06
 ppmrx,excepted_endpoints,56164
 ppmrx,exceptions,16
-ppmrx,hold_slack_ns,0.124962
+ppmrx,hold_slack_ns,0.125487
 ppmrx,max_delays_ns,6.666
 ppmrx,period_ns,6.666
-ppmrx,power_mw,380.83
-ppmrx,setup_slack_ns,0.120591
+ppmrx,power_mw,380.726
+ppmrx,setup_slack_ns,0.199194
 ppmrx,synth_cells,113941
 ppmrx,timed_endpoints,171132
-ppmrx,wire_length_um,1.08406e+07
+ppmrx,wire_length_um,1.08332e+07
 ppmrx_2v1,bench_ebuf_beats_held,256
 ppmrx_2v1,bench_move_edges,5
 ppmrx_2v1,bench_power_end_ns,188318
