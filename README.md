@@ -42,6 +42,7 @@ Open for this part:
 - The kit's deck, as installed, reports no TM2.bR marker where the rule is broken, and the sign-off's drc runs that deck, so only `make wide-space` holds the rule. It covers TM2.bR alone; the kit's other rules stand on the sign-off's drc.
 - The final clk spread meets the plan by 15 ps on a choice among equal candidates of the clock rounds, and the flow holds no margin for it.
 - The tap straps are 1 um narrower than before, and the drop at 1.25 times rose from 1.190% to 1.238% on VDD and from 1.005% to 1.051% on VSS; the busiest tap strap is at 25% of its current share.
+- The sign-off's current files still give rail current to pin tabs (`tool:` row, tried again on R27's layout, where three joints are over on their tab's width and none on the rail); `make current-density` stands in.
 - The items open for 3.0 below stand, but the clock spread, which this part closes, and the flow's gap to the sign-off, which the part below closed.
 - The sign-off's rtl check rests 17 of 89,570 compare points on 20,000 random cycles (16 in R26); `make equiv` proves the final netlist equal to the RTL with scan held off.
 - Not run in this part: `make views-check` and `make pins-check`, the kit's extra DRC rules and its density rules.
