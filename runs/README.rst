@@ -709,7 +709,7 @@ CI
 --
 
 ``make ci`` runs its steps in order and stops at the first failure. On a fresh clone of commit 326a510 (3.0's base, with the power measures' proofs and the outline check that holds 1.2's frame) with an empty HOME, ``bash .ci/run`` exited 0 after 17 min 37 s, beside the sign-off runs R21 and R22; the equivalence of the routed netlist, the proved mutants and the power measures took 3 min 32 s of it. On 8ae824c, which adds R21's and R22's records, the picture, supply results and ``runs/signoff.csv``, it exited 0 after 16 min 54 s.
-On fd3ce0b (3.0 with the repairs) it failed after 33 min 32 s, beside R23, at ``make check-constraints``, which listed the first stage of the new ``reg_rst_n`` synchronizer as an unconstrained endpoint (``runs/r23_repairs30.rst``). On a17f488, with the check that allows it under the reset's bound, it exited 0 after 31 min 7 s, beside R23. On 0ca4672, with the power breakdown's fixes, it exited 0 after 39 min 46 s, beside R24. On d12a219 (the template repair and the clock balance of T3) it exited 0 after 32 min 4 s, beside T3's sign-off, and on 92574d2 after 36 min 34 s, beside R25. A run on 5fc6e4a stopped at ``7_clock2`` when the disk filled and is not counted; on bfd384a, which adds records, documents and one comment of the bench, it exited 0 after 25 min 31 s. On 1e8d831 (the flow of L5) it exited 0 after 53 min 27 s, beside the full sign-off of L5 and a first R26 that the machine's restart cut off, and built L5's final DEF; on 8675e26 after 45 min 17 s, beside R26; on 716efaa, which adds R26's records and documents, after 38 min 48 s, with the same final DEF. On 3133ccf (layout L6, with the GDS and ``make wide-space`` after the outline and spare checks) it exited 0 after 43 min 6 s, beside R27, and built L6's final DEF (sha256 eed7fef49575); the GDS and the check took 25 s of it.
+On fd3ce0b (3.0 with the repairs) it failed after 33 min 32 s, beside R23, at ``make check-constraints``, which listed the first stage of the new ``reg_rst_n`` synchronizer as an unconstrained endpoint (``runs/r23_repairs30.rst``). On a17f488, with the check that allows it under the reset's bound, it exited 0 after 31 min 7 s, beside R23. On 0ca4672, with the power breakdown's fixes, it exited 0 after 39 min 46 s, beside R24. On d12a219 (the template repair and the clock balance of T3) it exited 0 after 32 min 4 s, beside T3's sign-off, and on 92574d2 after 36 min 34 s, beside R25. A run on 5fc6e4a stopped at ``7_clock2`` when the disk filled and is not counted; on bfd384a, which adds records, documents and one comment of the bench, it exited 0 after 25 min 31 s. On 1e8d831 (the flow of L5) it exited 0 after 53 min 27 s, beside the full sign-off of L5 and a first R26 that the machine's restart cut off, and built L5's final DEF; on 8675e26 after 45 min 17 s, beside R26; on 716efaa, which adds R26's records and documents, after 38 min 48 s, with the same final DEF. On 3133ccf (layout L6, with the GDS and ``make wide-space`` after the outline and spare checks) it exited 0 after 43 min 6 s, beside R27, and built L6's final DEF (sha256 eed7fef49575); the GDS and the check took 25 s of it. On fd4c1eb, which adds R27's records and documents, L6's recorded figures and a pending row's text, it exited 0 after 34 min 46 s, with the same final DEF.
  On a fresh clone of commit
 3cae38f (release 2.1) with an empty HOME, ``bash .ci/run`` exited 0 after 21 min 55 s, beside the
 release run R20; the steps of 2.1 (the ECO through the splice, its route check, spare report,

@@ -17,7 +17,7 @@ This part mends a break of the kit's rule TM2.bR that the sign-off's drc does no
 - `make wide-space` checks the rule on the final GDS, in CI and in `make signoff`. The kit's deck as installed runs the rule but reports no marker on R26's layout, and the sign-off's drc passed it; the check finds both markers there and none on L6 (`runs/l6_tap_straps.rst`).
 - The grid change moves one choice of the second clock round, and the final `clk` spread reads 0.185 ns at the slow corner, within the plan's 0.2 ns, so `signoff/pending` has no clock row. That margin rests on ties between equal candidates: L5, one size apart in that round, read 0.207 ns.
 
-**State: signed off as a trial by run R27 on commit 3133ccf** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/l6_tap_straps.rst`): SIGNOFF PASS, 31 checks with `record` against L5's figures, every check of our own passed, the clock check with every limit met and no row pending, and the supply report and the power breakdown passed (exit 0 in 80 min 47 s). R27 built L6's final DEF (sha256 eed7fef49575). A full sign-off with `--record` on R27's layout then wrote L6's figures to `runs/signoff.csv` (SIGNOFF PASS, 30 checks, `record` not compared). CI passed on 3133ccf in 43 min 6 s, beside R27, with the same final DEF. Figures are R27's unless a row names another run.
+**State: signed off as a trial by run R27 on commit 3133ccf** (`make signoff` in a fresh clone with an empty HOME and build folder, `runs/l6_tap_straps.rst`): SIGNOFF PASS, 31 checks with `record` against L5's figures, every check of our own passed, the clock check with every limit met and no row pending, and the supply report and the power breakdown passed (exit 0 in 80 min 47 s). R27 built L6's final DEF (sha256 eed7fef49575). A full sign-off with `--record` on R27's layout then wrote L6's figures to `runs/signoff.csv` (SIGNOFF PASS, 30 checks, `record` not compared). CI passed on 3133ccf in 43 min 6 s, beside R27, and on fd4c1eb, which adds records, documents and a pending row's text, in 34 min 46 s, both with the same final DEF; later commits change only records. Figures are R27's unless a row names another run.
 
 | Target | Required | 3.0 (R27) | 3.0 before this part (R26) | State |
 |---|---|---|---|---|
